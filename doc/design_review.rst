@@ -1,0 +1,251 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, and the
+reviewers had no part in it. Each finding below is a failing case that was
+worked through with numbers. The fix is in the Monrovia-EQ specification; the
+last column names the test or run that must show it. A finding whose test has
+not run yet says so in the status column.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, status
+   * - R1
+     - Slots locked in step: with M = 1,536 and 12 the small slot waits 768
+       cycles for the solve pair, 2,304 cycles an iteration against 218.
+     - high
+     - No lockstep. Each slot has its own slot engine and radix-stage units;
+       only the solve and moment-matching pipelines are shared, granted per
+       pass (specification, section Engine architecture).
+     - Workload run with the 1,536 and 12 pair, FIGURE
+       iteration_excess_cycles; scheduler unit bench. Not run yet.
+   * - R2
+     - LLRs of a (4·4) last inverse pass leave in group order (symbols 0, 1,
+       96, 97 in one beat).
+     - high
+     - The final pass Y writes LLRs in symbol order into the slot's free
+       transform-buffer region and an output pass sends them; pass Y is
+       repeated from the unchanged pass-I output.
+     - Every LLR beat compared in order with the model, sizes 1,536 and
+       1,500. Not run yet.
+   * - R3
+     - Radix-3 and radix-5 stages at three samples a cycle stretch passes I and
+       F for M = 972.
+     - high
+     - Every radix-stage unit sustains its full rate at every radix.
+     - Slot-engine unit bench over every NR size, cycles per pass printed.
+       Not run yet.
+   * - R4
+     - A busy engine holds the shared tone stream (third allocation of a full
+       carrier waits up to 40,064 cycles).
+     - high
+     - A descriptor is taken only while its engine has a free slot and its
+       tones follow it; the front end interleaves carriers.
+     - Workload run on four carriers with one engine busy. Not run yet.
+   * - R5
+     - No cycles for new priors at an outer-iteration boundary; a shared prior
+       stream can block the other engines.
+     - high
+     - Per-engine prior write FIFO into cycles without prior reads; a waiting
+       slot releases the shared pipelines; the decoder returns priors only
+       from LLRs already sent.
+     - Runs with late priors on one engine and with back-pressure on
+       ``llr_tready``. Not run yet.
+   * - R6
+     - A double-bit error turns a +7 prior into -5 unmarked.
+     - medium
+     - An uncorrectable word reaches the engine as eight zero LLRs and is
+       counted; a triple error can still be miscorrected.
+     - SECDED unit bench with single and double errors. Not run yet.
+   * - R7
+     - With the datapath at the partition's east edge, 1,440 to 4,256 nets
+       cross RAM columns on M6 against about 1,650 free tracks.
+     - high
+     - Datapath between the observation-and-cavity group (west) and the
+       transform-buffer group (east), bank multiplexing in the RAM channels.
+     - Global-route trial of the partition floorplan, congestion map in
+       runs/. Not run yet.
+   * - R8
+     - Bumps at 40 um leave the top's IR drop at 1.5 to 2.5% against 1.5%.
+     - high
+     - Bumps at about 30 um, each given as several points under its pad.
+     - IR check at both levels. Not run yet.
+   * - R9
+     - A 16x16 multiply needs about 770 ps in LVT against about 520 ps of
+       logic a stage.
+     - high
+     - Two stages for every multiply; latencies counted stage by stage.
+     - Unit benches measuring the 18- and 40-cycle latencies; placed timing
+       within 5% of the period. Not run yet.
+   * - R10
+     - Row segments under 14 um beside RAMs get no taps.
+     - medium
+     - Channels and strips of at least 14 um, or taps placed by our own
+       script.
+     - Floorplan check in CI and ``signoff --early``. Not run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, status
+   * - S1
+     - Slots of 1,536 and 768 tones with two solve units and two
+       moment-matching units shared per transform group: every phase overlaps
+       by at least 384 cycles and the large slot needs at least 2,688 cycles
+       against 2,504.
+     - high
+     - Radix-stage units are no longer shared. The shared pipelines are
+       granted per pass, first come first served; the prior-read port (two
+       symbols a cycle per engine) still binds the two slots' Y passes, so the
+       pair may still miss. Measured, not argued.
+     - Workload run with the 1,536 and 768 pair and the scheduler bench. Still
+       open until measured.
+   * - S2
+     - Fusing the solve into the first inverse pair exceeds 18 cycles from
+       observation read to transform-buffer write for M = 1,296 (21 cycles
+       before any adder).
+     - high
+     - Pass X writes the solved tones to the transform buffer within 18
+       cycles and the first inverse pair reads them back one group later in
+       the same pass (specification, slot engine section).
+     - Solve latency measured in the unit benches and the slot-engine bench.
+       Not run yet.
+   * - S3
+     - One damping register for the pass gives slot A slot B's table entry
+       after the late change.
+     - medium
+     - The shared moment-matching pipelines serve one slot for a whole pass Y
+       and the damping value is held per slot; the late change selects the
+       table entry per slot at pass start.
+     - Bench run with unequal sizes and the late change's four-entry table.
+       Not built yet.
+   * - S4
+     - Four full carriers with three 1,080-tone allocations each leave about
+       380 cycles for LDPC decoding and two die crossings per outer iteration.
+     - high
+     - Not fixed in this release. The four-carrier budget in the
+       specification counts the decoder round trip with the measured
+       iteration times; load of the next allocation overlaps the last
+       output pass.
+     - Four-carrier budget in the specification. Still open.
+   * - S5
+     - For M = 1,500 a first forward pass of (4·3) gives prior symbol pairs
+       that do not share an address, and LLR words 125 to 128.
+     - high
+     - Factor orders whose first forward pass has a group count divisible by
+       four, for example 1,500 = (5·5)(4·3)(5), stated for every NR size.
+     - Slot-engine section of the specification and its unit bench over every
+       NR size. Not run yet.
+
+Review of the specification
+---------------------------
+
+The architecture changed from the plan (a slot engine per slot, shared solve
+and moment-matching pipelines granted per pass), so the specification was
+reviewed again in the same way, from the requirements and the specification
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, status
+   * - N1
+     - Shared pipelines granted per whole pass, first come first served: an
+       M = 48 slot beside an M = 1,536 slot waits 768 cycles, 816 cycles an
+       iteration against 272; M = 1,536 beside M = 300 takes 2,604 against
+       2,504.
+     - high
+     - Not fixed yet. Grants at group boundaries with the slot carried in
+       every pipeline word would bound the wait; the prior-read port of two
+       symbols a cycle per engine still limits two Y passes at once.
+     - Workload run with unequal pairs and the scheduler bench. Still open.
+   * - N2
+     - A full carrier (1,536 + 1,536 + 192 + 12 tones) needs about 104,000 of
+       the engine's 105,358 slot-cycles a symbol before any decoder round
+       trip, and 109,442 at the full 1.5M + 200 allowance.
+     - high
+     - Not fixed. The four-carrier budget is stated in the specification
+       with the measured iteration times; it joins finding S4.
+     - Four-carrier budget. Still open.
+   * - N3
+     - One in-order descriptor and tone stream: with descriptors in carrier
+       order the other three engines idle for 39,168 cycles behind one busy
+       engine.
+     - high
+     - The interface requires the front end to interleave carriers, and the
+       STATUS register shows free slots. An in-band free-slot indication on
+       the ``desc_`` interface would remove the dependence on that rule.
+     - Workload run on four carriers. Still open.
+   * - N4
+     - A registered valid/ready LLR port cannot send a beat every cycle.
+     - medium
+     - ``llr_ready`` is a credit signal with eight entries of slack
+       (specification, section Partition ports).
+     - Back-pressure run on ``llr_tready``. Not run yet.
+   * - N5
+     - The solve's end point (transform-buffer write) does not exist in a
+       fused pass X.
+     - medium
+     - As S2.
+     - As S2.
+   * - N6
+     - With one stage pair (M = 12) passes X and Y as written apply both
+       transforms twice; "pass-I output" is undefined without pass I.
+     - medium
+     - Pass contents for P = 1 and P = 2 stated; the repeated pass Y reads
+       the pass-Y input.
+     - Slot-engine bench and workload at M = 12. Not run yet.
+   * - N7
+     - Reset lengths and single-domain resets unstated; an engine leaves
+       reset after the top, so a held register write can reach an engine
+       still in reset.
+     - medium
+     - Reset behaviour and minimum lengths in the interface document; the
+       top holds ports and engine requests for 16 cycles after its reset.
+     - Reset runs of the testbench. Not run yet.
+   * - N8
+     - About 358 partition pins against the roughly 250 of the requirements'
+       risk note.
+     - medium
+     - Accepted: the extra pins are the prior-read and slot-state signals
+       that the schedule needs; the pin edge is checked against the outline.
+     - Floorplan check. Not run yet.
+   * - N9
+     - One engine's blocked prior writes stall the shared prior stream for
+       up to 768 cycles.
+     - low
+     - Stated as the worst-case ``prior_tready`` stall.
+     - Late-priors run. Not run yet.
+   * - N10
+     - The late change's four-entry damping table has no entry for inner
+       iterations 5 to 8.
+     - low
+     - The late change uses entry min(iteration, 3).
+     - Late change bench. Not built yet.
+   * - N11
+     - At one lane per engine no engine pair can serve one carrier.
+     - low
+     - Accepted: one lane halves throughput, as the requirements state.
+     - None needed.
