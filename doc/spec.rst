@@ -377,6 +377,41 @@ extrinsic LLRs.
 scalar constants that pass Y needs from the sums of pass X and the previous
 pass Y.
 
+Four-carrier budget
+-------------------
+
+A 100 MHz carrier at 30 kHz spacing has 3,276 tones in each of the 14 OFDM
+symbols of a 0.5 ms slot, so an engine has 1.475 GHz x 0.5 ms / 14 = 52,679
+cycles a symbol, or 105,358 slot-cycles with two slots. An allocation of M
+tones holds its slot for the times below (nominal four inner by four outer
+iterations, LANES = 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Load, one tone every second cycle
+     - 2M
+   * - 16 inner iterations
+     - 16 x (1.5M + e), e the measured excess
+   * - Three repeated Y passes
+     - 1.5M
+   * - Four output passes, two symbols a cycle
+     - 2M
+   * - Three prior sets written, one symbol a cycle
+     - 3M
+   * - Three decoder round trips
+     - 3 T
+
+Summed over a carrier's 3,276 tones this is 32.5 x 3,276 = 106,470
+slot-cycles before any excess or decoder time, which is 1.1% over the 105,358
+available. The budget therefore does not close with the present schedule, and
+the item stays open in the review table (findings S4 and N2). The iteration
+allowance of the requirements alone (16 x 1.5M) takes 78,624 of the 105,358
+slot-cycles. The loads, output passes and prior writes, which hold a slot
+without iterating, are the parts to overlap.
+
 Configuration registers
 -----------------------
 
@@ -385,3 +420,4 @@ The register map is in *Monrovia-EQ interface*, section Registers.
 .. include:: spec/xform.rst
 .. include:: spec/solve_mm.rst
 .. include:: spec/top_units.rst
+.. include:: spec/engine_control.rst
