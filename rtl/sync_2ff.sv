@@ -1,0 +1,18 @@
+// Two-flop synchronizer for level signals entering a clock domain.
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // No reset, so that a reset of either domain never makes an edge here.
+  always_ff @(posedge clk) begin
+    first_stage <= async_in;
+    sync_out <= first_stage;
+  end
+
+endmodule
