@@ -115,7 +115,13 @@ def pam_point(label):
 
 
 POINT_LABEL = {pam_point(label): label for label in range(16)}
-EXP_TABLE = [round(32768 * 2 ** (-j / 16)) for j in range(16)]
+
+# Metrics are kept in 1/8 of a bit. A distance saturates at 63 (7.9 bits),
+# where the weight table ends.
+METRIC_SHIFT = 5
+DISTANCE_MAX = 63
+EXP_TABLE = [round(255 * 2 ** (-d / 8)) for d in range(DISTANCE_MAX + 1)]
+RECIP_TABLE = [round(2 ** 20 / (256 + i + 0.5)) for i in range(256)]
 
 
 def linear_term(x, mu, consts):
@@ -135,23 +141,27 @@ def dimension(x, mu, llrs, consts):
         for j in range(4):
             if (label >> (3 - j)) & 1:
                 prior -= 256 * llrs[j]
-        metric[point] = (point * linear - k * k * consts["quad"] + prior) >> 4
+        metric[point] = (point * linear - k * k * consts["quad"] + prior) >> METRIC_SHIFT
     top = max(metric.values())
-    distance = {p: min(255, top - v) for p, v in metric.items()}
-    weight = {p: EXP_TABLE[d & 15] >> (d >> 4) for p, d in distance.items()}
+    distance = {p: min(DISTANCE_MAX, top - v) for p, v in metric.items()}
+    weight = {p: EXP_TABLE[d] for p, d in distance.items()}
 
     total = sum(weight.values())
     first = sum(p * w for p, w in weight.items())
     second = sum(p * p * w for p, w in weight.items())
 
-    shift = total.bit_length() - 16
-    x16 = total >> shift
-    y0, m17 = newton(x16)
-    first_y = (first * y0) >> 8
-    second_y = (second * y0) >> 8
-    mean = rshift_round(first_y * m17, 17 + shift)
-    second_moment = rshift_round(second_y * m17, 17 + shift)
-    variance = second_moment - rshift_round(mean * mean, 16)
+    # Moments about the most likely point, so that a narrow variance keeps
+    # its precision.
+    center = min(p for p, d in distance.items() if d == 0)
+    first_c = first - center * total
+    second_c = second - 2 * center * first + center * center * total
+
+    shift = 11 - (total.bit_length() - 1)
+    recip = RECIP_TABLE[((total << shift) >> 3) - 256]
+    offset = rshift_round(first_c * recip, 13 - shift)
+    moment = rshift_round(second_c * recip, 7 - shift)
+    mean = (center << 16) + (offset << 6)
+    variance = moment - rshift_round(offset * offset, 4)
     return mean, variance, tv, distance
 
 
@@ -160,7 +170,7 @@ def extrinsic_llrs(distance, llrs):
     for j in range(4):
         near = [min(d for p, d in distance.items() if ((POINT_LABEL[p] >> (3 - j)) & 1) == b)
                 for b in (0, 1)]
-        value = rshift_round(near[1] - near[0] - 16 * llrs[j], 4)
+        value = rshift_round(near[1] - near[0] - 8 * llrs[j], 3)
         out.append(max(-7, min(7, value)))
     return out
 

@@ -36,13 +36,20 @@ module mm
     end
   end
 
-  // QUADRATIC TERMS OF THE PASS
-  // Registered once from the pass constant, first used in stage 3.
+  // PASS CONSTANTS
+  // The pass constant is registered with the first symbol, and the quadratic
+  // terms one cycle later, before their first use in stage 4.
+  logic [19:0]      coef_x;
+  logic [19:0]      coef_mu;
+  logic [15:0]      quad;
   logic [7:0][23:0] quad_multiple;
 
   always_ff @(posedge clk) begin
+    coef_x <= pass_const.coef_x;
+    coef_mu <= pass_const.coef_mu;
+    quad <= pass_const.quad;
     for (int j = 0; j < 8; j++) begin
-      quad_multiple[j] <= 24'(pass_const.quad) * 24'((2 * j + 1) * (2 * j + 1));
+      quad_multiple[j] <= 24'(quad) * 24'((2 * j + 1) * (2 * j + 1));
     end
   end
 
@@ -58,20 +65,20 @@ module mm
 
   pam_dimension u_dim_i (
     .clk(clk), .sample($signed(in_sample[15:0])), .mean($signed(in_cavity[15:0])), .prior(in_prior[15:0]),
-    .coef_x(pass_const.coef_x), .coef_mu(pass_const.coef_mu), .quad_multiple(quad_multiple),
+    .coef_x(coef_x), .coef_mu(coef_mu), .quad_multiple(quad_multiple),
     .out_llr(llr_i), .out_mean(mean_i), .out_var(var_i), .out_tv(tv_i)
   );
 
   pam_dimension u_dim_q (
     .clk(clk), .sample($signed(in_sample[31:16])), .mean($signed(in_cavity[31:16])), .prior(in_prior[31:16]),
-    .coef_x(pass_const.coef_x), .coef_mu(pass_const.coef_mu), .quad_multiple(quad_multiple),
+    .coef_x(coef_x), .coef_mu(coef_mu), .quad_multiple(quad_multiple),
     .out_llr(llr_q), .out_mean(mean_q), .out_var(var_q), .out_tv(tv_q)
   );
 
   assign out_llr = {llr_q, llr_i};
   assign out_llr_valid = valid_pipe[LLR_LATENCY] && final_pass;
 
-  // STAGE 15: POSTERIOR VARIANCE WITH FLOOR
+  // STAGE 16: POSTERIOR VARIANCE WITH FLOOR
   logic signed [26:0] var_sum;
   logic signed [18:0] var_rounded;
 

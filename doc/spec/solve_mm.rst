@@ -164,20 +164,29 @@ around it this leaves 2 of the specification's 18 cycles.
 Moment matching
 ~~~~~~~~~~~~~~~
 
-Metrics are in 1/256 of a bit (log2 units). Per dimension, with sample x and
-cavity mean mu:
+Metrics are in 1/256 of a bit (log2 units) before they are narrowed. Per
+dimension, with sample x and cavity mean mu:
 
 - U = sat22(round((x·coef_x - mu·coef_mu) / 2**12)), which is
   512·log2(e)·t/ve;
-- for point p = ±k, lambda(p) = p·U - k²·quad - 256·(sum of the prior LLRs of
-  the label bits of p that are 1);
-- d(p) = min(255, max(lambda >> 4) - (lambda(p) >> 4)), in 1/16 bit;
-- weight(p) = E[d mod 16] >> floor(d/16), E[j] = round(32768·2**(-j/16));
-- W, S1, S2 are the sums of weight, p·weight and p²·weight;
-- mean = round(S1/W·2**16) and second moment round(S2/W·2**16), from one
-  reciprocal of W with its Newton step folded in, after dropping 8 bits of
-  S1·y0 and S2·y0;
-- variance = second moment - round(mean² / 2**16).
+- for point p = ±k, lambda(p) = (p·U - k²·quad - 256·(sum of the prior LLRs
+  of the label bits of p that are 1)) >> 5, in 1/8 bit (22 bits);
+- d(p) = min(63, max lambda - lambda(p));
+- weight(p) = E[d], E[j] = round(255·2**(-j/8)), so the most likely point
+  always weighs 255;
+- W, S1, S2 are the sums of weight, p·weight and p²·weight.
+
+The moments are taken about the most likely point c (the lowest p with
+d = 0), so that a narrow posterior keeps its precision:
+
+- C1 = S1 - c·W and C2 = S2 - 2c·S1 + c²·W, exact integers;
+- with s = 11 - (index of the leading one of W), a table gives
+  r = R[((W << s) >> 3) - 256], R[i] = round(2**20/(256 + i + 0.5)), so
+  1/W is about r·2**(s-23);
+- offset = round(C1·r / 2**(13-s)), the mean minus c at 2**10 a unit;
+- second = round(C2·r / 2**(7-s)) and
+  variance = second - round(offset² / 2**4), at 2**16 a squared unit;
+- mean = c·2**16 + offset·2**6.
 
 The posterior variance s2 is max(1, round((var I + var Q) / 2**8)), at most
 65535, 256 to a squared unit. The floor of 1 is S2_FLOOR. The posterior mean
@@ -186,37 +195,49 @@ unit as sat31(round(floor(U_full / 2**8)·22713 / 2**12)), where U_full is the
 unrounded x·coef_x - mu·coef_mu.
 
 In a final pass the extrinsic LLR of bit j is
-sat7(round((d1 - d0 - 16·L) / 16)), where db is the least d of the points
+sat7(round((d1 - d0 - 8·L) / 8)), where db is the least d of the points
 whose bit j is b and L is the prior LLR of bit j. This is max-log with the
 bit's own prior removed.
+
+The largest metric is found in two stages. Stage 5 keeps each point's
+saturated distance to the largest metric of its group of four, and stage 6
+each group's saturated distance to the overall largest. Both are never
+negative, so their saturated sum in stage 7 is exactly d(p).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-   * - 1, 2
+   * - 1
+     - input registers (sample, cavity mean, priors)
+   * - 2, 3
      - x·coef_x - mu·coef_mu, U, half-label prior sums
-   * - 3
-     - 16 metrics per dimension; t/ve product starts
    * - 4
-     - tournament rounds 1 and 2, each loser keeps what it lost
+     - 16 metrics per dimension; t/ve product starts
    * - 5
-     - rounds 3 and 4, so d(p) is the sum of the losses
+     - largest metric of each group of four, distances within the group
    * - 6
-     - weights, pair sums, least distance per bit value
+     - largest metric, distance of each group to it
    * - 7
-     - W, S1, S2; extrinsic LLRs out (``LLR_LATENCY`` = 7)
+     - d(p)
    * - 8
-     - normalize W (it lies in [2**15, 2**19]), seed
-   * - 9, 10
-     - x·y0, S1·y0, S2·y0
+     - weights, pair sums, most likely point, least distance per bit value
+   * - 9
+     - W, S1, S2; extrinsic LLRs out (``LLR_LATENCY`` = 9)
+   * - 10
+     - C1, C2, normalize W, table lookup of r
    * - 11, 12
-     - times m17, shift, round
-   * - 13, 14
-     - mean², variance
-   * - 15
+     - C1·r, C2·r
+   * - 13
+     - shift and round offset and second moment
+   * - 14, 15
+     - offset², variance, mean
+   * - 16
      - s2 with floor, mean rounded to 2**12
+
+The pass constants are registered in ``mm`` with the first symbol, and the
+eight values k²·quad one cycle later, before their first use in stage 4.
 
 Cavity update
 ~~~~~~~~~~~~~
@@ -276,8 +297,8 @@ The clamp has a stage of its own, holding one 16-bit comparison and a
 multiplexer, so that a comparison against a floor register fits there later.
 The damping factor is registered in the unit, first used in stage 17.
 
-``MM_LATENCY`` is 15 + 18 = 33 cycles, from operands at the ``mm`` inputs to
-the cavity word at the ``cavity`` outputs. It leaves 7 of the specification's
+``MM_LATENCY`` is 16 + 18 = 34 cycles, from operands at the ``mm`` inputs to
+the cavity word at the ``cavity`` outputs. It leaves 6 of the specification's
 40 cycles for the prior and store reads and the forward-transform write.
 
 Ports
@@ -333,10 +354,10 @@ Verilator.
      - 12
    * - ``MM_LATENCY``
      - 38
-     - 33
+     - 34
    * - ``LLR_LATENCY``
      - none
-     - 7
+     - 9
    * - Scalar unit, average variance
      - none
      - 18 cycles
@@ -347,38 +368,64 @@ Verilator.
 The vectors reach the clamp on P ≤ 0 but never vnew < V_FLOOR, which a
 positive P cannot give with a floor of 1.
 
-Trial synthesis of each unit alone (SS, 678 ps, 20 ps uncertainty, 60 ps of
-port delay) gave the following, before placement. These figures are a first
-look and not closed timing.
+Synthesis
+~~~~~~~~~
+
+Each unit is synthesized alone with the team's synthesis script (see
+``tools/``) at SS and 678 ps, with 20 ps of uncertainty and 100 ps of input
+and output delay, since the caller registers both sides. The figures are
+estimates before placement. Run ``before`` is the first version of the units
+and run ``narrow-mm`` the present one, in which only ``mm`` has changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Run
      - Cells
      - Registers
      - Worst slack
-     - Worst path
+     - Budget (cells)
    * - ``ep_solve``
-     - 11,267
+     - before, narrow-mm
+     - 11,302
      - 1,650
-     - -96 ps
-     - input to the first g·M partial product
+     - -105 ps
+     - 4,000
    * - ``mm``
-     - 49,549
+     - before
+     - 52,338
      - 6,017
-     - -364 ps
-     - input to x·coef_x partial product, and tournament stage 4
+     - -285 ps
+     - 14,000 with ``cavity``
+   * - ``mm``
+     - narrow-mm
+     - 39,334
+     - 5,538
+     - -106 ps
+     - 14,000 with ``cavity``
    * - ``cavity``
-     - 21,812
+     - before, narrow-mm
+     - 21,952
      - 3,750
-     - -90 ps
-     - input to the mantissa of s2
+     - -54 ps
+     - 14,000 with ``mm``
    * - ``ep_scalar``
-     - 3,861
+     - before, narrow-mm
+     - 3,806
      - 572
-     - -31 ps
-     - vbar·mean term partial product
+     - -15 ps
+     - 3,000
 
-At ``LANES`` = 2 these units alone exceed the planned 62,000 cells of an
-engine, so their area is an open item together with the timing above.
+No unit meets its budget yet, and none closes 678 ps. The worst path of
+``mm`` is now the point metrics of stage 4. The worst paths of the other units
+run from an input port into the first multiplier (``ep_solve``, ``cavity``)
+and through the vbar·mean term product (``ep_scalar``). At ``LANES`` = 2 the
+units still exceed the planned 62,000 cells of an engine.
+
+End-to-end check. The model was run through four inner iterations of one
+outer iteration with an exact unitary DFT in place of the transform, M = 96,
+six random allocations of 256-QAM, gains uniform in 0.3 to 4.0 and noise
+at the given ratio of symbol energy to noise. The narrowed moment matching
+gave 8 bit errors in 4,608 bits at 26 dB (12 with the first version) and none
+at 30 dB (none before).
