@@ -1,0 +1,942 @@
+// Slot engine: memories, stage pairs and address generation of every pass.
+module xform #(
+  parameter int LANES = 2,
+  parameter int SLOT = 0,
+  parameter int SOLVE_LATENCY = 16,
+  parameter int MM_LATENCY = 38
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        pass_start,
+  input  eq_pkg::pass_kind_t          pass_kind,
+  input  logic [10:0]                 size_m,
+  output logic                        pass_done,
+  input  logic                        load_valid,
+  input  logic [63:0]                 load_data,
+  input  logic                        load_last,
+  output logic [LANES-1:0]            solve_valid,
+  output logic [LANES-1:0][31:0]      solve_tone,
+  output logic [LANES-1:0][63:0]      solve_obs,
+  input  logic [LANES-1:0]            solved_valid,
+  input  logic [LANES-1:0][31:0]      solved_tone,
+  output logic [LANES-1:0]            mm_valid,
+  output logic [LANES-1:0][31:0]      mm_sample,
+  output logic [LANES-1:0][63:0]      mm_cavity,
+  output logic                        prior_rd_en,
+  output logic [10:0]                 prior_rd_addr,
+  input  logic [LANES-1:0]            mm_ret_valid,
+  input  logic [LANES-1:0][63:0]      mm_ret_cavity,
+  input  logic [LANES-1:0][31:0]      mm_ret_llr,
+  output logic                        llr_valid,
+  output logic [63:0]                 llr_data,
+  output logic                        llr_last,
+  input  logic                        llr_ready
+);
+
+  import eq_pkg::*;
+  import xform_pkg::*;
+
+  // The schedules and the bank plan are built for two lanes.
+  if (LANES != 2) begin : g_lanes_check
+    $error("xform supports LANES = 2 only");
+  end
+
+  localparam int CAVITY_PAD = ((MM_LATENCY + 1) % 3 == 0) ? 1 : 0;
+
+  // HELPERS
+  // Exact for x below 768.
+  function automatic logic [9:0] div3(input logic [9:0] x);
+    return 10'((21'(x) * 21'd683) >> 11);
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [9:0] x);
+    logic [9:0] q;
+    q = div3(x);
+    return 2'(x - 10'(q * 3));
+  endfunction
+
+  function automatic logic [9:0] divide(input logic [9:0] x, input logic [5:0] y);
+    logic [9:0] rest;
+    logic [9:0] q;
+    rest = '0;
+    q = '0;
+    for (int i = 9; i >= 0; i--) begin
+      rest = {rest[8:0], x[i]};
+      if (rest >= 10'(y)) begin
+        rest = rest - 10'(y);
+        q[i] = 1'b1;
+      end
+    end
+    return q;
+  endfunction
+
+  // Transform index held at pair-local position d.
+  function automatic logic [4:0] reverse(input logic [4:0] d, input logic [2:0] ra, input logic [2:0] rb);
+    logic [4:0] q;
+    logic [4:0] r;
+    q = 5'(divide(10'(d), 6'(rb)));
+    r = d - q * 5'(rb);
+    return q + 5'(ra) * r;
+  endfunction
+
+  function automatic logic [1:0] sum3(input logic [3:0] x);
+    return mod3(10'(x));
+  endfunction
+
+  // RAM, region and address of transform-buffer word w in region r
+  function automatic logic [9:0] place(input logic [8:0] w, input logic r, input logic [1:0] k1,
+                                       input logic [1:0] k2, input logic [5:0] s, input logic [1:0] d);
+    logic [9:0] a;
+    logic [9:0] a_div;
+    logic [3:0] total;
+    a = div3(10'(w));
+    a_div = divide(a, s);
+    total = 4'(mod3(10'(w))) + 4'(k1) * 4'(mod3(a)) + 4'(k2) * 4'(mod3(a_div)) + 4'(d) * 4'(r);
+    return {sum3(total), r, a[6:0]};
+  endfunction
+
+  // PASS STATE
+  size_cfg_t   cfg;
+  pass_kind_t  kind;
+  logic [10:0] m;
+  logic [11:0] tick;
+  logic        running;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg     <= '0;
+      kind    <= PASS_LOAD;
+      m       <= '0;
+      tick    <= '0;
+      running <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        cfg     <= size_config(size_m);
+        kind    <= pass_kind;
+        m       <= size_m;
+        tick    <= '0;
+        running <= 1'b1;
+      end else begin
+        if (pass_done) begin
+          running <= 1'b0;
+        end
+        if (running) begin
+          tick <= tick + 12'd1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [9:0] tbuf_place(input logic [8:0] w, input logic r);
+    return place(w, r, cfg.bank_k1, cfg.bank_k2, cfg.bank_s, cfg.bank_d);
+  endfunction
+
+  // LLR words have their own bank function, kept off the reads of pass YFINAL.
+  function automatic logic [9:0] llr_place(input logic [8:0] w, input logic r);
+    return place(w, r, cfg.llr_k1, cfg.llr_k2, cfg.llr_s, 2'd0);
+  endfunction
+
+  logic is_x;
+  logic is_y;
+  logic is_yfinal;
+  logic is_fi;
+  logic is_load;
+  logic is_out;
+  assign is_x      = (kind == PASS_X);
+  assign is_y      = (kind == PASS_Y);
+  assign is_yfinal = (kind == PASS_YFINAL);
+  assign is_fi     = (kind == PASS_I) | (kind == PASS_F);
+  assign is_load   = (kind == PASS_LOAD);
+  assign is_out    = (kind == PASS_OUT);
+
+  // GEOMETRY
+  logic [4:0]  g1;
+  logic [4:0]  g2;
+  logic [4:0]  g3;
+  logic        three_pairs;
+  logic [2:0]  quarters;
+  logic [9:0]  span;            // G2 * G3, positions per first-pair step
+  logic [8:0]  span_words;
+  logic [7:0]  groups;          // groups of the last pair
+  logic [8:0]  pairs;
+  logic        lone;
+  logic [5:0]  pair_lat_1;
+  logic [5:0]  pair_lat_2;
+  logic [5:0]  pair_lat_3;
+  assign g1          = 5'(cfg.ra1 * cfg.rb1);
+  assign g2          = 5'(cfg.ra2 * cfg.rb2);
+  assign g3          = 5'(cfg.ra3 * cfg.rb3);
+  assign three_pairs = (cfg.ra2 != 3'd1);
+  assign quarters    = g3[4:2];
+  assign span        = 10'(g2) * 10'(g3);
+  assign span_words  = 9'(span >> 2);
+  assign groups      = 8'(g1 * g2);
+  assign pairs       = 9'((9'(groups) + 9'd1) >> 1);
+  assign lone        = groups[0];
+  localparam int PAIR_OVERHEAD = 2 * TWIDDLE_LATENCY + 2 * STAGE_LATENCY - 1;
+  assign pair_lat_1  = 6'(g1) + 6'(PAIR_OVERHEAD);
+  assign pair_lat_2  = 6'(g2) + 6'(PAIR_OVERHEAD);
+  assign pair_lat_3  = 6'(g3) + 6'(PAIR_OVERHEAD);
+
+  logic read_region;
+  logic write_region;
+  assign read_region  = is_fi | ((is_y | is_yfinal) & ~three_pairs);
+  assign write_region = ~read_region;
+
+  // OFFSETS
+  // Stream start ticks. The exponent stream starts at 0, the reads LEAD later,
+  // so that a twiddle meets its sample at the pair input.
+  logic [11:0] to_solve;
+  logic [11:0] ring_read;
+  logic [11:0] out_write;
+  logic [11:0] mm_offset;
+  logic [11:0] hold_offset;
+  logic [1:0]  out_pad;
+  assign to_solve    = 12'(READ_LATENCY + 1) + 12'(pair_lat_3);
+  assign ring_read   = to_solve + 12'(SOLVE_LATENCY) + 12'(2 * cfg.ring);
+  assign out_pad     = 2'(2'd2 - 2'(ring_read + 12'd6 + 12'(pair_lat_3)));
+  assign out_write   = ring_read + 12'd6 + 12'(pair_lat_3) + 12'(out_pad);
+  assign mm_offset   = 12'(READ_LATENCY) + 12'(pair_lat_1);
+  assign hold_offset = mm_offset + 12'(MM_LATENCY) + (is_y ? 12'(pair_lat_1) : 12'd0);
+
+  function automatic logic at(input logic [11:0] t, input logic [11:0] offset);
+    return t == offset;
+  endfunction
+
+  // SEQUENCERS
+  logic [4:0] limit0;
+  logic [2:0] limit1;
+  logic [8:0] limit2;
+
+  always_comb begin
+    limit0 = g3;
+    limit1 = 3'd1;
+    limit2 = pairs;
+    if (is_fi) begin
+      limit0 = g2;
+      limit1 = quarters;
+      limit2 = 9'(g1);
+    end else if (is_y | is_yfinal) begin
+      limit0 = g1;
+      limit1 = 3'd2;
+      limit2 = 9'(span_words);
+    end
+  end
+
+  localparam int STREAMS = 7;
+  localparam int S_E = 0;     // twiddle exponents
+  localparam int S_R = 1;     // main reads
+  localparam int S_W = 2;     // main writes
+  localparam int S_A = 3;     // X observation read, Y prior read
+  localparam int S_B = 4;     // X ring write, Y cavity read
+  localparam int S_C = 5;     // X ring read, Y cavity write
+  localparam int S_H = 6;     // Y hold
+
+  logic [11:0] offset [STREAMS];
+  logic        s_valid [STREAMS];
+  logic [4:0]  s_i0 [STREAMS];
+  logic [2:0]  s_i1 [STREAMS];
+  logic [8:0]  s_i2 [STREAMS];
+  logic [9:0]  s_step [STREAMS];
+  logic        s_last [STREAMS];
+
+  always_comb begin
+    offset[S_E] = 12'd0;
+    offset[S_R] = 12'(LEAD);
+    offset[S_W] = 12'(LEAD + READ_LATENCY) + 12'(pair_lat_2) + 12'(cfg.fi_pad);
+    offset[S_A] = 12'd4095;
+    offset[S_B] = 12'd4095;
+    offset[S_C] = 12'd4095;
+    offset[S_H] = 12'd4095;
+    if (is_x) begin
+      offset[S_W] = 12'(LEAD) + out_write;
+      offset[S_A] = 12'(LEAD) + to_solve - 12'd1;
+      offset[S_B] = 12'(LEAD) + to_solve + 12'(SOLVE_LATENCY);
+      offset[S_C] = 12'(LEAD) + ring_read;
+    end else if (is_y | is_yfinal) begin
+      offset[S_W] = 12'(LEAD) + hold_offset + (is_y ? 12'(cfg.y_pad) : 12'(cfg.yfinal_pad));
+      offset[S_A] = 12'(LEAD) + mm_offset - 12'(PRIOR_LATENCY + 1);
+      offset[S_B] = 12'(LEAD) + mm_offset - 12'd1;
+      offset[S_C] = is_y ? 12'(LEAD) + mm_offset + 12'(MM_LATENCY + CAVITY_PAD) : 12'd4095;
+      offset[S_H] = 12'(LEAD) + hold_offset;
+    end
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    xform_seq u_seq (
+      .clk    (clk),
+      .rst    (rst),
+      .start  (running & ~is_load & ~is_out & at(tick, offset[s])),
+      .limit0 (limit0),
+      .limit1 (limit1),
+      .limit2 (limit2),
+      .gap    (is_yfinal ? cfg.yfinal_gap : 5'd0),
+      .valid  (s_valid[s]),
+      .index0 (s_i0[s]),
+      .index1 (s_i1[s]),
+      .index2 (s_i2[s]),
+      .step   (s_step[s]),
+      .last   (s_last[s])
+    );
+  end
+
+  // Word of the current step of a stream: FI (f, q, j), X (l, -, pair),
+  // Y (l, half, quad). X lanes give the word of group 2*pair + lane.
+  function automatic logic [8:0] fi_word(input logic [4:0] f, input logic [2:0] q, input logic [8:0] j);
+    return 9'(j * span_words) + 9'(f * quarters) + 9'(q);
+  endfunction
+
+  function automatic logic [8:0] x_word(input logic [8:0] pair, input logic lane, input logic [2:0] quarter);
+    return 9'({pair, lane} * quarters) + 9'(quarter);
+  endfunction
+
+  function automatic logic [8:0] y_word(input logic [4:0] l, input logic [8:0] quad);
+    return 9'(l * span_words) + quad;
+  endfunction
+
+  // TWIDDLE EXPONENTS
+  logic [10:0] exponent [4];
+  logic        exponent_inverse;
+  logic [31:0] generated [4];
+  logic [31:0] scale_twiddle;
+  assign scale_twiddle    = {cfg.scale, 16'd0};
+  assign exponent_inverse = (kind == PASS_I) | is_y | is_yfinal;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [4:0] l;
+      logic [8:0] g;
+      logic [9:0] j;
+      logic [4:0] f;
+      logic [9:0] group;
+      l = '0;
+      g = '0;
+      j = '0;
+      f = '0;
+      group = '0;
+      exponent[s] = '0;
+      if (is_fi) begin
+        l = 5'(s_i1[S_E] * 4 + 3'(s));
+        if (kind == PASS_F) begin
+          exponent[s] = 11'(reverse(5'(s_i2[S_E]), cfg.ra1, cfg.rb1) * (11'(s_i0[S_E]) * 11'(g3) + 11'(l)));
+        end else begin
+          exponent[s] = 11'(11'(g1) * 11'(reverse(s_i0[S_E], cfg.ra2, cfg.rb2)) * 11'(l));
+        end
+      end else if (is_x) begin
+        g = {s_i2[S_E][7:0], 1'(s & 1)};
+        j = divide(10'(g), 6'(g2));
+        f = 5'(10'(g) - j * 10'(g2));
+        if (three_pairs) begin
+          exponent[s] = 11'(11'(g1) * 11'(reverse(f, cfg.ra2, cfg.rb2)) * 11'(s_i0[S_E]));
+        end else begin
+          exponent[s] = 11'(reverse(5'(j), cfg.ra1, cfg.rb1) * s_i0[S_E]);
+        end
+      end else begin
+        group = {s_i2[S_E][7:0], s_i1[S_E][0], 1'(s & 1)};
+        exponent[s] = 11'(group * 10'(reverse(s_i0[S_E], cfg.ra1, cfg.rb1)));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_twiddle
+    xform_twiddle u_twiddle (
+      .clk        (clk),
+      .exponent   (exponent[s]),
+      .angle_step (cfg.angle_step),
+      .inverse    (exponent_inverse),
+      .twiddle    (generated[s])
+    );
+  end
+
+  // MEMORIES
+  logic         tb_ce [3];
+  logic         tb_we [3];
+  logic [7:0]   tb_addr [3];
+  logic [127:0] tb_wd [3];
+  logic [127:0] tb_rd [3];
+  logic         obs_ce [3];
+  logic         obs_we [3];
+  logic [7:0]   obs_addr [3];
+  logic [127:0] obs_wd [3];
+  logic [127:0] obs_rd [3];
+  logic         cav_ce [3];
+  logic         cav_we [3];
+  logic [7:0]   cav_addr [3];
+  logic [127:0] cav_wd [3];
+  logic [127:0] cav_rd [3];
+
+  sram_256x128 u_tbuf0 (.clk(clk), .ce_in(tb_ce[0]), .we_in(tb_we[0]), .addr_in(tb_addr[0]), .wd_in(tb_wd[0]), .rd_out(tb_rd[0]));
+  sram_256x128 u_tbuf1 (.clk(clk), .ce_in(tb_ce[1]), .we_in(tb_we[1]), .addr_in(tb_addr[1]), .wd_in(tb_wd[1]), .rd_out(tb_rd[1]));
+  sram_256x128 u_tbuf2 (.clk(clk), .ce_in(tb_ce[2]), .we_in(tb_we[2]), .addr_in(tb_addr[2]), .wd_in(tb_wd[2]), .rd_out(tb_rd[2]));
+  sram_256x128 u_obs0 (.clk(clk), .ce_in(obs_ce[0]), .we_in(obs_we[0]), .addr_in(obs_addr[0]), .wd_in(obs_wd[0]), .rd_out(obs_rd[0]));
+  sram_256x128 u_obs1 (.clk(clk), .ce_in(obs_ce[1]), .we_in(obs_we[1]), .addr_in(obs_addr[1]), .wd_in(obs_wd[1]), .rd_out(obs_rd[1]));
+  sram_256x128 u_obs2 (.clk(clk), .ce_in(obs_ce[2]), .we_in(obs_we[2]), .addr_in(obs_addr[2]), .wd_in(obs_wd[2]), .rd_out(obs_rd[2]));
+  sram_256x128 u_cav0 (.clk(clk), .ce_in(cav_ce[0]), .we_in(cav_we[0]), .addr_in(cav_addr[0]), .wd_in(cav_wd[0]), .rd_out(cav_rd[0]));
+  sram_256x128 u_cav1 (.clk(clk), .ce_in(cav_ce[1]), .we_in(cav_we[1]), .addr_in(cav_addr[1]), .wd_in(cav_wd[1]), .rd_out(cav_rd[1]));
+  sram_256x128 u_cav2 (.clk(clk), .ce_in(cav_ce[2]), .we_in(cav_we[2]), .addr_in(cav_addr[2]), .wd_in(cav_wd[2]), .rd_out(cav_rd[2]));
+
+  // Transform-buffer requests: reads 0 and 1, ring read, writes 0 and 1,
+  // ring write. The bank plan keeps them on different RAMs.
+  localparam int CHANNELS = 6;
+  localparam int C_READ0 = 0;
+  localparam int C_READ1 = 1;
+  localparam int C_RING_READ = 2;
+  localparam int C_WRITE0 = 3;
+  localparam int C_WRITE1 = 4;
+  localparam int C_RING_WRITE = 5;
+
+  logic         req_valid [CHANNELS];
+  logic [9:0]   req_place [CHANNELS];    // RAM, region, address
+  logic [127:0] req_data [CHANNELS];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      tb_ce[b]   = 1'b0;
+      tb_we[b]   = 1'b0;
+      tb_addr[b] = '0;
+      tb_wd[b]   = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (req_valid[c] && req_place[c][9:8] == 2'(b)) begin
+          tb_ce[b]   = 1'b1;
+          tb_we[b]   = (c >= C_WRITE0);
+          tb_addr[b] = req_place[c][7:0];
+          tb_wd[b]   = req_data[c];
+        end
+      end
+    end
+  end
+
+  // Two requests on one RAM would lose one of them.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      int count;
+      count = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (req_valid[c] && req_place[c][9:8] == 2'(b)) begin
+          count++;
+        end
+      end
+      assert (rst || count <= 1) else $error("transform buffer %0d: %0d accesses in one cycle", b, count);
+    end
+  end
+
+  logic [1:0]   read_bank [3];
+  logic         read_issued [3];
+  logic [127:0] read_word [3];       // word registers of the read channels
+
+  always_ff @(posedge clk) begin
+    read_bank[0]   <= req_place[C_READ0][9:8];
+    read_bank[1]   <= req_place[C_READ1][9:8];
+    read_bank[2]   <= req_place[C_RING_READ][9:8];
+    read_issued[0] <= req_valid[C_READ0];
+    read_issued[1] <= req_valid[C_READ1];
+    read_issued[2] <= req_valid[C_RING_READ];
+    for (int c = 0; c < 3; c++) begin
+      if (read_issued[c]) begin
+        read_word[c] <= tb_rd[read_bank[c]];
+      end
+    end
+  end
+
+  // STEP DELAYS
+  // Step information of the reads, delayed to the word registers.
+  logic       r_valid_d [4];
+  logic [4:0] r_i0_d [4];
+  logic [2:0] r_i1_d [4];
+  logic [8:0] r_i2_d [4];
+  logic       c_valid_d [4];
+  logic [4:0] c_i0_d [4];
+  logic [8:0] c_i2_d [4];
+
+  always_ff @(posedge clk) begin
+    r_valid_d[0] <= s_valid[S_R];
+    r_i0_d[0]    <= s_i0[S_R];
+    r_i1_d[0]    <= s_i1[S_R];
+    r_i2_d[0]    <= s_i2[S_R];
+    c_valid_d[0] <= s_valid[S_C];
+    c_i0_d[0]    <= s_i0[S_C];
+    c_i2_d[0]    <= s_i2[S_C];
+    for (int d = 1; d < 4; d++) begin
+      r_valid_d[d] <= r_valid_d[d-1];
+      r_i0_d[d]    <= r_i0_d[d-1];
+      r_i1_d[d]    <= r_i1_d[d-1];
+      r_i2_d[d]    <= r_i2_d[d-1];
+      c_valid_d[d] <= c_valid_d[d-1];
+      c_i0_d[d]    <= c_i0_d[d-1];
+      c_i2_d[d]    <= c_i2_d[d-1];
+    end
+  end
+
+  // PAIR UNITS
+  logic [2:0]  pair_ra;
+  logic [2:0]  pair_rb;
+  logic        pair_shift_a;
+  logic        pair_shift_b;
+  logic        in_valid [2][2];
+  logic [31:0] in_sample [2][2];
+  logic [31:0] in_twiddle [2][2];
+  logic        out_valid [2][2];
+  logic [31:0] out_sample [2][2];
+  logic        pair_inverse [2];
+
+  always_comb begin
+    pair_ra      = cfg.ra3;
+    pair_rb      = cfg.rb3;
+    pair_shift_a = cfg.shifts[1];
+    pair_shift_b = cfg.shifts[0];
+    if (is_fi) begin
+      pair_ra      = cfg.ra2;
+      pair_rb      = cfg.rb2;
+      pair_shift_a = cfg.shifts[3];
+      pair_shift_b = cfg.shifts[2];
+    end else if (is_y | is_yfinal) begin
+      pair_ra      = cfg.ra1;
+      pair_rb      = cfg.rb1;
+      pair_shift_a = cfg.shifts[5];
+      pair_shift_b = cfg.shifts[4];
+    end
+    pair_inverse[0] = (kind == PASS_I) | is_y | is_yfinal;
+    pair_inverse[1] = (kind == PASS_I) | is_x;
+  end
+
+  logic ring_lone;
+  logic last_pair_lone;
+  assign last_pair_lone = lone & (c_i2_d[2] == pairs - 9'd1);
+  assign ring_lone      = last_pair_lone;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        in_valid[p][lane]   = 1'b0;
+        in_sample[p][lane]  = '0;
+        in_twiddle[p][lane] = generated[2 * p + lane];
+        if (is_fi) begin
+          in_valid[p][lane]  = r_valid_d[1];
+          in_sample[p][lane] = read_word[0][64 * p + 32 * lane +: 32];
+        end else if (is_x) begin
+          if (p == 0) begin
+            in_valid[p][lane]  = r_valid_d[1] & ~(lane == 1 && lone && r_i2_d[1] == pairs - 9'd1);
+            in_sample[p][lane] = read_word[lane][32 * 32'(r_i0_d[1][1:0]) +: 32];
+          end else begin
+            in_valid[p][lane]   = c_valid_d[2] & ~(lane == 1 && ring_lone);
+            in_sample[p][lane]  = read_word[2][64 * 32'(c_i0_d[2][0]) + 32 * lane +: 32];
+            in_twiddle[p][lane] = scale_twiddle;
+          end
+        end else if (is_y | is_yfinal) begin
+          if (p == 0) begin
+            in_valid[p][lane]  = r_valid_d[1];
+            in_sample[p][lane] = read_word[0][64 * 32'(r_i1_d[1][0]) + 32 * lane +: 32];
+          end else begin
+            in_valid[p][lane]   = is_y & mm_ret_valid[lane];
+            in_sample[p][lane]  = mm_ret_cavity[lane][31:0];
+            in_twiddle[p][lane] = scale_twiddle;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      xform_pair u_pair (
+        .clk        (clk),
+        .rst        (rst | pass_start),
+        .ra         (pair_ra),
+        .rb         (pair_rb),
+        .shift_a    (pair_shift_a),
+        .shift_b    (pair_shift_b),
+        .inverse    (pair_inverse[p]),
+        .in_valid   (in_valid[p][lane]),
+        .in_sample  (in_sample[p][lane]),
+        .in_twiddle (in_twiddle[p][lane]),
+        .out_valid  (out_valid[p][lane]),
+        .out_sample (out_sample[p][lane])
+      );
+    end
+  end
+
+  // PASS X: SOLVE AND RING
+  logic [1:0]  obs_bank_d;
+  logic [31:0] solved_even [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      solve_valid[lane] <= is_x & out_valid[0][lane];
+      solve_tone[lane]  <= out_sample[0][lane];
+      solved_even[lane] <= solved_valid[lane] ? solved_tone[lane] : 32'd0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      solve_obs[lane] = obs_rd[obs_bank_d][64 * lane +: 64];
+    end
+  end
+
+  function automatic logic [9:0] ring_place(input logic [8:0] pair, input logic [4:0] l, input logic alone);
+    logic [4:0] k;
+    k = l >> 1;
+    if (alone) begin
+      return tbuf_place(x_word(pair, 1'b0, 3'(k >> 1)), k[0]);
+    end
+    return tbuf_place(x_word(pair, k[0], 3'(k >> 1)), 1'b0);
+  endfunction
+
+  logic ring_write_lone;
+  logic ring_read_lone;
+  assign ring_write_lone = lone & (s_i2[S_B] == pairs - 9'd1);
+  assign ring_read_lone  = lone & (s_i2[S_C] == pairs - 9'd1);
+
+  // PASS X: OUTPUT WORDS
+  logic [31:0] history [2][7];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      history[lane][0] <= out_sample[1][lane];
+      for (int d = 1; d < 7; d++) begin
+        history[lane][d] <= history[lane][d-1];
+      end
+    end
+  end
+
+  // Sample s of a quarter left the pair 3 + out_pad - s cycles before its write.
+  function automatic logic [127:0] out_word(input logic lane);
+    logic [127:0] w;
+    for (int s = 0; s < 4; s++) begin
+      int age;
+      age = 3 + 32'(out_pad) - s;
+      w[32 * s +: 32] = (age == 0) ? out_sample[1][lane] : history[lane][age - 1];
+    end
+    return w;
+  endfunction
+
+  // PASS Y: HOLD, DELAY AND MOMENT MATCHING
+  logic [63:0] hold [16];
+  logic [63:0] result;
+  logic [63:0] result_delay [8];
+  logic [2:0]  result_tap;
+  assign result     = is_y ? {out_sample[1][1], out_sample[1][0]} : {mm_ret_llr[1], mm_ret_llr[0]};
+  assign result_tap = is_y ? 3'(cfg.y_pad) : 3'(cfg.yfinal_pad);
+
+  always_ff @(posedge clk) begin
+    result_delay[0] <= result;
+    for (int d = 1; d < 8; d++) begin
+      result_delay[d] <= result_delay[d-1];
+    end
+    if (s_valid[S_H] && s_i1[S_H] == 3'd0) begin
+      hold[s_i0[S_H][3:0]] <= result;
+    end
+  end
+
+  logic [63:0] result_late;
+  assign result_late = (result_tap == 3'd0) ? result : result_delay[result_tap - 3'd1];
+
+  logic [1:0]  cav_bank_d;
+  logic [63:0] cavity_return [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      cavity_return[lane] <= mm_ret_cavity[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      mm_valid[lane]  = (is_y | is_yfinal) & out_valid[0][lane];
+      mm_sample[lane] = out_sample[0][lane];
+      mm_cavity[lane] = cav_rd[cav_bank_d][64 * lane +: 64];
+    end
+  end
+
+  logic [10:0] symbol;
+  assign symbol = 11'(s_i0[S_A] * span) + 11'(4 * s_i2[S_A]) + 11'(2 * s_i1[S_A]);
+
+  always_ff @(posedge clk) begin
+    prior_rd_en   <= s_valid[S_A] & (is_y | is_yfinal);
+    prior_rd_addr <= 11'(1024 * SLOT) + (symbol >> 1);
+  end
+
+  // LOAD
+  logic [2:0]  digit [6];
+  logic [2:0]  radix [6];
+  logic        tone_valid;
+  logic        tone_last;
+  logic [63:0] tone_data;
+  logic [9:0]  tone_index;
+  logic        tone_lane;
+  logic        merge_valid;
+  logic        merge_last;
+  logic        merge_lane;
+  logic [63:0] merge_data;
+  logic [9:0]  merge_index;
+  logic        tones_done;
+  logic [9:0]  fill;
+  logic        fill_done;
+  logic        load_done_sent;
+  assign radix = '{cfg.ra1, cfg.rb1, cfg.ra2, cfg.rb2, cfg.ra3, cfg.rb3};
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      for (int d = 0; d < 6; d++) begin
+        digit[d] <= '0;
+      end
+      tone_valid <= 1'b0;
+      tone_last  <= 1'b0;
+    end else begin
+      tone_valid <= is_load & load_valid;
+      tone_last  <= load_last;
+      tone_data  <= load_data;
+      if (is_load & load_valid) begin
+        logic carry;
+        carry = 1'b1;
+        for (int d = 0; d < 6; d++) begin
+          if (carry) begin
+            if (digit[d] == radix[d] - 3'd1) begin
+              digit[d] <= '0;
+            end else begin
+              digit[d] <= digit[d] + 3'd1;
+              carry = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Observation word of the tone held in the digit registers one cycle ago.
+  logic [2:0] digit_d [6];
+
+  always_ff @(posedge clk) begin
+    if (is_load & load_valid) begin
+      digit_d <= digit;
+    end
+  end
+
+  always_comb begin
+    logic [9:0] j;
+    logic [9:0] f;
+    logic [9:0] l;
+    logic [9:0] g;
+    j = 10'(digit_d[0] * cfg.rb1) + 10'(digit_d[1]);
+    f = 10'(digit_d[2] * cfg.rb2) + 10'(digit_d[3]);
+    l = 10'(digit_d[4] * cfg.rb3) + 10'(digit_d[5]);
+    g = j * 10'(g2) + f;
+    tone_index = 10'((g >> 1) * 10'(g3)) + l;
+    tone_lane  = g[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      merge_valid    <= 1'b0;
+      merge_last     <= 1'b0;
+      tones_done     <= 1'b0;
+      fill           <= '0;
+      fill_done      <= 1'b0;
+      load_done_sent <= 1'b0;
+    end else begin
+      merge_valid <= tone_valid;
+      merge_last  <= tone_valid & tone_last;
+      merge_lane  <= tone_lane;
+      merge_data  <= tone_data;
+      merge_index <= tone_index;
+      if (merge_valid && merge_last) begin
+        tones_done <= 1'b1;
+      end
+      if (is_load && running && !fill_done) begin
+        fill <= fill + 10'd1;
+        if (fill == 10'(m >> 1) - 10'd1) begin
+          fill_done <= 1'b1;
+        end
+      end
+      if (pass_done) begin
+        load_done_sent <= 1'b1;
+      end
+    end
+  end
+
+  logic fill_tbuf;
+  assign fill_tbuf = is_load & running & ~fill_done & (fill < 10'(m >> 2));
+
+  // OBSERVATION AND CAVITY PORTS
+  logic [1:0]   obs_bank_now;
+  logic [9:0]   obs_index;
+  logic [127:0] merged;
+  assign obs_index = s_step[S_A];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      obs_ce[b]   = 1'b0;
+      obs_we[b]   = 1'b0;
+      obs_addr[b] = '0;
+      obs_wd[b]   = '0;
+      cav_ce[b]   = 1'b0;
+      cav_we[b]   = 1'b0;
+      cav_addr[b] = '0;
+      cav_wd[b]   = '0;
+    end
+    obs_bank_now = mod3(obs_index);
+    if (is_x && s_valid[S_A]) begin
+      obs_ce[obs_bank_now]   = 1'b1;
+      obs_addr[obs_bank_now] = 8'(div3(obs_index));
+    end
+    if (tone_valid) begin
+      obs_ce[mod3(tone_index)]   = 1'b1;
+      obs_addr[mod3(tone_index)] = 8'(div3(tone_index));
+    end
+    merged = obs_rd[mod3(merge_index)];
+    merged[64 * 32'(merge_lane) +: 64] = merge_data;
+    if (merge_valid) begin
+      obs_ce[mod3(merge_index)]   = 1'b1;
+      obs_we[mod3(merge_index)]   = 1'b1;
+      obs_addr[mod3(merge_index)] = 8'(div3(merge_index));
+      obs_wd[mod3(merge_index)]   = merged;
+    end
+    if ((is_y | is_yfinal) && s_valid[S_B]) begin
+      cav_ce[mod3(s_step[S_B])]   = 1'b1;
+      cav_addr[mod3(s_step[S_B])] = 8'(div3(s_step[S_B]));
+    end
+    if (is_y && s_valid[S_C]) begin
+      cav_ce[mod3(s_step[S_C])]   = 1'b1;
+      cav_we[mod3(s_step[S_C])]   = 1'b1;
+      cav_addr[mod3(s_step[S_C])] = 8'(div3(s_step[S_C]));
+      cav_wd[mod3(s_step[S_C])]   = (CAVITY_PAD != 0) ? {cavity_return[1], cavity_return[0]}
+                                               : {mm_ret_cavity[1], mm_ret_cavity[0]};
+    end
+    if (is_load && running && !fill_done) begin
+      cav_ce[mod3(fill)]   = 1'b1;
+      cav_we[mod3(fill)]   = 1'b1;
+      cav_addr[mod3(fill)] = 8'(div3(fill));
+      cav_wd[mod3(fill)]   = {16'd0, V0, 32'd0, 16'd0, V0, 32'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    obs_bank_d <= obs_bank_now;
+    cav_bank_d <= mod3(s_step[S_B]);
+  end
+
+  // OUTPUT PASS
+  typedef enum logic [2:0] {OUT_IDLE, OUT_READ, OUT_WAIT, OUT_TAKE, OUT_LOW, OUT_HIGH} out_state_t;
+  out_state_t   out_state;
+  logic [8:0]   out_index;
+  logic [127:0] out_buffer;
+  logic         out_done;
+
+  always_ff @(posedge clk) begin
+    out_done <= 1'b0;
+    if (rst) begin
+      out_state <= OUT_IDLE;
+      out_index <= '0;
+    end else if (pass_start && pass_kind == PASS_OUT) begin
+      out_state <= OUT_READ;
+      out_index <= '0;
+    end else begin
+      case (out_state)
+        OUT_READ: out_state <= OUT_WAIT;
+        OUT_WAIT: out_state <= OUT_TAKE;
+        OUT_TAKE: begin
+          out_buffer <= read_word[0];
+          out_state  <= OUT_LOW;
+        end
+        OUT_LOW: begin
+          if (llr_ready) begin
+            out_state <= OUT_HIGH;
+          end
+        end
+        OUT_HIGH: begin
+          if (llr_ready) begin
+            if (out_index == 9'(m >> 2) - 9'd1) begin
+              out_state <= OUT_IDLE;
+              out_done  <= 1'b1;
+            end else begin
+              out_index <= out_index + 9'd1;
+              out_state <= OUT_READ;
+            end
+          end
+        end
+        default: out_state <= OUT_IDLE;
+      endcase
+    end
+  end
+
+  assign llr_valid = (out_state == OUT_LOW) | (out_state == OUT_HIGH);
+  assign llr_data  = (out_state == OUT_HIGH) ? out_buffer[127:64] : out_buffer[63:0];
+  assign llr_last  = (out_state == OUT_HIGH) & (out_index == 9'(m >> 2) - 9'd1);
+
+  // PASS F AND I: WRITE DELAY
+  logic [127:0] fi_delay [3];
+
+  always_ff @(posedge clk) begin
+    fi_delay[0] <= {out_sample[1][1], out_sample[1][0], out_sample[0][1], out_sample[0][0]};
+    fi_delay[1] <= fi_delay[0];
+    fi_delay[2] <= fi_delay[1];
+  end
+
+  // TRANSFORM-BUFFER REQUESTS
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_valid[c] = 1'b0;
+      req_place[c] = '0;
+      req_data[c]  = '0;
+    end
+
+    if (is_fi) begin
+      req_valid[C_READ0]  = s_valid[S_R];
+      req_place[C_READ0]  = tbuf_place(fi_word(s_i0[S_R], s_i1[S_R], s_i2[S_R]), read_region);
+      req_valid[C_WRITE0] = s_valid[S_W];
+      req_place[C_WRITE0] = tbuf_place(fi_word(s_i0[S_W], s_i1[S_W], s_i2[S_W]), write_region);
+      req_data[C_WRITE0]  = (cfg.fi_pad == 2'd0) ? {out_sample[1][1], out_sample[1][0], out_sample[0][1], out_sample[0][0]}
+                                                 : fi_delay[cfg.fi_pad - 2'd1];
+    end
+
+    if (is_x) begin
+      req_valid[C_READ0]      = s_valid[S_R] & (s_i0[S_R][1:0] == 2'd0);
+      req_place[C_READ0]      = tbuf_place(x_word(s_i2[S_R], 1'b0, s_i0[S_R][4:2]), 1'b0);
+      req_valid[C_READ1]      = req_valid[C_READ0] & ~(lone & s_i2[S_R] == pairs - 9'd1);
+      req_place[C_READ1]      = tbuf_place(x_word(s_i2[S_R], 1'b1, s_i0[S_R][4:2]), 1'b0);
+      req_valid[C_RING_WRITE] = s_valid[S_B] & s_i0[S_B][0] & solved_valid[0];
+      req_place[C_RING_WRITE] = ring_place(s_i2[S_B], s_i0[S_B], ring_write_lone);
+      req_data[C_RING_WRITE]  = {solved_valid[1] ? solved_tone[1] : 32'd0, solved_tone[0],
+                                 solved_even[1], solved_even[0]};
+      req_valid[C_RING_READ]  = s_valid[S_C] & s_i0[S_C][0];
+      req_place[C_RING_READ]  = ring_place(s_i2[S_C], s_i0[S_C], ring_read_lone);
+      req_valid[C_WRITE0]     = s_valid[S_W] & (s_i0[S_W][1:0] == 2'd0);
+      req_place[C_WRITE0]     = tbuf_place(x_word(s_i2[S_W], 1'b0, s_i0[S_W][4:2]), 1'b1);
+      req_data[C_WRITE0]      = out_word(1'b0);
+      req_valid[C_WRITE1]     = req_valid[C_WRITE0] & ~(lone & s_i2[S_W] == pairs - 9'd1);
+      req_place[C_WRITE1]     = tbuf_place(x_word(s_i2[S_W], 1'b1, s_i0[S_W][4:2]), 1'b1);
+      req_data[C_WRITE1]      = out_word(1'b1);
+    end
+
+    if (is_y | is_yfinal) begin
+      req_valid[C_READ0]  = s_valid[S_R];
+      req_place[C_READ0]  = tbuf_place(y_word(s_i0[S_R], s_i2[S_R]), read_region);
+      req_valid[C_WRITE0] = s_valid[S_W] & (s_i1[S_W] == 3'd1);
+      req_place[C_WRITE0] = is_y ? tbuf_place(y_word(s_i0[S_W], s_i2[S_W]), write_region)
+                                 : llr_place(y_word(s_i0[S_W], s_i2[S_W]), write_region);
+      req_data[C_WRITE0]  = {result_late, hold[s_i0[S_W][3:0]]};
+    end
+
+    if (is_load && fill_tbuf) begin
+      req_valid[C_WRITE0] = 1'b1;
+      req_place[C_WRITE0] = tbuf_place(9'(fill), 1'b0);
+    end
+
+    if (is_out && out_state == OUT_READ) begin
+      req_valid[C_READ0] = 1'b1;
+      req_place[C_READ0] = llr_place(out_index, three_pairs);
+    end
+  end
+
+  // PASS END
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_done <= 1'b0;
+    end else begin
+      pass_done <= (s_last[S_W] & ((is_x | is_fi | is_y) | (is_yfinal)))
+                 | out_done
+                 | (is_load & running & tones_done & fill_done & ~load_done_sent & ~pass_done);
+    end
+  end
+
+endmodule

@@ -1,0 +1,116 @@
+// One lane of a stage pair: input twiddle, two radix stages, pair twiddle.
+module xform_pair (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [2:0]  ra,
+  input  logic [2:0]  rb,
+  input  logic        shift_a,
+  input  logic        shift_b,
+  input  logic        inverse,
+  input  logic        in_valid,
+  input  logic [31:0] in_sample,
+  input  logic [31:0] in_twiddle,
+  output logic        out_valid,
+  output logic [31:0] out_sample
+);
+
+  import xform_pkg::*;
+
+  // INPUT TWIDDLE
+  logic        turned_valid;
+  logic [31:0] turned;
+
+  xform_cmul u_input_twiddle (
+    .clk        (clk),
+    .in_valid   (in_valid),
+    .in_sample  (in_sample),
+    .in_twiddle (in_twiddle),
+    .out_valid  (turned_valid),
+    .out_sample (turned)
+  );
+
+  // STAGES
+  // The forward pair runs the interleaved stage first, the inverse pair last.
+  logic        a_in_valid;
+  logic [31:0] a_in;
+  logic        a_out_valid;
+  logic [31:0] a_out;
+  logic        b_in_valid;
+  logic [31:0] b_in;
+  logic        b_out_valid;
+  logic [31:0] b_out;
+  logic        mid_in_valid;
+  logic [31:0] mid_in;
+  logic        mid_out_valid;
+  logic [31:0] mid_out;
+
+  assign a_in_valid   = inverse ? mid_out_valid : turned_valid;
+  assign a_in         = inverse ? mid_out : turned;
+  assign b_in_valid   = inverse ? turned_valid : mid_out_valid;
+  assign b_in         = inverse ? turned : mid_out;
+  assign mid_in_valid = inverse ? b_out_valid : a_out_valid;
+  assign mid_in       = inverse ? b_out : a_out;
+  assign out_valid    = inverse ? a_out_valid : b_out_valid;
+  assign out_sample   = inverse ? a_out : b_out;
+
+  radix_stage #(.COLUMNS(5)) u_stage_a (
+    .clk        (clk),
+    .rst        (rst),
+    .radix      (ra),
+    .columns    (rb),
+    .shift      (shift_a),
+    .inverse    (inverse),
+    .in_valid   (a_in_valid),
+    .in_sample  (a_in),
+    .out_valid  (a_out_valid),
+    .out_sample (a_out)
+  );
+
+  radix_stage #(.COLUMNS(1)) u_stage_b (
+    .clk        (clk),
+    .rst        (rst),
+    .radix      (rb),
+    .columns    (3'd1),
+    .shift      (shift_b),
+    .inverse    (inverse),
+    .in_valid   (b_in_valid),
+    .in_sample  (b_in),
+    .out_valid  (b_out_valid),
+    .out_sample (b_out)
+  );
+
+  // PAIR TWIDDLE
+  // W_G^(ka*b), ka the outer and b the inner index of the first stage's output
+  logic [2:0]  outer;
+  logic [2:0]  inner;
+  logic [4:0]  pair_size;
+  logic [31:0] root;
+  logic [31:0] pair_root;
+  assign pair_size = 5'(ra * rb);
+  assign root      = pair_twiddle(pair_size, 5'(outer * inner));
+  assign pair_root = inverse ? {root[31:16], -root[15:0]} : root;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outer <= '0;
+      inner <= '0;
+    end else if (mid_in_valid) begin
+      if (inner == rb - 3'd1) begin
+        inner <= '0;
+        outer <= (outer == ra - 3'd1) ? 3'd0 : outer + 3'd1;
+      end else begin
+        inner <= inner + 3'd1;
+      end
+    end
+  end
+
+  xform_cmul u_pair_twiddle (
+    .clk        (clk),
+    .in_valid   (mid_in_valid),
+    .in_sample  (mid_in),
+    .in_twiddle (pair_root),
+    .out_valid  (mid_out_valid),
+    .out_sample (mid_out)
+  );
+
+endmodule
