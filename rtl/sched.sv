@@ -1,0 +1,395 @@
+// Slot sequencing, shared-pipeline grants and inner-iteration timing.
+module sched
+  import eq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // COMMANDS
+  input  logic                   cmd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]            cmd_data,       // bits 44:33 reserved
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // SLOT ENGINES
+  output logic [1:0]             pass_start,
+  output pass_kind_t [1:0]       pass_kind,
+  output logic [1:0][10:0]       size_m,
+  input  logic [1:0]             pass_done,
+  output logic [1:0]             loading,
+  output logic [1:0]             priors_on,      // outer iteration above 0
+  output logic [1:0][15:0]       noise_var,
+  output logic [1:0][15:0]       damping_slot,
+
+  // SCALAR UNITS
+  output logic [1:0]             scalar_start,
+  output logic [1:0]             scalar_after_y, // sums of a pass Y, else of a pass X
+  input  logic [1:0]             scalar_done,
+
+  // GRANTS
+  output logic                   solve_held,
+  output logic                   solve_slot,
+  output logic                   mm_held,
+  output logic                   mm_slot,
+  output logic                   out_held,
+  output logic                   out_slot,
+  input  logic                   llr_drained,
+
+  // STATUS
+  input  logic [15:0]            damping,
+  output logic [1:0]             slot_busy,
+  output logic [1:0]             slot_wait,
+  output logic [1:0][2:0]        slot_state,
+  output logic [1:0]             iter_valid,
+  output logic [1:0][23:0]       iter_cycles
+);
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_LOAD,
+    PHASE_PEND,   // next pass chosen, waiting for its grant or the scalar unit
+    PHASE_RUN,
+    PHASE_WAIT    // LLR set sent, waiting for priors
+  } phase_t;
+
+  localparam logic [1:0] CMD_START  = 2'd0;
+  localparam logic [1:0] CMD_PRIORS = 2'd1;
+  localparam logic [23:0] CYCLES_MAX = '1;
+
+  // Sizes whose transform has a middle stage pair, hence passes I and F
+  function automatic logic three_pairs_of(input logic [10:0] m);
+    case (m)
+      11'd216, 11'd288, 11'd324, 11'd360, 11'd384, 11'd432, 11'd480, 11'd540,
+      11'd576, 11'd600, 11'd648, 11'd720, 11'd768, 11'd864, 11'd900, 11'd960,
+      11'd972, 11'd1080, 11'd1152, 11'd1200, 11'd1296, 11'd1440, 11'd1500,
+      11'd1536:
+        three_pairs_of = 1'b1;
+      default:
+        three_pairs_of = 1'b0;
+    endcase
+  endfunction
+
+  // SLOT REGISTERS
+  phase_t [1:0]      phase;
+  pass_kind_t [1:0]  next_kind;
+  logic [1:0]        three_pairs;
+  logic [1:0][2:0]   inner_last;
+  logic [1:0][2:0]   outer_last;
+  logic [1:0][2:0]   inner_index;
+  logic [1:0][2:0]   outer_index;
+  logic [1:0]        repeat_y;
+  logic [1:0]        scalar_busy;
+  logic [1:0]        out_done_seen;
+  logic [1:0]        measuring;
+  logic [1:0][23:0]  cycle_count;
+  logic              slot0_first;
+
+  // COMMAND DECODE
+  logic [1:0] start_cmd;
+  logic [1:0] priors_cmd;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      start_cmd[s] = cmd_valid && cmd_data[47:46] == CMD_START && cmd_data[45] == 1'(s);
+      priors_cmd[s] = cmd_valid && cmd_data[47:46] == CMD_PRIORS && cmd_data[45] == 1'(s);
+    end
+  end
+
+  // REQUESTS
+  logic [1:0] ready;
+  logic [1:0] want_solve;
+  logic [1:0] want_mm;
+  logic [1:0] want_out;
+  logic [1:0] free_run;
+  logic [1:0] first;
+
+  logic [1:0] scalar_ready;
+
+  always_comb begin
+    first[0] = slot0_first;
+    first[1] = !slot0_first;
+    for (int s = 0; s < 2; s++) begin
+      ready[s] = phase[s] == PHASE_PEND;
+      scalar_ready[s] = !scalar_busy[s] || scalar_done[s];
+      want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X;
+      want_mm[s] = ready[s] && scalar_ready[s] && (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL);
+      want_out[s] = ready[s] && next_kind[s] == PASS_OUT;
+      free_run[s] = ready[s] && (next_kind[s] == PASS_I || next_kind[s] == PASS_F);
+    end
+  end
+
+  // RELEASES
+  logic [1:0] out_end;
+  logic       solve_release;
+  logic       mm_release;
+  logic       out_release;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      out_end[s] = phase[s] == PHASE_RUN && pass_kind[s] == PASS_OUT && out_done_seen[s] && llr_drained;
+    end
+    solve_release = solve_held && pass_done[solve_slot];
+    mm_release = mm_held && pass_done[mm_slot];
+    out_release = out_held && out_end[out_slot];
+  end
+
+  // ARBITRATION
+  logic [1:0] grant_solve;
+  logic [1:0] grant_mm;
+  logic [1:0] grant_out;
+  logic [1:0] begin_pass;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      grant_solve[s] = (!solve_held || solve_release) && want_solve[s] && (!want_solve[1-s] || first[s]);
+      grant_mm[s] = (!mm_held || mm_release) && want_mm[s] && (!want_mm[1-s] || first[s]);
+      grant_out[s] = (!out_held || out_release) && want_out[s] && (!want_out[1-s] || first[s]);
+      begin_pass[s] = grant_solve[s] || grant_mm[s] || grant_out[s] || free_run[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solve_held <= 1'b0;
+      solve_slot <= 1'b0;
+      mm_held <= 1'b0;
+      mm_slot <= 1'b0;
+      out_held <= 1'b0;
+      out_slot <= 1'b0;
+      slot0_first <= 1'b1;
+    end else begin
+      if (|grant_solve) begin
+        solve_held <= 1'b1;
+        solve_slot <= grant_solve[1];
+      end else if (solve_release) begin
+        solve_held <= 1'b0;
+      end
+
+      if (|grant_mm) begin
+        mm_held <= 1'b1;
+        mm_slot <= grant_mm[1];
+      end else if (mm_release) begin
+        mm_held <= 1'b0;
+      end
+
+      if (|grant_out) begin
+        out_held <= 1'b1;
+        out_slot <= grant_out[1];
+      end else if (out_release) begin
+        out_held <= 1'b0;
+      end
+
+      slot0_first <= size_m[0] <= size_m[1];
+    end
+  end
+
+  // PASS SEQUENCE
+  logic [1:0] last_inner;
+  logic [1:0] last_outer;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      last_inner[s] = inner_index[s] == inner_last[s];
+      last_outer[s] = outer_index[s] == outer_last[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= {PHASE_IDLE, PHASE_IDLE};
+      next_kind <= {PASS_LOAD, PASS_LOAD};
+      pass_kind <= {PASS_LOAD, PASS_LOAD};
+      pass_start <= '0;
+      size_m <= '0;
+      three_pairs <= '0;
+      inner_last <= '0;
+      outer_last <= '0;
+      inner_index <= '0;
+      outer_index <= '0;
+      repeat_y <= '0;
+      noise_var <= '0;
+      damping_slot <= '0;
+      scalar_start <= '0;
+      scalar_after_y <= '0;
+      scalar_busy <= '0;
+      out_done_seen <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        pass_start[s] <= 1'b0;
+        scalar_start[s] <= 1'b0;
+
+        if (scalar_done[s]) begin
+          scalar_busy[s] <= 1'b0;
+        end
+
+        case (phase[s])
+          PHASE_IDLE: begin
+            if (start_cmd[s]) begin
+              size_m[s] <= cmd_data[10:0];
+              three_pairs[s] <= three_pairs_of(cmd_data[10:0]);
+              inner_last[s] <= cmd_data[13:11];
+              outer_last[s] <= cmd_data[16:14];
+              noise_var[s] <= cmd_data[32:17];
+              inner_index[s] <= '0;
+              outer_index[s] <= '0;
+              repeat_y[s] <= 1'b0;
+              pass_kind[s] <= PASS_LOAD;
+              pass_start[s] <= 1'b1;
+              phase[s] <= PHASE_LOAD;
+            end
+          end
+
+          PHASE_LOAD: begin
+            if (pass_done[s]) begin
+              next_kind[s] <= PASS_X;
+              phase[s] <= PHASE_PEND;
+            end
+          end
+
+          PHASE_PEND: begin
+            if (begin_pass[s]) begin
+              pass_kind[s] <= next_kind[s];
+              pass_start[s] <= 1'b1;
+              out_done_seen[s] <= 1'b0;
+              phase[s] <= PHASE_RUN;
+              if (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL) begin
+                damping_slot[s] <= damping;
+              end
+            end
+          end
+
+          PHASE_RUN: begin
+            case (pass_kind[s])
+              PASS_X: begin
+                if (pass_done[s]) begin
+                  scalar_start[s] <= 1'b1;
+                  scalar_after_y[s] <= 1'b0;
+                  scalar_busy[s] <= 1'b1;
+                  if (three_pairs[s]) begin
+                    next_kind[s] <= PASS_I;
+                  end else if (last_inner[s]) begin
+                    next_kind[s] <= PASS_YFINAL;
+                  end else begin
+                    next_kind[s] <= PASS_Y;
+                  end
+                  phase[s] <= PHASE_PEND;
+                end
+              end
+
+              PASS_I: begin
+                if (pass_done[s]) begin
+                  next_kind[s] <= last_inner[s] ? PASS_YFINAL : PASS_Y;
+                  phase[s] <= PHASE_PEND;
+                end
+              end
+
+              PASS_Y: begin
+                if (pass_done[s]) begin
+                  scalar_start[s] <= 1'b1;
+                  scalar_after_y[s] <= 1'b1;
+                  scalar_busy[s] <= 1'b1;
+                  repeat_y[s] <= 1'b0;
+                  if (!repeat_y[s]) begin
+                    inner_index[s] <= inner_index[s] + 3'd1;
+                  end
+                  next_kind[s] <= three_pairs[s] ? PASS_F : PASS_X;
+                  phase[s] <= PHASE_PEND;
+                end
+              end
+
+              PASS_F: begin
+                if (pass_done[s]) begin
+                  next_kind[s] <= PASS_X;
+                  phase[s] <= PHASE_PEND;
+                end
+              end
+
+              PASS_YFINAL: begin
+                if (pass_done[s]) begin
+                  next_kind[s] <= PASS_OUT;
+                  phase[s] <= PHASE_PEND;
+                end
+              end
+
+              PASS_OUT: begin
+                if (pass_done[s]) begin
+                  out_done_seen[s] <= 1'b1;
+                end
+                if (out_end[s]) begin
+                  phase[s] <= last_outer[s] ? PHASE_IDLE : PHASE_WAIT;
+                end
+              end
+
+              default: begin
+                phase[s] <= PHASE_IDLE;
+              end
+            endcase
+          end
+
+          PHASE_WAIT: begin
+            if (priors_cmd[s]) begin
+              outer_index[s] <= outer_index[s] + 3'd1;
+              inner_index[s] <= '0;
+              repeat_y[s] <= 1'b1;
+              next_kind[s] <= PASS_Y;
+              phase[s] <= PHASE_PEND;
+            end
+          end
+
+          default: begin
+            phase[s] <= PHASE_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ITERATION TIMING
+  // The count is 1 in the cycle a pass X starts, so at the next grant of pass X
+  // it equals the span between the two starts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      measuring <= '0;
+      cycle_count <= '0;
+      iter_valid <= '0;
+      iter_cycles <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        iter_valid[s] <= 1'b0;
+
+        if (cycle_count[s] != CYCLES_MAX) begin
+          cycle_count[s] <= cycle_count[s] + 24'd1;
+        end
+
+        if (grant_solve[s]) begin
+          measuring[s] <= 1'b1;
+          cycle_count[s] <= 24'd1;
+          if (measuring[s]) begin
+            iter_valid[s] <= 1'b1;
+            iter_cycles[s] <= cycle_count[s];
+          end
+        end else if (grant_mm[s] && next_kind[s] == PASS_YFINAL) begin
+          measuring[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SLOT OUTPUTS
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      loading[s] = phase[s] == PHASE_LOAD;
+      priors_on[s] = outer_index[s] != 3'd0;
+      slot_busy[s] = phase[s] != PHASE_IDLE;
+      slot_wait[s] = phase[s] == PHASE_WAIT;
+      case (phase[s])
+        PHASE_IDLE: slot_state[s] = 3'd0;
+        PHASE_LOAD: slot_state[s] = 3'd1;
+        PHASE_PEND: slot_state[s] = next_kind[s] == PASS_OUT ? 3'd3 : 3'd2;
+        PHASE_RUN:  slot_state[s] = pass_kind[s] == PASS_OUT ? 3'd3 : 3'd2;
+        default:    slot_state[s] = 3'd4;
+      endcase
+    end
+  end
+
+endmodule
