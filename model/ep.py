@@ -5,17 +5,16 @@ DAMPING_RESET = 0x6000      # 0.75 in Q1.15
 DAMPING_ONE = 0x8000
 
 # SCALAR CONSTANTS
-K_A = 3025551               # 512 * log2(e) * 2**12, gain of the linear metric term
-K_G = 94548                 # 65536 * log2(e), gain of the quadratic metric term
-K_TV = 22713                # 2**20 / (32 * log2(e)), linear term back to t / ve
+K_C = 756388                # 16 * 32768 * log2(e), gain of the metric curvature
 VBAR_MIN = 8
 NU_MIN = 4
+GAIN_MAX = 2 ** 14 - 1      # extrinsic gain vbar / (vbar - nu) below 64, Q6.8
 S2_FLOOR = 1                # posterior variance floor
 V_FLOOR = 1                 # cavity variance floor
+RATIO_CLAMP = 192           # s2 / ve of 3/4 at 2**8, where the update is clamped
 
-# RECIPROCAL SEED TABLE
-SEED_INDEX_BITS = 7
-SEED = [(2 ** 26 + m) // (2 * m) for m in (32768 + 256 * i + 128 for i in range(128))]
+# Reciprocal of a mantissa 128 + i at the middle of its interval, 10 bits
+RECIPROCAL = [round(2 ** 17 / (128 + i + 0.5)) for i in range(128)]
 
 
 def rshift_round(value, shift):
@@ -42,14 +41,13 @@ def leading_zeros(value, bits):
     return bits - value.bit_length()
 
 
-def newton(x16):
-    """Seed and one Newton step for a mantissa in [2**15, 2**16).
+def table_reciprocal(value, bits):
+    """Index and left shift for the reciprocal table of a value below 2**bits.
 
-    Returns y0 and the correction m17; y0 * m17 is about 2**41 / x16."""
-    y0 = SEED[(x16 >> 8) & 127]
-    t = x16 * y0
-    m17 = (2 ** 17 - 1) - (t >> 9)
-    return y0, m17
+    1 / value is about RECIPROCAL[index] * 2**(shift - bits - 9)."""
+    shift = leading_zeros(value, bits)
+    index = ((value << shift) >> (bits - 8)) & 127
+    return RECIPROCAL[index], shift
 
 
 # SOLVE
@@ -59,19 +57,19 @@ def solve_tone(tone, obs, avg_var, noise_var):
     mean_i, mean_q = tone
     z_i, z_q, gain = obs
 
-    denominator = gain * avg_var + 256 * noise_var + 1
-    error_i = saturate(z_i - rshift_round(gain * mean_i, 12), 18)
-    error_q = saturate(z_q - rshift_round(gain * mean_q, 12), 18)
+    # vbar is taken with 10 significant bits
+    vbar_shift = max(0, avg_var.bit_length() - 10)
+    vbar_mantissa = avg_var >> vbar_shift
+    denominator = ((gain * vbar_mantissa) << vbar_shift) + 256 * noise_var + 1
+    error_i = saturate(z_i - rshift_round(gain * mean_i, 12), 16)
+    error_q = saturate(z_q - rshift_round(gain * mean_q, 12), 16)
 
-    lz = leading_zeros(denominator, 33)
-    x16 = ((denominator << lz) >> 17) & 0xFFFF
-    y0, m17 = newton(x16)
+    recip, shift = table_reciprocal(denominator, 33)
+    weight = saturate_unsigned(rshift_round(vbar_mantissa * recip, 22 - shift - vbar_shift), 12)
+    term = saturate_unsigned(rshift_round(noise_var * recip, 18 - shift), 16)
 
-    weight = saturate_unsigned(rshift_round(avg_var * y0 * m17, 32 - lz), 18)
-    term = saturate_unsigned(rshift_round(noise_var * y0 * m17, 34 - lz), 16)
-
-    out_i = saturate(mean_i + rshift_round(weight * error_i, 14), 16)
-    out_q = saturate(mean_q + rshift_round(weight * error_q, 14), 16)
+    out_i = saturate(mean_i + rshift_round(weight * error_i, 8), 16)
+    out_q = saturate(mean_q + rshift_round(weight * error_q, 8), 16)
     return (out_i, out_q), term
 
 
@@ -96,9 +94,8 @@ def scalars(sum_term, avg_var, size_m):
     recip_vbar = divide_round(2 ** 30, vbar, 29)
     inv_ve = max(256, rshift_round(recip_nu - recip_vbar, 6))
     return {
-        "coef_x": divide_round(K_A, nu, 20),
-        "coef_mu": divide_round(K_A, vbar, 20),
-        "quad": saturate_unsigned(rshift_round(inv_ve * K_G, 24), 16),
+        "gain": min(GAIN_MAX, divide_round(256 * vbar, vbar - nu, 25)),
+        "curve": max(0, rshift_round(divide_round(K_C, nu, 20) - divide_round(K_C, vbar, 20), 4)),
         "inv_ve": inv_ve,
         "nu": nu,
     }
@@ -116,62 +113,74 @@ def pam_point(label):
 
 POINT_LABEL = {pam_point(label): label for label in range(16)}
 
-# Metrics are kept in 1/8 of a bit. A distance saturates at 63 (7.9 bits),
-# where the weight table ends.
-METRIC_SHIFT = 5
+# Distances are kept in 1/8 of a bit and saturate at 63 (7.9 bits), where
+# the weight table ends.
 DISTANCE_MAX = 63
 EXP_TABLE = [round(255 * 2 ** (-d / 8)) for d in range(DISTANCE_MAX + 1)]
-RECIP_TABLE = [round(2 ** 20 / (256 + i + 0.5)) for i in range(256)]
+WINDOW = 4
 
 
-def linear_term(x, mu, consts):
-    full = x * consts["coef_x"] - mu * consts["coef_mu"]
-    return full, saturate(rshift_round(full, 12), 22)
+def extrinsic_mean(x, mu, consts):
+    """t = mu + gain * (x - mu), at 64 a unit."""
+    return saturate(rshift_round(256 * mu + consts["gain"] * (x - mu), 10), 12)
+
+
+def window(t):
+    """First point index of the four points nearest t, and t from the first point at 1/64 unit."""
+    clamped = max(-1024, min(1023, t))
+    start = max(0, min(12, ((clamped + 960) >> 7) - 1))
+    offset = clamped - 64 * (2 * start - 15)
+    return start, offset
 
 
 def dimension(x, mu, llrs, consts):
-    """One PAM dimension. Returns moments and the distances for the LLRs."""
-    full, linear = linear_term(x, mu, consts)
-    tv = saturate(rshift_round((full >> 8) * K_TV, 12), 31)
+    """One PAM dimension over its window. Returns the moments, t and what the LLRs need."""
+    t = extrinsic_mean(x, mu, consts)
+    start, offset = window(t)
+    curve = consts["curve"]
 
-    metric = {}
-    for point, label in POINT_LABEL.items():
-        k = abs(point)
-        prior = 0
-        for j in range(4):
-            if (label >> (3 - j)) & 1:
-                prior -= 256 * llrs[j]
-        metric[point] = (point * linear - k * k * consts["quad"] + prior) >> METRIC_SHIFT
-    top = max(metric.values())
-    distance = {p: min(DISTANCE_MAX, top - v) for p, v in metric.items()}
-    weight = {p: EXP_TABLE[d] for p, d in distance.items()}
-
-    total = sum(weight.values())
-    first = sum(p * w for p, w in weight.items())
-    second = sum(p * p * w for p, w in weight.items())
+    # Metrics in 1/32 of a bit
+    metric = []
+    for j in range(WINDOW):
+        label = POINT_LABEL[2 * (start + j) - 15]
+        prior = -sum(llrs[b] for b in range(4) if (label >> (3 - b)) & 1)
+        metric.append(((j * curve * offset) >> 6) - j * j * curve + 32 * prior)
+    top = max(metric)
+    distance = [min(DISTANCE_MAX, (top - m) >> 2) for m in metric]
+    weight = [EXP_TABLE[d] for d in distance]
 
     # Moments about the most likely point, so that a narrow variance keeps
     # its precision.
-    center = min(p for p, d in distance.items() if d == 0)
-    first_c = first - center * total
-    second_c = second - 2 * center * first + center * center * total
+    center = distance.index(0)
+    total = sum(weight)
+    first = sum((j - center) * w for j, w in enumerate(weight))
+    second = sum((j - center) ** 2 * w for j, w in enumerate(weight))
 
-    shift = 11 - (total.bit_length() - 1)
-    recip = RECIP_TABLE[((total << shift) >> 3) - 256]
-    offset = rshift_round(first_c * recip, 13 - shift)
-    moment = rshift_round(second_c * recip, 7 - shift)
-    mean = (center << 16) + (offset << 6)
-    variance = moment - rshift_round(offset * offset, 4)
-    return mean, variance, tv, distance
+    shift = 0 if total >= 512 else 1
+    recip = RECIPROCAL[((total << shift) >> 2) & 127]
+    mean_offset = rshift_round(first * recip, 9 - shift)
+    moment = rshift_round(second * recip, 9 - shift)
+    variance = max(0, moment - rshift_round(mean_offset * mean_offset, 10))
+    mean = (2 * (start + center) - 15) * 4096 + 8 * mean_offset
+    return mean, variance, t, (start, distance)
 
 
-def extrinsic_llrs(distance, llrs):
+def extrinsic_llrs(window_distance, llrs):
+    start, distance = window_distance
     out = []
-    for j in range(4):
-        near = [min(d for p, d in distance.items() if ((POINT_LABEL[p] >> (3 - j)) & 1) == b)
-                for b in (0, 1)]
-        value = rshift_round(near[1] - near[0] - 8 * llrs[j], 3)
-        out.append(max(-7, min(7, value)))
+    for b in range(4):
+        near = []
+        for value in (0, 1):
+            found = [d for j, d in enumerate(distance)
+                     if ((POINT_LABEL[2 * (start + j) - 15] >> (3 - b)) & 1) == value]
+            near.append(min(found) if found else None)
+        if near[1] is None:
+            out.append(7)
+        elif near[0] is None:
+            out.append(-7)
+        else:
+            value = rshift_round(near[1] - near[0] - 8 * llrs[b], 3)
+            out.append(max(-7, min(7, value)))
     return out
 
 
@@ -181,18 +190,18 @@ def mm_symbol(sample, cavity, priors, consts, final):
     sample and cavity means are (I, Q); cavity is (mean I, mean Q, variance);
     priors are the eight 4-bit LLRs. Returns a dict of the cavity inputs and,
     in a final pass, the extrinsic LLRs."""
-    mu_i, mu_q, var_old = cavity
-    i_mean, i_var, i_tv, i_dist = dimension(sample[0], mu_i, priors[0:4], consts)
-    q_mean, q_var, q_tv, q_dist = dimension(sample[1], mu_q, priors[4:8], consts)
-    post_var = saturate_unsigned(max(S2_FLOOR, rshift_round(i_var + q_var, 8)), 16)
+    mu_i, mu_q, _ = cavity
+    i_mean, i_var, i_t, i_window = dimension(sample[0], mu_i, priors[0:4], consts)
+    q_mean, q_var, q_t, q_window = dimension(sample[1], mu_q, priors[4:8], consts)
+    post_var = saturate_unsigned(max(S2_FLOOR, i_var + q_var), 16)
     result = {
-        "mean": (saturate(rshift_round(i_mean, 4), 18), saturate(rshift_round(q_mean, 4), 18)),
+        "mean": (i_mean, q_mean),
         "post_var": post_var,
-        "tv": (i_tv, q_tv),
+        "t": (i_t, q_t),
         "old": cavity,
     }
     if final:
-        result["llr"] = extrinsic_llrs(i_dist, priors[0:4]) + extrinsic_llrs(q_dist, priors[4:8])
+        result["llr"] = extrinsic_llrs(i_window, priors[0:4]) + extrinsic_llrs(q_window, priors[4:8])
     else:
         result["llr"] = [0] * 8
     return result
@@ -200,37 +209,41 @@ def mm_symbol(sample, cavity, priors, consts, final):
 
 # CAVITY
 
+# Reciprocal of 1 - rho at 512 for rho in [i/256, (i+1)/256), taken at the middle
+GAP_RECIPROCAL = [round(512 / (1 - (i + 0.5) / 256)) for i in range(192)]
+
+
+def damping_weight(damping):
+    return 64 if damping >= DAMPING_ONE else damping >> 9
+
+
 def cavity_symbol(mm_out, inv_ve, damping):
     """Damped cavity update. Returns ((mean I, mean Q, variance), variance term)."""
-    beta = min(damping, DAMPING_ONE)
+    beta = damping_weight(damping)
     mu_i, mu_q, var_old = mm_out["old"]
     post_var = mm_out["post_var"]
 
-    lz = leading_zeros(post_var, 16)
-    y0, m17 = newton((post_var << lz) & 0xFFFF)
-    recip = rshift_round(y0 * m17, 17 - lz)
-    precision = recip - inv_ve
-
-    numerators = []
-    for mean, tv in zip(mm_out["mean"], mm_out["tv"]):
-        numerators.append(saturate(rshift_round(mean * recip, 12) - tv, 30))
-
-    clamp = precision <= 0
+    # A ratio s2 / ve near 1 would put a far mean with a huge variance into
+    # the cavity, which the average-variance solve does not survive. The
+    # update is clamped from 3/4 on.
+    ratio = (post_var * inv_ve) >> 16
+    clamp = ratio >= RATIO_CLAMP
     if not clamp:
-        lzp = leading_zeros(precision, 26)
-        y0p, m17p = newton(((precision << lzp) >> 10) & 0xFFFF)
-        var_new = saturate_unsigned(rshift_round(y0p * m17p, 27 - lzp), 16)
-        means_new = [saturate(rshift_round(((n * y0p) >> 10) * m17p, 33 - lzp), 16)
-                     for n in numerators]
+        # 1 / (1 - ratio) from the table, and the mean as t + (m - t) / (1 - ratio)
+        recip = GAP_RECIPROCAL[ratio]
+        var_new = saturate_unsigned(rshift_round(post_var * recip, 9), 16)
+        means_new = []
+        for mean, t in zip(mm_out["mean"], mm_out["t"]):
+            gap = saturate(rshift_round(mean, 2) - 16 * t, 17)
+            means_new.append(saturate(4 * t + rshift_round(gap * recip, 11), 16))
         clamp = var_new < V_FLOOR
     if clamp:
         var_new = V_FLOOR
         means_new = [saturate(rshift_round(mean, 4), 16) for mean in mm_out["mean"]]
 
-    keep = DAMPING_ONE - beta
-    out_i = saturate(rshift_round(beta * means_new[0] + keep * mu_i, 15), 16)
-    out_q = saturate(rshift_round(beta * means_new[1] + keep * mu_q, 15), 16)
-    out_var = saturate_unsigned(rshift_round(beta * var_new + keep * var_old, 15), 16)
+    out_i = mu_i + rshift_round(beta * (means_new[0] - mu_i), 6)
+    out_q = mu_q + rshift_round(beta * (means_new[1] - mu_q), 6)
+    out_var = var_old + rshift_round(beta * (var_new - var_old), 6)
     return (out_i, out_q, out_var), out_var
 
 

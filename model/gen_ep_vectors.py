@@ -80,10 +80,10 @@ def mm_lines(rng):
         next_avg = ep.average_variance(sum_var, size_m)
         scalar_word = 0
         for value, bits in ((size_m, 16), (sum_term, 32), (sum_var, 32), (avg_var, 16),
-                            (consts["coef_x"], 20), (consts["coef_mu"], 20), (consts["quad"], 16),
-                            (consts["inv_ve"], 24), (next_avg, 16)):
+                            (consts["gain"], 16), (consts["curve"], 16), (consts["inv_ve"], 24),
+                            (next_avg, 16)):
             scalar_word = (scalar_word << bits) | value
-        scalar_lines.append(f"{scalar_word:048x}")
+        scalar_lines.append(f"{scalar_word:042x}")
         for _ in range(PASS_LENGTH):
             sample, cavity, priors = symbol_case(rng, consts["nu"])
             out = ep.mm_symbol(sample, cavity, priors, consts, final)

@@ -15,18 +15,16 @@ module ep_scalar
   output logic                 done
 );
 
-  localparam logic [30:0] K_A = 31'd3025551;
-  localparam logic [16:0] K_G = 17'd94548;
+  localparam logic [30:0] K_C = 31'd756388;
   localparam logic [30:0] RECIP_ONE = 31'd1073741824;
   localparam logic [4:0]  DIVIDE_CYCLES = 5'd16;   // start cycle and 15 steps
 
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_AVERAGE,    // sum_var / M
-    STATE_FIRST,      // sum_gain_term / M, 2**30 / vbar, K_A / vbar
+    STATE_FIRST,      // sum_gain_term / M, 2**30 / vbar, K_C / vbar
     STATE_NU,         // vbar * mean term
-    STATE_SECOND,     // 2**30 / nu, K_A / nu
-    STATE_QUAD        // inv_ve * K_G
+    STATE_SECOND      // 2**30 / nu, 256 vbar / (vbar - nu), K_C / nu
   } state_t;
 
   state_t      state;
@@ -46,9 +44,10 @@ module ep_scalar
 
   // OPERANDS
   logic [15:0] vbar;
-  logic [15:0] mean_term;
   logic [15:0] nu;
+  logic [15:0] spread;                       // vbar - nu, at least 1
   logic [28:0] recip_vbar;
+  logic [19:0] curve_vbar;                   // K_C / vbar
   logic [15:0] size_half;
 
   always_ff @(posedge clk) begin
@@ -58,6 +57,7 @@ module ep_scalar
   end
 
   assign size_half = {6'd0, size_m[10:1]};
+  assign spread = vbar - nu;
 
   always_comb begin
     numerator[0] = '0;
@@ -74,41 +74,46 @@ module ep_scalar
       denominator[0] = {5'd0, size_m};
       numerator[1] = RECIP_ONE + 31'(vbar[15:1]);
       denominator[1] = vbar;
-      numerator[2] = K_A + 31'(vbar[15:1]);
+      numerator[2] = K_C + 31'(vbar[15:1]);
       denominator[2] = vbar;
     end else if (state == STATE_SECOND) begin
       numerator[0] = RECIP_ONE + 31'(nu[15:1]);
       denominator[0] = nu;
-      numerator[1] = K_A + 31'(nu[15:1]);
-      denominator[1] = nu;
+      numerator[1] = {7'd0, vbar, 8'd0} + 31'(spread[15:1]);
+      denominator[1] = spread;
+      numerator[2] = K_C + 31'(nu[15:1]);
+      denominator[2] = nu;
     end
   end
 
-  // PRODUCTS
-  logic signed [25:0] nu_low;
-  logic signed [25:0] nu_high;
-  logic signed [33:0] quad_low;
-  logic signed [32:0] quad_high;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]        nu_product;            // bits 15:0 rounded away
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0]        nu_rounded;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [40:0]        quad_product;          // bits 23:0 rounded away
-  /* verilator lint_on UNUSEDSIGNAL */
+  // SEQUENTIAL MULTIPLIER
+  // vbar * mean term, four multiplier bits a cycle, most significant first:
+  // 4 cycles after a load cycle.
+  logic [17:0] vbar_triple;
+  logic [15:0] multiplier;
+  logic [31:0] product;
+  logic        multiply_start;
 
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(17)) u_nu (
-    .clk(clk), .a($signed({1'b0, vbar})), .b($signed({1'b0, mean_term})), .low(nu_low), .high(nu_high)
-  );
+  function automatic logic [17:0] multiple(input logic [1:0] digit, input logic [15:0] base,
+                                           input logic [17:0] triple);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return 18'(base);
+      2'd2: return 18'(base) << 1;
+      default: return triple;
+    endcase
+  endfunction
 
-  mult_partial #(.A_WIDTH(24), .B_WIDTH(18)) u_quad (
-    .clk(clk), .a($signed({1'b0, pass_const.inv_ve})), .b($signed({1'b0, K_G})), .low(quad_low), .high(quad_high)
-  );
-
-  always_comb begin
-    nu_product = 32'(nu_low) + (32'(nu_high) << 8) + 32'd32768;
-    nu_rounded = nu_product[31:16];
-    quad_product = 41'(quad_low) + (41'(quad_high) << 9) + 41'd8388608;
+  always_ff @(posedge clk) begin
+    vbar_triple <= 18'(vbar) + (18'(vbar) << 1);
+    if (multiply_start) begin
+      product <= '0;
+      multiplier <= (quotient[0] > 30'd65535) ? 16'hFFFF : quotient[0][15:0];
+    end else begin
+      product <= (product << 4) + (32'(multiple(multiplier[15:14], vbar, vbar_triple)) << 2)
+                 + 32'(multiple(multiplier[13:12], vbar, vbar_triple));
+      multiplier <= multiplier << 4;
+    end
   end
 
   // RESULTS
@@ -116,24 +121,25 @@ module ep_scalar
     return (value > 30'd65535) ? 16'hFFFF : value[15:0];
   endfunction
 
-  function automatic logic [19:0] limit20(input logic [29:0] value);
-    return (value > 30'd1048575) ? 20'hFFFFF : value[19:0];
-  endfunction
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic [29:0] recip_gap;                    // bits 5:0 rounded away
   logic [23:0] inv_ve;                       // at most 2**22, since nu is at least 4
+  logic [32:0] nu_product;                   // bits 15:0 rounded away
+  logic [20:0] curve_gap;                    // bits 3:0 rounded away
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     recip_gap = quotient[0] - 30'(recip_vbar) + 30'd32;
     inv_ve = (recip_gap[29:6] < 24'd256) ? 24'd256 : recip_gap[29:6];
+    nu_product = 33'(product) + 33'd32768;
+    curve_gap = 21'(quotient[2][19:0]) - 21'(curve_vbar) + 21'd8;
   end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     done <= 1'b0;
     divide_start <= 1'b0;
+    multiply_start <= 1'b0;
     if (rst) begin
       state <= STATE_IDLE;
       count <= '0;
@@ -159,22 +165,22 @@ module ep_scalar
         STATE_FIRST: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            mean_term <= limit16(quotient[0]);
             recip_vbar <= quotient[1][28:0];
-            pass_const.coef_mu <= limit20(quotient[2]);
-            count <= 5'd2;
+            curve_vbar <= quotient[2][19:0];
+            multiply_start <= 1'b1;
+            count <= 5'd5;
             state <= STATE_NU;
           end
         end
         STATE_NU: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            if (nu_rounded < NU_MIN) begin
+            if (nu_product[31:16] < NU_MIN) begin
               nu <= NU_MIN;
-            end else if (nu_rounded >= vbar) begin
+            end else if (nu_product[31:16] >= vbar) begin
               nu <= vbar - 16'd1;
             end else begin
-              nu <= nu_rounded;
+              nu <= nu_product[31:16];
             end
             divide_start <= 1'b1;
             count <= DIVIDE_CYCLES;
@@ -184,16 +190,9 @@ module ep_scalar
         STATE_SECOND: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            pass_const.coef_x <= limit20(quotient[1]);
             pass_const.inv_ve <= 23'(inv_ve);
-            count <= 5'd2;
-            state <= STATE_QUAD;
-          end
-        end
-        STATE_QUAD: begin
-          count <= count - 5'd1;
-          if (count == 5'd0) begin
-            pass_const.quad <= (quad_product[40:24] > 17'd65535) ? 16'hFFFF : quad_product[39:24];
+            pass_const.gain <= (quotient[1] > 30'(GAIN_MAX)) ? GAIN_MAX : quotient[1][13:0];
+            pass_const.curve <= curve_gap[20] ? '0 : curve_gap[17:4];
             done <= 1'b1;
             state <= STATE_IDLE;
           end

@@ -17,254 +17,217 @@ module ep_solve
 
   // VALID AND DELAY LINES
   logic [SOLVE_LATENCY:1]  valid_pipe;
-  logic [31:0]             mean_pipe [1:11];
-  logic [17:0]             error_i_pipe [3:9];
-  logic [17:0]             error_q_pipe [3:9];
-  logic [5:0]              shift_pipe [3:8];
-  logic [15:0]             term_pipe [9:11];
+  logic [31:0]             mean_pipe [1:9];
+  logic signed [15:0]      error_i_pipe [3:8];
+  logic signed [15:0]      error_q_pipe [3:8];
+  logic [15:0]             term_pipe [8:9];
 
   always_ff @(posedge clk) begin
     valid_pipe <= {valid_pipe[SOLVE_LATENCY-1:1], in_valid};
     mean_pipe[1] <= in_tone;
-    for (int s = 2; s <= 11; s++) begin
+    for (int s = 2; s <= 9; s++) begin
       mean_pipe[s] <= mean_pipe[s-1];
     end
+    term_pipe[9] <= term_pipe[8];
   end
 
-  // STAGES 1-2: DENOMINATOR AND GAIN TIMES MEAN
-  logic signed [16:0] gain;
-  logic signed [25:0] gain_var_low;
-  logic signed [25:0] gain_var_high;
-  logic signed [25:0] gain_mean_i_low;
-  logic signed [24:0] gain_mean_i_high;
-  logic signed [25:0] gain_mean_q_low;
-  logic signed [24:0] gain_mean_q_high;
-  logic signed [15:0] z_i_s1;
-  logic signed [15:0] z_q_s1;
+  // STAGE 1: INPUT REGISTERS
+  // The average variance is taken with 10 significant bits.
+  logic [15:0] gain_s1;
+  logic [31:0] z_s1;
+  logic [2:0]  vbar_width;
+  logic [9:0]  vbar;
+  logic [2:0]  vbar_shift;
+  logic [15:0] sigma2;
 
-  assign gain = $signed({1'b0, in_obs[47:32]});
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(17)) u_gain_var (
-    .clk(clk), .a(gain), .b($signed({1'b0, avg_var})), .low(gain_var_low), .high(gain_var_high)
-  );
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(16)) u_gain_mean_i (
-    .clk(clk), .a(gain), .b($signed(in_tone[15:0])), .low(gain_mean_i_low), .high(gain_mean_i_high)
-  );
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(16)) u_gain_mean_q (
-    .clk(clk), .a(gain), .b($signed(in_tone[31:16])), .low(gain_mean_q_low), .high(gain_mean_q_high)
-  );
-
-  always_ff @(posedge clk) begin
-    z_i_s1 <= $signed(in_obs[15:0]);
-    z_q_s1 <= $signed(in_obs[31:16]);
-  end
-
-  logic [32:0]        denominator_s2;
-  logic signed [20:0] gain_mean_i_s2;
-  logic signed [20:0] gain_mean_q_s2;
-  logic signed [15:0] z_i_s2;
-  logic signed [15:0] z_q_s2;
-  logic signed [33:0] gain_mean_i_full;
-  logic signed [33:0] gain_mean_q_full;
-
-  // The +1 keeps the denominator nonzero for g = 0 and zero noise.
   always_comb begin
-    gain_mean_i_full = 34'(gain_mean_i_low) + (34'(gain_mean_i_high) <<< 8) + 34'sd2048;
-    gain_mean_q_full = 34'(gain_mean_q_low) + (34'(gain_mean_q_high) <<< 8) + 34'sd2048;
+    vbar_width = '0;
+    for (int b = 10; b <= 15; b++) begin
+      if (avg_var[b]) begin
+        vbar_width = 3'(b - 9);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    denominator_s2 <= 33'(gain_var_low) + (33'(gain_var_high) << 8) + {9'd0, noise_var, 8'd0} + 33'd1;
-    gain_mean_i_s2 <= 21'(gain_mean_i_full >>> 12);
-    gain_mean_q_s2 <= 21'(gain_mean_q_full >>> 12);
-    z_i_s2 <= z_i_s1;
-    z_q_s2 <= z_q_s1;
+    gain_s1 <= in_obs[47:32];
+    z_s1 <= in_obs[31:0];
+    sigma2 <= noise_var;
+    vbar_shift <= vbar_width;
+    vbar <= 10'(avg_var >> vbar_width);
   end
 
-  // STAGE 3: RESIDUAL AND NORMALIZATION
-  function automatic logic signed [17:0] saturate18(input logic signed [21:0] value);
-    if (value > 22'sd131071) begin
-      return 18'sd131071;
+  // STAGES 2-3: DENOMINATOR AND RESIDUAL
+  logic signed [16:0] gain;
+  logic signed [22:0] gain_var_low;
+  logic signed [22:0] gain_var_high;
+  logic signed [24:0] gain_mean_i_low;
+  logic signed [24:0] gain_mean_i_high;
+  logic signed [24:0] gain_mean_q_low;
+  logic signed [24:0] gain_mean_q_high;
+  logic [31:0]        z_s2;
+
+  assign gain = $signed({1'b0, gain_s1});
+
+  mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_gain_var (
+    .clk(clk), .a(gain), .b($signed({1'b0, vbar})), .low(gain_var_low), .high(gain_var_high)
+  );
+
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_gain_mean_i (
+    .clk(clk), .a($signed(mean_pipe[1][15:0])), .b(gain), .low(gain_mean_i_low), .high(gain_mean_i_high)
+  );
+
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_gain_mean_q (
+    .clk(clk), .a($signed(mean_pipe[1][31:16])), .b(gain), .low(gain_mean_q_low), .high(gain_mean_q_high)
+  );
+
+  always_ff @(posedge clk) begin
+    z_s2 <= z_s1;
+  end
+
+  function automatic logic signed [15:0] saturate16(input logic signed [22:0] value);
+    if (value > 23'sd32767) begin
+      return 16'sh7FFF;
     end
-    if (value < -22'sd131072) begin
-      return -18'sd131072;
+    if (value < -23'sd32768) begin
+      return 16'sh8000;
     end
-    return value[17:0];
+    return value[15:0];
   endfunction
 
-  function automatic logic [5:0] leading_zeros33(input logic [32:0] value);
-    logic [5:0] count;
-    count = 6'd33;
-    for (int b = 0; b <= 32; b++) begin
+  logic [32:0]        denominator_s3;
+  logic signed [33:0] gain_mean_i;
+  logic signed [33:0] gain_mean_q;
+
+  always_comb begin
+    gain_mean_i = 34'(gain_mean_i_low) + (34'(gain_mean_i_high) <<< 8) + 34'sd2048;
+    gain_mean_q = 34'(gain_mean_q_low) + (34'(gain_mean_q_high) <<< 8) + 34'sd2048;
+  end
+
+  // The +1 keeps the denominator nonzero for g = 0 and zero noise.
+  always_ff @(posedge clk) begin
+    denominator_s3 <= (33'(gain_var_low) << vbar_shift) + (33'(gain_var_high) << (4'd5 + 4'(vbar_shift)))
+                      + {9'd0, sigma2, 8'd0} + 33'd1;
+    error_i_pipe[3] <= saturate16(23'($signed(z_s2[15:0])) - 23'(gain_mean_i >>> 12));
+    error_q_pipe[3] <= saturate16(23'($signed(z_s2[31:16])) - 23'(gain_mean_q >>> 12));
+    for (int s = 4; s <= 8; s++) begin
+      error_i_pipe[s] <= error_i_pipe[s-1];
+      error_q_pipe[s] <= error_q_pipe[s-1];
+    end
+  end
+
+  // STAGES 4-5: RECIPROCAL OF THE DENOMINATOR
+  // The shift is held at 24. Below 2**8 the denominator has no noise part,
+  // so the weight saturates and the term is zero either way.
+  function automatic logic [4:0] leading_zeros(input logic [32:0] value);
+    logic [4:0] count;
+    count = 5'd24;
+    for (int b = 8; b <= 32; b++) begin
       if (value[b]) begin
-        count = 6'(32 - b);
+        count = 5'(32 - b);
       end
     end
     return count;
   endfunction
 
-  logic [5:0]  zeros_s2;
+  logic [4:0]  zeros;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] normalized_s2;       // mantissa is the top 16 bits
+  logic [32:0] normalized;                  // index is bits 31:25
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] mantissa_s3;
+  logic [6:0]  index_s4;
+  logic [4:0]  shift_pipe [4:7];
+  logic [9:0]  recip_s5;
 
-  assign zeros_s2 = leading_zeros33(denominator_s2);
-  assign normalized_s2 = denominator_s2 << zeros_s2;
+  always_comb begin
+    zeros = leading_zeros(denominator_s3);
+    normalized = denominator_s3 << zeros;
+  end
 
   always_ff @(posedge clk) begin
-    mantissa_s3 <= normalized_s2[32:17];
-    error_i_pipe[3] <= saturate18(22'(z_i_s2) - 22'(gain_mean_i_s2));
-    error_q_pipe[3] <= saturate18(22'(z_q_s2) - 22'(gain_mean_q_s2));
-    shift_pipe[3] <= zeros_s2;
-    for (int s = 4; s <= 9; s++) begin
-      error_i_pipe[s] <= error_i_pipe[s-1];
-      error_q_pipe[s] <= error_q_pipe[s-1];
-    end
-    for (int s = 4; s <= 8; s++) begin
+    index_s4 <= normalized[31:25];
+    shift_pipe[4] <= zeros;
+    for (int s = 5; s <= 7; s++) begin
       shift_pipe[s] <= shift_pipe[s-1];
     end
+    recip_s5 <= RECIPROCAL[index_s4];
   end
 
-  // STAGE 4: SEED
-  logic [15:0] mantissa_s4;
-  logic [9:0]  seed_s4;
+  // STAGES 6-8: WEIGHT AND TERM
+  logic signed [10:0] recip_signed;
+  logic signed [16:0] weight_low;
+  logic signed [16:0] weight_high;
+  logic signed [22:0] term_low;
+  logic signed [22:0] term_high;
+
+  assign recip_signed = $signed({1'b0, recip_s5});
+
+  mult_partial #(.A_WIDTH(11), .B_WIDTH(11)) u_weight (
+    .clk(clk), .a($signed({1'b0, vbar})), .b(recip_signed), .low(weight_low), .high(weight_high)
+  );
+
+  mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_term (
+    .clk(clk), .a($signed({1'b0, sigma2})), .b(recip_signed), .low(term_low), .high(term_high)
+  );
+
+  logic [20:0] weight_s7;
+  logic [4:0]  weight_amount_s7;
+  logic [25:0] term_s7;
 
   always_ff @(posedge clk) begin
-    mantissa_s4 <= mantissa_s3;
-    seed_s4 <= SEED[mantissa_s3[14:8]];
+    weight_s7 <= 21'(weight_low) + (21'(weight_high) << 5);
+    weight_amount_s7 <= 5'd30 - shift_pipe[6] - 5'(vbar_shift);
+    term_s7 <= 26'(term_low) + (26'(term_high) << 5);
   end
 
-  // STAGES 5-6: MANTISSA, AVERAGE AND NOISE TIMES SEED
-  logic signed [10:0] seed_signed;
-  logic signed [22:0] check_low;
-  logic signed [22:0] check_high;
-  logic signed [22:0] var_seed_low;
-  logic signed [22:0] var_seed_high;
-  logic signed [22:0] noise_seed_low;
-  logic signed [22:0] noise_seed_high;
-
-  assign seed_signed = $signed({1'b0, seed_s4});
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_check (
-    .clk(clk), .a($signed({1'b0, mantissa_s4})), .b(seed_signed), .low(check_low), .high(check_high)
-  );
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_var_seed (
-    .clk(clk), .a($signed({1'b0, avg_var})), .b(seed_signed), .low(var_seed_low), .high(var_seed_high)
-  );
-
-  mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_noise_seed (
-    .clk(clk), .a($signed({1'b0, noise_var})), .b(seed_signed), .low(noise_seed_low), .high(noise_seed_high)
-  );
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] check;               // correction uses bits 25:9
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [16:0] check_s6;
-  logic [25:0] var_seed_s6;
-  logic [25:0] noise_seed_s6;
-
-  assign check = 26'(check_low) + (26'(check_high) << 5);
-
-  always_ff @(posedge clk) begin
-    check_s6 <= check[25:9];
-    var_seed_s6 <= 26'(var_seed_low) + (26'(var_seed_high) << 5);
-    noise_seed_s6 <= 26'(noise_seed_low) + (26'(noise_seed_high) << 5);
-  end
-
-  // STAGES 7-8: NEWTON CORRECTION
-  logic signed [17:0] correction;
-  logic signed [36:0] weight_low;
-  logic signed [35:0] weight_high;
-  logic signed [36:0] term_low;
-  logic signed [35:0] term_high;
-
-  assign correction = $signed({1'b0, ~check_s6});
-
-  mult_partial #(.A_WIDTH(27), .B_WIDTH(18)) u_weight (
-    .clk(clk), .a($signed({1'b0, var_seed_s6})), .b(correction), .low(weight_low), .high(weight_high)
-  );
-
-  mult_partial #(.A_WIDTH(27), .B_WIDTH(18)) u_term (
-    .clk(clk), .a($signed({1'b0, noise_seed_s6})), .b(correction), .low(term_low), .high(term_high)
-  );
-
-  logic [42:0] weight_s8;
-  logic [42:0] term_s8;
-
-  always_ff @(posedge clk) begin
-    weight_s8 <= 43'(weight_low) + (43'(weight_high) << 9);
-    term_s8 <= 43'(term_low) + (43'(term_high) << 9);
-  end
-
-  // STAGE 9: DENORMALIZE
-  logic [43:0] weight_shifted;
-  logic [43:0] term_shifted;
-  logic [43:0] weight_rounded;
-  logic [43:0] term_rounded;
-  logic [17:0] weight_s9;
+  // Scale by 2**(shift + vbar shift - 22) and 2**(shift - 18), as right
+  // shifts of the products moved up by 8 and 6, with one more bit for rounding.
+  logic [29:0] weight_shifted;
+  logic [32:0] term_shifted;
+  logic [29:0] weight_rounded;
+  logic [32:0] term_rounded;
+  logic [11:0] weight_s8;
 
   always_comb begin
-    weight_shifted = {weight_s8, 1'b0} >> (6'd32 - shift_pipe[8]);
-    term_shifted = {term_s8, 1'b0} >> (6'd34 - shift_pipe[8]);
-    weight_rounded = (weight_shifted + 44'd1) >> 1;
-    term_rounded = (term_shifted + 44'd1) >> 1;
+    weight_shifted = {weight_s7, 9'd0} >> weight_amount_s7;
+    term_shifted = {term_s7, 7'd0} >> (5'd24 - shift_pipe[7]);
+    weight_rounded = (weight_shifted + 30'd1) >> 1;
+    term_rounded = (term_shifted + 33'd1) >> 1;
   end
 
   always_ff @(posedge clk) begin
-    weight_s9 <= (weight_rounded > 44'd262143) ? 18'h3FFFF : weight_rounded[17:0];
-    term_pipe[9] <= (term_rounded > 44'd65535) ? 16'hFFFF : term_rounded[15:0];
-    term_pipe[10] <= term_pipe[9];
-    term_pipe[11] <= term_pipe[10];
+    weight_s8 <= (weight_rounded > 30'd4095) ? 12'hFFF : weight_rounded[11:0];
+    term_pipe[8] <= (term_rounded > 33'd65535) ? 16'hFFFF : term_rounded[15:0];
   end
 
-  // STAGES 10-11: WEIGHT TIMES RESIDUAL
-  logic signed [28:0] update_i_low;
-  logic signed [27:0] update_i_high;
-  logic signed [28:0] update_q_low;
-  logic signed [27:0] update_q_high;
+  // STAGES 9-10: WEIGHT TIMES RESIDUAL
+  logic signed [22:0] update_i_low;
+  logic signed [22:0] update_i_high;
+  logic signed [22:0] update_q_low;
+  logic signed [22:0] update_q_high;
 
-  mult_partial #(.A_WIDTH(19), .B_WIDTH(18)) u_update_i (
-    .clk(clk), .a($signed({1'b0, weight_s9})), .b(error_i_pipe[9]), .low(update_i_low), .high(update_i_high)
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(13)) u_update_i (
+    .clk(clk), .a(error_i_pipe[8]), .b($signed({1'b0, weight_s8})), .low(update_i_low), .high(update_i_high)
   );
 
-  mult_partial #(.A_WIDTH(19), .B_WIDTH(18)) u_update_q (
-    .clk(clk), .a($signed({1'b0, weight_s9})), .b(error_q_pipe[9]), .low(update_q_low), .high(update_q_high)
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(13)) u_update_q (
+    .clk(clk), .a(error_q_pipe[8]), .b($signed({1'b0, weight_s8})), .low(update_q_low), .high(update_q_high)
   );
 
-  logic signed [36:0] update_i_s11;
-  logic signed [36:0] update_q_s11;
-
-  always_ff @(posedge clk) begin
-    update_i_s11 <= 37'(update_i_low) + (37'(update_i_high) <<< 9) + 37'sd8192;
-    update_q_s11 <= 37'(update_q_low) + (37'(update_q_high) <<< 9) + 37'sd8192;
-  end
-
-  // STAGE 12: ADD TO THE PRIOR MEAN
-  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (value < -24'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
-
-  logic signed [23:0] sum_i;
-  logic signed [23:0] sum_q;
+  logic signed [29:0] update_i;
+  logic signed [29:0] update_q;
+  logic signed [22:0] sum_i;
+  logic signed [22:0] sum_q;
 
   always_comb begin
-    sum_i = 24'($signed(mean_pipe[11][15:0])) + 24'(update_i_s11 >>> 14);
-    sum_q = 24'($signed(mean_pipe[11][31:16])) + 24'(update_q_s11 >>> 14);
+    update_i = 30'(update_i_low) + (30'(update_i_high) <<< 6) + 30'sd128;
+    update_q = 30'(update_q_low) + (30'(update_q_high) <<< 6) + 30'sd128;
+    sum_i = 23'($signed(mean_pipe[9][15:0])) + 23'(update_i >>> 8);
+    sum_q = 23'($signed(mean_pipe[9][31:16])) + 23'(update_q >>> 8);
   end
 
   always_ff @(posedge clk) begin
     out_tone <= {saturate16(sum_q), saturate16(sum_i)};
-    out_term <= term_pipe[11];
+    out_term <= term_pipe[9];
   end
 
   assign out_valid = valid_pipe[SOLVE_LATENCY];

@@ -1,368 +1,396 @@
-// Moment matching of one 16-PAM dimension, with its max-log extrinsic LLRs.
+// Moment matching of one 16-PAM dimension over the four points nearest its extrinsic mean.
 module pam_dimension
   import ep_pkg::*;
 (
   input  logic               clk,
   input  logic signed [15:0] sample,
   input  logic signed [15:0] mean,
+  input  logic signed [15:0] mean_s2,               // the mean above after two registers
   input  logic [15:0]        prior,                 // LLR j in bits 4j+3:4j
-  input  logic [19:0]        coef_x,
-  input  logic [19:0]        coef_mu,
-  input  logic [7:0][23:0]   quad_multiple,         // k*k*quad for k = 1, 3, .. 15
+  input  logic [13:0]        gain,                  // stage 2
+  input  logic [13:0]        curve,                 // stages 5 and 6
+  input  logic [17:0]        curve_nine,            // 9 * curve, stage 6
   output logic [15:0]        out_llr,               // stage 9
-  output logic signed [20:0] out_mean,              // stage 15, 2**16 a unit
-  output logic signed [25:0] out_var,               // stage 15, 2**16 a squared unit
-  output logic signed [30:0] out_tv                 // stage 15, t / ve at 2**16
+  output logic signed [17:0] out_mean,              // stage 14, 2**12 a unit
+  output logic [13:0]        out_var,               // stage 14, 2**10 a squared window unit
+  output logic signed [11:0] out_t                  // stage 14, 64 a unit
 );
 
   // STAGE 1: INPUT REGISTERS
-  logic signed [15:0] sample_s1;
-  logic signed [15:0] mean_s1;
+  logic signed [16:0] difference_s1;
   logic [15:0]        prior_pipe [1:8];
 
   always_ff @(posedge clk) begin
-    sample_s1 <= sample;
-    mean_s1 <= mean;
+    difference_s1 <= 17'(sample) - 17'(mean);
     prior_pipe[1] <= prior;
     for (int s = 2; s <= 8; s++) begin
       prior_pipe[s] <= prior_pipe[s-1];
     end
   end
 
-  // STAGES 2-3: LINEAR METRIC TERM
-  logic signed [26:0] sample_low;
-  logic signed [26:0] sample_high;
-  logic signed [26:0] cavity_mean_low;
-  logic signed [26:0] cavity_mean_high;
+  // STAGES 2-3: EXTRINSIC MEAN
+  logic signed [24:0] gain_low;
+  logic signed [24:0] gain_high;
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(21)) u_sample (
-    .clk(clk), .a(sample_s1), .b($signed({1'b0, coef_x})), .low(sample_low), .high(sample_high)
+  mult_partial #(.A_WIDTH(17), .B_WIDTH(15)) u_gain (
+    .clk(clk), .a(difference_s1), .b($signed({1'b0, gain})), .low(gain_low), .high(gain_high)
   );
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(21)) u_mean (
-    .clk(clk), .a(mean_s1), .b($signed({1'b0, coef_mu})), .low(cavity_mean_low), .high(cavity_mean_high)
-  );
-
-  logic signed [36:0] linear_full;
-  logic signed [25:0] linear_rounded;
-  logic signed [21:0] linear_s3;
-  logic signed [28:0] linear_fine_s3;
+  logic signed [31:0] t_product;
+  logic signed [21:0] t_full;
+  logic signed [11:0] t_pipe [3:14];            // 64 a unit
 
   always_comb begin
-    linear_full = 37'(sample_low) + (37'(sample_high) <<< 10) - 37'(cavity_mean_low) - (37'(cavity_mean_high) <<< 10);
-    linear_rounded = 26'((linear_full + 37'sd2048) >>> 12);
+    t_product = 32'(gain_low) + (32'(gain_high) <<< 7) + (32'(mean_s2) <<< 8) + 32'sd512;
+    t_full = 22'(t_product >>> 10);
   end
-
-  // Half-label priors: -(c0 L0 + c1 L1) and -(c2 L2 + c3 L3), for each bit pair.
-  logic signed [5:0] prior_upper_s3 [4];
-  logic signed [5:0] prior_lower_s3 [4];
 
   always_ff @(posedge clk) begin
-    if (linear_rounded > 26'sd2097151) begin
-      linear_s3 <= 22'sd2097151;
-    end else if (linear_rounded < -26'sd2097152) begin
-      linear_s3 <= -22'sd2097152;
+    if (t_full > 22'sd2047) begin
+      t_pipe[3] <= 12'sd2047;
+    end else if (t_full < -22'sd2048) begin
+      t_pipe[3] <= -12'sd2048;
     end else begin
-      linear_s3 <= linear_rounded[21:0];
+      t_pipe[3] <= t_full[11:0];
     end
-    linear_fine_s3 <= 29'(linear_full >>> 8);
-    for (int c = 0; c < 4; c++) begin
-      prior_upper_s3[c] <= -((c[1] ? 6'($signed(prior_pipe[2][3:0])) : 6'sd0) + (c[0] ? 6'($signed(prior_pipe[2][7:4])) : 6'sd0));
-      prior_lower_s3[c] <= -((c[1] ? 6'($signed(prior_pipe[2][11:8])) : 6'sd0) + (c[0] ? 6'($signed(prior_pipe[2][15:12])) : 6'sd0));
+    for (int s = 4; s <= 14; s++) begin
+      t_pipe[s] <= t_pipe[s-1];
     end
   end
 
-  // STAGES 4-5: t / ve FOR THE CAVITY UPDATE
-  logic signed [37:0] tv_low;
-  logic signed [36:0] tv_high;
-  logic signed [43:0] tv_full;
-  logic signed [30:0] tv_pipe [5:15];
+  // STAGE 4: WINDOW
+  // The window starts at the point below the one just below t, so t lies
+  // in its middle interval except at the edges of the constellation.
+  logic signed [10:0] t_clamped;
+  logic signed [11:0] t_shifted;                // t + 15 units
+  logic signed [4:0]  below;                    // index of the point just below t
+  logic [3:0]         start;
+  logic signed [9:0]  offset;                   // t from the first window point, 1/64 unit
+  logic [3:0]         start_pipe [4:9];
+  logic signed [9:0]  offset_s4;
 
-  mult_partial #(.A_WIDTH(29), .B_WIDTH(16)) u_tv (
-    .clk(clk), .a(linear_fine_s3), .b(16'sd22713), .low(tv_low), .high(tv_high)
+  always_comb begin
+    if (t_pipe[3] > 12'sd1023) begin
+      t_clamped = 11'sd1023;
+    end else if (t_pipe[3] < -12'sd1024) begin
+      t_clamped = -11'sd1024;
+    end else begin
+      t_clamped = t_pipe[3][10:0];
+    end
+    t_shifted = 12'(t_clamped) + 12'sd960;
+    below = 5'(t_shifted >>> 7);
+    if (below < 5'sd1) begin
+      start = 4'd0;
+    end else if (below > 5'sd13) begin
+      start = 4'd12;
+    end else begin
+      start = 4'(below - 5'sd1);
+    end
+    offset = 10'(t_shifted - $signed({1'b0, start, 7'd0}));
+  end
+
+  always_ff @(posedge clk) begin
+    start_pipe[4] <= start;
+    for (int s = 5; s <= 9; s++) begin
+      start_pipe[s] <= start_pipe[s-1];
+    end
+    offset_s4 <= offset;
+  end
+
+  // STAGE 5: LINEAR METRIC PARTIAL PRODUCTS AND WINDOW PRIORS
+  logic signed [20:0] linear_low;
+  logic signed [19:0] linear_high;
+
+  mult_partial #(.A_WIDTH(15), .B_WIDTH(10)) u_linear (
+    .clk(clk), .a($signed({1'b0, curve})), .b(offset_s4), .low(linear_low), .high(linear_high)
   );
 
-  assign tv_full = (44'(tv_low) + (44'(tv_high) <<< 8) + 44'sd2048) >>> 12;
-
-  always_ff @(posedge clk) begin
-    if (tv_full > 44'sd1073741823) begin
-      tv_pipe[5] <= 31'sd1073741823;
-    end else if (tv_full < -44'sd1073741824) begin
-      tv_pipe[5] <= -31'sd1073741824;
-    end else begin
-      tv_pipe[5] <= tv_full[30:0];
-    end
-    for (int s = 6; s <= 15; s++) begin
-      tv_pipe[s] <= tv_pipe[s-1];
-    end
-  end
-
-  // STAGE 4: POINT METRICS
-  // Metrics are in 1/256 of a bit; only metric >>> 5 is kept.
-  logic signed [21:0] metric_s4 [16];
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      metric_s4[i] <= 22'((27'(2 * i - 15) * 27'(linear_s3)
-                         - 27'(quad_multiple[(i < 8) ? 7 - i : i - 8])
-                         + (27'(prior_upper_s3[POINT_LABEL[i][3:2]]) <<< 8)
-                         + (27'(prior_lower_s3[POINT_LABEL[i][1:0]]) <<< 8)) >>> 5);
-    end
-  end
-
-  // STAGES 5-7: DISTANCE TO THE LARGEST METRIC
-  // Each point keeps its saturated distance to the largest metric of its
-  // quarter, and each quarter its distance to the overall largest. Both are
-  // never negative, so their saturated sum is the saturated distance.
-  function automatic logic signed [21:0] larger(input logic signed [21:0] a, input logic signed [21:0] b);
-    return (a >= b) ? a : b;
+  function automatic logic [3:0] window_label(input logic [3:0] first, input logic [1:0] j);
+    return POINT_LABEL[first + 4'(j)];
   endfunction
 
-  function automatic logic [5:0] limit63(input logic [22:0] value);
-    return (value > 23'd63) ? 6'd63 : value[5:0];
-  endfunction
-
-  logic signed [21:0] quarter_max [4];
-  logic signed [21:0] quarter_max_s5 [4];
-  logic [5:0]         partial_s5 [16];
-  logic signed [21:0] top;
-  logic [5:0]         quarter_gap_s6 [4];
-  logic [5:0]         partial_s6 [16];
-  logic [5:0]         distance_s7 [16];
+  // Prior of a window point: minus the LLRs of its label bits that are 1
+  logic signed [6:0] window_prior [4];
+  logic signed [6:0] prior_s5 [4];
 
   always_comb begin
-    for (int h = 0; h < 4; h++) begin
-      quarter_max[h] = larger(larger(metric_s4[4*h], metric_s4[4*h+1]), larger(metric_s4[4*h+2], metric_s4[4*h+3]));
+    for (int j = 0; j < 4; j++) begin
+      window_prior[j] = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (window_label(start_pipe[4], 2'(j))[3 - b]) begin
+          window_prior[j] = window_prior[j] - 7'($signed(prior_pipe[4][4*b +: 4]));
+        end
+      end
     end
-    top = larger(larger(quarter_max_s5[0], quarter_max_s5[1]), larger(quarter_max_s5[2], quarter_max_s5[3]));
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 4; h++) begin
-      quarter_max_s5[h] <= quarter_max[h];
-      quarter_gap_s6[h] <= limit63(23'(top) - 23'(quarter_max_s5[h]));
-    end
-    for (int i = 0; i < 16; i++) begin
-      partial_s5[i] <= limit63(23'(quarter_max[i/4]) - 23'(metric_s4[i]));
-      partial_s6[i] <= partial_s5[i];
-      distance_s7[i] <= limit63(23'(partial_s6[i]) + 23'(quarter_gap_s6[i/4]));
+    prior_s5 <= window_prior;
+  end
+
+  // STAGE 6: METRICS IN 1/32 BIT
+  // The curvature and prior terms are multiples of 64, so each metric is
+  // one sum of the partial products, floored once.
+  logic signed [26:0] linear_once;
+  logic signed [26:0] linear_twice;
+  logic signed [26:0] metric_full [1:3];
+  logic signed [19:0] metric_s6 [1:3];
+  logic signed [6:0]  prior_first_s6;           // metric 0 is 32 times this prior
+  logic signed [19:0] metric [4];
+
+  always_comb begin
+    linear_once = 27'(linear_low) + (27'(linear_high) <<< 5);
+    linear_twice = (27'(linear_low) <<< 1) + (27'(linear_high) <<< 6);
+    metric_full[1] = linear_once - 27'($signed({1'b0, curve, 6'd0})) + (27'(prior_s5[1]) <<< 11);
+    metric_full[2] = linear_twice - 27'($signed({1'b0, curve, 8'd0})) + (27'(prior_s5[2]) <<< 11);
+    metric_full[3] = linear_once + linear_twice - 27'($signed({1'b0, curve_nine, 6'd0})) + (27'(prior_s5[3]) <<< 11);
+  end
+
+  always_ff @(posedge clk) begin
+    prior_first_s6 <= prior_s5[0];
+    for (int j = 1; j < 4; j++) begin
+      metric_s6[j] <= 20'(metric_full[j] >>> 6);
     end
   end
 
-  // STAGE 8: WEIGHTS, PAIR SUMS, MOST LIKELY POINT, NEAREST DISTANCES
-  logic [7:0]        weight [16];
-  logic [8:0]        pair_sum_s8 [8];
-  logic signed [8:0] pair_diff_s8 [8];
-  logic [3:0]        center_pipe [8:10];
-  logic [3:0]        center;
+  // STAGES 7-8: DISTANCES TO THE LARGEST METRIC
+  // Pair differences are saturated to 9 bits, which still covers the
+  // saturated distance of 63/8 bit.
+  function automatic logic signed [8:0] saturate9(input logic signed [20:0] value);
+    if (value > 21'sd255) begin
+      return 9'sd255;
+    end
+    if (value < -21'sd256) begin
+      return -9'sd256;
+    end
+    return value[8:0];
+  endfunction
+
+  localparam int PAIR_LOW [6] = '{0, 0, 0, 1, 1, 2};
+  localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
+
+  logic signed [8:0] pair_s7 [6];              // metric PAIR_HIGH minus metric PAIR_LOW
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      weight[i] = EXP_WEIGHT[distance_s7[i]];
+    metric[0] = 20'(prior_first_s6) <<< 5;
+    for (int j = 1; j < 4; j++) begin
+      metric[j] = metric_s6[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 6; p++) begin
+      pair_s7[p] <= saturate9(21'(metric[PAIR_HIGH[p]]) - 21'(metric[PAIR_LOW[p]]));
+    end
+  end
+
+  logic signed [9:0] lead [4];                  // largest metric minus metric j
+  logic [5:0]        distance_s8 [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lead[j] = '0;
+      for (int p = 0; p < 6; p++) begin
+        if (PAIR_LOW[p] == j && 10'(pair_s7[p]) > lead[j]) begin
+          lead[j] = 10'(pair_s7[p]);
+        end
+        if (PAIR_HIGH[p] == j && -10'(pair_s7[p]) > lead[j]) begin
+          lead[j] = -10'(pair_s7[p]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      distance_s8[j] <= (lead[j] > 10'sd252) ? 6'd63 : lead[j][7:2];
+    end
+  end
+
+  // STAGE 9: WEIGHTS, SUMS, MOST LIKELY POINT, EXTRINSIC LLRS
+  logic [7:0]  weight [4];
+  logic [1:0]  center;
+  logic [9:0]  total_s9;
+  logic [10:0] first_s9;
+  logic [11:0] second_s9;
+  logic [1:0]  center_s9;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      weight[j] = EXP_WEIGHT[distance_s8[j]];
     end
     center = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (distance_s7[i] == 6'd0) begin
-        center = 4'(i);
+    for (int j = 3; j >= 0; j--) begin
+      if (distance_s8[j] == 6'd0) begin
+        center = 2'(j);
       end
     end
   end
-
-  function automatic logic [5:0] nearest(input logic [5:0] values [16], input int bit_index, input logic bit_value);
-    logic [5:0] level [16];
-    for (int i = 0; i < 16; i++) begin
-      level[i] = (POINT_LABEL[i][3 - bit_index] == bit_value) ? values[i] : 6'd63;
-    end
-    for (int width = 8; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level[i] = (level[2*i] < level[2*i+1]) ? level[2*i] : level[2*i+1];
-      end
-    end
-    return level[0];
-  endfunction
-
-  logic [5:0] nearest_s8 [4][2];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      pair_sum_s8[j] <= 9'(weight[8+j]) + 9'(weight[7-j]);
-      pair_diff_s8[j] <= $signed({1'b0, weight[8+j]}) - $signed({1'b0, weight[7-j]});
-    end
-    for (int j = 0; j < 4; j++) begin
-      nearest_s8[j][0] <= nearest(distance_s7, j, 1'b0);
-      nearest_s8[j][1] <= nearest(distance_s7, j, 1'b1);
-    end
-    center_pipe[8] <= center;
-    center_pipe[9] <= center_pipe[8];
-    center_pipe[10] <= center_pipe[9];
+    total_s9 <= 10'(weight[0]) + 10'(weight[1]) + 10'(weight[2]) + 10'(weight[3]);
+    first_s9 <= 11'(weight[1]) + (11'(weight[2]) << 1) + 11'(weight[3]) + (11'(weight[3]) << 1);
+    second_s9 <= 12'(weight[1]) + (12'(weight[2]) << 2) + 12'(weight[3]) + (12'(weight[3]) << 3);
+    center_s9 <= center;
   end
 
-  // STAGE 9: MOMENT SUMS AND EXTRINSIC LLRS
-  logic [11:0]        total_s9;
-  logic signed [16:0] first_s9;
-  logic [19:0]        second_s9;
-  logic signed [8:0]  llr_full [4];
+  // A distance of 64 marks a bit value that no window point has. Such a
+  // bit is constant across the window, and its LLR saturates.
+  logic [6:0]        nearest [4][2];
+  logic signed [9:0] llr_full [4];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      llr_full[j] = ($signed({3'b000, nearest_s8[j][1]}) - $signed({3'b000, nearest_s8[j][0]})
-                     - (9'($signed(prior_pipe[8][4*j +: 4])) <<< 3) + 9'sd4) >>> 3;
+    for (int b = 0; b < 4; b++) begin
+      nearest[b][0] = 7'd64;
+      nearest[b][1] = 7'd64;
+      for (int j = 0; j < 4; j++) begin
+        if (window_label(start_pipe[8], 2'(j))[3 - b]) begin
+          if (7'(distance_s8[j]) < nearest[b][1]) begin
+            nearest[b][1] = 7'(distance_s8[j]);
+          end
+        end else begin
+          if (7'(distance_s8[j]) < nearest[b][0]) begin
+            nearest[b][0] = 7'(distance_s8[j]);
+          end
+        end
+      end
+      llr_full[b] = (10'($signed({1'b0, nearest[b][1]})) - 10'($signed({1'b0, nearest[b][0]}))
+                     - (10'($signed(prior_pipe[8][4*b +: 4])) <<< 3) + 10'sd4) >>> 3;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [11:0]        total;
-    logic signed [16:0] first;
-    logic [19:0]        second;
-    total = '0;
-    first = '0;
-    second = '0;
-    for (int j = 0; j < 8; j++) begin
-      total = total + 12'(pair_sum_s8[j]);
-      first = first + 17'(pair_diff_s8[j]) * 17'(2 * j + 1);
-      second = second + 20'(pair_sum_s8[j]) * 20'((2 * j + 1) * (2 * j + 1));
-    end
-    total_s9 <= total;
-    first_s9 <= first;
-    second_s9 <= second;
-    for (int j = 0; j < 4; j++) begin
-      if (llr_full[j] > 9'sd7) begin
-        out_llr[4*j +: 4] <= 4'sd7;
-      end else if (llr_full[j] < -9'sd7) begin
-        out_llr[4*j +: 4] <= -4'sd7;
+    for (int b = 0; b < 4; b++) begin
+      if (nearest[b][1] == 7'd64) begin
+        out_llr[4*b +: 4] <= 4'sd7;
+      end else if (nearest[b][0] == 7'd64) begin
+        out_llr[4*b +: 4] <= -4'sd7;
+      end else if (llr_full[b] > 10'sd7) begin
+        out_llr[4*b +: 4] <= 4'sd7;
+      end else if (llr_full[b] < -10'sd7) begin
+        out_llr[4*b +: 4] <= -4'sd7;
       end else begin
-        out_llr[4*j +: 4] <= llr_full[j][3:0];
+        out_llr[4*b +: 4] <= llr_full[b][3:0];
       end
     end
   end
 
   // STAGE 10: CENTRAL MOMENTS AND RECIPROCAL OF THE TOTAL
-  // The largest metric always has weight 255, so the total is in [255, 4080].
-  logic signed [4:0]  center_point;
-  logic [2:0]         shift;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]        normalized;               // bit 11 is the leading one
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] first_c_s10;
-  logic [21:0]        second_c_s10;
-  logic [11:0]        recip_s10;
-  logic [2:0]         shift_pipe [10:11];
+  // The total is at least 255 + 3, so its leading one is bit 8 or 9.
+  logic signed [12:0] first_c;
+  logic [13:0]        second_c;
+  logic [6:0]         recip_index;
+  logic signed [12:0] first_c_s10;
+  logic [13:0]        second_c_s10;
+  logic [9:0]         recip_s10;
+  logic               half_pipe [10:11];
+  logic [3:0]         point_pipe [10:13];       // window start plus center
 
   always_comb begin
-    center_point = 5'($signed({1'b0, center_pipe[9]}) * 2 - 15);
-    if (total_s9[11]) begin
-      shift = 3'd0;
-    end else if (total_s9[10]) begin
-      shift = 3'd1;
-    end else if (total_s9[9]) begin
-      shift = 3'd2;
-    end else if (total_s9[8]) begin
-      shift = 3'd3;
-    end else begin
-      shift = 3'd4;
-    end
-    normalized = total_s9 << shift;
+    case (center_s9)
+      2'd0: begin
+        first_c = 13'(first_s9);
+        second_c = 14'(second_s9);
+      end
+      2'd1: begin
+        first_c = 13'(first_s9) - 13'(total_s9);
+        second_c = 14'(second_s9) - (14'(first_s9) << 1) + 14'(total_s9);
+      end
+      2'd2: begin
+        first_c = 13'(first_s9) - (13'(total_s9) << 1);
+        second_c = 14'(second_s9) - (14'(first_s9) << 2) + (14'(total_s9) << 2);
+      end
+      default: begin
+        first_c = 13'(first_s9) - 13'(total_s9) - (13'(total_s9) << 1);
+        second_c = 14'(second_s9) - (14'(first_s9) << 2) - (14'(first_s9) << 1)
+                   + 14'(total_s9) + (14'(total_s9) << 3);
+      end
+    endcase
+    recip_index = total_s9[9] ? total_s9[8:2] : total_s9[7:1];
   end
 
   always_ff @(posedge clk) begin
-    first_c_s10 <= 18'(first_s9) - 18'(center_point) * 18'(total_s9);
-    second_c_s10 <= 22'(24'(second_s9) - 24'(center_point) * 24'(first_s9) * 24'sd2
-                        + 24'(center_point) * 24'(center_point) * 24'(total_s9));
-    recip_s10 <= RECIPROCAL[normalized[10:3]];
-    shift_pipe[10] <= shift;
-    shift_pipe[11] <= shift_pipe[10];
+    first_c_s10 <= first_c;
+    second_c_s10 <= second_c;
+    recip_s10 <= RECIPROCAL[recip_index];
+    half_pipe[10] <= ~total_s9[9];
+    half_pipe[11] <= half_pipe[10];
+    point_pipe[10] <= start_pipe[9] + 4'(center_s9);
+    for (int s = 11; s <= 13; s++) begin
+      point_pipe[s] <= point_pipe[s-1];
+    end
   end
 
   // STAGES 11-12: SCALE BY THE RECIPROCAL
-  logic signed [24:0] first_low;
-  logic signed [24:0] first_high;
-  logic signed [29:0] second_low;
-  logic signed [29:0] second_high;
+  logic signed [18:0] first_low;
+  logic signed [18:0] first_high;
+  logic signed [20:0] second_low;
+  logic signed [20:0] second_high;
 
-  mult_partial #(.A_WIDTH(18), .B_WIDTH(13)) u_first (
+  mult_partial #(.A_WIDTH(13), .B_WIDTH(11)) u_first (
     .clk(clk), .a(first_c_s10), .b($signed({1'b0, recip_s10})), .low(first_low), .high(first_high)
   );
 
-  mult_partial #(.A_WIDTH(23), .B_WIDTH(13)) u_second (
+  mult_partial #(.A_WIDTH(15), .B_WIDTH(11)) u_second (
     .clk(clk), .a($signed({1'b0, second_c_s10})), .b($signed({1'b0, recip_s10})), .low(second_low), .high(second_high)
   );
 
-  logic signed [30:0] first_product_s12;
-  logic signed [35:0] second_product_s12;
-  logic [2:0]         shift_s12;
-
-  always_ff @(posedge clk) begin
-    first_product_s12 <= 31'(first_low) + (31'(first_high) <<< 6);
-    second_product_s12 <= 36'(second_low) + (36'(second_high) <<< 6);
-    shift_s12 <= shift_pipe[11];
-  end
-
-  // STAGE 13: DENORMALIZE
-  // Shift by one less than the rounding shift, then add one and halve.
-  logic signed [17:0] offset_half;
-  logic signed [28:0] moment_half;
-  logic signed [15:0] offset_s13;               // mean minus the center, 2**10 a unit
-  logic signed [27:0] moment_s13;               // second moment about the center, 2**16
+  logic signed [23:0] first_product;
+  logic signed [25:0] second_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] first_rounded;            // within 13 bits, since |C1| is at most 3 W
+  logic signed [25:0] second_rounded;           // within 14 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [12:0] offset_s12;               // mean minus the center, 2**10 a window unit
+  logic [13:0]        moment_s12;               // second moment about the center, 2**10
 
   always_comb begin
-    case (shift_s12)
-      3'd0: begin
-        offset_half = 18'(first_product_s12 >>> 12);
-        moment_half = 29'(second_product_s12 >>> 6);
-      end
-      3'd1: begin
-        offset_half = 18'(first_product_s12 >>> 11);
-        moment_half = 29'(second_product_s12 >>> 5);
-      end
-      3'd2: begin
-        offset_half = 18'(first_product_s12 >>> 10);
-        moment_half = 29'(second_product_s12 >>> 4);
-      end
-      3'd3: begin
-        offset_half = 18'(first_product_s12 >>> 9);
-        moment_half = 29'(second_product_s12 >>> 3);
-      end
-      default: begin
-        offset_half = 18'(first_product_s12 >>> 8);
-        moment_half = 29'(second_product_s12 >>> 2);
-      end
-    endcase
-  end
-
-  logic signed [4:0] center_point_pipe [11:14];
-
-  always_ff @(posedge clk) begin
-    offset_s13 <= 16'((offset_half + 18'sd1) >>> 1);
-    moment_s13 <= 28'((moment_half + 29'sd1) >>> 1);
-    center_point_pipe[11] <= 5'($signed({1'b0, center_pipe[10]}) * 2 - 15);
-    for (int s = 12; s <= 14; s++) begin
-      center_point_pipe[s] <= center_point_pipe[s-1];
+    first_product = 24'(first_low) + (24'(first_high) <<< 5);
+    second_product = 26'(second_low) + (26'(second_high) <<< 5);
+    if (half_pipe[11]) begin
+      first_rounded = (first_product + 24'sd128) >>> 8;
+      second_rounded = (second_product + 26'sd128) >>> 8;
+    end else begin
+      first_rounded = (first_product + 24'sd256) >>> 9;
+      second_rounded = (second_product + 26'sd256) >>> 9;
     end
   end
 
-  // STAGES 14-15: VARIANCE
-  logic signed [24:0] square_low;
-  logic signed [23:0] square_high;
-  logic signed [15:0] offset_s14;
-  logic signed [27:0] moment_s14;
-
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(16)) u_square (
-    .clk(clk), .a(offset_s13), .b(offset_s13), .low(square_low), .high(square_high)
-  );
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] square;                          // bits 3:0 rounded away
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign square = 32'(square_low) + (32'(square_high) << 8) + 32'd8;
-
   always_ff @(posedge clk) begin
-    offset_s14 <= offset_s13;
-    moment_s14 <= moment_s13;
-    out_mean <= 21'(($signed({center_point_pipe[14], 16'd0})) + (22'(offset_s14) <<< 6));
-    out_var <= 26'(moment_s14 - $signed({1'b0, square[31:4]}));
+    offset_s12 <= first_rounded[12:0];
+    moment_s12 <= second_rounded[13:0];
   end
 
-  assign out_tv = tv_pipe[15];
+  // STAGES 13-14: VARIANCE AND MEAN
+  logic signed [19:0] square_low;
+  logic signed [19:0] square_high;
+  logic signed [12:0] offset_s13;
+  logic [13:0]        moment_s13;
+
+  mult_partial #(.A_WIDTH(13), .B_WIDTH(13)) u_square (
+    .clk(clk), .a(offset_s12), .b(offset_s12), .low(square_low), .high(square_high)
+  );
+
+  always_ff @(posedge clk) begin
+    offset_s13 <= offset_s12;
+    moment_s13 <= moment_s12;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0]        square;                   // at most 3084 squared, bits 9:0 rounded away
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] variance;
+
+  always_comb begin
+    square = 26'(square_low) + (26'(square_high) << 6) + 26'd512;
+    variance = $signed({2'b00, moment_s13}) - $signed({2'b00, square[23:10]});
+  end
+
+  always_ff @(posedge clk) begin
+    out_var <= (variance < 16'sd0) ? 14'd0 : variance[13:0];
+    out_mean <= $signed({1'b0, point_pipe[13], 13'd0}) - 18'sd61440 + (18'(offset_s13) <<< 3);
+  end
+
+  assign out_t = t_pipe[14];
 
 endmodule

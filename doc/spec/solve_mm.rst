@@ -10,6 +10,11 @@ whose output registers hold that slot's constants until its next start.
 ``model/ep.py`` is the bit-accurate model of every unit, and of an inner
 iteration given the transform functions.
 
+Moment matching works over a window of the four PAM points nearest the
+extrinsic mean of each dimension, not over all sixteen. This is the design's
+approximation, and the sections below state every other rounding and limit
+that the model reproduces.
+
 Each pipeline carries a valid bit with its data and never stalls. The valid
 bits have no reset, so ``in_valid`` must be held low for the pipeline's
 latency after power-up before ``out_valid`` is used. Per-pass inputs
@@ -72,7 +77,8 @@ Scalars
 
 ``ep_scalar`` works with exact integer division, round(n/d) =
 floor((n + floor(d/2))/d), on three restoring dividers that take two quotient
-bits a cycle. Every result is clamped as listed.
+bits a cycle, and one sequential multiplier that takes four multiplier bits a
+cycle for vbar·mean term. Every result is clamped as listed.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +95,15 @@ bits a cycle. Every result is clamped as listed.
    * - nu
      - round(vbar·mean term / 2**16)
      - 4 to vbar - 1
-   * - ``coef_x``, ``coef_mu``
-     - round(K_A / nu), round(K_A / vbar), K_A = 3,025,551
-     - at most 2**20 - 1
    * - ``inv_ve``
      - round((round(2**30/nu) - round(2**30/vbar)) / 64)
      - at least 256 (ve at most 65536)
-   * - ``quad``
-     - round(inv_ve·K_G / 2**24), K_G = 94,548
-     - at most 65535
+   * - ``gain``
+     - round(256·vbar / (vbar - nu))
+     - at most 16383
+   * - ``curve``
+     - round((round(K_C/nu) - round(K_C/vbar)) / 16), K_C = 756,388
+     - at least 0
    * - ``avg_var_out``
      - round(sum_var / M)
      - 8 to 65535
@@ -107,102 +113,111 @@ With ``after_y`` = 1 the unit computes only ``avg_var_out`` and asserts
 ``pass_const`` and asserts ``done`` after 41 cycles. After reset
 ``avg_var_out`` is V0 = 43,520 (170 squared units).
 
-K_A is 512·log2(e)·2**12 and K_G is 65536·log2(e), both rounded. The
-extrinsic mean t and variance ve of the plan never appear as numbers. We use
-t/ve = x/nu - mu/vbar and 1/ve = 1/nu - 1/vbar, which hold because
-a = ve/nu and b = ve/vbar.
+The extrinsic variance ve follows from 1/ve = 1/nu - 1/vbar, and the
+extrinsic mean is t = ve·(x/nu - mu/vbar) = mu + a·(x - mu) with
+a = vbar/(vbar - nu). ``gain`` is a in Q6.8, so an extrinsic gain of 64 or
+more is taken as 63.996. ``curve`` is C = 128·log2(e)/ve with ve in squared
+units, the metric curvature in 1/32 bit. K_C is 16·32768·log2(e), rounded.
 
 Solve
 ~~~~~
 
 Per tone, with mean M, observation (z, g), vbar and sigma2:
 
-- D = g·vbar + 256·sigma2 + 1 (the 1 keeps D above zero);
-- e = sat18(z - round(g·M / 2**12)), per component;
-- w = sat18u(vbar·2**26 / D), the gain vbar/(g·vbar + sigma2) in Q4.14;
-- term = sat16u(sigma2·2**24 / D), sigma2/(g·vbar + sigma2) in Q0.16;
-- out = sat16(M + round(w·e / 2**14)).
+- vbar is taken with 10 significant bits, vbar' = floor(vbar / 2**v) with
+  v = max(0, bit length of vbar - 10);
+- D = g·vbar'·2**v + 256·sigma2 + 1 (the 1 keeps D above zero);
+- e = sat16(z - round(g·M / 2**12)), per component;
+- w = sat12u(round(vbar'·r·2**(k + v - 22))), the gain
+  vbar/(g·vbar + sigma2) in Q4.8;
+- term = sat16u(round(sigma2·r·2**(k - 18))), sigma2/(g·vbar + sigma2) in
+  Q0.16;
+- out = sat16(M + round(w·e / 2**8)).
+
+The reciprocal comes from one table. With k the leading zeros of D in 33
+bits, the index i is bits 31:25 of D·2**k, and r = R[i] with
+R[i] = round(2**17/(128 + i + 0.5)), so 1/D is about r·2**(k - 42) with a
+relative error below 0.4%. The hardware holds k at 24. A denominator below
+2**8 has no noise part, so the weight saturates and the term is zero for
+either shift.
 
 The term is (vbar - posterior variance)/vbar, so nu = vbar·(sum of terms)/M.
 Its sum over a pass is at most 27 bits.
 
-Reciprocals use a mantissa x in [2**15, 2**16), a seed
-y0 = SEED[x bits 14:8] = round(2**25/(32768 + 256i + 128)) of 10 bits, and
-one Newton step with the correction m17 = 2**17 - 1 - floor(x·y0 / 2**9), so
-y0·m17 is about 2**41/x with a relative error below 2**-14.8. The solve folds
-vbar and sigma2 into the Newton step, so w = round(vbar·y0·m17 / 2**(32-z))
-and term = round(sigma2·y0·m17 / 2**(34-z)), where z is the number of leading
-zeros of D in 33 bits.
-
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
    * - 1
-     - partial products g·vbar, g·M (I and Q)
+     - input registers, vbar' and v
    * - 2
-     - D, round(g·M / 2**12)
+     - partial products g·vbar', g·M (I and Q)
    * - 3
-     - residual e, leading zeros and mantissa of D
+     - D, residual e
    * - 4
-     - seed
-   * - 5, 6
-     - x·y0, vbar·y0, sigma2·y0
-   * - 7, 8
-     - times m17
-   * - 9
+     - leading zeros and table index of D
+   * - 5
+     - table lookup of r
+   * - 6, 7
+     - vbar'·r, sigma2·r
+   * - 8
      - shift by the exponent, round, saturate w and term
-   * - 10, 11
-     - w·e
-   * - 12
-     - add M, saturate
+   * - 9, 10
+     - w·e, add M, saturate
 
-``SOLVE_LATENCY`` is 12. With the store read and the transform-buffer write
-around it this leaves 2 of the specification's 18 cycles.
+``SOLVE_LATENCY`` is 10. With the store read and the transform-buffer write
+around it this leaves 8 of the specification's 18 cycles.
 
 Moment matching
 ~~~~~~~~~~~~~~~
 
-Metrics are in 1/256 of a bit (log2 units) before they are narrowed. Per
-dimension, with sample x and cavity mean mu:
+Each dimension is matched over the four points nearest its extrinsic mean.
+With sample x and cavity mean mu (256 a unit):
 
-- U = sat22(round((x·coef_x - mu·coef_mu) / 2**12)), which is
-  512·log2(e)·t/ve;
-- for point p = ±k, lambda(p) = (p·U - k²·quad - 256·(sum of the prior LLRs
-  of the label bits of p that are 1)) >> 5, in 1/8 bit (22 bits);
-- d(p) = min(63, max lambda - lambda(p));
-- weight(p) = E[d], E[j] = round(255·2**(-j/8)), so the most likely point
-  always weighs 255;
-- W, S1, S2 are the sums of weight, p·weight and p²·weight.
+- t = sat12(round((256·mu + gain·(x - mu)) / 2**10)), at 64 a unit, so t
+  saturates at ±32 units;
+- the window holds the points p_j = 2(s + j) - 15, j = 0 to 3, with
+  tc = t limited to -1024 to 1023 and
+  s = min(12, max(0, floor((tc + 960)/128) - 1)), so that tc lies between
+  p_1 and p_2 except at the edges of the constellation;
+- delta = tc - 64·p_0, at 1/64 unit (-64 to 447);
+- lambda_0 = 32·P_0 and lambda_j = floor((j·C·delta - 64·j²·C)/64) + 32·P_j
+  in 1/32 bit, where P_j is minus the sum of the prior LLRs of the label bits
+  of p_j that are 1;
+- d_j = min(63, floor((max lambda - lambda_j)/4)), in 1/8 bit;
+- weight w_j = E[d_j], E[d] = round(255·2**(-d/8)), so the most likely point
+  weighs 255 and every window point at least 1.
 
-The moments are taken about the most likely point c (the lowest p with
-d = 0), so that a narrow posterior keeps its precision:
+The metric is the log-likelihood -(p - t)²/ve of a dimension, taken relative
+to p_0 with the terms common to the window dropped. The moments are taken
+about the most likely window point c (the lowest j with d_j = 0), so that a
+narrow posterior keeps its precision:
 
-- C1 = S1 - c·W and C2 = S2 - 2c·S1 + c²·W, exact integers;
-- with s = 11 - (index of the leading one of W), a table gives
-  r = R[((W << s) >> 3) - 256], R[i] = round(2**20/(256 + i + 0.5)), so
-  1/W is about r·2**(s-23);
-- offset = round(C1·r / 2**(13-s)), the mean minus c at 2**10 a unit;
-- second = round(C2·r / 2**(7-s)) and
-  variance = second - round(offset² / 2**4), at 2**16 a squared unit;
-- mean = c·2**16 + offset·2**6.
+- W = sum of w_j (258 to 1020), C1 = sum of (j - c)·w_j and
+  C2 = sum of (j - c)²·w_j, exact integers;
+- with h = 1 where W < 512 and 0 otherwise, r = R[bits 8:2 of W·2**h] from
+  the solve's table, so 1/W is about r·2**(h - 19);
+- offset = round(C1·r / 2**(9-h)) and moment = round(C2·r / 2**(9-h)), at
+  2**10 to a window step of two units;
+- variance = max(0, moment - round(offset² / 2**10));
+- mean = (p_0 + 2c)·4096 + 8·offset, at 2**12 a unit.
 
-The posterior variance s2 is max(1, round((var I + var Q) / 2**8)), at most
-65535, 256 to a squared unit. The floor of 1 is S2_FLOOR. The posterior mean
-goes to the cavity update at 2**12 to a unit (18 bits), and t/ve at 2**16 per
-unit as sat31(round(floor(U_full / 2**8)·22713 / 2**12)), where U_full is the
-unrounded x·coef_x - mu·coef_mu.
+The posterior variance is s2 = max(1, variance I + variance Q), 256 to a
+squared unit, since a window step is two units. The floor of 1 is S2_FLOOR.
+``out_tv_i`` and ``out_tv_q`` carry t, sign-extended.
 
-In a final pass the extrinsic LLR of bit j is
-sat7(round((d1 - d0 - 8·L) / 8)), where db is the least d of the points
-whose bit j is b and L is the prior LLR of bit j. This is max-log with the
-bit's own prior removed.
+In a final pass the extrinsic LLR of bit b is taken over the window. Where
+the window holds points of both values of the bit, it is
+sat7(round((d1 - d0 - 8·L) / 8)), where dv is the least d_j of the window
+points whose bit b is v and L is the prior LLR of bit b. Where every window
+point has the same value of the bit, the LLR is 7 for value 0 and -7 for
+value 1. This is cheaper than a max-log over all 16 points, whose metrics
+would have to be formed for every point.
 
-The largest metric is found in two stages. Stage 5 keeps each point's
-saturated distance to the largest metric of its group of four, and stage 6
-each group's saturated distance to the overall largest. Both are never
-negative, so their saturated sum in stage 7 is exactly d(p).
+The largest metric is found from the six pair differences, each saturated
+to 9 bits in stage 7. The distance of a point is its largest pair
+difference, or zero, so the saturation loses nothing below 63/8 bit.
 
 .. list-table::
    :header-rows: 1
@@ -210,52 +225,58 @@ negative, so their saturated sum in stage 7 is exactly d(p).
    * - Stage
      - Work
    * - 1
-     - input registers (sample, cavity mean, priors)
+     - input registers, x - mu
    * - 2, 3
-     - x·coef_x - mu·coef_mu, U, half-label prior sums
+     - gain·(x - mu), t
    * - 4
-     - 16 metrics per dimension; t/ve product starts
+     - window start and delta
    * - 5
-     - largest metric of each group of four, distances within the group
+     - partial products C·delta, window priors P_j
    * - 6
-     - largest metric, distance of each group to it
+     - metrics, each one sum of the partial products
    * - 7
-     - d(p)
+     - pair differences
    * - 8
-     - weights, pair sums, most likely point, least distance per bit value
+     - distances d_j
    * - 9
-     - W, S1, S2; extrinsic LLRs out (``LLR_LATENCY`` = 9)
+     - weights, W, sums, most likely point; extrinsic LLRs out
+       (``LLR_LATENCY`` = 9)
    * - 10
-     - C1, C2, normalize W, table lookup of r
+     - C1, C2, table lookup of r
    * - 11, 12
-     - C1·r, C2·r
-   * - 13
-     - shift and round offset and second moment
-   * - 14, 15
+     - C1·r, C2·r, rounding
+   * - 13, 14
      - offset², variance, mean
-   * - 16
-     - s2 with floor, mean rounded to 2**12
 
-The pass constants are registered in ``mm`` with the first symbol, and the
-eight values k²·quad one cycle later, before their first use in stage 4.
+The outputs of ``mm`` come from the registers of stage 14, through one adder
+for s2, and ``cavity`` registers them first. The pass constants are
+registered in ``mm`` with the first symbol, and 9·C one cycle later, before
+its first use in stage 6.
 
 Cavity update
 ~~~~~~~~~~~~~
 
-The update works in precisions at 2**24 (1/v is 2**24/v):
+The update takes one reciprocal, of 1 - s2/ve, from a table:
 
-- recip = round(y0·m17 / 2**(17-z)) is 2**24/s2, from a 16-bit mantissa of
-  s2 with z leading zeros (first reciprocal);
-- P = recip - inv_ve, which is 2**24/vnew;
-- N = sat30(round(m·recip / 2**12) - t/ve), the numerator m/s2 - t/ve at 2**16;
-- vnew = sat16u(round(y0'·m17' / 2**(27-z'))) and
-  munew = sat16(round(floor(N·y0' / 2**10)·m17' / 2**(33-z'))), from a
-  mantissa of P with z' leading zeros in 26 bits (second reciprocal);
-- clamp: where P ≤ 0 or vnew < V_FLOOR, vnew = V_FLOOR and munew is the
-  posterior mean rounded to 256 to a unit. V_FLOOR is the constant 1;
-- damping: beta = min(damping, 0x8000), and the output is
-  sat(round((beta·new + (0x8000 - beta)·old) / 2**15)) for the mean and the
-  variance. A damping factor above 1.0 is taken as 1.0.
+- ratio = floor(s2·inv_ve / 2**16), s2/ve at 1/256;
+- r = G[ratio], G[i] = round(512/(1 - (i + 0.5)/256)), for ratios below
+  192;
+- vnew = sat16u(round(s2·r / 2**9)), which is s2/(1 - s2/ve);
+- gap = sat17(round(m/4) - 16·t), m - t at 2**10 a unit;
+- munew = sat16(4·t + round(gap·r / 2**11)), at 256 a unit, which is
+  t + (m - t)/(1 - s2/ve) = (m - t·s2/ve)/(1 - s2/ve);
+- clamp: where ratio ≥ 192 (s2 at least 3/4 of ve) or vnew < V_FLOOR,
+  vnew = V_FLOOR and munew = sat16(round(m/16)), the posterior mean.
+  V_FLOOR is the constant 1;
+- damping: beta = 64 for a damping factor of 1.0 or more, else bits 14:9 of
+  ``damping``, and each output is old + round(beta·(new - old)/64) for the
+  two means and the variance. It lies between the old and the new value.
+
+The clamp starts at 3/4 rather than at s2 = ve because a ratio near 1 puts a
+far mean with a huge variance into the cavity, which the average-variance
+solve does not survive. In a trial of this design with the clamp at s2 ≥ ve
+only, one allocation of six diverged in the end-to-end check below (292 bit
+errors of 4,608 at 26 dB).
 
 The output word is mean I [15:0], mean Q [31:16], variance [47:32] and zero,
 and ``out_var_term`` is the new variance. Its sum over a pass Y is the input
@@ -267,39 +288,26 @@ and ``out_var_term`` is the new variance. Its sum over a pass Y is the input
    * - Stage
      - Work
    * - 1
-     - leading zeros and mantissa of s2
+     - input registers
    * - 2
-     - seed
-   * - 3, 4
-     - x·y0
-   * - 5, 6
-     - y0·m17
-   * - 7
-     - recip
-   * - 8
-     - P; m·recip starts
-   * - 9
-     - leading zeros and mantissa of P, clamp flag
-   * - 10
-     - seed of P, numerator N
-   * - 11, 12
-     - x'·y0', N·y0'
-   * - 13, 14
-     - times m17'
-   * - 15
-     - shift, round, saturate vnew and munew
-   * - 16
-     - clamp
-   * - 17, 18
+     - partial products s2·inv_ve, gap, posterior mean at 256 a unit
+   * - 3
+     - ratio, clamp flag, table lookup of r
+   * - 4, 5
+     - s2·r, gap·r, round and saturate vnew and munew
+   * - 6
+     - clamp and step new - old
+   * - 7, 8
      - damping products and sum
 
-The clamp has a stage of its own, holding one 16-bit comparison and a
-multiplexer, so that a comparison against a floor register fits there later.
-The damping factor is registered in the unit, first used in stage 17.
+The clamp stage holds the comparisons, the multiplexer and the step from the
+old value, so that a comparison against a floor register fits there later.
+The damping factor is registered in the unit, first used in stage 7.
 
-``MM_LATENCY`` is 16 + 18 = 34 cycles, from operands at the ``mm`` inputs to
-the cavity word at the ``cavity`` outputs. It leaves 6 of the specification's
-40 cycles for the prior and store reads and the forward-transform write.
+``MM_LATENCY`` is 14 + 8 = 22 cycles, from operands at the ``mm`` inputs to
+the cavity word at the ``cavity`` outputs. It leaves 18 of the
+specification's 40 cycles for the prior and store reads and the
+forward-transform write.
 
 Ports
 ~~~~~
@@ -329,9 +337,9 @@ Ports
        ``sum_gain_term[26:0]``, ``sum_var[26:0]``, ``avg_var_in[15:0]``
      - ``pass_const``, ``avg_var_out[15:0]``, ``done``
 
-``pass_const`` is ``ep_pass_t`` of ``ep_pkg``: ``coef_x[19:0]``,
-``coef_mu[19:0]``, ``quad[15:0]`` and ``inv_ve[22:0]``.
-``out_llr_valid`` is high in final passes only.
+``pass_const`` is ``ep_pass_t`` of ``ep_pkg``: ``gain[13:0]``,
+``curve[13:0]`` and ``inv_ve[22:0]``, 51 bits. ``out_llr_valid`` is high in
+final passes only.
 
 Verification
 ~~~~~~~~~~~~
@@ -341,7 +349,8 @@ from the model. ``tb/unit/solve_tb.sv`` runs 512 tones in eight passes, and
 ``tb/unit/mm_tb.sv`` runs the scalar unit and then 512 symbols through ``mm``
 and ``cavity`` in eight passes, two of them final. Both check every result
 bit for bit, measure the latencies and pass in the simulator and in
-Verilator.
+Verilator. A vector file with one expected bit changed (a solve term, a
+cavity variance, a final-pass LLR or a pass constant) makes the bench fail.
 
 .. list-table::
    :header-rows: 1
@@ -351,10 +360,10 @@ Verilator.
      - Measured
    * - ``SOLVE_LATENCY``
      - 14
-     - 12
+     - 10
    * - ``MM_LATENCY``
      - 38
-     - 34
+     - 22
    * - ``LLR_LATENCY``
      - none
      - 9
@@ -365,8 +374,8 @@ Verilator.
      - none
      - 41 cycles
 
-The vectors reach the clamp on P ≤ 0 but never vnew < V_FLOOR, which a
-positive P cannot give with a floor of 1.
+The mm vectors clamp 322 of 512 updates, saturate t in 175 symbols and use
+every window start from 0 to 12. They never reach vnew < V_FLOOR, which a floor of 1 cannot give.
 
 Synthesis
 ~~~~~~~~~
@@ -374,8 +383,11 @@ Synthesis
 Each unit is synthesized alone with the team's synthesis script (see
 ``tools/``) at SS and 678 ps, with 20 ps of uncertainty and 100 ps of input
 and output delay, since the caller registers both sides. The figures are
-estimates before placement. Run ``before`` is the first version of the units
-and run ``narrow-mm`` the present one, in which only ``mm`` has changed.
+estimates before placement, per lane for ``ep_solve``, ``mm`` and ``cavity``
+and per slot for ``ep_scalar``. Run ``narrow-mm`` is the previous version and
+run ``window`` the present one. The worst slack is the one that the netlist
+timing reports. The synthesis estimate, which adds wires and port buffers but
+optimizes to its own figure, is given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -385,47 +397,110 @@ and run ``narrow-mm`` the present one, in which only ``mm`` has changed.
      - Cells
      - Registers
      - Worst slack
+     - Estimate
      - Budget (cells)
    * - ``ep_solve``
-     - before, narrow-mm
+     - narrow-mm
      - 11,302
      - 1,650
      - -105 ps
+     - met, 1 ps
      - 4,000
-   * - ``mm``
-     - before
-     - 52,338
-     - 6,017
-     - -285 ps
-     - 14,000 with ``cavity``
+   * - ``ep_solve``
+     - window
+     - 6,332
+     - 1,100
+     - -77 ps
+     - met, 4 ps
+     - 4,000
    * - ``mm``
      - narrow-mm
      - 39,334
      - 5,538
      - -106 ps
-     - 14,000 with ``cavity``
+     - missed, 28 ps
+     - 10,000
+   * - ``mm``
+     - window
+     - 14,388
+     - 2,470
+     - -110 ps
+     - met, 1 ps
+     - 10,000
    * - ``cavity``
-     - before, narrow-mm
+     - narrow-mm
      - 21,952
      - 3,750
      - -54 ps
-     - 14,000 with ``mm``
+     - met, 2 ps
+     - 5,000
+   * - ``cavity``
+     - window
+     - 6,086
+     - 1,168
+     - -32 ps
+     - met, 3 ps
+     - 5,000
    * - ``ep_scalar``
-     - before, narrow-mm
+     - narrow-mm
      - 3,806
      - 572
      - -15 ps
+     - met, 4 ps
+     - 3,000
+   * - ``ep_scalar``
+     - window
+     - 2,830
+     - 426
+     - -8 ps
+     - met, 3 ps
      - 3,000
 
-No unit meets its budget yet, and none closes 678 ps. The worst path of
-``mm`` is now the point metrics of stage 4. The worst paths of the other units
-run from an input port into the first multiplier (``ep_solve``, ``cavity``)
-and through the vbar·mean term product (``ep_scalar``). At ``LANES`` = 2 the
-units still exceed the planned 62,000 cells of an engine.
+At ``LANES`` = 2 with two scalar units the EP arithmetic comes to about
+59,000 cells, against about 153,000 in run ``narrow-mm``. Only ``ep_scalar``
+meets its cell budget. ``mm``, ``cavity`` and ``ep_solve`` miss theirs by
+44%, 22% and 58%, and every unit misses 678 ps in the netlist timing.
+
+Every register costs about two cells here, because the flops have an inverted
+output only and the register policy keeps the polarity. The delay lines
+that the ports require are a large share: the old cavity word is carried 21
+stages through ``mm`` and ``cavity`` (1,008 registers), and t and the priors
+another 12 and 8 stages in each dimension of ``mm``. Most multipliers now
+have one operand of 13 bits or less, but ``mm`` still holds five per
+dimension, and ``cavity`` and ``ep_solve`` keep the 24 by 17 product
+s2·inv_ve and the two 16 by 17 products g·M.
+
+The worst paths are the input subtraction x - mu of ``mm``, the
+normalization of ``avg_var`` at the input of ``ep_solve``, the first
+partial product of s2·inv_ve in ``cavity`` and the restoring step of the
+dividers. In each the synthesis builds a ripple adder or drives a fanout of
+10 to 19 with a small cell, because its estimate finds the path met.
 
 End-to-end check. The model was run through four inner iterations of one
 outer iteration with an exact unitary DFT in place of the transform, M = 96,
-six random allocations of 256-QAM, gains uniform in 0.3 to 4.0 and noise
-at the given ratio of symbol energy to noise. The narrowed moment matching
-gave 8 bit errors in 4,608 bits at 26 dB (12 with the first version) and none
-at 30 dB (none before).
+random allocations of 256-QAM, gains uniform in 0.3 to 4.0 and noise at the
+given ratio of symbol energy to noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Allocations
+     - Bit errors at 26 dB
+     - Bit errors at 30 dB
+   * - narrow-mm
+     - 6
+     - 8 of 4,608
+     - 0 of 4,608
+   * - window
+     - 6
+     - 5 of 4,608
+     - 0 of 4,608
+   * - narrow-mm
+     - 24
+     - 29 of 18,432
+     - 0 of 18,432
+   * - window
+     - 24
+     - 19 of 18,432
+     - 0 of 18,432

@@ -58,7 +58,7 @@ module mm_tb;
   );
 
   // VECTORS
-  logic [191:0] scalar_vectors [PASSES];
+  logic [167:0] scalar_vectors [PASSES];
   logic [255:0] vectors [VECTORS];
   string        path;
 
@@ -130,20 +130,20 @@ module mm_tb;
     rst <= 1'b0;
     repeat (MM_LATENCY + 2) @(posedge clk);
     for (int p = 0; p < PASSES; p++) begin
-      logic [191:0] s;
+      logic [167:0] s;
       s = scalar_vectors[p];
-      size_m <= s[186:176];
-      sum_gain_term <= s[SUM_WIDTH+143:144];
-      sum_var <= s[SUM_WIDTH+111:112];
-      avg_var_in <= s[111:96];
+      size_m <= s[162:152];
+      sum_gain_term <= s[SUM_WIDTH+119:120];
+      sum_var <= s[SUM_WIDTH+87:88];
+      avg_var_in <= s[87:72];
 
       run_scalar(1'b1, average_cycles);
       if (avg_var_out !== s[15:0]) begin
         report_error($sformatf("average variance pass %0d: %0d expected %0d", p, avg_var_out, s[15:0]));
       end
       run_scalar(1'b0, constant_cycles);
-      if (pass_const !== {s[95:76], s[75:56], s[55:40], s[38:16]}) begin
-        report_error($sformatf("constants pass %0d: %h expected %h", p, pass_const, {s[95:76], s[75:56], s[55:40], s[38:16]}));
+      if (pass_const !== {s[69:56], s[53:40], s[38:16]}) begin
+        report_error($sformatf("constants pass %0d: %h expected %h", p, pass_const, {s[69:56], s[53:40], s[38:16]}));
       end
 
       damping <= vectors[p * PASS_LENGTH][103:88];
