@@ -1,0 +1,292 @@
+Monrovia-EQ floorplan
+=====================
+
+Top level
+---------
+
+The top level is a 2:1 die with the four engine partitions in its corners and
+a vertical spine between them. The spine holds the eight prior buffers and the
+top's own logic, which meets every partition bus on its way to the buffers and
+to the streams at the die edges. Tones and descriptors enter on the west edge,
+priors and LLRs leave on the east edge, and the register port, clock, resets
+and scan come in on the north edge over the middle of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+     - Pin edge
+   * - ``u_engine0``
+     - north-west
+     - R0
+     - east
+   * - ``u_engine1``
+     - north-east
+     - MY
+     - west
+   * - ``u_engine2``
+     - south-west
+     - MX
+     - east
+   * - ``u_engine3``
+     - south-east
+     - R180
+     - west
+
+Every engine pin lies on the spine edge, so one hardened view serves all four
+orientations. The engines sit flush with the north and south die edges.
+
+Outline
+-------
+
+The outline follows from the engine abstract and is computed by
+``flow/monrovia_eq/outline.py`` whenever the abstract changes. We take the
+engine size (Wp by Hp) and work outwards:
+
+- height H = 2 Hp + c, where the channel c is the widest that is at most
+  10 um and keeps H a whole number of 0.27 um rows;
+- width W = 2 H, for the 2:1 outline;
+- spine S = W - 2 x 15 um - 2 Wp, after the two edge strips;
+- strip B = S - 2 x 14 um - 4 x 20.33 um, after strips A and C and the four
+  buffer columns.
+
+The script stops if the channel falls under 5 um, if strip B falls under
+14 um, or if two stacked buffers and the channel no longer fit the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Planned engine (285.12 x 177.12 um)
+   * - Die
+     - 728.46 x 364.23 um
+   * - Channel between north and south engines
+     - 9.99 um
+   * - Edge strips, west and east
+     - 15.0 um
+   * - Spine
+     - 128.22 um
+   * - Strips A and C
+     - 14.0 um
+   * - Strip B
+     - 18.9 um
+
+The figures are those of the planned engine size. They move with the hardened
+engine's abstract, and the outline is frozen from that abstract at RTL freeze.
+
+Spine
+-----
+
+From west to east the spine holds strip A, buffer columns 1 and 2 back to back,
+strip B, columns 3 and 4 back to back, and strip C. Each column holds two
+``fakeram7_2048x39`` buffers (20.33 x 166.6 um, pins on the left edge on M4,
+obstruction on M1 to M4) and faces its pins into the strip beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width
+     - Contents
+   * - A
+     - 14 um
+     - bus registers of ``u_engine0`` and ``u_engine2``, interface of column 1
+   * - B
+     - 18.9 um
+     - ``combiner``, ``dispatch``, ``llr_merge``, ``regs``, interface of
+       columns 2 and 3
+   * - C
+     - 14 um
+     - bus registers of ``u_engine1`` and ``u_engine3``, interface of column 4
+
+Engine k owns buffers 2k and 2k+1, placed in its own quadrant of the spine.
+The script finds the buffers by their master and takes k from the instance
+name (``u_prior_store.u_priorN.u_ram``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Engine
+     - Column
+     - Half
+     - Orientation
+   * - ``u_prior0``, ``u_prior1``
+     - 0
+     - 1, 2
+     - north
+     - R0, MY
+   * - ``u_prior2``, ``u_prior3``
+     - 1
+     - 3, 4
+     - north
+     - R0, MY
+   * - ``u_prior4``, ``u_prior5``
+     - 2
+     - 1, 2
+     - south
+     - MX, R180
+   * - ``u_prior6``, ``u_prior7``
+     - 3
+     - 3, 4
+     - south
+     - MX, R180
+
+The north buffers start at the bottom edge of the north engines and the south
+buffers end at the top edge of the south engines. The gap between them is
+therefore level with the engine channels, and rows in it give a horizontal
+route across the whole die at mid height. The 10.5 um above and below each
+column pair also holds rows.
+
+Top signals cross the buffer columns on M5 to M7, since the buffers block only
+M1 to M4. M6 is the only horizontal layer there. A column of 166.6 um offers
+about 2,600 M6 tracks, of which the M6 straps take about 14%. The traffic from
+strip A to strip B is the two western engine buses (about 700 nets) and the
+interface of column 1 (about 180 nets), well within that.
+
+Channels and edge strips
+------------------------
+
+The west strip holds the tone and descriptor input registers. Their outputs
+run east through the west channel at mid height, where M2, M4 and M6 give
+about 620 horizontal tracks in 10 um (about 470 after the router's 25%
+reserve) for about 200 nets. The east strip and channel carry the prior and
+LLR streams in the same way.
+
+Soft placement blockages keep global placement out of both channels, so that
+only repair buffers land there. With only a 30% density limit during global
+placement, the placer spread stream logic into the east channel, 444 nets
+crossed its mouth against the 279 of the streams, and global routing failed
+there.
+
+Rows stop one site (0.054 um) short of every macro side, because a rail that
+ends on the macro edge shorts to its obstruction. Strips A and C therefore
+have 13.9 um of rows. One row is dropped above and below every macro, because
+a rail that close to the macro edge gets no via from the straps. The tap
+script checks that every site lies within 30 um of a tap in its own row, and
+fails otherwise.
+
+Routing layers
+--------------
+
+The top routes signals on M2 to M7, and M8 and M9 carry only the mesh. Over
+an engine the top has only M7, which it shares between the power straps
+(about 10% of the tracks) and its own north-south signals. A global-route
+trial with M7 over the engines kept for power alone failed at the mouth of
+the east channel beside strip C, with 0.6% of the die over capacity, while
+the same trial with M7 open passed. We therefore leave M7 open. The engine
+abstract blocks M1 to M6, which keeps top wiring off the engines' own layers.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer and pitch
+     - Position
+   * - ``tone_*``, ``desc_*`` (198)
+     - west
+     - M4, 0.192 um
+     - centred on mid height
+   * - ``prior_*``, ``llr_*`` (279)
+     - east
+     - M4, 0.192 um
+     - centred on mid height
+   * - ``clk``
+     - north
+     - M5
+     - centre of strip B
+   * - ``scan_*``, ``rst_n`` (82)
+     - north
+     - M5, 0.096 um
+     - west of ``clk``, over strip B
+   * - ``reg_*`` (85)
+     - north
+     - M5, 0.096 um
+     - east of ``clk``, over strip B
+
+Bits keep their index order within each bus. The pin script fails if any port
+is left without a place.
+
+Power grid
+----------
+
+The engines bring their own grid up to M6 supply pins. The top adds the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (rails)
+     - top rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - top area and over the buffers
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - top area
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - whole die, landing on the engines' M6 pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 6.0 um
+     - whole die
+   * - M9
+     - vertical
+     - 1.6 um
+     - 6.0 um
+     - whole die
+
+Vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.08 um, and vias
+from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break
+the cut spacing of V6, V7 (45 nm) and V8 (57 nm). The buffers' M4 supply bars
+connect to the M5 straps over them.
+
+Supply comes from a bump array at 30 um, with VDD and VSS alternating along
+both rows and columns: 24 x 12 bumps, 144 of each net. Each bump is centred
+between a VDD and a VSS strap, so every 15 um pad covers three M9 straps of
+its own net. Sign-off takes each bump as nine feed points, three along each
+of those straps. ``flow/monrovia_eq/bumps.py`` reads the straps from the
+floorplan DEF and writes the ``[power]`` table of the sign-off configuration.
+
+The static drop limit at the top is 1.5% of the supply, the top's share of
+the 2% total. At about 2.4 W/mm2 the die draws about 0.9 A at 0.7 V, or about
+6 mA a bump. The drop has not been analysed yet, so this share is not yet
+shown to hold.
+
+Clock
+-----
+
+``clk`` enters on the north edge at the centre of strip B. The planned trunk
+runs down strip B to the die centre, then west and east through the
+mid-height gap between the stacked buffers to strips A and C, and from there
+north and south to the engine clock pins, which sit at mid height of each
+spine edge. Each engine pin is then about 330 um of trunk from the clock pin,
+the same for all four. The engines' clock pins are sinks with the insertion
+delay of the engine's timing view, so the top's bus registers in strips A and
+C are balanced against the engines' own port registers. The edge strips get
+their own branches through the channels.
+
+At present the tree builder builds the whole tree from the placed sinks, with
+the clock wires estimated on M5. The hand-placed trunk is not built yet.

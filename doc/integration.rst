@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+Monrovia-EQ is delivered as one hard block, ``monrovia_eq``, which contains
+four placements of the hardened engine partition ``eq_engine``. These notes
+are for the team that places the block in the baseband die. The port
+behaviour is in *Monrovia-EQ interface* and the plan of record in
+*Monrovia-EQ specification*.
+
+What the block needs
+--------------------
+
+- One core clock ``clk`` at 1.475 GHz and one register clock ``reg_clk`` at
+  200 MHz, asynchronous to each other. Both enter on the north edge.
+- Two active-low resets, ``rst_n`` (core) and ``reg_rst_n`` (register port),
+  each synchronized inside the block. Their minimum lengths and the effect of
+  each one alone are in the interface document, section Resets.
+- Supplies VDD and VSS on the M8 and M9 mesh, fed from bumps at about 30 um
+  pitch over the whole block (see *Monrovia-EQ floorplan*). The static drop
+  limit of 2% is shared as 1.5% for the top and 0.5% inside a partition,
+  because the drops of the two levels add.
+- Scan: ``scan_en`` and forty chains on ``scan_in[39:0]`` and
+  ``scan_out[39:0]``, shifted at 100 MHz.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Neighbour
+     - Budget at the pins
+   * - west
+     - ``tone_``, ``desc_``
+     - front end
+     - 300 ps of the 678 ps cycle, both directions
+   * - east
+     - ``prior_``, ``llr_``
+     - LDPC decoder, across the die
+     - 370 ps, both directions
+   * - north
+     - ``reg_``
+     - L1 controller
+     - 2.0 ns of the 5 ns ``reg_clk`` cycle
+   * - north
+     - ``clk``, ``rst_n``, ``scan_``
+     - clock and test
+     - scan ports 40% of the 10 ns shift period
+
+Every input is registered at the edge before any logic and every output
+leaves a register, so the budgets above are the whole of the block's share.
+
+The front end must interleave its carriers' descriptors. A descriptor for an
+engine whose two slots are busy holds ``desc_ready`` low and so holds the
+descriptors of every other carrier behind it (review finding N3). The STATUS
+register shows which slots are free.
+
+The decoder must return an allocation's priors only after that allocation's
+LLR set has left ``llr_``. The four-carrier budget in the specification does
+not close with the present schedule (review findings S4 and N2).
+
+Figures that rest on abstract models
+------------------------------------
+
+The SRAMs (``fakeram_256x128`` and ``fakeram7_2048x39``) are abstract models
+with typical-only timing. Every timing figure that involves a RAM pin, the RAM
+power of 4 mW per 256x128 and 5 mW per 2048x39 used for the static drop, and
+the RAM areas are estimates and must be rechecked with the real memories.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, LEF, Liberty for each corner, the netlist, the
+SPEF and the SDC of each level into ``build/views``. The partition's Liberty
+views are written one corner per session, from an SDC without the driving-cell
+lines, so that the fast view keeps the fast clock-to-output delays.

@@ -1,0 +1,58 @@
+HERE    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT := $(abspath $(HERE)/../..)
+
+export DESIGN_NAME     = monrovia_eq
+export DESIGN_NICKNAME = monrovia_eq
+export PLATFORM        = asap7
+
+# NETLIST AND CONSTRAINTS
+# Synthesis runs outside the flow and leaves results/1_2_yosys.v, with the
+# engines as black boxes.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SDC_FILE      = $(PROJECT)/constraints/monrovia_eq_func.sdc
+export TOP_SDC       = $(SDC_FILE)
+
+# LIBRARIES
+# ENGINE_VIEWS holds the hardened engine's abstract and one Liberty file a corner.
+ENGINE_VIEWS ?= $(PROJECT)/build/eq_engine/views
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(ENGINE_VIEWS)/eq_engine.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/eq_engine_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/eq_engine_fast.lib
+
+# The platform sets its own list after this file, so override keeps ours.
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# FLOORPLAN
+# outline.mk gives DIE_AREA and CORE_AREA, derived from the engine abstract.
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL       = $(HERE)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
+export TAPCELL_TCL         = $(HERE)/taps.tcl
+export PDN_TCL             = $(HERE)/pdn.tcl
+export POST_PDN_TCL        = $(HERE)/pdn_check.tcl
+export MACRO_PLACE_HALO    = 0.5 0.5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# PLACEMENT
+# The top's cells fill only the strips and channels, so density is set for
+# those areas and not for the die.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(HERE)/clock.tcl
+export POST_CTS_TCL           = $(HERE)/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,131 @@
+TOP          := $(BUILD)/monrovia_eq
+TOP_RESULTS  := $(TOP)/flow/results/asap7/monrovia_eq/base
+TOP_LOGS     := $(TOP)/flow/logs/asap7/monrovia_eq/base
+TOP_REPORTS  := $(TOP)/flow/reports/asap7/monrovia_eq/base
+TOP_SDC      := constraints/monrovia_eq_func.sdc
+TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC)
+
+# The hardened engine's abstract and timing views, one Liberty file a corner.
+ENGINE_VIEWS ?= $(ENGINE)/views
+TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib)
+
+TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl)
+TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,clock.tcl repair.tcl)
+TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
+
+# synthesis, with each engine as a black box that its slow view times
+# (tools/synth.tcl reads the Liberty files named in SYNTH_EXTRA_LIBS)
+$(TOP)/synth.sum: $(TOP_ENGINE_VIEWS) FORCE
+	@$(call content_stamp,$(RTL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)/eq_engine_slow.lib tools/synth.tcl)
+
+$(TOP)/synth/monrovia_eq.v: export SYNTH_EXTRA_LIBS = $(ENGINE_VIEWS)/eq_engine_slow.lib
+$(TOP)/synth/monrovia_eq.v: $(TOP)/synth.sum
+	$(call synthesize,monrovia_eq,$(TOP)/synth,$(TOP_SDC),$(RTL_FILES))
+
+# outline from the engine abstract
+$(TOP)/flow/outline.mk: $(ENGINE_VIEWS)/eq_engine.lef flow/monrovia_eq/outline.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/monrovia_eq/outline.py --lef $< --out $(TOP)/flow/outline
+
+# floorplan: engines, prior buffers, pins, taps and grid
+$(TOP)/floorplan.sum: $(TOP)/synth/monrovia_eq.v $(TOP)/flow/outline.mk FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) $(TOP_CONFIG) $(TOP_FLOORPLAN_TCL))
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.sum
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/monrovia_eq.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-1_synth do-floorplan
+	DB=$(TOP_RESULTS)/2_floorplan.odb DEF=$@ NETLIST=$(TOP)/floorplan.v \
+	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/floorplan_export.log)
+	cp $(TOP)/floorplan.v $(TOP)/last.v
+
+# placement
+$(TOP)/place.sum: $(TOP)/floorplan.def FORCE
+	@$(call content_stamp,$< $(TOP_CONFIG))
+
+$(TOP)/placed.def: $(TOP)/place.sum
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-place
+	DB=$(TOP_RESULTS)/3_place.odb DEF=$@ NETLIST=$(TOP)/placed.v \
+	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/place_export.log)
+	cp $(TOP)/placed.v $(TOP)/last.v
+
+# clock tree and timing repair
+$(TOP)/cts.sum: $(TOP)/placed.def FORCE
+	@$(call content_stamp,$< $(TOP_CONFIG) $(TOP_PLACE_TCL))
+
+$(TOP)/cts.def: $(TOP)/cts.sum
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-cts
+	DB=$(TOP_RESULTS)/4_cts.odb DEF=$@ NETLIST=$(TOP)/cts.v \
+	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/cts_export.log)
+	cp $(TOP)/cts.v $(TOP)/last.v
+
+# global and detailed routing
+$(TOP)/grt.def: $(TOP)/cts.def
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_1_grt
+	DB=$(TOP_RESULTS)/5_1_grt.odb DEF=$@ \
+	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/grt_export.log)
+
+$(TOP)/routed.def: $(TOP)/grt.def
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$(TOP_RESULTS)/5_route.odb DEF=$@ NETLIST=$(TOP)/routed.v \
+	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/route_export.log)
+	cp $(TOP)/routed.v $(TOP)/last.v
+
+# final database and GDS
+$(TOP)/final/monrovia_eq.def: $(TOP)/routed.def
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-finish
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/monrovia_eq.gds
+	cp $(TOP_RESULTS)/6_final.v $(@D)/monrovia_eq.v
+
+# bump feed points for the drop analysis, read off the M9 straps
+monrovia_eq-bumps: $(TOP)/floorplan.def
+	$(PYTHON) flow/monrovia_eq/bumps.py --def $< --toml signoff/monrovia_eq.toml
+
+# layout picture of the last database that was exported
+monrovia_eq-picture:
+	LEFS="$(abspath $(FLOW_HOME))/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(ENGINE_VIEWS)/eq_engine.lef" \
+	DEF=$(lastword $(wildcard $(TOP)/floorplan.def $(TOP)/placed.def $(TOP)/cts.def $(TOP)/routed.def)) \
+	IMAGE=$(abspath runs/monrovia_eq_floorplan.png) WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/monrovia_eq/picture.tcl > $(TOP)/picture.log 2>&1
+
+.PHONY: monrovia_eq-synth monrovia_eq-floorplan monrovia_eq-place monrovia_eq-cts monrovia_eq-grt
+.PHONY: monrovia_eq-route monrovia_eq-final monrovia_eq-equiv monrovia_eq-early monrovia_eq-front
+.PHONY: monrovia_eq-slack monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-picture ci-monrovia_eq
+monrovia_eq-synth: $(TOP)/synth/monrovia_eq.v
+monrovia_eq-floorplan: $(TOP)/floorplan.def
+monrovia_eq-place: $(TOP)/placed.def
+monrovia_eq-cts: $(TOP)/cts.def
+monrovia_eq-grt: $(TOP)/grt.def
+monrovia_eq-route: $(TOP)/routed.def
+monrovia_eq-final: $(TOP)/final/monrovia_eq.def
+
+monrovia_eq-equiv: $(TOP)/last.v
+	$(call equiv_check,monrovia_eq,$<,$(TOP)/synth/stages,$(TOP)/equiv,$(RTL_FILES))
+
+monrovia_eq-front:
+	$(SIGNOFF) run signoff/monrovia_eq.toml --only lock,design,bench
+
+monrovia_eq-early: $(TOP)/placed.def
+	$(SIGNOFF) run signoff/monrovia_eq.toml --early $<
+
+monrovia_eq-slack:
+	$(PYTHON) scripts/check_flow.py --logs $(TOP_LOGS) --reports $(TOP_REPORTS) \
+	  --name monrovia_eq --pending signoff/pending
+
+monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def
+	$(SIGNOFF) run signoff/monrovia_eq.toml
+
+ci-monrovia_eq:
+	$(MAKE) monrovia_eq-front
+	$(MAKE) monrovia_eq-route || $(call listed,monrovia_eq_flow)
+	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
+	$(MAKE) monrovia_eq-slack
+	$(MAKE) monrovia_eq-equiv || $(call listed,monrovia_eq_equiv)
+
+CI_STEPS      += ci-monrovia_eq
+SIGNOFF_STEPS += monrovia_eq-signoff
