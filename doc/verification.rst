@@ -1,0 +1,344 @@
+Monrovia-EQ verification
+========================
+
+The top-level testbench, ``monrovia_eq_tb`` in ``tb/monrovia_eq_tb.sv``,
+drives one ``monrovia_eq`` (instance ``dut``) through its ports alone, in the
+roles of the front end, the LDPC decoder and the L1 controller. It was written
+from *Monrovia-EQ specification* and *Monrovia-EQ interface*, not from the
+RTL. Expected LLRs come from the system model, ``model/system.py``, which
+takes each allocation from transmitted bits through the channel, the
+combiner and the EP loop, bit for bit with the unit models of ``model/``.
+
+Model and vectors
+-----------------
+
+The inputs that we write ourselves are in ``tests/cases/``, one JSON file per
+case. A case lists its allocations in the order the front end offers their
+descriptors (carrier, M, tag, inner and outer iterations, seed), with the SNR,
+channel and decoder reliability of the case.
+
+For each allocation the model:
+
+- draws the bits from the allocation's seed, maps them to 256-QAM points and
+  transforms them with the transform model;
+- passes the tones through a Rayleigh channel of a few taps per antenna and
+  adds noise for the SNR, in floating point;
+- quantizes estimates and samples to Q1.15 at the scale of the interface
+  (one constellation unit at unit gain is 2048) and writes the noise field as
+  ``round(p * 2**20)``;
+- runs the combiner and the EP loop in the pass order of the specification,
+  section Engine control;
+- turns each LLR set that is not final into the next prior set with a
+  decoder stand-in.
+
+The decoder stand-in adds the case's reliability ``r`` to each extrinsic LLR
+in the direction of the transmitted bit and saturates to -7..7. It stands for
+a decoder that makes progress, so each outer iteration sees new priors. Each
+outer iteration takes the damping that is in force when its passes Y start
+(0x6000 unless the case gives a list).
+
+``python3 model/gen_cases.py [NAME ...]`` writes ``tb/vectors/NAME_*.hex``
+for every case, or for those named. The workload case takes about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Contents
+   * - ``NAME_desc.hex``
+     - descriptor
+     - ``desc_data`` in offer order
+   * - ``NAME_index.hex``
+     - descriptor
+     - refused flag and the first tone, LLR and prior beat of the allocation,
+       after a first line of totals
+   * - ``NAME_tone.hex``
+     - tone beat
+     - ``tone_tlast``, ``tone_tuser``, ``tone_tdata``
+   * - ``NAME_llr.hex``
+     - expected LLR beat
+     - ``llr_tlast``, ``llr_tuser``, ``llr_tdata``, grouped by allocation
+   * - ``NAME_prior.hex``
+     - prior beat
+     - ``prior_tlast``, ``prior_tuser``, ``prior_tdata``, grouped by
+       allocation
+
+The vectors are committed so that the bench runs without Python. They total
+about 1.7 MB.
+
+How the bench works
+-------------------
+
+The front end offers descriptors in case order, one at a time. By default it
+interleaves carriers: it offers the first descriptor that has not been sent
+and whose carrier has fewer than two allocations in flight, keeping the
+order within a carrier. In strict mode it offers them in case order,
+whatever the carrier. Tone beats follow in the order the descriptors were
+taken, at one beat a cycle unless a run adds gaps.
+
+The decoder stand-in takes every LLR beat and compares it with the next
+expected beat of the allocation that has its tag, including ``llr_tuser``
+and ``llr_tlast``. Sets of different engines may arrive in any order, so
+each tag is followed on its own. When the last beat of a set that is not
+final has been taken, the prior set for it is queued, and it is offered from
+the next cycle on, or after the run's delay for that carrier. Prior sets go
+out whole, one after another.
+
+Sequences drive inputs after the clock edge (a quarter period for ``clk``,
+2.0 ns for ``reg_clk``), and every output is sampled at the rising edge. The
+``reg_clk`` phase against ``clk`` depends on ``+seed``. The clock period comes
+from ``+period_ns``.
+
+Checks made in every run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every LLR beat equals the model's, in order per tag, and no beat of another
+  set appears inside a set.
+- An LLR beat does not change while ``llr_tready`` is low.
+- At the end, every LLR beat and every prior beat has been transferred.
+- ``prior_tready`` is never low for more than M/LANES + 12 cycles in a row
+  while a beat waits, with M the largest size of the run (780 cycles for
+  1,536 and two lanes).
+- At the end of a run with traffic, ``ECC_CORRECTED`` and ``ECC_ERASED`` are
+  0, and ``DESC_REJECTED`` and ``PRIOR_DROPPED`` hold the counts of the run.
+- Every register access outside a reset is acknowledged in cycle 4 or 5 of
+  the access, for exactly one cycle and only while ``reg_req`` is high, with ``reg_rdata`` = 0
+  on a write. ``reg_rdata`` does not change between accesses.
+- A watchdog in ``clk`` cycles ends every run.
+
+Reset timing is counted as in the interface, in rising edges from the first
+edge that samples the reset pin at its new level (edge 0). Whenever
+``rst_n`` is applied:
+
+- ``desc_ready``, ``tone_tready``, ``prior_tready`` and ``llr_tvalid`` are 0,
+  and ``llr_tuser`` and ``llr_tlast`` are 0, from edge 4 after the fall to
+  edge 19 after the rise;
+- ``desc_ready`` and ``prior_tready`` are first high from edge 20 after the
+  rise;
+- ``tone_tready`` stays 0 after the rise until a descriptor has been taken.
+
+Whenever ``reg_rst_n`` is applied, ``reg_ack`` and ``reg_rdata`` are 0 from
+``reg_clk`` edge 4 after the fall to edge 3 after the rise.
+
+Iteration statistics
+~~~~~~~~~~~~~~~~~~~~
+
+At the end of the traffic runs the bench reads ``ITER_CYCLES0``,
+``ITER_CYCLES1``, ``MAX_EXCESS`` and ``ITER_COUNT`` of every engine and holds
+them to what the ports showed:
+
+- ``ITER_COUNT`` is the sum of (Ni - 1) * No over the engine's allocations;
+- an outer iteration is bounded at the ports by the last tone beat (outer
+  iteration 0) or the last prior beat, and by the first beat of its LLR set.
+  ``MAX_EXCESS`` is at most the largest such span less 3M/2;
+- for each slot, ``ITER_CYCLES`` lies between M and the span of the last
+  outer iteration of the slot's last allocation, and ``MAX_EXCESS`` is at
+  least ``ITER_CYCLES`` less 3M/2. Slots are assigned as the interface
+  states, lowest free slot first.
+
+Runs
+----
+
+Every run is one plusarg set. ``+case=NAME`` takes the vectors of another
+case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks beyond the common ones
+     - Covers
+   * - ``+test=workload``
+     - Case workload. Four carriers in sustained traffic, four inner and four
+       outer iterations: equal pairs 1,536, 1,500 and 972 on carriers 0 to 2,
+       the unequal pair 1,536 with 12 on carrier 3, then two more 12-tone
+       allocations and a 768 on carrier 3 beside the 1,536.
+     - Tone beats of other carriers are taken while an engine is full and its
+       next descriptor waits. Prints ``FIGURE iteration_excess_cycles`` (the
+       largest ``MAX_EXCESS``), ``FIGURE cycles`` (first descriptor to last
+       LLR beat) and the slot time of each allocation, from its first tone
+       beat to the last beat of its final LLR set, against the four-carrier
+       budget of the specification.
+     - throughput, activity for power, review cases R1 to R4
+   * - ``+test=resets``
+     - Case resets, small allocations on all carriers. The register-port reset
+       alone, then the core reset alone, then both, each at its minimum
+       length at a random cycle of the traffic (from ``+seed``) and of a
+       register access.
+     - The rules of the interface, section Resets, for the access in flight.
+       After a register-port reset a read raised in the cycle of the rise is
+       taken at edge 4 and acknowledged in cycle 4 or 5 counted from there,
+       and the traffic completes. After a core reset the first descriptor and
+       a prior beat of an unknown tag, both offered from edge 20 after the
+       rise, are taken at once, and the whole case runs again and matches.
+       ``PRIOR_DROPPED`` is then 1.
+     - interface, section Resets
+   * - ``+test=reset_transfer``
+     - No traffic. The core reset at every ``clk`` cycle from the rise of a
+       request to seven ``reg_clk`` cycles later, the register-port reset and
+       both resets at every ``reg_clk`` cycle 0 to 6 of an access, each for a
+       read and for a write of ``SCRATCH``.
+     - Core reset: an acknowledge in reset returns the value from before it
+       and leaves ``SCRATCH`` at its reset value, and a later one comes
+       within 8 ``reg_clk`` cycles of the rise with the result from after it.
+       Register-port reset: the access in flight is never acknowledged, the
+       next one is taken at edge 4 after the rise and acknowledged with the
+       normal timing, and ``SCRATCH`` holds the old or the written value.
+       Both: the next access is acknowledged only after ``rst_n`` rose,
+       within 8 ``reg_clk`` cycles, and reads 0.
+     - interface, section Resets
+   * - ``+test=backpressure``
+     - Case backpressure. ``llr_tready`` high in 35% of the cycles, with one
+       stop of 2,500 cycles once 20 beats have gone, and gaps in 25% of the
+       tone cycles.
+     - All LLR beats match after the stalls.
+     - review case R5, interface section Back-pressure
+   * - ``+test=late_priors``
+     - Case backpressure (the default of this run), in strict order, with the priors of carrier 2 held for
+       2,000 cycles each time. The third allocation of carrier 0 is offered
+       before the second of carrier 1.
+     - ``STATUS`` and ``SLOT_STATE`` show engine 2 waiting. Other engines send
+       LLR beats while it waits. The third descriptor of carrier 0 gets tones
+       only after a slot of engine 0 has freed, and the descriptor behind it
+       is not taken before then.
+     - review cases R4 and R5, head of line under Requests that meet
+   * - ``+test=registers``
+     - Case registers: four refused descriptors (M of 13, 0, 1,620 and 2,047)
+       among two small allocations.
+     - Reset values of every register. Writes to read-only registers,
+       unlisted addresses and the reserved engine words 0x10 to 0x14 have no
+       effect. ``SCRATCH`` read-back, back-to-back accesses, byte address bits
+       1:0 ignored. ``DAMPING`` of one engine leaves the others alone.
+       ``DAMPING`` of engine 1 is written while its allocation waits for
+       priors, and the model uses the new value from the next outer
+       iteration on. Two extra prior beats after a full set and three beats of
+       an unknown tag are dropped and counted. ``COUNTER_CLEAR`` clears only
+       the counters whose bits are set, ``STATS_CLEAR`` only its own engine.
+     - interface, sections Registers and Requests that meet
+
+The DAMPING write in ``registers`` is made while the slot waits for priors, so
+the pass Y that first samples it is known. A write at any other time is
+allowed by the interface to land on either side of a pass, and the bench then
+could not predict the LLRs.
+
+Running
+-------
+
+The sign-off command builds the bench in Verilator (``--binary --timing``) and
+runs every plusarg set from the project root. By hand, the file list is the
+RTL with its packages first, the RAM models ``tb/unit/prior_ram_model.sv`` and
+``tb/unit/sram_256x128_model.sv``, a model of the kit's clock-gate cell
+(``ICGx1_ASAP7_75t_R``) and the bench::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
+        --top-module monrovia_eq_tb -Mdir build/bench/obj -f FILES
+    build/bench/obj/Vmonrovia_eq_tb +test=resets +seed=3 +period_ns=0.678
+
+``+max_errors=N`` raises the number of errors after which a run stops (20).
+The same file list runs in the four-state simulator (see tools/).
+
+The vectors follow the unit models. Whenever ``model/`` changes, run
+``python3 model/gen_cases.py`` again and commit the new vectors with it.
+
+Results
+-------
+
+We ran every run in Verilator 5.046 and in the four-state simulator on the
+RTL of this revision, with the vectors regenerated from the unit models of
+the same revision. ``+seed`` was 1 and ``+period_ns`` 0.678.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Verilator
+     - Four-state
+     - Notes
+   * - ``workload``
+     - pass
+     - 44.0 s
+     - 12.8 s
+     - 88,489 cycles, all 10,344 LLR beats equal to the model
+   * - ``resets``
+     - fail
+     - 9.0 s
+     - 3.3 s
+     - first read after the register-port reset acknowledged one cycle
+       early, all LLR beats equal after every reset
+   * - ``reset_transfer``
+     - fail
+     - 6.4 s
+     - 1.9 s
+     - 37 of 106 reads right after a core reset acknowledged in cycle 6, and
+       3 of 14 first reads after a register-port reset in cycle 3
+   * - ``backpressure``
+     - pass
+     - 7.8 s
+     - 4.7 s
+     - longest ``prior_tready`` stall 121 cycles
+   * - ``late_priors``
+     - pass
+     - 9.5 s
+     - 5.0 s
+     - 309 LLR beats of other engines while engine 2 waited
+   * - ``registers``
+     - pass
+     - 5.4 s
+     - 1.6 s
+     -
+
+The times are wall times of single runs on a loaded machine. The failing
+runs stop after 20 errors, and ``reset_transfer`` takes about 21 s when it
+runs to its end.
+
+The workload prints ``FIGURE iteration_excess_cycles 1416`` and
+``FIGURE cycles 87404``. The excess comes from engine 3, whose slots hold
+1,536 and 12 tones. The specification, section Engine control, already
+expects this pair to exceed the bound of 200, because the shared pipelines
+are granted for a whole pass. The equal pairs give 264 (1,536), 1,002 (1,500)
+and 420 (972).
+
+The slots were held 44.09 cycles a tone on average (456,080 slot-cycles for
+10,344 tones), against 32.16 in the specification's four-carrier budget
+(105,358 slot-cycles for 3,276 tones), although the decoder stand-in answers
+at once. The 1,536, 1,500 and 972 allocations take 38 to 49 cycles a tone.
+Each 12-tone allocation holds its slot for about 15,000 cycles beside a
+1,536, because it waits for whole passes of the other slot.
+
+The runs take 82 s together in Verilator against the 40 s that the sign-off
+command allows. About two thirds of the simulation time goes into the function
+``position_of`` of ``secded_encode`` and ``secded_decode``, which the
+simulator evaluates in a loop in every cycle. With the same positions given
+as a constant table, in a copy outside the repository, the six runs took
+10.0 s together (the workload 7.1 s) and gave the same results.
+
+Most checks have been seen to fail, on the RTL as it developed, on a
+stand-in of the design with fixed outputs, or on a copy of the bench that
+corrupts one port as the design drives or sees it (``reg_ack`` held for two
+cycles, given without a request or given while the core is in reset,
+``reg_rdata`` changed between accesses or on given addresses, LLR data
+changed while stalled, a foreign tag inside a set, ``prior_tready`` held low,
+a wrong counter or ``MAX_EXCESS`` value, ``desc_ready`` hidden for one
+descriptor, ``tone_tvalid`` held low while an engine is full). Two have not
+been seen to fail: the count of tone beats taken while an engine is full
+(holding tones back made the design stall first) and the count of extra prior
+beats.
+
+Not covered here
+----------------
+
+- Prior storage errors (review case R6). The interface offers no way to
+  inject an error at the ports, and the bench may not reach inside the RAM
+  models. Single and double errors, the erasure and both ECC counters are
+  covered by the unit bench of the prior store. At the top we only check
+  that both counters stay 0 in error-free traffic.
+- The order of LLR sets between engines (round robin). The bench cannot see
+  which engines have a set waiting, so it accepts any order of whole sets.
+- A ``COUNTER_CLEAR`` or ``STATS_CLEAR`` in the same cycle as a counted event.
+  The register access time makes the cycle unpredictable from the port.
+- Counter saturation, which needs 2**32 events.
+- Scan, which has its own shift simulation.
