@@ -484,8 +484,8 @@ Counting the first cycle with ``reg_req`` high as cycle 0, ``reg_ack`` is high
 in cycle 4 or 5 when the core is out of reset. Which of the two depends on the
 phase of ``clk`` against ``reg_clk``. The core takes the request 2 to 3
 ``clk`` cycles after the ``reg_clk`` edge that samples ``reg_req``, drives an
-engine access onto the engine's configuration port in the next cycle, and
-raises its acknowledge 5 cycles after taking the request. A write has taken effect in the core
+engine access onto the engine's configuration port two cycles later, and
+raises its acknowledge 6 cycles after taking the request. A write has taken effect in the core
 when ``reg_ack`` is given, so a read that follows returns the written value.
 Back-to-back accesses keep this timing, because the request of cycle N+2 after
 an acknowledge in cycle N is taken at once.

@@ -274,11 +274,11 @@ with ``cfg_we`` = 0 was at the pins.
 
 LLR port: two symbols a beat (symbol 2j in bits 31:0), in symbol order, with
 ``llr_last`` on the last beat of a set. Because both sides register the port,
-``llr_ready`` is a credit signal rather than a per-beat acknowledge: the engine
-may send a beat in every cycle in which the ``llr_ready`` it has registered is
-high, and every beat sent is taken. The top lowers ``llr_ready`` while fewer
-than eight entries of that engine's LLR FIFO are free, which covers the beats
-in flight across the two register stages.
+``llr_ready`` is a registered stop rather than a per-beat acknowledge: the
+engine sends a beat in cycle n only if ``llr_ready`` was high at its pins in
+cycle n-2, and every beat sent is taken. The top lowers ``llr_ready`` while it
+has room for fewer than six more beats, which covers the beats in flight
+across the partition's and the spine's registers.
 
 Engine architecture
 -------------------

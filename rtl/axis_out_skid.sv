@@ -1,48 +1,78 @@
-// Edge output buffer that drives a stream from flops.
+// Edge output queue that drives a stream from flops and takes its input on credit.
 module axis_out_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
-  output logic             in_ready,
+  output logic             in_ready,       // registered credit, see below
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic             out_taken       // a beat was transferred in the previous cycle
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             advance;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
-  assign in_ready = !spare_valid;
+  logic [WIDTH-1:0]      storage [DEPTH];
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
+  logic [POINTER_BITS:0] used;
+  logic                  empty;
+  logic                  advance;
+
+  assign used = write_pointer - read_pointer;
+  assign empty = (used == '0);
+
+  // out_ready is used only as the enable of the output register and the read pointer,
+  // so that it meets nothing but flops at the edge.
   assign advance = out_ready || !out_valid;
 
+  // QUEUE
   always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= spare_valid || in_valid;
-      spare_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      spare_valid <= 1'b1;
+    if (in_valid) begin
+      storage[write_pointer[POINTER_BITS-1:0]] <= in_data;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + (POINTER_BITS+1)'(in_valid);
+      if (advance && !empty) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
   // The output data is reset as well, so that last and user bits are known after reset.
   always_ff @(posedge clk) begin
     if (reset) begin
+      out_valid <= 1'b0;
       out_data <= '0;
-    end else if (advance) begin
-      out_data <= spare_valid ? spare_data : in_data;
+      out_taken <= 1'b0;
+    end else begin
+      out_taken <= out_valid && out_ready;
+      if (advance) begin
+        out_valid <= !empty;
+        out_data <= storage[read_pointer[POINTER_BITS-1:0]];
+      end
     end
   end
 
+  // CREDIT
+  // The source registers its beat before the long wire to the edge, so a beat can be
+  // written in each of the next two cycles and a third can follow this in_ready.
   always_ff @(posedge clk) begin
-    if (!advance && in_valid && in_ready) begin
-      spare_data <= in_data;
+    if (reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= 32'(used) + 32'(in_valid) <= DEPTH - 2;
     end
   end
 

@@ -13,16 +13,12 @@ module axis_skid #(
   input  logic             out_ready
 );
 
-  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic                    taken;          // beat taken in the previous cycle
   logic [WIDTH-1:0]        taken_data;
   logic [WIDTH-1:0]        storage [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   count_next;
   logic                    pop;
 
   // INPUT REGISTER
@@ -39,41 +35,40 @@ module axis_skid #(
   end
 
   // QUEUE
+  // The head is always entry 0, so out_data leaves a flop and needs no read select.
+  // A taken beat is written behind the last entry left after this cycle's pop.
   assign pop = out_valid && out_ready;
-  assign count_next = count + COUNT_BITS'(taken) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
-    if (taken) begin
-      storage[write_pointer] <= taken_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (taken && 32'(count) - 32'(pop) == i) begin
+        storage[i] <= taken_data;
+      end else if (pop && i < DEPTH - 1) begin
+        storage[i] <= storage[(i < DEPTH - 1) ? i + 1 : i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
     end else begin
-      count <= count_next;
-      if (taken) begin
-        write_pointer <= (32'(write_pointer) == DEPTH - 1) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (32'(read_pointer) == DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
+      count <= count + COUNT_BITS'(taken) - COUNT_BITS'(pop);
     end
   end
 
   assign out_valid = (count != '0);
-  assign out_data = storage[read_pointer];
+  assign out_data = storage[0];
 
   // READY
   // A beat offered in this cycle is not known until the next one, so count it as taken.
+  // The pop of this cycle is left out, because the queue sits with its consumer and
+  // in_ready at the edge; ready therefore recovers one cycle after a pop.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= 32'(count_next) + 32'(in_ready) <= DEPTH - 1;
+      in_ready <= 32'(count) + 32'(taken) + 32'(in_ready) <= DEPTH - 1;
     end
   end
 

@@ -17,38 +17,11 @@ module combiner #(
   localparam int SHIFT = 18;
   localparam logic signed [34:0] HALF = 35'sd1 <<< (SHIFT - 1);
 
-  // PIPELINE CONTROL
-  logic            valid   [1:5];
-  logic            estimate [1:5];
-  logic [SIDE-1:0] side    [1:5];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int s = 1; s <= 5; s++) begin
-        valid[s] <= 1'b0;
-      end
-    end else begin
-      valid[1] <= beat_valid;
-      for (int s = 2; s <= 5; s++) begin
-        valid[s] <= valid[s-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    estimate[1] <= beat_estimate;
-    side[1] <= beat_side;
-    for (int s = 2; s <= 5; s++) begin
-      estimate[s] <= estimate[s-1];
-      side[s] <= side[s-1];
-    end
-  end
-
   // CHANNEL ESTIMATE HOLD
-  logic signed [15:0] hold_i [ANTENNAS];
-  logic signed [15:0] hold_q [ANTENNAS];
   logic signed [15:0] beat_i [ANTENNAS];
   logic signed [15:0] beat_q [ANTENNAS];
+  logic signed [15:0] hold_i [ANTENNAS];
+  logic signed [15:0] hold_q [ANTENNAS];
 
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
@@ -66,6 +39,63 @@ module combiner #(
     end
   end
 
+  // INPUT REGISTER
+  // The beat arrives from the west edge. Its operands are selected and registered here,
+  // so that the multipliers start from flops and not from the wide select.
+  logic               in_valid;
+  logic               in_estimate;
+  logic [SIDE-1:0]    in_side;
+  logic signed [15:0] in_i     [ANTENNAS];
+  logic signed [15:0] in_q     [ANTENNAS];
+  logic signed [15:0] square_i [ANTENNAS];   // h on estimate beats, else the held h
+  logic signed [15:0] square_q [ANTENNAS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_estimate <= beat_estimate;
+    in_side <= beat_side;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      in_i[a] <= beat_i[a];
+      in_q[a] <= beat_q[a];
+      square_i[a] <= beat_estimate ? beat_i[a] : hold_i[a];
+      square_q[a] <= beat_estimate ? beat_q[a] : hold_q[a];
+    end
+  end
+
+  // PIPELINE CONTROL
+  logic            valid   [1:5];
+  logic            estimate [1:5];
+  logic [SIDE-1:0] side    [1:5];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 1; s <= 5; s++) begin
+        valid[s] <= 1'b0;
+      end
+    end else begin
+      valid[1] <= in_valid;
+      for (int s = 2; s <= 5; s++) begin
+        valid[s] <= valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate[1] <= in_estimate;
+    side[1] <= in_side;
+    for (int s = 2; s <= 5; s++) begin
+      estimate[s] <= estimate[s-1];
+      side[s] <= side[s-1];
+    end
+  end
+
   // OPERANDS
   // Estimate beats square h on products 0 and 1; sample beats form conj(h)*y on all four.
   logic signed [15:0] left  [ANTENNAS][4];
@@ -73,14 +103,14 @@ module combiner #(
 
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
-      left[a][0] = beat_estimate ? beat_i[a] : hold_i[a];
-      right[a][0] = beat_i[a];
-      left[a][1] = beat_estimate ? beat_q[a] : hold_q[a];
-      right[a][1] = beat_q[a];
+      left[a][0] = square_i[a];
+      right[a][0] = in_i[a];
+      left[a][1] = square_q[a];
+      right[a][1] = in_q[a];
       left[a][2] = hold_i[a];
-      right[a][2] = beat_q[a];
+      right[a][2] = in_q[a];
       left[a][3] = hold_q[a];
-      right[a][3] = beat_i[a];
+      right[a][3] = in_i[a];
     end
   end
 

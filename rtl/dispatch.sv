@@ -12,15 +12,12 @@ module dispatch (
   output logic                 desc_pop,
   output logic                 reject_event,
 
-  // TONES IN
-  input  logic                 tone_tvalid,
-  input  logic [127:0]         tone_tdata,
-  output logic                 tone_tready,
+  // TONE BEATS FROM THE EDGE
+  output logic [11:0]          owed_add,       // 2M beats when a start command leaves
+  input  logic                 beat_valid,
 
   // COMBINER
-  output logic                 beat_valid,
   output logic                 beat_estimate,
-  output logic [127:0]         beat_data,
   output logic [3:0]           beat_side,      // last, slot, engine
   input  logic                 combined_valid,
   input  logic [63:0]          combined_data,
@@ -28,6 +25,7 @@ module dispatch (
 
   // ENGINES
   input  logic [7:0]           slot_busy,      // registered, engine k slot s at 2k+s
+  input  logic [7:0]           final_sent,     // final LLR set has left llr_
   output logic [3:0]           obs_valid,
   output logic [3:0]           obs_slot,
   output logic [3:0]           obs_last,
@@ -77,6 +75,7 @@ module dispatch (
 
   // ADMISSION
   logic [7:0]  reserved;           // start sent, slot_busy not yet seen
+  logic [7:0]  draining;           // final LLR set not yet through llr_
   logic [1:0]  free_slots;
   logic        accept;
   logic        refuse;
@@ -88,8 +87,10 @@ module dispatch (
   logic [47:0] start_command;
   logic [1:0]  queue_count;
 
-  assign free_slots[0] = !slot_busy[2*carrier] && !reserved[2*carrier];
-  assign free_slots[1] = !slot_busy[2*carrier+1] && !reserved[2*carrier+1];
+  // The engine frees a slot when its last LLR word leaves the partition, several cycles
+  // before that word leaves llr_, so a slot also stays taken until then.
+  assign free_slots[0] = !slot_busy[2*carrier] && !reserved[2*carrier] && !draining[2*carrier];
+  assign free_slots[1] = !slot_busy[2*carrier+1] && !reserved[2*carrier+1] && !draining[2*carrier+1];
   assign refuse = desc_valid && !nr_size;
   assign accept = desc_valid && nr_size && (free_slots != 2'b00) && !start_pending && (queue_count < 2'd2);
   assign desc_pop = accept || refuse;
@@ -99,6 +100,7 @@ module dispatch (
       reject_event <= 1'b0;
       alloc_start <= '0;
       reserved <= '0;
+      draining <= '0;
     end else begin
       reject_event <= refuse;
       alloc_start <= '0;
@@ -106,10 +108,14 @@ module dispatch (
         if (slot_busy[i]) begin
           reserved[i] <= 1'b0;
         end
+        if (final_sent[i]) begin
+          draining[i] <= 1'b0;
+        end
       end
       if (accept) begin
         alloc_start[{carrier, !free_slots[0]}] <= 1'b1;
         reserved[{carrier, !free_slots[0]}] <= 1'b1;
+        draining[{carrier, !free_slots[0]}] <= 1'b1;
       end
     end
   end
@@ -224,27 +230,13 @@ module dispatch (
     end
   end
 
-  // TONE INPUT
-  // tone_tready counts a beat offered in its own cycle as taken, since tone_tvalid meets only a flop.
-  logic [12:0] owed;
-  logic [12:0] owed_next;
-
-  assign owed_next = owed + (start_transfer ? {1'b0, start_tones, 1'b0} : 13'd0) - 13'(beat_valid);
-
+  // OWED BEATS
   always_ff @(posedge clk) begin
     if (reset) begin
-      owed <= '0;
-      tone_tready <= 1'b0;
-      beat_valid <= 1'b0;
+      owed_add <= '0;
     end else begin
-      owed <= owed_next;
-      tone_tready <= owed_next > 13'(tone_tready);
-      beat_valid <= tone_tvalid && tone_tready;
+      owed_add <= start_transfer ? {start_tones, 1'b0} : 12'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_data <= tone_tdata;
   end
 
   assign beat_estimate = !beat_count[0];

@@ -15,6 +15,7 @@ module llr_merge (
   input  logic [7:0][7:0]      alloc_tag,
   input  logic [7:0][2:0]      alloc_outer,
   output logic [7:0]           set_sent,
+  output logic [7:0]           final_sent,     // last beat of a final set has left llr_
 
   // OUTPUT STREAM
   output logic [127:0]         llr_tdata,
@@ -25,11 +26,13 @@ module llr_merge (
 );
 
   localparam int DEPTH = 8;
-  localparam int ENTRY = 141;    // engine, slot, last, final, tag, data
+  localparam int ENTRY = 139;    // slot, last, final, tag, data
+  localparam int SENT = 141;     // engine and entry
   localparam int FINAL_BIT = 136;
   localparam int LAST_BIT = 137;
+  localparam int SLOT_BIT = 138;
 
-  // PIN REGISTERS
+  // INPUT REGISTERS
   logic [3:0]       in_valid;
   logic [3:0]       in_slot;
   logic [3:0]       in_last;
@@ -64,7 +67,7 @@ module llr_merge (
     for (int k = 0; k < 4; k++) begin
       index[k] = {2'(k), in_slot[k]};
       push[k] = in_valid[k] && have_low[k];
-      push_entry[k] = {2'(k), in_slot[k], in_last[k], sets_done[index[k]] == alloc_outer[index[k]],
+      push_entry[k] = {in_slot[k], in_last[k], sets_done[index[k]] == alloc_outer[index[k]],
                        alloc_tag[index[k]], in_data[k], low_data[k]};
     end
   end
@@ -141,14 +144,15 @@ module llr_merge (
   end
 
   // STOP TO THE ENGINES
-  // Up to four beats can still arrive after llr_ready falls: one at the pins now, two
-  // already released by the engine and the one released in this cycle.
+  // llr_ready passes a spine register on its way out and the engine's beats pass one on
+  // their way in, so after this register falls the engine can still send in the next
+  // three cycles and three earlier beats are on their way: six beats beyond in_valid.
   always_ff @(posedge clk) begin
     if (reset) begin
       llr_ready <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        llr_ready[k] <= 6'(2 * (DEPTH - 32'(count[k]))) - 6'(have_low[k]) - 6'(in_valid[k]) >= 6'd4;
+        llr_ready[k] <= 6'(2 * (DEPTH - 32'(count[k]))) - 6'(have_low[k]) - 6'(in_valid[k]) >= 6'd6;
       end
     end
   end
@@ -160,7 +164,7 @@ module llr_merge (
   logic [1:0]       candidate;
   logic             found;
   logic             offer_valid;
-  logic             offer_ready;
+  logic             edge_ready;
   logic [ENTRY-1:0] offer;
 
   always_comb begin
@@ -174,12 +178,12 @@ module llr_merge (
     end
   end
 
-  assign offer_valid = locked && not_empty[current];
+  assign offer_valid = locked && not_empty[current] && edge_ready;
   assign offer = storage[current][read_pointer[current]];
 
   always_comb begin
     pop = '0;
-    pop[current] = offer_valid && offer_ready;
+    pop[current] = offer_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -190,41 +194,71 @@ module llr_merge (
     end else if (!locked) begin
       locked <= found;
       current <= candidate;
-    end else if (offer_valid && offer_ready && offer[LAST_BIT]) begin
+    end else if (offer_valid && offer[LAST_BIT]) begin
       locked <= 1'b0;
       last_served <= current;
     end
   end
 
+  // SEND REGISTER
+  // Registered here and again at the east edge, so the long wire has a flop at each end.
+  logic            send_valid;
+  logic [SENT-1:0] send_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= offer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_valid) begin
+      send_entry <= {current, offer};
+    end
+  end
+
   // OUTPUT
-  logic [ENTRY-1:0] out_entry;
+  logic [SENT-1:0] out_entry;
+  logic            out_taken;
+  logic            shown_closes;    // beat on the port ends a set that is not final
+  logic            shown_ends;      // beat on the port ends a final set
+  logic [2:0]      shown_slot;
 
   axis_out_skid #(
-    .WIDTH (ENTRY)
+    .WIDTH (SENT),
+    .DEPTH (4)
   ) u_output (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (offer_valid),
-    .in_data   (offer),
-    .in_ready  (offer_ready),
+    .in_valid  (send_valid),
+    .in_data   (send_entry),
+    .in_ready  (edge_ready),
     .out_valid (llr_tvalid),
     .out_data  (out_entry),
-    .out_ready (llr_tready)
+    .out_ready (llr_tready),
+    .out_taken (out_taken)
   );
 
   assign llr_tdata = out_entry[127:0];
   assign llr_tuser = out_entry[FINAL_BIT:128];
   assign llr_tlast = out_entry[LAST_BIT];
 
+  // SETS SENT
+  // The port's beat is recorded each cycle and matched with out_taken one cycle later,
+  // so llr_tready reaches no logic here.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      set_sent <= '0;
-    end else begin
-      set_sent <= '0;
-      if (llr_tvalid && llr_tready && llr_tlast && !out_entry[FINAL_BIT]) begin
-        set_sent[out_entry[ENTRY-1:LAST_BIT+1]] <= 1'b1;
-      end
-    end
+    shown_closes <= llr_tvalid && out_entry[LAST_BIT] && !out_entry[FINAL_BIT];
+    shown_ends <= llr_tvalid && out_entry[LAST_BIT] && out_entry[FINAL_BIT];
+    shown_slot <= out_entry[SENT-1:SLOT_BIT];
+  end
+
+  always_comb begin
+    set_sent = '0;
+    set_sent[shown_slot] = out_taken && shown_closes;
+    final_sent = '0;
+    final_sent[shown_slot] = out_taken && shown_ends;
   end
 
 endmodule

@@ -53,9 +53,9 @@ module monrovia_eq (
 
   // RESETS
   // Engines leave reset first; the top's units follow 16 cycles later, so no command or
-  // configuration access reaches an engine that is still in reset.
+  // configuration access reaches an engine that is still in reset. The engines' rst_n
+  // leaves the spine registers, which take the place of a distribution register.
   logic       core_reset;
-  logic       engine_reset_n;
   logic [4:0] release_count;
   logic       unit_reset;
   logic       reg_reset;
@@ -73,7 +73,6 @@ module monrovia_eq (
   );
 
   always_ff @(posedge clk) begin
-    engine_reset_n <= !core_reset;
     if (core_reset) begin
       release_count <= 5'd16;
     end else if (release_count != 5'd0) begin
@@ -82,7 +81,7 @@ module monrovia_eq (
     unit_reset <= core_reset || release_count != 5'd0;
   end
 
-  // ENGINE SIGNALS
+  // UNIT SIDE OF THE SPINE REGISTERS
   logic [3:0]         obs_valid;
   logic [3:0]         obs_slot;
   logic [3:0]         obs_last;
@@ -90,30 +89,43 @@ module monrovia_eq (
   logic [3:0]         cmd_valid;
   logic [3:0][47:0]   cmd_data;
   logic [3:0]         cmd_ready;
-  logic [1:0]         engine_busy [4];
-  logic [1:0]         engine_wait [4];
   logic [7:0]         slot_busy;
   logic [7:0]         slot_wait;
   logic [3:0]         prior_rd_en;
   logic [3:0][10:0]   prior_rd_addr;
   logic [3:0][63:0]   prior_rd_data;
-  logic [3:0]         engine_llr_valid;
-  logic [3:0]         engine_llr_slot;
-  logic [3:0]         engine_llr_last;
-  logic [3:0][63:0]   engine_llr_data;
-  logic [3:0]         engine_llr_ready;
+  logic [3:0]         llr_valid;
+  logic [3:0]         llr_slot;
+  logic [3:0]         llr_last;
+  logic [3:0][63:0]   llr_data;
+  logic [3:0]         llr_ready;
   logic [3:0]         cfg_req;
   logic [3:0]         cfg_we;
   logic [3:0][7:0]    cfg_addr;
   logic [3:0][31:0]   cfg_wdata;
   logic [3:0][31:0]   cfg_rdata;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      slot_busy[2*k +: 2] <= engine_busy[k];
-      slot_wait[2*k +: 2] <= engine_wait[k];
-    end
-  end
+  // ENGINE PINS
+  logic [3:0]         engine_rst_n;
+  logic [3:0]         engine_obs_valid;
+  logic [3:0]         engine_obs_slot;
+  logic [3:0]         engine_obs_last;
+  logic [3:0][63:0]   engine_obs_data;
+  logic [3:0]         engine_cmd_valid;
+  logic [3:0][47:0]   engine_cmd_data;
+  logic [3:0]         engine_cmd_ready;
+  logic [3:0][1:0]    engine_busy;
+  logic [3:0][1:0]    engine_wait;
+  logic [3:0]         engine_llr_valid;
+  logic [3:0]         engine_llr_slot;
+  logic [3:0]         engine_llr_last;
+  logic [3:0][63:0]   engine_llr_data;
+  logic [3:0]         engine_llr_ready;
+  logic [3:0]         engine_cfg_req;
+  logic [3:0]         engine_cfg_we;
+  logic [3:0][7:0]    engine_cfg_addr;
+  logic [3:0][31:0]   engine_cfg_wdata;
+  logic [3:0][31:0]   engine_cfg_rdata;
 
   // DESCRIPTOR INPUT
   logic        held_valid;
@@ -141,7 +153,7 @@ module monrovia_eq (
 
   axis_skid #(
     .WIDTH (137),
-    .DEPTH (3)
+    .DEPTH (4)
   ) u_prior_input (
     .clk       (clk),
     .reset     (unit_reset),
@@ -153,10 +165,24 @@ module monrovia_eq (
     .out_ready (prior_pop)
   );
 
-  // DISPATCH AND COMBINER
+  // TONE INPUT
   logic             beat_valid;
-  logic             beat_estimate;
   logic [127:0]     beat_data;
+  logic [11:0]      owed_add;
+
+  tone_input u_tone_input (
+    .clk         (clk),
+    .reset       (unit_reset),
+    .tone_tvalid (tone_tvalid),
+    .tone_tdata  (tone_tdata),
+    .tone_tready (tone_tready),
+    .owed_add    (owed_add),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data)
+  );
+
+  // DISPATCH AND COMBINER
+  logic             beat_estimate;
   logic [3:0]       beat_side;
   logic             combined_valid;
   logic [63:0]      combined_data;
@@ -169,6 +195,7 @@ module monrovia_eq (
   logic [7:0][7:0]  alloc_tag;
   logic [7:0][8:0]  alloc_quarter;
   logic [7:0][2:0]  alloc_outer;
+  logic [7:0]       final_sent;
 
   dispatch u_dispatch (
     .clk             (clk),
@@ -177,17 +204,15 @@ module monrovia_eq (
     .desc_data       (held_descriptor),
     .desc_pop        (held_pop),
     .reject_event    (reject_event),
-    .tone_tvalid     (tone_tvalid),
-    .tone_tdata      (tone_tdata),
-    .tone_tready     (tone_tready),
+    .owed_add        (owed_add),
     .beat_valid      (beat_valid),
     .beat_estimate   (beat_estimate),
-    .beat_data       (beat_data),
     .beat_side       (beat_side),
     .combined_valid  (combined_valid),
     .combined_data   (combined_data),
     .combined_side   (combined_side),
     .slot_busy       (slot_busy),
+    .final_sent      (final_sent),
     .obs_valid       (obs_valid),
     .obs_slot        (obs_slot),
     .obs_last        (obs_last),
@@ -252,15 +277,16 @@ module monrovia_eq (
   llr_merge u_llr_merge (
     .clk         (clk),
     .reset       (unit_reset),
-    .llr_valid   (engine_llr_valid),
-    .llr_slot    (engine_llr_slot),
-    .llr_last    (engine_llr_last),
-    .llr_data    (engine_llr_data),
-    .llr_ready   (engine_llr_ready),
+    .llr_valid   (llr_valid),
+    .llr_slot    (llr_slot),
+    .llr_last    (llr_last),
+    .llr_data    (llr_data),
+    .llr_ready   (llr_ready),
     .alloc_start (alloc_start),
     .alloc_tag   (alloc_tag),
     .alloc_outer (alloc_outer),
     .set_sent    (set_sent),
+    .final_sent  (final_sent),
     .llr_tdata   (llr_tdata),
     .llr_tuser   (llr_tuser),
     .llr_tlast   (llr_tlast),
@@ -293,20 +319,64 @@ module monrovia_eq (
     .cfg_rdata        (cfg_rdata)
   );
 
-  // ENGINES
+  // SPINE REGISTERS AND ENGINES
+  engine_spine u_spine0 (
+    .clk           (clk),
+    .reset_n_in    (!core_reset),
+    .obs_valid_in  (obs_valid[0]),
+    .obs_slot_in   (obs_slot[0]),
+    .obs_last_in   (obs_last[0]),
+    .obs_data_in   (obs_data[0]),
+    .cmd_valid_in  (cmd_valid[0]),
+    .cmd_data_in   (cmd_data[0]),
+    .cmd_ready_out (cmd_ready[0]),
+    .slot_busy_out (slot_busy[1:0]),
+    .slot_wait_out (slot_wait[1:0]),
+    .llr_valid_out (llr_valid[0]),
+    .llr_slot_out  (llr_slot[0]),
+    .llr_last_out  (llr_last[0]),
+    .llr_data_out  (llr_data[0]),
+    .llr_ready_in  (llr_ready[0]),
+    .cfg_req_in    (cfg_req[0]),
+    .cfg_we_in     (cfg_we[0]),
+    .cfg_addr_in   (cfg_addr[0]),
+    .cfg_wdata_in  (cfg_wdata[0]),
+    .cfg_rdata_out (cfg_rdata[0]),
+    .rst_n         (engine_rst_n[0]),
+    .obs_valid     (engine_obs_valid[0]),
+    .obs_slot      (engine_obs_slot[0]),
+    .obs_last      (engine_obs_last[0]),
+    .obs_data      (engine_obs_data[0]),
+    .cmd_valid     (engine_cmd_valid[0]),
+    .cmd_data      (engine_cmd_data[0]),
+    .cmd_ready     (engine_cmd_ready[0]),
+    .slot_busy     (engine_busy[0]),
+    .slot_wait     (engine_wait[0]),
+    .llr_valid     (engine_llr_valid[0]),
+    .llr_slot      (engine_llr_slot[0]),
+    .llr_last      (engine_llr_last[0]),
+    .llr_data      (engine_llr_data[0]),
+    .llr_ready     (engine_llr_ready[0]),
+    .cfg_req       (engine_cfg_req[0]),
+    .cfg_we        (engine_cfg_we[0]),
+    .cfg_addr      (engine_cfg_addr[0]),
+    .cfg_wdata     (engine_cfg_wdata[0]),
+    .cfg_rdata     (engine_cfg_rdata[0])
+  );
+
   eq_engine u_engine0 (
     .clk           (clk),
-    .rst_n         (engine_reset_n),
+    .rst_n         (engine_rst_n[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:0]),
     .scan_out      (scan_out[7:0]),
-    .obs_valid     (obs_valid[0]),
-    .obs_slot      (obs_slot[0]),
-    .obs_last      (obs_last[0]),
-    .obs_data      (obs_data[0]),
-    .cmd_valid     (cmd_valid[0]),
-    .cmd_data      (cmd_data[0]),
-    .cmd_ready     (cmd_ready[0]),
+    .obs_valid     (engine_obs_valid[0]),
+    .obs_slot      (engine_obs_slot[0]),
+    .obs_last      (engine_obs_last[0]),
+    .obs_data      (engine_obs_data[0]),
+    .cmd_valid     (engine_cmd_valid[0]),
+    .cmd_data      (engine_cmd_data[0]),
+    .cmd_ready     (engine_cmd_ready[0]),
     .slot_busy     (engine_busy[0]),
     .slot_wait     (engine_wait[0]),
     .prior_rd_en   (prior_rd_en[0]),
@@ -317,26 +387,70 @@ module monrovia_eq (
     .llr_last      (engine_llr_last[0]),
     .llr_data      (engine_llr_data[0]),
     .llr_ready     (engine_llr_ready[0]),
-    .cfg_req       (cfg_req[0]),
-    .cfg_we        (cfg_we[0]),
-    .cfg_addr      (cfg_addr[0]),
-    .cfg_wdata     (cfg_wdata[0]),
-    .cfg_rdata     (cfg_rdata[0])
+    .cfg_req       (engine_cfg_req[0]),
+    .cfg_we        (engine_cfg_we[0]),
+    .cfg_addr      (engine_cfg_addr[0]),
+    .cfg_wdata     (engine_cfg_wdata[0]),
+    .cfg_rdata     (engine_cfg_rdata[0])
+  );
+
+  engine_spine u_spine1 (
+    .clk           (clk),
+    .reset_n_in    (!core_reset),
+    .obs_valid_in  (obs_valid[1]),
+    .obs_slot_in   (obs_slot[1]),
+    .obs_last_in   (obs_last[1]),
+    .obs_data_in   (obs_data[1]),
+    .cmd_valid_in  (cmd_valid[1]),
+    .cmd_data_in   (cmd_data[1]),
+    .cmd_ready_out (cmd_ready[1]),
+    .slot_busy_out (slot_busy[3:2]),
+    .slot_wait_out (slot_wait[3:2]),
+    .llr_valid_out (llr_valid[1]),
+    .llr_slot_out  (llr_slot[1]),
+    .llr_last_out  (llr_last[1]),
+    .llr_data_out  (llr_data[1]),
+    .llr_ready_in  (llr_ready[1]),
+    .cfg_req_in    (cfg_req[1]),
+    .cfg_we_in     (cfg_we[1]),
+    .cfg_addr_in   (cfg_addr[1]),
+    .cfg_wdata_in  (cfg_wdata[1]),
+    .cfg_rdata_out (cfg_rdata[1]),
+    .rst_n         (engine_rst_n[1]),
+    .obs_valid     (engine_obs_valid[1]),
+    .obs_slot      (engine_obs_slot[1]),
+    .obs_last      (engine_obs_last[1]),
+    .obs_data      (engine_obs_data[1]),
+    .cmd_valid     (engine_cmd_valid[1]),
+    .cmd_data      (engine_cmd_data[1]),
+    .cmd_ready     (engine_cmd_ready[1]),
+    .slot_busy     (engine_busy[1]),
+    .slot_wait     (engine_wait[1]),
+    .llr_valid     (engine_llr_valid[1]),
+    .llr_slot      (engine_llr_slot[1]),
+    .llr_last      (engine_llr_last[1]),
+    .llr_data      (engine_llr_data[1]),
+    .llr_ready     (engine_llr_ready[1]),
+    .cfg_req       (engine_cfg_req[1]),
+    .cfg_we        (engine_cfg_we[1]),
+    .cfg_addr      (engine_cfg_addr[1]),
+    .cfg_wdata     (engine_cfg_wdata[1]),
+    .cfg_rdata     (engine_cfg_rdata[1])
   );
 
   eq_engine u_engine1 (
     .clk           (clk),
-    .rst_n         (engine_reset_n),
+    .rst_n         (engine_rst_n[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:8]),
     .scan_out      (scan_out[15:8]),
-    .obs_valid     (obs_valid[1]),
-    .obs_slot      (obs_slot[1]),
-    .obs_last      (obs_last[1]),
-    .obs_data      (obs_data[1]),
-    .cmd_valid     (cmd_valid[1]),
-    .cmd_data      (cmd_data[1]),
-    .cmd_ready     (cmd_ready[1]),
+    .obs_valid     (engine_obs_valid[1]),
+    .obs_slot      (engine_obs_slot[1]),
+    .obs_last      (engine_obs_last[1]),
+    .obs_data      (engine_obs_data[1]),
+    .cmd_valid     (engine_cmd_valid[1]),
+    .cmd_data      (engine_cmd_data[1]),
+    .cmd_ready     (engine_cmd_ready[1]),
     .slot_busy     (engine_busy[1]),
     .slot_wait     (engine_wait[1]),
     .prior_rd_en   (prior_rd_en[1]),
@@ -347,26 +461,70 @@ module monrovia_eq (
     .llr_last      (engine_llr_last[1]),
     .llr_data      (engine_llr_data[1]),
     .llr_ready     (engine_llr_ready[1]),
-    .cfg_req       (cfg_req[1]),
-    .cfg_we        (cfg_we[1]),
-    .cfg_addr      (cfg_addr[1]),
-    .cfg_wdata     (cfg_wdata[1]),
-    .cfg_rdata     (cfg_rdata[1])
+    .cfg_req       (engine_cfg_req[1]),
+    .cfg_we        (engine_cfg_we[1]),
+    .cfg_addr      (engine_cfg_addr[1]),
+    .cfg_wdata     (engine_cfg_wdata[1]),
+    .cfg_rdata     (engine_cfg_rdata[1])
+  );
+
+  engine_spine u_spine2 (
+    .clk           (clk),
+    .reset_n_in    (!core_reset),
+    .obs_valid_in  (obs_valid[2]),
+    .obs_slot_in   (obs_slot[2]),
+    .obs_last_in   (obs_last[2]),
+    .obs_data_in   (obs_data[2]),
+    .cmd_valid_in  (cmd_valid[2]),
+    .cmd_data_in   (cmd_data[2]),
+    .cmd_ready_out (cmd_ready[2]),
+    .slot_busy_out (slot_busy[5:4]),
+    .slot_wait_out (slot_wait[5:4]),
+    .llr_valid_out (llr_valid[2]),
+    .llr_slot_out  (llr_slot[2]),
+    .llr_last_out  (llr_last[2]),
+    .llr_data_out  (llr_data[2]),
+    .llr_ready_in  (llr_ready[2]),
+    .cfg_req_in    (cfg_req[2]),
+    .cfg_we_in     (cfg_we[2]),
+    .cfg_addr_in   (cfg_addr[2]),
+    .cfg_wdata_in  (cfg_wdata[2]),
+    .cfg_rdata_out (cfg_rdata[2]),
+    .rst_n         (engine_rst_n[2]),
+    .obs_valid     (engine_obs_valid[2]),
+    .obs_slot      (engine_obs_slot[2]),
+    .obs_last      (engine_obs_last[2]),
+    .obs_data      (engine_obs_data[2]),
+    .cmd_valid     (engine_cmd_valid[2]),
+    .cmd_data      (engine_cmd_data[2]),
+    .cmd_ready     (engine_cmd_ready[2]),
+    .slot_busy     (engine_busy[2]),
+    .slot_wait     (engine_wait[2]),
+    .llr_valid     (engine_llr_valid[2]),
+    .llr_slot      (engine_llr_slot[2]),
+    .llr_last      (engine_llr_last[2]),
+    .llr_data      (engine_llr_data[2]),
+    .llr_ready     (engine_llr_ready[2]),
+    .cfg_req       (engine_cfg_req[2]),
+    .cfg_we        (engine_cfg_we[2]),
+    .cfg_addr      (engine_cfg_addr[2]),
+    .cfg_wdata     (engine_cfg_wdata[2]),
+    .cfg_rdata     (engine_cfg_rdata[2])
   );
 
   eq_engine u_engine2 (
     .clk           (clk),
-    .rst_n         (engine_reset_n),
+    .rst_n         (engine_rst_n[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:16]),
     .scan_out      (scan_out[23:16]),
-    .obs_valid     (obs_valid[2]),
-    .obs_slot      (obs_slot[2]),
-    .obs_last      (obs_last[2]),
-    .obs_data      (obs_data[2]),
-    .cmd_valid     (cmd_valid[2]),
-    .cmd_data      (cmd_data[2]),
-    .cmd_ready     (cmd_ready[2]),
+    .obs_valid     (engine_obs_valid[2]),
+    .obs_slot      (engine_obs_slot[2]),
+    .obs_last      (engine_obs_last[2]),
+    .obs_data      (engine_obs_data[2]),
+    .cmd_valid     (engine_cmd_valid[2]),
+    .cmd_data      (engine_cmd_data[2]),
+    .cmd_ready     (engine_cmd_ready[2]),
     .slot_busy     (engine_busy[2]),
     .slot_wait     (engine_wait[2]),
     .prior_rd_en   (prior_rd_en[2]),
@@ -377,26 +535,70 @@ module monrovia_eq (
     .llr_last      (engine_llr_last[2]),
     .llr_data      (engine_llr_data[2]),
     .llr_ready     (engine_llr_ready[2]),
-    .cfg_req       (cfg_req[2]),
-    .cfg_we        (cfg_we[2]),
-    .cfg_addr      (cfg_addr[2]),
-    .cfg_wdata     (cfg_wdata[2]),
-    .cfg_rdata     (cfg_rdata[2])
+    .cfg_req       (engine_cfg_req[2]),
+    .cfg_we        (engine_cfg_we[2]),
+    .cfg_addr      (engine_cfg_addr[2]),
+    .cfg_wdata     (engine_cfg_wdata[2]),
+    .cfg_rdata     (engine_cfg_rdata[2])
+  );
+
+  engine_spine u_spine3 (
+    .clk           (clk),
+    .reset_n_in    (!core_reset),
+    .obs_valid_in  (obs_valid[3]),
+    .obs_slot_in   (obs_slot[3]),
+    .obs_last_in   (obs_last[3]),
+    .obs_data_in   (obs_data[3]),
+    .cmd_valid_in  (cmd_valid[3]),
+    .cmd_data_in   (cmd_data[3]),
+    .cmd_ready_out (cmd_ready[3]),
+    .slot_busy_out (slot_busy[7:6]),
+    .slot_wait_out (slot_wait[7:6]),
+    .llr_valid_out (llr_valid[3]),
+    .llr_slot_out  (llr_slot[3]),
+    .llr_last_out  (llr_last[3]),
+    .llr_data_out  (llr_data[3]),
+    .llr_ready_in  (llr_ready[3]),
+    .cfg_req_in    (cfg_req[3]),
+    .cfg_we_in     (cfg_we[3]),
+    .cfg_addr_in   (cfg_addr[3]),
+    .cfg_wdata_in  (cfg_wdata[3]),
+    .cfg_rdata_out (cfg_rdata[3]),
+    .rst_n         (engine_rst_n[3]),
+    .obs_valid     (engine_obs_valid[3]),
+    .obs_slot      (engine_obs_slot[3]),
+    .obs_last      (engine_obs_last[3]),
+    .obs_data      (engine_obs_data[3]),
+    .cmd_valid     (engine_cmd_valid[3]),
+    .cmd_data      (engine_cmd_data[3]),
+    .cmd_ready     (engine_cmd_ready[3]),
+    .slot_busy     (engine_busy[3]),
+    .slot_wait     (engine_wait[3]),
+    .llr_valid     (engine_llr_valid[3]),
+    .llr_slot      (engine_llr_slot[3]),
+    .llr_last      (engine_llr_last[3]),
+    .llr_data      (engine_llr_data[3]),
+    .llr_ready     (engine_llr_ready[3]),
+    .cfg_req       (engine_cfg_req[3]),
+    .cfg_we        (engine_cfg_we[3]),
+    .cfg_addr      (engine_cfg_addr[3]),
+    .cfg_wdata     (engine_cfg_wdata[3]),
+    .cfg_rdata     (engine_cfg_rdata[3])
   );
 
   eq_engine u_engine3 (
     .clk           (clk),
-    .rst_n         (engine_reset_n),
+    .rst_n         (engine_rst_n[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:24]),
     .scan_out      (scan_out[31:24]),
-    .obs_valid     (obs_valid[3]),
-    .obs_slot      (obs_slot[3]),
-    .obs_last      (obs_last[3]),
-    .obs_data      (obs_data[3]),
-    .cmd_valid     (cmd_valid[3]),
-    .cmd_data      (cmd_data[3]),
-    .cmd_ready     (cmd_ready[3]),
+    .obs_valid     (engine_obs_valid[3]),
+    .obs_slot      (engine_obs_slot[3]),
+    .obs_last      (engine_obs_last[3]),
+    .obs_data      (engine_obs_data[3]),
+    .cmd_valid     (engine_cmd_valid[3]),
+    .cmd_data      (engine_cmd_data[3]),
+    .cmd_ready     (engine_cmd_ready[3]),
     .slot_busy     (engine_busy[3]),
     .slot_wait     (engine_wait[3]),
     .prior_rd_en   (prior_rd_en[3]),
@@ -407,11 +609,11 @@ module monrovia_eq (
     .llr_last      (engine_llr_last[3]),
     .llr_data      (engine_llr_data[3]),
     .llr_ready     (engine_llr_ready[3]),
-    .cfg_req       (cfg_req[3]),
-    .cfg_we        (cfg_we[3]),
-    .cfg_addr      (cfg_addr[3]),
-    .cfg_wdata     (cfg_wdata[3]),
-    .cfg_rdata     (cfg_rdata[3])
+    .cfg_req       (engine_cfg_req[3]),
+    .cfg_we        (engine_cfg_we[3]),
+    .cfg_addr      (engine_cfg_addr[3]),
+    .cfg_wdata     (engine_cfg_wdata[3]),
+    .cfg_rdata     (engine_cfg_rdata[3])
   );
 
   assign scan_out[39:32] = 8'd0;

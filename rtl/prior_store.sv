@@ -47,15 +47,15 @@ module prior_store (
 
   // TAG LOOKUP
   // With unique tags at most one slot matches; otherwise the lowest index takes the beat.
+  // room[i] holds beat_index[i] < M/4 as a flag, so no compare follows the slot select.
   logic [7:0]  waiting;
   logic [8:0]  beat_index [8];
+  logic [7:0]  room;
   logic [7:0]  match;
   logic        hit;
   logic [2:0]  target;
   logic        in_range;
-  logic        needs_entry;
   logic [3:0]  queue_full;
-  logic        push;
 
   always_comb begin
     target = 3'd0;
@@ -68,10 +68,7 @@ module prior_store (
   end
 
   assign hit = |match;
-  assign in_range = beat_index[target] < alloc_quarter[target];
-  assign needs_entry = hit && (in_range || beat_last);
-  assign push = beat_valid && needs_entry && !queue_full[target[2:1]];
-  assign beat_pop = beat_valid && (!needs_entry || !queue_full[target[2:1]]);
+  assign in_range = room[target];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -97,10 +94,47 @@ module prior_store (
     for (int i = 0; i < 8; i++) begin
       if (beat_pop && hit && target == 3'(i)) begin
         beat_index[i] <= beat_index[i] + 9'd1;
+        room[i] <= (beat_index[i] + 9'd1 < alloc_quarter[i]);
       end
       if (set_sent[i]) begin
         beat_index[i] <= 9'd0;
+        room[i] <= (alloc_quarter[i] != 9'd0);
       end
+    end
+  end
+
+  // LOOKUP REGISTER
+  // The matched, range-checked and encoded beat waits here for room in its engine's queue.
+  logic              look_valid;
+  logic              look_needs_entry;   // hit, and in range or carrying the set's last beat
+  logic              look_in_range;
+  logic              look_last;
+  logic [2:0]        look_target;
+  logic [8:0]        look_index;
+  logic [3:0][38:0]  look_words;
+  logic              look_ready;
+  logic              push;
+
+  assign push = look_valid && look_needs_entry && !queue_full[look_target[2:1]];
+  assign look_ready = !look_valid || !look_needs_entry || !queue_full[look_target[2:1]];
+  assign beat_pop = beat_valid && look_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_valid <= 1'b0;
+    end else if (look_ready) begin
+      look_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      look_needs_entry <= hit && (in_range || beat_last);
+      look_in_range <= in_range;
+      look_last <= beat_last;
+      look_target <= target;
+      look_index <= beat_index[target];
+      look_words <= beat_words;
     end
   end
 
@@ -129,12 +163,12 @@ module prior_store (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (push && target[2:1] == 2'(k)) begin
-        entry_write[k][write_pointer[k]] <= in_range;
-        entry_last[k][write_pointer[k]] <= beat_last;
-        entry_slot[k][write_pointer[k]] <= target[0];
-        entry_index[k][write_pointer[k]] <= beat_index[target];
-        entry_words[k][write_pointer[k]] <= beat_words;
+      if (push && look_target[2:1] == 2'(k)) begin
+        entry_write[k][write_pointer[k]] <= look_in_range;
+        entry_last[k][write_pointer[k]] <= look_last;
+        entry_slot[k][write_pointer[k]] <= look_target[0];
+        entry_index[k][write_pointer[k]] <= look_index;
+        entry_words[k][write_pointer[k]] <= look_words;
       end
     end
   end
@@ -150,13 +184,13 @@ module prior_store (
       pending <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (push && target[2:1] == 2'(k)) begin
+        if (push && look_target[2:1] == 2'(k)) begin
           write_pointer[k] <= write_pointer[k] + 2'd1;
         end
         if (queue_pop[k]) begin
           read_pointer[k] <= read_pointer[k] + 2'd1;
         end
-        queue_count[k] <= queue_count[k] + 3'(push && target[2:1] == 2'(k)) - 3'(queue_pop[k]);
+        queue_count[k] <= queue_count[k] + 3'(push && look_target[2:1] == 2'(k)) - 3'(queue_pop[k]);
         if (write_now[k]) begin
           half[k] <= !half[k];
         end

@@ -28,11 +28,13 @@ module regs (
   output logic [3:0]         cfg_we,
   output logic [3:0][7:0]    cfg_addr,
   output logic [3:0][31:0]   cfg_wdata,
-  input  logic [3:0][31:0]   cfg_rdata
+  input  logic [3:0][31:0]   cfg_rdata       // from the spine registers
 );
 
   localparam logic [31:0] ID = 32'h4D45_5101;
-  localparam logic [2:0]  LAST_STEP = 3'd5;
+  // cfg_req and cfg_rdata each pass a spine register beside the engine, so read data
+  // is back four cycles after cfg_req leaves here.
+  localparam logic [2:0]  LAST_STEP = 3'd6;
 
   // REGISTER SIDE
   typedef enum logic [1:0] {
@@ -160,8 +162,6 @@ module regs (
   end
 
   // ENGINE WINDOWS
-  logic [31:0] engine_rdata [4];
-
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_req <= '0;
@@ -179,7 +179,6 @@ module regs (
         cfg_addr[k] <= core_addr[7:0];
         cfg_wdata[k] <= core_wdata;
       end
-      engine_rdata[k] <= cfg_rdata[k];
     end
   end
 
@@ -240,7 +239,7 @@ module regs (
   always_comb begin
     read_value = 32'd0;
     if (engine_access) begin
-      read_value = engine_rdata[window];
+      read_value = cfg_rdata[window];
     end else if (top_access) begin
       case (core_addr[2:0])
         3'd0: read_value = ID;

@@ -10,28 +10,27 @@ module secded_decode (
   logic [5:0]  syndrome;
   logic        odd;
   logic [31:0] flip;
-  logic        data_hit;
-  logic        check_hit;
-
-  // Data bit i sits at the i-th Hamming position from 3 to 38 that is not a power of two.
-  function automatic logic [5:0] position_of(input int index);
-    int position;
-    position = 2;
-    for (int i = 0; i <= index; i++) begin
-      position = position + 1;
-      if ((position & (position - 1)) == 0) begin
-        position = position + 1;
-      end
-    end
-    return position[5:0];
-  endfunction
+  logic        named;
 
   // SYNDROME
+  // Data bit i sits at the i-th Hamming position from 3 to 38 that is not a power of two.
+  logic [5:0] position [32];
+
+  always_comb begin
+    position[0] = 6'd3;
+    for (int i = 1; i < 32; i++) begin
+      position[i] = position[i-1] + 6'd1;
+      if ((position[i] & (position[i] - 6'd1)) == 6'd0) begin
+        position[i] = position[i] + 6'd1;
+      end
+    end
+  end
+
   always_comb begin
     recomputed = '0;
     for (int i = 0; i < 32; i++) begin
       for (int j = 0; j < 6; j++) begin
-        if (position_of(i)[j]) begin
+        if (position[i][j]) begin
           recomputed[j] = recomputed[j] ^ word[i];
         end
       end
@@ -40,7 +39,7 @@ module secded_decode (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      flip[i] = (syndrome == position_of(i));
+      flip[i] = (syndrome == position[i]);
     end
   end
 
@@ -48,11 +47,11 @@ module secded_decode (
   assign odd = ^word;
 
   // CLASSIFY
-  // An odd error count with a syndrome that names no bit (39 to 63) is at least three errors.
-  assign data_hit = |flip;
-  assign check_hit = (syndrome & (syndrome - 6'd1)) == 6'd0;
-  assign corrected = odd && (data_hit || check_hit);
-  assign erased = (syndrome != 6'd0 || odd) && !corrected;
+  // Every syndrome from 0 to 38 names a check bit or a data bit, so a range test
+  // replaces the wide OR over the 32 position compares.
+  assign named = (syndrome <= 6'd38);
+  assign corrected = odd && named;
+  assign erased = odd ? !named : (syndrome != 6'd0);
   assign data = erased ? 32'd0 : word[31:0] ^ (odd ? flip : 32'd0);
 
 endmodule

@@ -1,4 +1,4 @@
-// Dispatch: refusal, slot choice, head-of-line wait, start commands and tone routing.
+// Dispatch with the tone edge: refusal, slot choice, head-of-line wait, start commands and tone routing.
 module dispatch_tb;
 
   logic clk = 1'b0;
@@ -11,6 +11,7 @@ module dispatch_tb;
   logic        tone_tvalid = 1'b0;
   logic [127:0] tone_tdata = '0;
   logic        tone_tready;
+  logic [11:0] owed_add;
   logic        beat_valid;
   logic        beat_estimate;
   logic [127:0] beat_data;
@@ -44,12 +45,18 @@ module dispatch_tb;
 
   always #339ps clk = !clk;
 
+  tone_input u_tone_input (.*);
+
   dispatch dut (.*);
 
   // ENGINE MODEL
-  // slot_busy rises four cycles after a start command, as the partition pins and the spine register give.
-  logic [7:0] busy_delay [4] = '{default: 8'd0};
+  // slot_busy rises five cycles after a start command leaves dispatch: the spine register
+  // on the way in, three cycles in the partition and the spine register on the way out.
+  logic [7:0] busy_delay [5] = '{default: 8'd0};
   logic [7:0] free_slot = '0;      // slots whose final LLR set has left
+  logic [7:0] final_sent;
+
+  assign final_sent = free_slot;
 
   always @(posedge clk) begin
     logic [7:0] started;
@@ -62,10 +69,10 @@ module dispatch_tb;
       end
     end
     busy_delay[0] <= started;
-    for (int d = 1; d < 4; d++) begin
+    for (int d = 1; d < 5; d++) begin
       busy_delay[d] <= busy_delay[d-1];
     end
-    slot_busy <= (slot_busy & ~free_slot) | busy_delay[3];
+    slot_busy <= (slot_busy & ~free_slot) | busy_delay[4];
     if (reject_event) begin
       rejects++;
     end

@@ -140,12 +140,11 @@ module prior_store_tb;
     slot_wait[2] <= 1'b1;
     prior_rd_en[1] <= 1'b1;
     prior_rd_addr[1] <= 11'd1500;
-    for (int b = 0; b < 3; b++) begin
-      send(1, b, 8'h33, b == 2);
+    for (int b = 0; b < 4; b++) begin
+      send(1, b, 8'h33, b == 3);
     end
-    send(1, 3, 8'h33, 1'b1);
     repeat (30) @(negedge clk);
-    check(drops == 2, "beat after the end of a set dropped");
+    check(drops == 2, "beat past M/4 dropped, and its last flag still ends the set");
     check(written_request[1] == 1'b0, "no priors-written while the engine reads");
     prior_rd_en[1] <= 1'b0;
     repeat (12) @(negedge clk);

@@ -60,25 +60,36 @@ module regs_tb;
   );
 
   // ENGINE CONFIGURATION MODEL
-  // Write at the end of cycle n+1, read data in cycle n+2, as the partition does.
+  // A spine register on each side of the partition, which writes at the end of cycle n+1
+  // and gives read data in cycle n+2 for cfg_req at its pins in cycle n.
   logic [31:0] engine_registers [4][256];
+  logic [3:0]  pin_req;
+  logic [3:0]  pin_we;
+  logic [7:0]  pin_addr [4];
+  logic [31:0] pin_wdata [4];
   logic [3:0]  request_delay;
   logic [7:0]  address_delay [4];
   logic [3:0]  we_delay;
   logic [31:0] wdata_delay [4];
+  logic [31:0] pin_rdata [4];
 
   always @(posedge clk) begin
-    request_delay <= cfg_req;
-    we_delay <= cfg_we;
+    pin_req <= cfg_req;
+    pin_we <= cfg_we;
+    request_delay <= pin_req;
+    we_delay <= pin_we;
     for (int k = 0; k < 4; k++) begin
-      address_delay[k] <= cfg_addr[k];
-      wdata_delay[k] <= cfg_wdata[k];
+      pin_addr[k] <= cfg_addr[k];
+      pin_wdata[k] <= cfg_wdata[k];
+      address_delay[k] <= pin_addr[k];
+      wdata_delay[k] <= pin_wdata[k];
       if (request_delay[k] && we_delay[k]) begin
         engine_registers[k][address_delay[k]] <= wdata_delay[k];
       end
       if (request_delay[k] && !we_delay[k]) begin
-        cfg_rdata[k] <= engine_registers[k][address_delay[k]];
+        pin_rdata[k] <= engine_registers[k][address_delay[k]];
       end
+      cfg_rdata[k] <= pin_rdata[k];
     end
   end
 

@@ -1,0 +1,38 @@
+// West-edge tone capture and the ready that counts owed beats.
+module tone_input (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         tone_tvalid,
+  input  logic [127:0] tone_tdata,
+  output logic         tone_tready,
+  input  logic [11:0]  owed_add,       // 2M beats of a started allocation, else 0
+  output logic         beat_valid,
+  output logic [127:0] beat_data
+);
+
+  // OWED BEATS
+  // tone_tready counts a beat offered in its own cycle as taken, since tone_tvalid meets
+  // only a flop. The count sits at the edge with tone_tready, so the loop has no long wire.
+  logic [12:0] owed;
+  logic [12:0] owed_next;
+
+  assign owed_next = owed + 13'(owed_add) - 13'(beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed <= '0;
+      tone_tready <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      owed <= owed_next;
+      tone_tready <= owed_next > 13'(tone_tready);
+      beat_valid <= tone_tvalid && tone_tready;
+    end
+  end
+
+  // CAPTURE
+  always_ff @(posedge clk) begin
+    beat_data <= tone_tdata;
+  end
+
+endmodule
