@@ -13,33 +13,15 @@ module secded_decode (
   logic        named;
 
   // SYNDROME
-  // Data bit i sits at the i-th Hamming position from 3 to 38 that is not a power of two.
-  logic [5:0] position [32];
-
   always_comb begin
-    position[0] = 6'd3;
-    for (int i = 1; i < 32; i++) begin
-      position[i] = position[i-1] + 6'd1;
-      if ((position[i] & (position[i] - 6'd1)) == 6'd0) begin
-        position[i] = position[i] + 6'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    recomputed = '0;
-    for (int i = 0; i < 32; i++) begin
-      for (int j = 0; j < 6; j++) begin
-        if (position[i][j]) begin
-          recomputed[j] = recomputed[j] ^ word[i];
-        end
-      end
+    for (int j = 0; j < 6; j++) begin
+      recomputed[j] = ^(word[31:0] & secded_pkg::CHECK_MASKS[32*j +: 32]);
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      flip[i] = (syndrome == position[i]);
+      flip[i] = (syndrome == secded_pkg::POSITIONS[6*i +: 6]);
     end
   end
 

@@ -7,28 +7,10 @@ module secded_encode (
   logic [5:0] checks;
   logic       overall;
 
-  // Data bit i sits at the i-th Hamming position from 3 to 38 that is not a power of two.
-  function automatic logic [5:0] position_of(input int index);
-    int position;
-    position = 2;
-    for (int i = 0; i <= index; i++) begin
-      position = position + 1;
-      if ((position & (position - 1)) == 0) begin
-        position = position + 1;
-      end
-    end
-    return position[5:0];
-  endfunction
-
   // HAMMING CHECKS
   always_comb begin
-    checks = '0;
-    for (int i = 0; i < 32; i++) begin
-      for (int j = 0; j < 6; j++) begin
-        if (position_of(i)[j]) begin
-          checks[j] = checks[j] ^ data[i];
-        end
-      end
+    for (int j = 0; j < 6; j++) begin
+      checks[j] = ^(data & secded_pkg::CHECK_MASKS[32*j +: 32]);
     end
   end
 
