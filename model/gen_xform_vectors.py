@@ -32,12 +32,14 @@ def main():
             handle.write("\n".join(lines) + "\n")
     with open(os.path.join(OUT, "sizes.hex"), "w") as handle:
         handle.write("\n".join([HEADER] + ["%03x" % m for m in nr_sizes.SIZES]) + "\n")
-    with open(os.path.join(OUT, "cycles.hex"), "w") as handle:
+    for solve, mm in sorted(nr_sizes.BANK_PLANS):
+        xform.SOLVE_LATENCY, xform.MM_LATENCY = solve, mm
         rows = [HEADER]
         for m in nr_sizes.SIZES:
             c = xform.pass_cycles(m)
             rows.append("%03x%03x%03x%03x" % (c["X"], c["I"], c["Y"], c["F"]))
-        handle.write("\n".join(rows) + "\n")
+        with open(os.path.join(OUT, "cycles_%d_%d.hex" % (solve, mm)), "w") as handle:
+            handle.write("\n".join(rows) + "\n")
 
 
 if __name__ == "__main__":

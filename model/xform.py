@@ -91,19 +91,93 @@ def big_twiddle(e, m, inverse=False):
 
 # STAGES AND PAIRS
 
+# Butterfly constants, Q2.14
+SIN_60 = 14189                   # sin 60
+R5_COS = 9159                    # (cos 72 - cos 144) / 2
+R5_SIN_2 = 9630                  # sin 144
+R5_SIN_DIFF = 5952               # sin 72 - sin 144
+R5_SIN_SUM = 25212               # sin 72 + sin 144
+
+
+def add(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def sub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def scaled(a, factor):
+    return (a[0] * factor, a[1] * factor)
+
+
+def product(a, constant):
+    """Real constant times a complex term, two fraction bits kept."""
+    return (round_shift(a[0] * constant, 12), round_shift(a[1] * constant, 12))
+
+
+def small_dft(x, radix):
+    """Forward DFT of 1 to 5 points with two fraction bits, in the order
+    the stage unit forms it: x0 term z, base b, p, q, u, v, then
+    y0 = z, y1 = b + p - jA, y2 = b - p - jB, y3 = b - p + jB, y4 = b + p + jA,
+    with A = q + u and B = q - v."""
+    zero = (0, 0)
+    x = list(x) + [zero] * (5 - len(x))
+    p = q = u = v = zero
+    if radix == 5:
+        t1 = add(x[1], x[4])
+        t2 = add(x[2], x[3])
+        t3 = sub(x[1], x[4])
+        t4 = sub(x[2], x[3])
+        s12 = add(t1, t2)
+        z = scaled(add(x[0], s12), 4)
+        b = sub(scaled(x[0], 4), s12)
+        p = product(sub(t1, t2), R5_COS)
+        q = product(add(t3, t4), R5_SIN_2)
+        u = product(t3, R5_SIN_DIFF)
+        v = product(t4, R5_SIN_SUM)
+    elif radix == 4:
+        s02 = add(x[0], x[2])
+        d02 = sub(x[0], x[2])
+        s13 = add(x[1], x[3])
+        d13 = sub(x[1], x[3])
+        z = scaled(add(s02, s13), 4)
+        b = scaled(add(d02, sub(s02, s13)), 2)
+        p = scaled(sub(d02, sub(s02, s13)), 2)
+        q = scaled(d13, 4)
+        v = q
+    elif radix == 3:
+        t1 = add(x[1], x[2])
+        z = scaled(add(x[0], t1), 4)
+        b = sub(scaled(x[0], 4), scaled(t1, 2))
+        q = product(sub(x[1], x[2]), SIN_60)
+    elif radix == 2:
+        z = scaled(add(x[0], x[1]), 4)
+        b = scaled(sub(x[0], x[1]), 4)
+    else:
+        z = scaled(x[0], 4)
+        b = zero
+    a_term = add(q, u)
+    b_term = sub(q, v)
+    r1 = add(b, p)
+    r2 = sub(b, p)
+    y = [z,
+         (r1[0] + a_term[1], r1[1] - a_term[0]),
+         (r2[0] + b_term[1], r2[1] - b_term[0]),
+         (r2[0] - b_term[1], r2[1] + b_term[0]),
+         (r1[0] - a_term[1], r1[1] + a_term[0])]
+    order = {1: (0,), 2: (0, 1), 3: (0, 1, 4), 4: (0, 1, 2, 4), 5: (0, 1, 2, 3, 4)}
+    return [y[i] for i in order[radix]]
+
+
 def butterfly(values, radix, shift, inverse):
-    """All outputs of one radix-r DFT over the given inputs."""
-    out = []
-    for k in range(radix):
-        acc_re = 0
-        acc_im = 0
-        for n, v in enumerate(values):
-            r = rotate(v, root(radix, (n * k) % radix, inverse))
-            acc_re += r[0]
-            acc_im += r[1]
-        out.append((saturate(round_shift(acc_re, 2 + shift)),
-                    saturate(round_shift(acc_im, 2 + shift))))
-    return out
+    """All outputs of one radix-r DFT over the given inputs. The inverse
+    takes the forward outputs in reversed order."""
+    out = small_dft(values, radix)
+    if inverse:
+        out = [out[(radix - k) % radix] for k in range(radix)]
+    return [(saturate(round_shift(v[0], 2 + shift)), saturate(round_shift(v[1], 2 + shift)))
+            for v in out]
 
 
 def pair_forward(x, pair, shifts, tin):
@@ -316,6 +390,14 @@ READ_LATENCY = 2                 # RAM read and word register
 PASS_LEAD = 5                    # twiddle generator ahead of the first read
 
 
+def bank_plan(m):
+    return nr_sizes.BANK_PLANS[(SOLVE_LATENCY, MM_LATENCY)][m]
+
+
+def llr_plan(m):
+    return nr_sizes.YFINAL_PLANS[(SOLVE_LATENCY, MM_LATENCY)][m]
+
+
 def pair_latency(g):
     """First sample in to first sample out of a pair unit."""
     return g - 1 + 2 * TWIDDLE_LATENCY + 2 * STAGE_LATENCY
@@ -350,7 +432,7 @@ def pass_cycles(m):
     """Cycles from the pass_start cycle to the pass_done cycle, both counted,
     for X, I, Y and F."""
     g1, g2, g3, count = nr_sizes.geometry(m)
-    _, ring, y_pad, fi_pad = nr_sizes.BANK_PLAN[m]
+    _, ring, y_pad, fi_pad = bank_plan(m)
     first = PASS_LEAD + 3
     pairs = (g1 * g2 + 1) // 2
     _, _, out_write = x_offsets(m, ring)
@@ -480,7 +562,7 @@ def search_bank_plan(m):
 
 def yfinal_conflicts(m, llr_plan, delay):
     """Cycles of pass YFINAL in which an LLR write meets a read on one RAM."""
-    plan, ring, y_pad, fi_pad = nr_sizes.BANK_PLAN[m]
+    plan, ring, y_pad, fi_pad = bank_plan(m)
     g1 = nr_sizes.geometry(m)[0]
     r_in, r_out = regions(m, "Y")
     reads = {}
@@ -526,5 +608,5 @@ def yfinal_plan(m):
     found = search_llr_plan(m)
     if found is not None:
         return found[0], found[1], 0
-    plan = nr_sizes.BANK_PLAN[m][0]
+    plan = bank_plan(m)[0]
     return (plan[0], plan[1], plan[2], 0), 0, yfinal_gap(m)

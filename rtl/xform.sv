@@ -36,12 +36,20 @@ module xform #(
   import eq_pkg::*;
   import xform_pkg::*;
 
-  // The schedules and the bank plan are built for two lanes.
+  // The schedules and the bank plans are built for two lanes.
   if (LANES != 2) begin : g_lanes_check
     $error("xform supports LANES = 2 only");
   end
 
-  localparam int CAVITY_PAD = ((MM_LATENCY + 1) % 3 == 0) ? 1 : 0;
+  // With no plan for MM_LATENCY but one for the next latency, the results of
+  // moment matching are registered once more and that plan is used.
+  localparam int MM_EFFECTIVE = mm_effective(SOLVE_LATENCY, MM_LATENCY);
+  localparam int PLAN = plan_set(SOLVE_LATENCY, MM_EFFECTIVE);
+  if (PLAN < 0) begin : g_plan_check
+    $error("xform has no bank plan for these latencies");
+  end
+
+  localparam int CAVITY_PAD = ((MM_EFFECTIVE + 1) % 3 == 0) ? 1 : 0;
 
   // HELPERS
   // Exact for x below 768.
@@ -55,45 +63,22 @@ module xform #(
     return 2'(x - 10'(q * 3));
   endfunction
 
-  function automatic logic [9:0] divide(input logic [9:0] x, input logic [5:0] y);
-    logic [9:0] rest;
-    logic [9:0] q;
-    rest = '0;
-    q = '0;
-    for (int i = 9; i >= 0; i--) begin
-      rest = {rest[8:0], x[i]};
-      if (rest >= 10'(y)) begin
-        rest = rest - 10'(y);
-        q[i] = 1'b1;
-      end
+  // MOMENT-MATCHING RESULTS
+  logic [LANES-1:0]       ret_valid;
+  logic [LANES-1:0][63:0] ret_cavity;
+  logic [LANES-1:0][31:0] ret_llr;
+
+  if (MM_EFFECTIVE > MM_LATENCY) begin : g_mm_delay
+    always_ff @(posedge clk) begin
+      ret_valid  <= rst ? '0 : mm_ret_valid;
+      ret_cavity <= mm_ret_cavity;
+      ret_llr    <= mm_ret_llr;
     end
-    return q;
-  endfunction
-
-  // Transform index held at pair-local position d.
-  function automatic logic [4:0] reverse(input logic [4:0] d, input logic [2:0] ra, input logic [2:0] rb);
-    logic [4:0] q;
-    logic [4:0] r;
-    q = 5'(divide(10'(d), 6'(rb)));
-    r = d - q * 5'(rb);
-    return q + 5'(ra) * r;
-  endfunction
-
-  function automatic logic [1:0] sum3(input logic [3:0] x);
-    return mod3(10'(x));
-  endfunction
-
-  // RAM, region and address of transform-buffer word w in region r
-  function automatic logic [9:0] place(input logic [8:0] w, input logic r, input logic [1:0] k1,
-                                       input logic [1:0] k2, input logic [5:0] s, input logic [1:0] d);
-    logic [9:0] a;
-    logic [9:0] a_div;
-    logic [3:0] total;
-    a = div3(10'(w));
-    a_div = divide(a, s);
-    total = 4'(mod3(10'(w))) + 4'(k1) * 4'(mod3(a)) + 4'(k2) * 4'(mod3(a_div)) + 4'(d) * 4'(r);
-    return {sum3(total), r, a[6:0]};
-  endfunction
+  end else begin : g_mm_direct
+    assign ret_valid  = mm_ret_valid;
+    assign ret_cavity = mm_ret_cavity;
+    assign ret_llr    = mm_ret_llr;
+  end
 
   // PASS STATE
   size_cfg_t   cfg;
@@ -111,7 +96,7 @@ module xform #(
       running <= 1'b0;
     end else begin
       if (pass_start) begin
-        cfg     <= size_config(size_m);
+        cfg     <= size_config(size_m, 2'(PLAN));
         kind    <= pass_kind;
         m       <= size_m;
         tick    <= '0;
@@ -127,27 +112,30 @@ module xform #(
     end
   end
 
-  function automatic logic [9:0] tbuf_place(input logic [8:0] w, input logic r);
-    return place(w, r, cfg.bank_k1, cfg.bank_k2, cfg.bank_s, cfg.bank_d);
-  endfunction
-
-  // LLR words have their own bank function, kept off the reads of pass YFINAL.
-  function automatic logic [9:0] llr_place(input logic [8:0] w, input logic r);
-    return place(w, r, cfg.llr_k1, cfg.llr_k2, cfg.llr_s, 2'd0);
-  endfunction
-
   logic is_x;
   logic is_y;
   logic is_yfinal;
   logic is_fi;
   logic is_load;
   logic is_out;
-  assign is_x      = (kind == PASS_X);
-  assign is_y      = (kind == PASS_Y);
-  assign is_yfinal = (kind == PASS_YFINAL);
-  assign is_fi     = (kind == PASS_I) | (kind == PASS_F);
-  assign is_load   = (kind == PASS_LOAD);
-  assign is_out    = (kind == PASS_OUT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      is_x      <= 1'b0;
+      is_y      <= 1'b0;
+      is_yfinal <= 1'b0;
+      is_fi     <= 1'b0;
+      is_load   <= 1'b1;
+      is_out    <= 1'b0;
+    end else if (pass_start) begin
+      is_x      <= (pass_kind == PASS_X);
+      is_y      <= (pass_kind == PASS_Y);
+      is_yfinal <= (pass_kind == PASS_YFINAL);
+      is_fi     <= (pass_kind == PASS_I) | (pass_kind == PASS_F);
+      is_load   <= (pass_kind == PASS_LOAD);
+      is_out    <= (pass_kind == PASS_OUT);
+    end
+  end
 
   // GEOMETRY
   logic [4:0]  g1;
@@ -157,22 +145,20 @@ module xform #(
   logic [2:0]  quarters;
   logic [9:0]  span;            // G2 * G3, positions per first-pair step
   logic [8:0]  span_words;
-  logic [7:0]  groups;          // groups of the last pair
   logic [8:0]  pairs;
   logic        lone;
   logic [5:0]  pair_lat_1;
   logic [5:0]  pair_lat_2;
   logic [5:0]  pair_lat_3;
-  assign g1          = 5'(cfg.ra1 * cfg.rb1);
-  assign g2          = 5'(cfg.ra2 * cfg.rb2);
-  assign g3          = 5'(cfg.ra3 * cfg.rb3);
-  assign three_pairs = (cfg.ra2 != 3'd1);
+  assign g1          = cfg.g1;
+  assign g2          = cfg.g2;
+  assign g3          = cfg.g3;
+  assign three_pairs = cfg.three_pairs;
   assign quarters    = g3[4:2];
-  assign span        = 10'(g2) * 10'(g3);
-  assign span_words  = 9'(span >> 2);
-  assign groups      = 8'(g1 * g2);
-  assign pairs       = 9'((9'(groups) + 9'd1) >> 1);
-  assign lone        = groups[0];
+  assign span        = {cfg.span_words[7:0], 2'b00};
+  assign span_words  = cfg.span_words;
+  assign pairs       = cfg.pairs;
+  assign lone        = cfg.lone;
   localparam int PAIR_OVERHEAD = 2 * TWIDDLE_LATENCY + 2 * STAGE_LATENCY - 1;
   assign pair_lat_1  = 6'(g1) + 6'(PAIR_OVERHEAD);
   assign pair_lat_2  = 6'(g2) + 6'(PAIR_OVERHEAD);
@@ -197,7 +183,7 @@ module xform #(
   assign out_pad     = 2'(2'd2 - 2'(ring_read + 12'd6 + 12'(pair_lat_3)));
   assign out_write   = ring_read + 12'd6 + 12'(pair_lat_3) + 12'(out_pad);
   assign mm_offset   = 12'(READ_LATENCY) + 12'(pair_lat_1);
-  assign hold_offset = mm_offset + 12'(MM_LATENCY) + (is_y ? 12'(pair_lat_1) : 12'd0);
+  assign hold_offset = mm_offset + 12'(MM_EFFECTIVE) + (is_y ? 12'(pair_lat_1) : 12'd0);
 
   function automatic logic at(input logic [11:0] t, input logic [11:0] offset);
     return t == offset;
@@ -257,16 +243,23 @@ module xform #(
       offset[S_W] = 12'(LEAD) + hold_offset + (is_y ? 12'(cfg.y_pad) : 12'(cfg.yfinal_pad));
       offset[S_A] = 12'(LEAD) + mm_offset - 12'(PRIOR_LATENCY + 1);
       offset[S_B] = 12'(LEAD) + mm_offset - 12'd1;
-      offset[S_C] = is_y ? 12'(LEAD) + mm_offset + 12'(MM_LATENCY + CAVITY_PAD) : 12'd4095;
+      offset[S_C] = is_y ? 12'(LEAD) + mm_offset + 12'(MM_EFFECTIVE + CAVITY_PAD) : 12'd4095;
       offset[S_H] = 12'(LEAD) + hold_offset;
     end
   end
+
+  // The exponent stream starts with pass_start, a cycle early, because its
+  // exponents are registered on their way to the twiddle generators.
+  logic stream_pass;
+  logic exponent_start;
+  assign stream_pass    = running & ~is_load & ~is_out;
+  assign exponent_start = pass_start & (pass_kind != PASS_LOAD) & (pass_kind != PASS_OUT);
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     xform_seq u_seq (
       .clk    (clk),
       .rst    (rst),
-      .start  (running & ~is_load & ~is_out & at(tick, offset[s])),
+      .start  ((s == S_E) ? exponent_start : stream_pass & at(tick, offset[s])),
       .limit0 (limit0),
       .limit1 (limit1),
       .limit2 (limit2),
@@ -277,6 +270,44 @@ module xform #(
       .index2 (s_i2[s]),
       .step   (s_step[s]),
       .last   (s_last[s])
+    );
+  end
+
+  // Early copies of the read, write and ring streams run PLACE_LATENCY
+  // cycles ahead and feed the RAM placement pipelines.
+  localparam int EARLY = 4;
+  localparam int E_R = 0;
+  localparam int E_W = 1;
+  localparam int E_B = 2;
+  localparam int E_C = 3;
+
+  logic       e_valid [EARLY];
+  logic [4:0] e_i0 [EARLY];
+  logic [2:0] e_i1 [EARLY];
+  logic [8:0] e_i2 [EARLY];
+  logic [11:0] early_offset [EARLY];
+  assign early_offset[E_R] = offset[S_R] - 12'(PLACE_LATENCY);
+  assign early_offset[E_W] = offset[S_W] - 12'(PLACE_LATENCY);
+  assign early_offset[E_B] = offset[S_B] - 12'(PLACE_LATENCY);
+  assign early_offset[E_C] = offset[S_C] - 12'(PLACE_LATENCY);
+
+  for (genvar s = 0; s < EARLY; s++) begin : g_early
+    logic [9:0] unused_step;
+    logic       unused_last;
+    xform_seq u_seq (
+      .clk    (clk),
+      .rst    (rst),
+      .start  (stream_pass & at(tick, early_offset[s])),
+      .limit0 (limit0),
+      .limit1 (limit1),
+      .limit2 (limit2),
+      .gap    (is_yfinal ? cfg.yfinal_gap : 5'd0),
+      .valid  (e_valid[s]),
+      .index0 (e_i0[s]),
+      .index1 (e_i1[s]),
+      .index2 (e_i2[s]),
+      .step   (unused_step),
+      .last   (unused_last)
     );
   end
 
@@ -302,39 +333,157 @@ module xform #(
   assign scale_twiddle    = {cfg.scale, 16'd0};
   assign exponent_inverse = (kind == PASS_I) | is_y | is_yfinal;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [4:0] l;
-      logic [8:0] g;
-      logic [9:0] j;
-      logic [4:0] f;
-      logic [9:0] group;
-      l = '0;
-      g = '0;
-      j = '0;
-      f = '0;
-      group = '0;
-      exponent[s] = '0;
-      if (is_fi) begin
-        l = 5'(s_i1[S_E] * 4 + 3'(s));
-        if (kind == PASS_F) begin
-          exponent[s] = 11'(reverse(5'(s_i2[S_E]), cfg.ra1, cfg.rb1) * (11'(s_i0[S_E]) * 11'(g3) + 11'(l)));
+  logic e_end0;
+  logic e_end1;
+  logic e_end2;
+  assign e_end0 = (s_i0[S_E] == limit0 - 5'd1);
+  assign e_end1 = (s_i1[S_E] == limit1 - 3'd1);
+  assign e_end2 = (s_i2[S_E] == limit2 - 9'd1);
+
+  // Position of group 2 * pair in pass X within the pair that sets its
+  // twiddle factor (middle pair with three pairs, first pair with two), with
+  // its high and low digits, stepped with the pairs.
+  logic [2:0] x_ra;
+  logic [2:0] x_rb;
+  logic [4:0] x_fold;
+  logic [4:0] x_high;
+  logic [2:0] x_digit;
+  logic [5:0] x_fold_next;
+  logic [3:0] x_digit_next;
+  assign x_ra         = three_pairs ? cfg.ra2 : cfg.ra1;
+  assign x_rb         = three_pairs ? cfg.rb2 : cfg.rb1;
+  assign x_fold_next  = 6'(x_fold) + 6'd2;
+  assign x_digit_next = 4'(x_digit) + 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst || exponent_start) begin
+      x_fold  <= '0;
+      x_high  <= '0;
+      x_digit <= '0;
+    end else if (is_x && s_valid[S_E] && e_end0) begin
+      if (three_pairs && x_fold_next >= 6'(g2)) begin
+        x_fold  <= 5'(x_fold_next - 6'(g2));
+        x_high  <= (x_rb == 3'd1) ? 5'(x_fold_next - 6'(g2)) : 5'd0;
+        x_digit <= (x_rb == 3'd1) ? 3'd0 : 3'(x_fold_next - 6'(g2));
+      end else begin
+        x_fold <= 5'(x_fold_next);
+        if (x_rb == 3'd1) begin
+          x_high <= x_high + 5'd2;
+        end else if (x_digit_next >= 4'(x_rb)) begin
+          x_high  <= x_high + 5'd1;
+          x_digit <= 3'(x_digit_next - 4'(x_rb));
         end else begin
-          exponent[s] = 11'(11'(g1) * 11'(reverse(s_i0[S_E], cfg.ra2, cfg.rb2)) * 11'(l));
+          x_digit <= 3'(x_digit_next);
+        end
+      end
+    end
+  end
+
+  // Group factor of pass X: G1 * K2(f) with three pairs, K1(g) with two.
+  // It is registered a cycle late after each group step, where the
+  // exponent is 0 anyway.
+  logic [4:0] x_reversed [2];
+  logic [9:0] x_base [2];
+
+  always_comb begin
+    x_reversed[0] = x_high + 5'(x_ra * x_digit);
+    if (three_pairs && x_fold + 5'd1 == g2) begin
+      x_reversed[1] = '0;
+    end else if (x_rb == 3'd1 || 3'(x_digit + 3'd1) == x_rb) begin
+      x_reversed[1] = x_high + 5'd1;
+    end else begin
+      x_reversed[1] = x_high + 5'(x_ra * 3'(x_digit + 3'd1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      x_base[lane] <= three_pairs ? 10'(g1) * 10'(x_reversed[lane]) : 10'(x_reversed[lane]);
+    end
+  end
+
+  // Digit-reversed indices of the exponent stream, stepped with it: index0
+  // in passes I and Y, index2 in pass F.
+  logic [2:0] inner_ra;
+  logic [2:0] inner_rb;
+  logic [4:0] inner_reversed;
+  logic [2:0] inner_digit;
+  logic [4:0] inner_high;
+  logic [4:0] outer_reversed;
+  logic [2:0] outer_digit;
+  logic [4:0] outer_high;
+
+  assign inner_ra = is_fi ? cfg.ra2 : cfg.ra1;
+  assign inner_rb = is_fi ? cfg.rb2 : cfg.rb1;
+
+  always_ff @(posedge clk) begin
+    if (rst || exponent_start) begin
+      inner_reversed <= '0;
+      inner_digit    <= '0;
+      inner_high     <= '0;
+      outer_reversed <= '0;
+      outer_digit    <= '0;
+      outer_high     <= '0;
+    end else if (s_valid[S_E]) begin
+      if (e_end0) begin
+        inner_reversed <= '0;
+        inner_digit    <= '0;
+        inner_high     <= '0;
+      end else if (inner_digit == inner_rb - 3'd1) begin
+        inner_reversed <= inner_high + 5'd1;
+        inner_digit    <= '0;
+        inner_high     <= inner_high + 5'd1;
+      end else begin
+        inner_reversed <= inner_reversed + 5'(inner_ra);
+        inner_digit    <= inner_digit + 3'd1;
+      end
+      if (e_end0 && e_end1) begin
+        if (e_end2) begin
+          outer_reversed <= '0;
+          outer_digit    <= '0;
+          outer_high     <= '0;
+        end else if (outer_digit == cfg.rb1 - 3'd1) begin
+          outer_reversed <= outer_high + 5'd1;
+          outer_digit    <= '0;
+          outer_high     <= outer_high + 5'd1;
+        end else begin
+          outer_reversed <= outer_reversed + 5'(cfg.ra1);
+          outer_digit    <= outer_digit + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Last-pair offset f * G3 of pass F, stepped with the exponent stream.
+  logic [9:0] f_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst || exponent_start) begin
+      f_offset <= '0;
+    end else if (s_valid[S_E]) begin
+      f_offset <= (s_i0[S_E] == limit0 - 5'd1) ? 10'd0 : f_offset + 10'(g3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic [4:0]  l;
+      logic [9:0]  group;
+      logic [10:0] e;
+      l = 5'(s_i1[S_E] * 4 + 3'(s));
+      group = {s_i2[S_E][7:0], s_i1[S_E][0], 1'(s % 2)};
+      if (is_fi) begin
+        if (kind == PASS_F) begin
+          e = 11'(11'(outer_reversed) * (11'(f_offset) + 11'(l)));
+        end else begin
+          e = 11'(11'(inner_reversed) * (11'(g1) * 11'(l)));
         end
       end else if (is_x) begin
-        g = {s_i2[S_E][7:0], 1'(s & 1)};
-        j = divide(10'(g), 6'(g2));
-        f = 5'(10'(g) - j * 10'(g2));
-        if (three_pairs) begin
-          exponent[s] = 11'(11'(g1) * 11'(reverse(f, cfg.ra2, cfg.rb2)) * 11'(s_i0[S_E]));
-        end else begin
-          exponent[s] = 11'(reverse(5'(j), cfg.ra1, cfg.rb1) * s_i0[S_E]);
-        end
+        e = 11'(11'(x_base[s % 2]) * 11'(s_i0[S_E]));
       end else begin
-        group = {s_i2[S_E][7:0], s_i1[S_E][0], 1'(s & 1)};
-        exponent[s] = 11'(group * 10'(reverse(s_i0[S_E], cfg.ra1, cfg.rb1)));
+        e = 11'(group * 10'(inner_reversed));
       end
+      exponent[s] <= e;
     end
   end
 
@@ -467,6 +616,30 @@ module xform #(
     end
   end
 
+  // PAIR INPUT SAMPLES
+  // Samples of the read words are picked as the words are captured, a cycle
+  // before they enter the pair units, to keep the selection off the
+  // multipliers.
+  logic [31:0] picked [2][2];
+
+  always_ff @(posedge clk) begin
+    logic [127:0] next_word [2];
+    for (int c = 0; c < 2; c++) begin
+      next_word[c] = read_issued[c] ? tb_rd[read_bank[c]] : read_word[c];
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (is_fi) begin
+          picked[p][lane] <= next_word[0][64 * p + 32 * lane +: 32];
+        end else if (is_x) begin
+          picked[p][lane] <= next_word[lane][32 * 32'(r_i0_d[0][1:0]) +: 32];
+        end else begin
+          picked[p][lane] <= next_word[0][64 * 32'(r_i1_d[0][0]) + 32 * lane +: 32];
+        end
+      end
+    end
+  end
+
   // PAIR UNITS
   logic [2:0]  pair_ra;
   logic [2:0]  pair_rb;
@@ -479,24 +652,25 @@ module xform #(
   logic [31:0] out_sample [2][2];
   logic        pair_inverse [2];
 
-  always_comb begin
-    pair_ra      = cfg.ra3;
-    pair_rb      = cfg.rb3;
-    pair_shift_a = cfg.shifts[1];
-    pair_shift_b = cfg.shifts[0];
+  // The stage settings are fixed for a pass and registered after pass_start.
+  always_ff @(posedge clk) begin
+    pair_ra      <= cfg.ra3;
+    pair_rb      <= cfg.rb3;
+    pair_shift_a <= cfg.shifts[1];
+    pair_shift_b <= cfg.shifts[0];
     if (is_fi) begin
-      pair_ra      = cfg.ra2;
-      pair_rb      = cfg.rb2;
-      pair_shift_a = cfg.shifts[3];
-      pair_shift_b = cfg.shifts[2];
+      pair_ra      <= cfg.ra2;
+      pair_rb      <= cfg.rb2;
+      pair_shift_a <= cfg.shifts[3];
+      pair_shift_b <= cfg.shifts[2];
     end else if (is_y | is_yfinal) begin
-      pair_ra      = cfg.ra1;
-      pair_rb      = cfg.rb1;
-      pair_shift_a = cfg.shifts[5];
-      pair_shift_b = cfg.shifts[4];
+      pair_ra      <= cfg.ra1;
+      pair_rb      <= cfg.rb1;
+      pair_shift_a <= cfg.shifts[5];
+      pair_shift_b <= cfg.shifts[4];
     end
-    pair_inverse[0] = (kind == PASS_I) | is_y | is_yfinal;
-    pair_inverse[1] = (kind == PASS_I) | is_x;
+    pair_inverse[0] <= (kind == PASS_I) | is_y | is_yfinal;
+    pair_inverse[1] <= (kind == PASS_I) | is_x;
   end
 
   logic ring_lone;
@@ -504,34 +678,54 @@ module xform #(
   assign last_pair_lone = lone & (c_i2_d[2] == pairs - 9'd1);
   assign ring_lone      = last_pair_lone;
 
+  // Each pair lane has its own registered input selection, to keep the
+  // pass flags and their buffer trees off the multipliers.
+  localparam logic [1:0] FROM_READ = 2'd0;
+  localparam logic [1:0] FROM_RING = 2'd1;
+  localparam logic [1:0] FROM_MM = 2'd2;
+  localparam logic [1:0] FROM_NONE = 2'd3;
+
+  logic [1:0] in_source [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (is_fi || (p == 0 && (is_x || is_y || is_yfinal))) begin
+          in_source[p][lane] <= FROM_READ;
+        end else if (is_x) begin
+          in_source[p][lane] <= FROM_RING;
+        end else if (is_y) begin
+          in_source[p][lane] <= FROM_MM;
+        end else begin
+          in_source[p][lane] <= FROM_NONE;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int lane = 0; lane < 2; lane++) begin
         in_valid[p][lane]   = 1'b0;
-        in_sample[p][lane]  = '0;
+        in_sample[p][lane]  = picked[p][lane];
         in_twiddle[p][lane] = generated[2 * p + lane];
-        if (is_fi) begin
-          in_valid[p][lane]  = r_valid_d[1];
-          in_sample[p][lane] = read_word[0][64 * p + 32 * lane +: 32];
-        end else if (is_x) begin
-          if (p == 0) begin
-            in_valid[p][lane]  = r_valid_d[1] & ~(lane == 1 && lone && r_i2_d[1] == pairs - 9'd1);
-            in_sample[p][lane] = read_word[lane][32 * 32'(r_i0_d[1][1:0]) +: 32];
-          end else begin
+        case (in_source[p][lane])
+          FROM_READ: begin
+            in_valid[p][lane] = r_valid_d[1] & ~(is_x && lane == 1 && lone && r_i2_d[1] == pairs - 9'd1);
+          end
+          FROM_RING: begin
             in_valid[p][lane]   = c_valid_d[2] & ~(lane == 1 && ring_lone);
             in_sample[p][lane]  = read_word[2][64 * 32'(c_i0_d[2][0]) + 32 * lane +: 32];
             in_twiddle[p][lane] = scale_twiddle;
           end
-        end else if (is_y | is_yfinal) begin
-          if (p == 0) begin
-            in_valid[p][lane]  = r_valid_d[1];
-            in_sample[p][lane] = read_word[0][64 * 32'(r_i1_d[1][0]) + 32 * lane +: 32];
-          end else begin
-            in_valid[p][lane]   = is_y & mm_ret_valid[lane];
-            in_sample[p][lane]  = mm_ret_cavity[lane][31:0];
+          FROM_MM: begin
+            in_valid[p][lane]   = ret_valid[lane];
+            in_sample[p][lane]  = ret_cavity[lane][31:0];
             in_twiddle[p][lane] = scale_twiddle;
           end
-        end
+          default: begin
+          end
+        endcase
       end
     end
   end
@@ -573,19 +767,15 @@ module xform #(
     end
   end
 
-  function automatic logic [9:0] ring_place(input logic [8:0] pair, input logic [4:0] l, input logic alone);
+  // Ring word of result pair k of a group pair, with its region.
+  function automatic logic [9:0] ring_word(input logic [8:0] pair, input logic [4:0] l, input logic alone);
     logic [4:0] k;
     k = l >> 1;
     if (alone) begin
-      return tbuf_place(x_word(pair, 1'b0, 3'(k >> 1)), k[0]);
+      return {x_word(pair, 1'b0, 3'(k >> 1)), k[0]};
     end
-    return tbuf_place(x_word(pair, k[0], 3'(k >> 1)), 1'b0);
+    return {x_word(pair, k[0], 3'(k >> 1)), 1'b0};
   endfunction
-
-  logic ring_write_lone;
-  logic ring_read_lone;
-  assign ring_write_lone = lone & (s_i2[S_B] == pairs - 9'd1);
-  assign ring_read_lone  = lone & (s_i2[S_C] == pairs - 9'd1);
 
   // PASS X: OUTPUT WORDS
   logic [31:0] history [2][7];
@@ -615,7 +805,7 @@ module xform #(
   logic [63:0] result;
   logic [63:0] result_delay [8];
   logic [2:0]  result_tap;
-  assign result     = is_y ? {out_sample[1][1], out_sample[1][0]} : {mm_ret_llr[1], mm_ret_llr[0]};
+  assign result     = is_y ? {out_sample[1][1], out_sample[1][0]} : {ret_llr[1], ret_llr[0]};
   assign result_tap = is_y ? 3'(cfg.y_pad) : 3'(cfg.yfinal_pad);
 
   always_ff @(posedge clk) begin
@@ -636,7 +826,7 @@ module xform #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      cavity_return[lane] <= mm_ret_cavity[lane];
+      cavity_return[lane] <= ret_cavity[lane];
     end
   end
 
@@ -703,26 +893,24 @@ module xform #(
     end
   end
 
-  // Observation word of the tone held in the digit registers one cycle ago.
-  logic [2:0] digit_d [6];
+  // Observation word of a tone, in two steps. The digits of the next tone
+  // are ready a cycle before it arrives, because tones come at most every
+  // second cycle, and they are all zero after pass_start.
+  logic [9:0] tone_group;
+  logic [9:0] tone_position;
 
   always_ff @(posedge clk) begin
-    if (is_load & load_valid) begin
-      digit_d <= digit;
+    if (rst || pass_start) begin
+      tone_group    <= '0;
+      tone_position <= '0;
+    end else begin
+      tone_group    <= (10'(digit[0] * cfg.rb1) + 10'(digit[1])) * 10'(g2) + 10'(digit[2] * cfg.rb2) + 10'(digit[3]);
+      tone_position <= 10'(digit[4] * cfg.rb3) + 10'(digit[5]);
     end
-  end
-
-  always_comb begin
-    logic [9:0] j;
-    logic [9:0] f;
-    logic [9:0] l;
-    logic [9:0] g;
-    j = 10'(digit_d[0] * cfg.rb1) + 10'(digit_d[1]);
-    f = 10'(digit_d[2] * cfg.rb2) + 10'(digit_d[3]);
-    l = 10'(digit_d[4] * cfg.rb3) + 10'(digit_d[5]);
-    g = j * 10'(g2) + f;
-    tone_index = 10'((g >> 1) * 10'(g3)) + l;
-    tone_lane  = g[0];
+    if (is_load & load_valid) begin
+      tone_index <= 10'((tone_group >> 1) * 10'(g3)) + tone_position;
+      tone_lane  <= tone_group[0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -800,7 +988,7 @@ module xform #(
       cav_we[mod3(s_step[S_C])]   = 1'b1;
       cav_addr[mod3(s_step[S_C])] = 8'(div3(s_step[S_C]));
       cav_wd[mod3(s_step[S_C])]   = (CAVITY_PAD != 0) ? {cavity_return[1], cavity_return[0]}
-                                               : {mm_ret_cavity[1], mm_ret_cavity[0]};
+                                               : {ret_cavity[1], ret_cavity[0]};
     end
     if (is_load && running && !fill_done) begin
       cav_ce[mod3(fill)]   = 1'b1;
@@ -816,11 +1004,12 @@ module xform #(
   end
 
   // OUTPUT PASS
-  typedef enum logic [2:0] {OUT_IDLE, OUT_READ, OUT_WAIT, OUT_TAKE, OUT_LOW, OUT_HIGH} out_state_t;
+  typedef enum logic [2:0] {OUT_IDLE, OUT_LEAD, OUT_READ, OUT_WAIT, OUT_TAKE, OUT_LOW, OUT_HIGH} out_state_t;
   out_state_t   out_state;
   logic [8:0]   out_index;
   logic [127:0] out_buffer;
   logic         out_done;
+  logic [1:0]   out_lead;         // placement of the first word
 
   always_ff @(posedge clk) begin
     out_done <= 1'b0;
@@ -828,10 +1017,17 @@ module xform #(
       out_state <= OUT_IDLE;
       out_index <= '0;
     end else if (pass_start && pass_kind == PASS_OUT) begin
-      out_state <= OUT_READ;
+      out_state <= OUT_LEAD;
       out_index <= '0;
+      out_lead  <= '0;
     end else begin
       case (out_state)
+        OUT_LEAD: begin
+          out_lead <= out_lead + 2'd1;
+          if (out_lead == 2'd3) begin
+            out_state <= OUT_READ;
+          end
+        end
         OUT_READ: out_state <= OUT_WAIT;
         OUT_WAIT: out_state <= OUT_TAKE;
         OUT_TAKE: begin
@@ -864,67 +1060,173 @@ module xform #(
   assign llr_last  = (out_state == OUT_HIGH) & (out_index == 9'(m >> 2) - 9'd1);
 
   // PASS F AND I: WRITE DELAY
-  logic [127:0] fi_delay [3];
+  localparam int FI_DELAYS = (fi_pad_limit(PLAN) > 0) ? fi_pad_limit(PLAN) : 1;
+  logic [127:0] fi_delay [FI_DELAYS];
 
   always_ff @(posedge clk) begin
     fi_delay[0] <= {out_sample[1][1], out_sample[1][0], out_sample[0][1], out_sample[0][0]};
-    fi_delay[1] <= fi_delay[0];
-    fi_delay[2] <= fi_delay[1];
+    for (int d = 1; d < FI_DELAYS; d++) begin
+      fi_delay[d] <= fi_delay[d-1];
+    end
+  end
+
+  // TRANSFORM-BUFFER PLACEMENT
+  logic       place_valid [CHANNELS];
+  logic [8:0] place_word [CHANNELS];
+  logic       place_region [CHANNELS];
+  logic       place_llr [CHANNELS];
+  logic       placed_valid [CHANNELS];
+  logic [9:0] placed [CHANNELS];
+  logic       early_lone_b;
+  logic       early_lone_c;
+  assign early_lone_b = lone & (e_i2[E_B] == pairs - 9'd1);
+  assign early_lone_c = lone & (e_i2[E_C] == pairs - 9'd1);
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      place_valid[c]  = 1'b0;
+      place_word[c]   = '0;
+      place_region[c] = 1'b0;
+      place_llr[c]    = 1'b0;
+    end
+
+    if (is_fi) begin
+      place_valid[C_READ0]   = e_valid[E_R];
+      place_word[C_READ0]    = fi_word(e_i0[E_R], e_i1[E_R], e_i2[E_R]);
+      place_region[C_READ0]  = read_region;
+      place_valid[C_WRITE0]  = e_valid[E_W];
+      place_word[C_WRITE0]   = fi_word(e_i0[E_W], e_i1[E_W], e_i2[E_W]);
+      place_region[C_WRITE0] = write_region;
+    end
+
+    if (is_x) begin
+      place_valid[C_READ0]                                 = e_valid[E_R] & (e_i0[E_R][1:0] == 2'd0);
+      place_word[C_READ0]                                  = x_word(e_i2[E_R], 1'b0, e_i0[E_R][4:2]);
+      place_valid[C_READ1]                                 = place_valid[C_READ0] & ~(lone & e_i2[E_R] == pairs - 9'd1);
+      place_word[C_READ1]                                  = x_word(e_i2[E_R], 1'b1, e_i0[E_R][4:2]);
+      place_valid[C_RING_WRITE]                            = e_valid[E_B] & e_i0[E_B][0];
+      {place_word[C_RING_WRITE], place_region[C_RING_WRITE]} = ring_word(e_i2[E_B], e_i0[E_B], early_lone_b);
+      place_valid[C_RING_READ]                             = e_valid[E_C] & e_i0[E_C][0];
+      {place_word[C_RING_READ], place_region[C_RING_READ]}   = ring_word(e_i2[E_C], e_i0[E_C], early_lone_c);
+      place_valid[C_WRITE0]                                = e_valid[E_W] & (e_i0[E_W][1:0] == 2'd0);
+      place_word[C_WRITE0]                                 = x_word(e_i2[E_W], 1'b0, e_i0[E_W][4:2]);
+      place_region[C_WRITE0]                               = 1'b1;
+      place_valid[C_WRITE1]                                = place_valid[C_WRITE0] & ~(lone & e_i2[E_W] == pairs - 9'd1);
+      place_word[C_WRITE1]                                 = x_word(e_i2[E_W], 1'b1, e_i0[E_W][4:2]);
+      place_region[C_WRITE1]                               = 1'b1;
+    end
+
+    if (is_y | is_yfinal) begin
+      place_valid[C_READ0]   = e_valid[E_R];
+      place_word[C_READ0]    = y_word(e_i0[E_R], e_i2[E_R]);
+      place_region[C_READ0]  = read_region;
+      place_valid[C_WRITE0]  = e_valid[E_W] & (e_i1[E_W] == 3'd1);
+      place_word[C_WRITE0]   = y_word(e_i0[E_W], e_i2[E_W]);
+      place_region[C_WRITE0] = write_region;
+      place_llr[C_WRITE0]    = is_yfinal;
+    end
+
+    if (is_load) begin
+      place_valid[C_WRITE0] = fill_tbuf;
+      place_word[C_WRITE0]  = 9'(fill);
+    end
+
+    if (is_out) begin
+      place_valid[C_READ0]  = 1'b1;
+      place_word[C_READ0]   = (out_state == OUT_LEAD) ? out_index : out_index + 9'd1;
+      place_region[C_READ0] = three_pairs;
+      place_llr[C_READ0]    = 1'b1;
+    end
+  end
+
+  // Each channel computes RAM and address in four steps: word register,
+  // a = w div 3 (exact below 768), a div s by the reciprocal ceil(2^13 / s),
+  // then the bank. LLR words have their own bank function, kept off the
+  // reads of pass YFINAL.
+  function automatic logic [1:0] mod3_small(input logic [6:0] x);
+    logic [6:0] q;
+    q = 7'((14'(x) * 14'd43) >> 7);
+    return 2'(x - 7'(q * 7'd3));
+  endfunction
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_place
+    logic       valid_1;
+    logic [8:0] word_1;
+    logic       region_1;
+    logic       llr_1;
+    logic       valid_2;
+    logic [6:0] address_2;
+    logic [1:0] word_mod_2;
+    logic       region_2;
+    logic       llr_2;
+    logic       valid_3;
+    logic [6:0] address_3;
+    logic [1:0] word_mod_3;
+    logic [1:0] address_mod_3;
+    logic [6:0] block_3;
+    logic       region_3;
+    logic       llr_3;
+
+    always_ff @(posedge clk) begin
+      logic [6:0] a;
+      logic [4:0] total;
+      valid_1  <= place_valid[c] & ~rst;
+      word_1   <= place_word[c];
+      region_1 <= place_region[c];
+      llr_1    <= place_llr[c];
+
+      a = 7'((19'(word_1) * 19'd683) >> 11);
+      valid_2    <= valid_1 & ~rst;
+      address_2  <= a;
+      word_mod_2 <= 2'(word_1 - 9'(a * 9'd3));
+      region_2   <= region_1;
+      llr_2      <= llr_1;
+
+      valid_3       <= valid_2 & ~rst;
+      address_3     <= address_2;
+      word_mod_3    <= word_mod_2;
+      address_mod_3 <= mod3_small(address_2);
+      block_3       <= 7'((21'(address_2) * 21'(llr_2 ? cfg.llr_recip : cfg.bank_recip)) >> 13);
+      region_3      <= region_2;
+      llr_3         <= llr_2;
+
+      total = 5'(word_mod_3)
+            + 5'(llr_3 ? cfg.llr_k1 : cfg.bank_k1) * 5'(address_mod_3)
+            + 5'(llr_3 ? cfg.llr_k2 : cfg.bank_k2) * 5'(mod3_small(block_3))
+            + ((region_3 && !llr_3) ? 5'(cfg.bank_d) : 5'd0);
+      placed_valid[c] <= valid_3 & ~rst;
+      placed[c]       <= {2'(total % 5'd3), region_3, address_3};
+    end
   end
 
   // TRANSFORM-BUFFER REQUESTS
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      req_valid[c] = 1'b0;
-      req_place[c] = '0;
+      req_valid[c] = placed_valid[c] & ~is_out;
+      req_place[c] = placed[c];
       req_data[c]  = '0;
     end
+    req_valid[C_RING_WRITE] = placed_valid[C_RING_WRITE] & solved_valid[0];
+    req_valid[C_READ0]      = is_out ? (out_state == OUT_READ) : placed_valid[C_READ0];
 
     if (is_fi) begin
-      req_valid[C_READ0]  = s_valid[S_R];
-      req_place[C_READ0]  = tbuf_place(fi_word(s_i0[S_R], s_i1[S_R], s_i2[S_R]), read_region);
-      req_valid[C_WRITE0] = s_valid[S_W];
-      req_place[C_WRITE0] = tbuf_place(fi_word(s_i0[S_W], s_i1[S_W], s_i2[S_W]), write_region);
-      req_data[C_WRITE0]  = (cfg.fi_pad == 2'd0) ? {out_sample[1][1], out_sample[1][0], out_sample[0][1], out_sample[0][0]}
-                                                 : fi_delay[cfg.fi_pad - 2'd1];
+      req_data[C_WRITE0] = {out_sample[1][1], out_sample[1][0], out_sample[0][1], out_sample[0][0]};
+      for (int d = 1; d <= FI_DELAYS; d++) begin
+        if (32'(cfg.fi_pad) == d) begin
+          req_data[C_WRITE0] = fi_delay[d-1];
+        end
+      end
     end
 
     if (is_x) begin
-      req_valid[C_READ0]      = s_valid[S_R] & (s_i0[S_R][1:0] == 2'd0);
-      req_place[C_READ0]      = tbuf_place(x_word(s_i2[S_R], 1'b0, s_i0[S_R][4:2]), 1'b0);
-      req_valid[C_READ1]      = req_valid[C_READ0] & ~(lone & s_i2[S_R] == pairs - 9'd1);
-      req_place[C_READ1]      = tbuf_place(x_word(s_i2[S_R], 1'b1, s_i0[S_R][4:2]), 1'b0);
-      req_valid[C_RING_WRITE] = s_valid[S_B] & s_i0[S_B][0] & solved_valid[0];
-      req_place[C_RING_WRITE] = ring_place(s_i2[S_B], s_i0[S_B], ring_write_lone);
-      req_data[C_RING_WRITE]  = {solved_valid[1] ? solved_tone[1] : 32'd0, solved_tone[0],
-                                 solved_even[1], solved_even[0]};
-      req_valid[C_RING_READ]  = s_valid[S_C] & s_i0[S_C][0];
-      req_place[C_RING_READ]  = ring_place(s_i2[S_C], s_i0[S_C], ring_read_lone);
-      req_valid[C_WRITE0]     = s_valid[S_W] & (s_i0[S_W][1:0] == 2'd0);
-      req_place[C_WRITE0]     = tbuf_place(x_word(s_i2[S_W], 1'b0, s_i0[S_W][4:2]), 1'b1);
-      req_data[C_WRITE0]      = out_word(1'b0);
-      req_valid[C_WRITE1]     = req_valid[C_WRITE0] & ~(lone & s_i2[S_W] == pairs - 9'd1);
-      req_place[C_WRITE1]     = tbuf_place(x_word(s_i2[S_W], 1'b1, s_i0[S_W][4:2]), 1'b1);
-      req_data[C_WRITE1]      = out_word(1'b1);
+      req_data[C_RING_WRITE] = {solved_valid[1] ? solved_tone[1] : 32'd0, solved_tone[0],
+                                solved_even[1], solved_even[0]};
+      req_data[C_WRITE0]     = out_word(1'b0);
+      req_data[C_WRITE1]     = out_word(1'b1);
     end
 
     if (is_y | is_yfinal) begin
-      req_valid[C_READ0]  = s_valid[S_R];
-      req_place[C_READ0]  = tbuf_place(y_word(s_i0[S_R], s_i2[S_R]), read_region);
-      req_valid[C_WRITE0] = s_valid[S_W] & (s_i1[S_W] == 3'd1);
-      req_place[C_WRITE0] = is_y ? tbuf_place(y_word(s_i0[S_W], s_i2[S_W]), write_region)
-                                 : llr_place(y_word(s_i0[S_W], s_i2[S_W]), write_region);
-      req_data[C_WRITE0]  = {result_late, hold[s_i0[S_W][3:0]]};
-    end
-
-    if (is_load && fill_tbuf) begin
-      req_valid[C_WRITE0] = 1'b1;
-      req_place[C_WRITE0] = tbuf_place(9'(fill), 1'b0);
-    end
-
-    if (is_out && out_state == OUT_READ) begin
-      req_valid[C_READ0] = 1'b1;
-      req_place[C_READ0] = llr_place(out_index, three_pairs);
+      req_data[C_WRITE0] = {result_late, hold[s_i0[S_W][3:0]]};
     end
   end
 

@@ -31,6 +31,13 @@ module xform_pair (
 
   // STAGES
   // The forward pair runs the interleaved stage first, the inverse pair last.
+  // The direction is fixed for a pass and copied here for its fanout.
+  logic        turn;
+
+  always_ff @(posedge clk) begin
+    turn <= inverse;
+  end
+
   logic        a_in_valid;
   logic [31:0] a_in;
   logic        a_out_valid;
@@ -44,14 +51,14 @@ module xform_pair (
   logic        mid_out_valid;
   logic [31:0] mid_out;
 
-  assign a_in_valid   = inverse ? mid_out_valid : turned_valid;
-  assign a_in         = inverse ? mid_out : turned;
-  assign b_in_valid   = inverse ? turned_valid : mid_out_valid;
-  assign b_in         = inverse ? turned : mid_out;
-  assign mid_in_valid = inverse ? b_out_valid : a_out_valid;
-  assign mid_in       = inverse ? b_out : a_out;
-  assign out_valid    = inverse ? a_out_valid : b_out_valid;
-  assign out_sample   = inverse ? a_out : b_out;
+  assign a_in_valid   = turn ? mid_out_valid : turned_valid;
+  assign a_in         = turn ? mid_out : turned;
+  assign b_in_valid   = turn ? turned_valid : mid_out_valid;
+  assign b_in         = turn ? turned : mid_out;
+  assign mid_in_valid = turn ? b_out_valid : a_out_valid;
+  assign mid_in       = turn ? b_out : a_out;
+  assign out_valid    = turn ? a_out_valid : b_out_valid;
+  assign out_sample   = turn ? a_out : b_out;
 
   radix_stage #(.COLUMNS(5)) u_stage_a (
     .clk        (clk),
@@ -80,27 +87,36 @@ module xform_pair (
   );
 
   // PAIR TWIDDLE
-  // W_G^(ka*b), ka the outer and b the inner index of the first stage's output
+  // W_G^(ka*b), ka the outer and b the inner index of the first stage's
+  // output. The root of the next sample is looked up one cycle ahead.
   logic [2:0]  outer;
   logic [2:0]  inner;
+  logic [2:0]  next_outer;
+  logic [2:0]  next_inner;
   logic [4:0]  pair_size;
-  logic [31:0] root;
+  logic [31:0] next_root;
   logic [31:0] pair_root;
-  assign pair_size = 5'(ra * rb);
-  assign root      = pair_twiddle(pair_size, 5'(outer * inner));
-  assign pair_root = inverse ? {root[31:16], -root[15:0]} : root;
+
+  always_comb begin
+    next_outer = outer;
+    next_inner = inner + 3'd1;
+    if (inner == rb - 3'd1) begin
+      next_inner = '0;
+      next_outer = (outer == ra - 3'd1) ? 3'd0 : outer + 3'd1;
+    end
+    next_root = pair_twiddle(pair_size, 5'(next_outer * next_inner));
+  end
 
   always_ff @(posedge clk) begin
+    pair_size <= 5'(ra * rb);
     if (rst) begin
-      outer <= '0;
-      inner <= '0;
+      outer     <= '0;
+      inner     <= '0;
+      pair_root <= {16'sd16384, 16'sd0};
     end else if (mid_in_valid) begin
-      if (inner == rb - 3'd1) begin
-        inner <= '0;
-        outer <= (outer == ra - 3'd1) ? 3'd0 : outer + 3'd1;
-      end else begin
-        inner <= inner + 3'd1;
-      end
+      outer     <= next_outer;
+      inner     <= next_inner;
+      pair_root <= inverse ? {next_root[31:16], -next_root[15:0]} : next_root;
     end
   end
 

@@ -10,13 +10,22 @@ module xform_twiddle (
   import xform_pkg::*;
 
   // ANGLE
-  logic [26:0] step_lo;
-  logic [15:0] step_hi;
+  // The angle step is fixed for a pass, and a local copy keeps its fanout
+  // off the multiplies. The product is split on the exponent and the step
+  // so that a stage holds one 6x16 multiply, and only bits below 2^32 are kept.
+  logic [31:0] step;
+  logic [21:0] lo_lo;
+  logic [20:0] hi_lo;
+  logic [15:0] lo_hi;
+  logic [9:0]  hi_hi;
   logic        inverse_1;
 
   always_ff @(posedge clk) begin
-    step_lo   <= exponent * angle_step[15:0];
-    step_hi   <= 16'(exponent * angle_step[31:16]);
+    step      <= angle_step;
+    lo_lo     <= exponent[5:0] * step[15:0];
+    hi_lo     <= exponent[10:6] * step[15:0];
+    lo_hi     <= 16'(exponent[5:0] * step[31:16]);
+    hi_hi     <= 10'(exponent[10:6] * step[25:16]);
     inverse_1 <= inverse;
   end
 
@@ -24,7 +33,7 @@ module xform_twiddle (
   logic        inverse_2;
 
   always_ff @(posedge clk) begin
-    phase     <= 24'((32'(step_lo) + {step_hi, 16'd0}) >> 8);
+    phase     <= 24'((32'(lo_lo) + (32'(hi_lo) << 6) + {lo_hi, 16'd0} + {hi_hi, 22'd0}) >> 8);
     inverse_2 <= inverse_1;
   end
 

@@ -287,11 +287,16 @@ adds half an LSB and shifts arithmetically, and every 16-bit result saturates.
 
 - Twiddle multiply (pair input and between the stages of a pair): the exact
   complex product, shifted right by 14.
-- Butterfly: each input is multiplied by the root W_r^(n·k) (Q2.14) and
-  shifted right by 12, which keeps two fraction bits. The r products of an
-  output are summed exactly, then shifted right by 2 + s. The shift s is 0 for
-  radix 2 and 1 for radix 3, 4 and 5. M = 972 keeps the bit of its last pair's
-  radix-4 stage, since its scale would otherwise reach 2.
+- Butterfly: a small DFT with two fraction bits, formed as in the table
+  below, then shifted right by 2 + s. The shift s is 0 for radix 2 and 1 for
+  radix 3, 4 and 5. M = 972 keeps the bit of its last pair's radix-4 stage,
+  since its scale would otherwise reach 2. Sums are exact. A product c·t of a
+  real constant c (Q2.14) and a complex term t is shifted right by 12 with
+  rounding on each component. The forward outputs are
+  y0 = z, y1 = r1 − jA, y2 = r2 − jB, y3 = r2 + jB, y4 = r1 + jA with
+  r1 = b + p, r2 = b − p, A = q + u and B = q − v. Radix 5 gives
+  (y0, y1, y2, y3, y4), radix 4 (y0, y1, y2, y4), radix 3 (y0, y1, y4) and
+  radix 2 (y0, y1). The inverse takes forward output r − k as its output k.
 - Scale: K_M = round(16384·2^S/sqrt(M)), S the sum of the shifts, is the input
   twiddle of the first pair of each direction (first forward pair in pass Y,
   first inverse pair in pass X). The forward transform is therefore
@@ -310,10 +315,57 @@ adds half an LSB and shifts arithmetically, and every 16-bit result saturates.
   rounding). The result is unfolded and shifted right by 3 to Q2.14. It is
   within 0.7 LSB of the true value for every NR size.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Radix
+     - z
+     - b
+     - p
+     - q
+     - u
+     - v
+   * - 5
+     - 4(x0 + t1 + t2)
+     - 4·x0 − t1 − t2
+     - 9159·(t1 − t2)
+     - 9630·(t3 + t4)
+     - 5952·t3
+     - 25212·t4
+   * - 4
+     - 4(s02 + s13)
+     - 2(d02 + s02 − s13)
+     - 2(d02 − s02 + s13)
+     - 4·d13
+     - 0
+     - 4·d13
+   * - 3
+     - 4(x0 + x1 + x2)
+     - 4·x0 − 2(x1 + x2)
+     - 0
+     - 14189·(x1 − x2)
+     - 0
+     - 0
+   * - 2
+     - 4(x0 + x1)
+     - 4(x0 − x1)
+     - 0
+     - 0
+     - 0
+     - 0
+
+Here t1 = x1 + x4, t2 = x2 + x3, t3 = x1 − x4, t4 = x2 − x3, s02 and d02
+are x0 + x2 and x0 − x2, s13 and d13 are x1 + x3 and x1 − x3. The radix-5
+constants are (cos 72° − cos 144°)/2, sin 144°, sin 72° − sin 144° and
+sin 72° + sin 144°, and (cos 72° + cos 144°)/2 = −1/4 is exact. The radix-3
+constant is sin 60°.
+
 The model in ``model/xform.py`` (``forward`` and ``inverse``) follows these
-rules bit for bit. Over random 256-QAM blocks of every NR size the forward
-result is within 1.9 LSB rms (29 LSB worst) of the exact unitary DFT, and
-``inverse(forward(x))`` returns x within 3.1 LSB rms (46 LSB worst, M = 1536).
+rules bit for bit. Over one random 256-QAM block of every NR size the forward
+result is within 1.35 LSB rms (20 LSB worst) per component of the exact
+unitary DFT, and ``inverse(forward(x))`` returns x within 2.1 LSB rms (30 LSB
+worst, M = 1536). The earlier form, with every root product rounded, gave
+1.34 and 2.1 LSB rms on the same blocks.
 
 Radix-stage units
 ~~~~~~~~~~~~~~~~~
@@ -321,19 +373,39 @@ Radix-stage units
 A pair unit is two radix-stage units with an input twiddle multiplier in front
 and the inter-stage twiddle multiplier between them. It takes one sample a
 cycle and lane, in position order, and gives one sample a cycle in position
-order. One stage unit of each pair accumulates interleaved butterflies (25
-accumulators and a 25-entry output hold), the other runs consecutive
-butterflies (five of each). The forward pair uses the interleaved unit first,
-the inverse pair second. From a group's first input to its first output a pair
-takes G + 11 cycles: three for each twiddle multiply (two for the product,
-one for rounding) and three for each stage, plus the wait for the last input
-row of the interleaved stage.
+order. One stage unit of each pair runs interleaved butterflies (up to five
+columns), the other consecutive ones. The forward pair uses the interleaved
+unit first, the inverse pair second.
+
+A stage unit keeps the earlier rows of a group in a shift register of
+(r − 1)·columns samples (15 in the interleaved unit, 4 in the other). When
+the last row of a column arrives, the column's butterfly runs in three
+cycles: input sums, constant products, output terms. Row 0 leaves directly.
+The other rows wait as output terms in a hold register until they are read
+out: r1 and A (88 bits a column), r2 (44 bits) and B (44 bits, only for the
+three columns that radix 5 can have). The output is formed and rounded as it leaves. One set of input
+adders and constant multipliers serves all radices, so a stage unit has five
+real-by-complex constant products (ten multipliers).
+
+From a group's first input to its first output a pair takes G + 11 cycles:
+three for each twiddle multiply (two for the product, one for rounding) and
+three for each stage, plus the wait for the last input row of the
+interleaved stage.
 
 ``xform`` has two pair units of two lanes. In passes F and I both units work
 on the same direction, four groups at a time. In pass X unit 0 runs the last
 forward pair and unit 1 the first inverse pair. In pass Y unit 0 runs the last
 inverse pair and unit 1 the first forward pair. Each lane has its own twiddle
 generator.
+
+The twiddle exponents are built from counters. Digit-reversed indices K(d)
+are stepped with their index (K grows by ra, or restarts at the next high
+digit), the group position of pass X and the offset f·G3 of pass F are
+stepped with their groups, so no division remains. The exponent stream
+starts with ``pass_start``, one cycle ahead of the others, and its exponents
+are registered before the generators. The generator splits e·round(2^32/M)
+into four products of at most 6 by 16 bits and keeps only the bits below
+2^32.
 
 Memories
 ~~~~~~~~
@@ -393,6 +465,12 @@ region holds 384 words. The regions of the passes are:
 A pass Y repeated after an output pass reads the same unchanged region as the
 pass YFINAL before it.
 
+Every transform-buffer access has its RAM and address computed four cycles
+ahead (``PLACE_LATENCY``) by early copies of the read, write and ring
+sequencers: word index, a = w div 3, a div s by the per-size reciprocal
+ceil(2^13/s) (exact for a below 128 and s up to 48), then the bank. The size
+table holds the reciprocal in place of s.
+
 The bank coefficients, the ring distance of pass X and two small write delays
 were found per size by a search over the exact access schedule of passes X,
 Y, F and I. With them no RAM gets two accesses in one cycle for any NR size.
@@ -401,8 +479,12 @@ coefficients of their own (region term 0) and a write delay of their own,
 searched against the reads of pass YFINAL. For 576, 648, 972, 1,152 and 1,296
 no such choice exists, so their pass YFINAL idles for the listed number of
 cycles after each half, which puts every LLR write into a cycle without a
-read. The searches are ``search_bank_plan`` and ``yfinal_plan`` in the model,
-and ``xform_pkg`` holds the same table.
+read. The searches are ``search_bank_plan`` and ``yfinal_plan`` in the model.
+The schedule depends on ``SOLVE_LATENCY`` and ``MM_LATENCY``, so there is one
+plan for each latency pair that ``xform`` supports, and elaboration stops for
+any other pair. The table below is the plan for 16 and 38. The plan for the
+reduced pipelines (10 and 23) is listed after it. ``xform_pkg`` holds both
+and is written by ``model/gen_xform_pkg.py`` from the model.
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +802,326 @@ and ``xform_pkg`` holds the same table.
      - 0
      - 0
 
+
+Plan for ``SOLVE_LATENCY`` = 10 and ``MM_LATENCY`` = 23. For M = 972 the
+search had to allow longer write delays (Y up to 7, F/I up to 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - Data k1, k2, s, d
+     - Ring
+     - Y delay
+     - F/I delay
+     - LLR k1, k2, s
+     - LLR delay
+     - YFINAL gap
+   * - 12
+     - 0, 0, 1, 2
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 24
+     - 0, 0, 1, 0
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 36
+     - 0, 0, 1, 1
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 48
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 60
+     - 2, 1, 2, 2
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 72
+     - 0, 0, 1, 2
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 96
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 108
+     - 2, 1, 2, 2
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 120
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 0
+     - 0, 1, 3
+     - 0
+     - 0
+   * - 144
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 0
+     - 0, 2, 2
+     - 0
+     - 0
+   * - 180
+     - 2, 1, 2, 2
+     - 1
+     - 0
+     - 0
+     - 0, 1, 1
+     - 0
+     - 0
+   * - 192
+     - 0, 0, 1, 0
+     - 7
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 216
+     - 0, 0, 1, 0
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 240
+     - 0, 0, 1, 1
+     - 7
+     - 1
+     - 0
+     - 0, 0, 1
+     - 1
+     - 0
+   * - 288
+     - 0, 0, 1, 0
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 10
+   * - 300
+     - 0, 0, 1, 2
+     - 1
+     - 1
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 324
+     - 0, 1, 3, 1
+     - 1
+     - 0
+     - 0
+     - 0, 1, 3
+     - 1
+     - 0
+   * - 360
+     - 0, 0, 1, 2
+     - 1
+     - 0
+     - 2
+     - 0, 0, 1
+     - 1
+     - 0
+   * - 384
+     - 0, 1, 8, 2
+     - 1
+     - 0
+     - 1
+     - 0, 1, 7
+     - 0
+     - 0
+   * - 432
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 1
+     - 2, 1, 2
+     - 0
+     - 3
+   * - 480
+     - 2, 1, 2, 1
+     - 1
+     - 1
+     - 1
+     - 2, 1, 2
+     - 0
+     - 0
+   * - 540
+     - 0, 1, 5, 2
+     - 1
+     - 0
+     - 0
+     - 0, 1, 5
+     - 1
+     - 0
+   * - 576
+     - 2, 1, 2, 1
+     - 1
+     - 0
+     - 3
+     - 2, 1, 2
+     - 0
+     - 0
+   * - 600
+     - 2, 2, 2, 2
+     - 1
+     - 0
+     - 1
+     - 0, 0, 1
+     - 4
+     - 0
+   * - 648
+     - 0, 2, 1, 2
+     - 5
+     - 0
+     - 2
+     - 0, 2, 1
+     - 0
+     - 6
+   * - 720
+     - 2, 2, 2, 1
+     - 1
+     - 0
+     - 0
+     - 0, 0, 1
+     - 4
+     - 0
+   * - 768
+     - 0, 0, 1, 0
+     - 7
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 864
+     - 2, 1, 2, 0
+     - 1
+     - 0
+     - 1
+     - 2, 1, 2
+     - 0
+     - 6
+   * - 900
+     - 0, 2, 1, 2
+     - 5
+     - 0
+     - 2
+     - 0, 2, 1
+     - 0
+     - 0
+   * - 960
+     - 2, 2, 2, 1
+     - 1
+     - 0
+     - 2
+     - 0, 0, 1
+     - 4
+     - 0
+   * - 972
+     - 1, 2, 2, 0
+     - 7
+     - 7
+     - 5
+     - 0, 1, 2
+     - 0
+     - 0
+   * - 1080
+     - 2, 1, 2, 1
+     - 1
+     - 0
+     - 1
+     - 0, 1, 1
+     - 0
+     - 0
+   * - 1152
+     - 0, 2, 1, 1
+     - 5
+     - 0
+     - 1
+     - 0, 1, 2
+     - 0
+     - 0
+   * - 1200
+     - 0, 0, 1, 1
+     - 7
+     - 1
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 1296
+     - 0, 2, 1, 1
+     - 5
+     - 0
+     - 1
+     - 0, 1, 2
+     - 0
+     - 0
+   * - 1440
+     - 2, 1, 2, 1
+     - 1
+     - 1
+     - 1
+     - 0, 2, 2
+     - 0
+     - 0
+   * - 1500
+     - 0, 0, 1, 2
+     - 1
+     - 0
+     - 2
+     - 0, 0, 1
+     - 0
+     - 0
+   * - 1536
+     - 0, 0, 1, 0
+     - 7
+     - 0
+     - 0
+     - 0, 0, 1
+     - 0
+     - 0
+
 Passes
 ~~~~~~
 
@@ -769,8 +1171,10 @@ YFINAL
 OUT
   LLR words are read in symbol order and sent as two beats each on
   ``llr_data``. A beat is taken in a cycle in which ``llr_valid`` and
-  ``llr_ready`` are both high. A word takes five cycles while ``llr_ready``
-  stays high (read, RAM, capture, one cycle for each beat).
+  ``llr_ready`` are both high. The first read waits four cycles after
+  ``pass_start`` for the placement of its word. Then a word takes five cycles
+  while ``llr_ready`` stays high (read, RAM, capture, one cycle for each
+  beat).
 
 The schedules and the bank plan are built for ``LANES`` = 2. ``LANES`` = 1
 is not implemented yet, and ``xform`` stops at elaboration for it.
@@ -798,8 +1202,14 @@ Latencies
      - ``PRIOR_LATENCY`` (6)
 
 The solve limit of the specification (18 cycles) holds for ``SOLVE_LATENCY``
-up to 16. The bank plan assumes ``SOLVE_LATENCY`` = 16 and ``MM_LATENCY`` = 38
-and must be searched again when either changes.
+up to 16. The figures in brackets are the planned pair. ``xform`` also takes
+10 and 23, and 10 and 22, the latencies of the reduced solve and
+moment-matching pipelines. For 22 the search
+finds no conflict-free plan for M = 972, even with write delays up to 7 and
+ring distances up to 11. With ``MM_LATENCY`` = 22 ``xform`` therefore
+registers ``mm_ret_valid``, ``mm_ret_cavity`` and ``mm_ret_llr`` once more
+and runs the plan for 23, which costs pass Y one cycle. Any other pair needs
+a new search and a new plan in the size table.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -1135,6 +1545,324 @@ These misses stay listed. Overlapping the start of a pass with the drain of
 the previous one would recover most of them, since the first words of a pass
 are written early in the pass before it, but the bank plan does not cover
 two passes at once yet.
+
+With the reduced pipelines (``SOLVE_LATENCY`` = 10, ``MM_LATENCY`` = 23, or
+22 with the extra register) and their own bank plan the unit testbench
+measures the table below. The 21
+sizes from 360 upward still miss the budget, by 1 to 46 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - X
+     - I
+     - Y
+     - F
+     - Iteration
+     - Margin
+   * - 12
+     - 90
+     - –
+     - 63
+     - –
+     - 153
+     - 65
+   * - 24
+     - 74
+     - –
+     - 79
+     - –
+     - 153
+     - 83
+   * - 36
+     - 82
+     - –
+     - 91
+     - –
+     - 173
+     - 81
+   * - 48
+     - 102
+     - –
+     - 87
+     - –
+     - 189
+     - 83
+   * - 60
+     - 114
+     - –
+     - 95
+     - –
+     - 209
+     - 81
+   * - 72
+     - 110
+     - –
+     - 109
+     - –
+     - 219
+     - 89
+   * - 96
+     - 126
+     - –
+     - 119
+     - –
+     - 245
+     - 99
+   * - 108
+     - 138
+     - –
+     - 127
+     - –
+     - 265
+     - 97
+   * - 120
+     - 138
+     - –
+     - 135
+     - –
+     - 273
+     - 107
+   * - 144
+     - 150
+     - –
+     - 151
+     - –
+     - 301
+     - 115
+   * - 180
+     - 174
+     - –
+     - 175
+     - –
+     - 349
+     - 121
+   * - 192
+     - 194
+     - –
+     - 175
+     - –
+     - 369
+     - 119
+   * - 216
+     - 170
+     - 84
+     - 175
+     - 84
+     - 513
+     - 11
+   * - 240
+     - 226
+     - –
+     - 206
+     - –
+     - 432
+     - 128
+   * - 288
+     - 206
+     - 102
+     - 215
+     - 102
+     - 625
+     - 7
+   * - 300
+     - 254
+     - –
+     - 236
+     - –
+     - 490
+     - 160
+   * - 324
+     - 226
+     - 111
+     - 235
+     - 111
+     - 683
+     - 3
+   * - 360
+     - 254
+     - 118
+     - 253
+     - 118
+     - 743
+     - -3
+   * - 384
+     - 262
+     - 130
+     - 255
+     - 130
+     - 777
+     - -1
+   * - 432
+     - 294
+     - 142
+     - 277
+     - 142
+     - 855
+     - -7
+   * - 480
+     - 318
+     - 152
+     - 304
+     - 152
+     - 926
+     - -6
+   * - 540
+     - 334
+     - 171
+     - 343
+     - 171
+     - 1019
+     - -9
+   * - 576
+     - 366
+     - 180
+     - 351
+     - 180
+     - 1077
+     - -13
+   * - 600
+     - 378
+     - 182
+     - 365
+     - 182
+     - 1107
+     - -7
+   * - 648
+     - 410
+     - 194
+     - 391
+     - 194
+     - 1189
+     - -17
+   * - 720
+     - 438
+     - 213
+     - 425
+     - 213
+     - 1289
+     - -9
+   * - 768
+     - 482
+     - 229
+     - 445
+     - 229
+     - 1385
+     - -33
+   * - 864
+     - 510
+     - 250
+     - 499
+     - 250
+     - 1509
+     - -13
+   * - 900
+     - 542
+     - 253
+     - 535
+     - 253
+     - 1583
+     - -33
+   * - 960
+     - 558
+     - 279
+     - 545
+     - 279
+     - 1661
+     - -21
+   * - 972
+     - 582
+     - 278
+     - 566
+     - 278
+     - 1704
+     - -46
+   * - 1080
+     - 618
+     - 302
+     - 613
+     - 302
+     - 1835
+     - -15
+   * - 1152
+     - 662
+     - 322
+     - 647
+     - 322
+     - 1953
+     - -25
+   * - 1200
+     - 706
+     - 326
+     - 686
+     - 326
+     - 2044
+     - -44
+   * - 1296
+     - 734
+     - 358
+     - 721
+     - 358
+     - 2171
+     - -27
+   * - 1440
+     - 798
+     - 392
+     - 800
+     - 392
+     - 2382
+     - -22
+   * - 1500
+     - 854
+     - 413
+     - 815
+     - 413
+     - 2495
+     - -45
+   * - 1536
+     - 866
+     - 421
+     - 835
+     - 421
+     - 2543
+     - -39
+
+Synthesis
+~~~~~~~~~
+
+One ``xform`` with ``LANES`` = 2 and the planned latencies, synthesized alone
+at the SS corner with the LVT, RVT and SLVT libraries at 0.678 ns, with 0 ps
+port delays. Slack is the synthesis estimate with layout effects, and in
+brackets the path report with longer wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Cells
+     - Registers
+     - Worst slack (ps)
+   * - ``xform/synth2``
+     - accumulating stage units, dividers in the address paths
+     - 157,680
+     - 20,522
+     - −1,586 (−1,740)
+   * - ``xform2/s_final2``
+     - small-DFT stage units, counters and placement pipelines
+     - 150,453
+     - 21,121
+     - −107 (−338)
+
+The timing gain comes from the exponent counters, the placement pipelines,
+the registered stage settings and the split angle product. The area is far
+above the planned 62,000 cells for two instances. A pair lane (two stage
+units and two twiddle multipliers) still takes about 26,000 cells, because
+each stage unit has ten constant multipliers and every twiddle multiplier
+four 16-by-16 products, and the four twiddle generators take about 14,000.
+The remaining path runs from the decoded radix of a stage unit through the
+input sums into the product operands.
 
 Ports
 ~~~~~

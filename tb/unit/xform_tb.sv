@@ -1,10 +1,11 @@
 // Slot-engine bench: every NR size through LOAD, X, I, Y, F, X, I, YFINAL and OUT.
-module xform_tb;
+module xform_tb #(
+  parameter int SOLVE_LATENCY = 16,
+  parameter int MM_LATENCY = 38
+);
 
   import eq_pkg::*;
 
-  localparam int SOLVE_LATENCY = 16;
-  localparam int MM_LATENCY = 38;
   localparam int SLOT = 1;
   localparam int SIZES = 38;
   localparam string DIR = "tb/unit/vectors/xform";
@@ -290,7 +291,8 @@ module xform_tb;
     int expect_f;
     int solve_path;
     $readmemh({DIR, "/sizes.hex"}, sizes);
-    $readmemh({DIR, "/cycles.hex"}, model_cycles);
+    $readmemh($sformatf("%s/cycles_%0d_%0d.hex", DIR, SOLVE_LATENCY,
+                        xform_pkg::mm_effective(SOLVE_LATENCY, MM_LATENCY)), model_cycles);
     repeat (8) @(posedge clk);
     rst <= 1'b0;
     for (int s = 0; s < SIZES; s++) begin
