@@ -1,0 +1,119 @@
+import argparse
+import glob
+import gzip
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+LIB_DIR = os.path.join(PLATFORM_DIR, "lib/NLDM")
+VERILOG_DIR = os.path.join(PLATFORM_DIR, "verilog")
+SCAN_OUTPUTS = "scan_out"
+MACROS = ("fakeram_256x128", "fakeram7_2048x39")
+
+
+def slow_libraries():
+    files = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        for group in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA"):
+            found = sorted(glob.glob(f"{LIB_DIR}/asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
+            files.append(found[0])
+    return files
+
+
+def unpack(source, folder):
+    name = os.path.basename(source)
+    if name.endswith(".gz"):
+        target = os.path.join(folder, name[:-3])
+        with gzip.open(source, "rb") as packed, open(target, "wb") as plain:
+            shutil.copyfileobj(packed, plain)
+    else:
+        target = os.path.join(folder, name)
+        shutil.copyfile(source, target)
+    return target
+
+
+def drop_scan_outputs(source, target):
+    # The stitched chains drive scan_out, which the RTL ties low, so the
+    # port is turned into a plain wire and taken off the port list.
+    text = open(source).read()
+    text = re.sub(r"\boutput\s+(\[[^\]]+\]\s*)?" + SCAN_OUTPUTS + r"\s*;", r"wire \1" + SCAN_OUTPUTS + ";", text)
+    text = re.sub(r"(module\s+\w+\s*\([^;]*?)\b" + SCAN_OUTPUTS + r"\s*,\s*", r"\1", text, count=1, flags=re.S)
+    text = re.sub(r"(module\s+\w+\s*\([^;]*?),\s*" + SCAN_OUTPUTS + r"\s*\)", r"\1)", text, count=1, flags=re.S)
+    open(target, "w").write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(os.path.join(inputs, "lib"))
+    rtl = [os.path.realpath(path) for path in args.rtl]
+
+    # LIBRARIES
+    libraries = [unpack(path, os.path.join(inputs, "lib")) for path in slow_libraries()]
+
+    # REFERENCE
+    reference = os.path.join(inputs, "ref.v")
+    command = ["gatesyn", "ref", "--top", args.top, "--threads", args.threads,
+               "--remove-port", SCAN_OUTPUTS, "--findings", os.path.join(inputs, "findings.txt"), "-o", reference]
+    for library in libraries:
+        command += ["--lib", library]
+    # RAMs are compared at their pins, so their kit models only give the ports
+    for macro in MACROS:
+        command += ["--blackbox", macro]
+    rtl += [path for path in glob.glob(f"{VERILOG_DIR}/*.v") if os.path.basename(path)[:-2] in MACROS]
+    subprocess.run(command + rtl, cwd=work, check=True)
+
+    # CANDIDATE
+    candidate = os.path.join(inputs, "net.v")
+    drop_scan_outputs(args.netlist, candidate)
+    hints = []
+    if os.path.isdir(args.stages):
+        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+        hints = [os.path.join(inputs, "stages")]
+
+    # JOB
+    relative = lambda path: os.path.relpath(path, work)
+    job = os.path.join(work, "job.yaml")
+    lines = [
+        "input_paths:",
+        f"  - ['{relative(reference)}', '{relative(reference)}.boxes']",
+        f"  - ['{relative(candidate)}', '{relative(reference)}.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{relative(path)}'" for path in libraries) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: ['clk']",
+        "constants: {scan_en: 0}",
+        "reset: {rst_n: 0}",
+        "reset_cycles: 8",
+        "hints: [" + ", ".join(f"'{relative(path)}'" for path in hints) + "]",
+        f"threads: {args.threads}",
+        "budget_wall_s: 1800",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    open(job, "w").write("\n".join(lines) + "\n")
+
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    print(f"eqcheck exit {result.returncode} ({work}/eqcheck.log)")
+    sys.exit(result.returncode)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,35 @@
+# TOOL COMMANDS
+SYNTH_EXE  := gatesyn
+LAYOUT_EXE := $(shell command -v laypnr)
+SIM_EXE    := poppy
+EQUIV_EXE  := eqcheck
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
+synthesize = rm -rf $(2)/stages && mkdir -p $(2) && \
+	$(SYNTH_EXE) --run-record $(2)/run_record.json tools/synth.tcl \
+	$(1) $(2) $(3) $(NUM_CORES) $(4) > $(2)/synth.log 2>&1 || \
+	{ tail -40 $(2)/synth.log; exit 1; }
+
+# LAYOUT
+# The flow runs every stage in the layout tool, and our own scripts run in it
+# as plain OpenROAD Tcl.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# $(call layout_script,SCRIPT,LOG)
+layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || \
+	{ tail -40 $(2); exit 1; }
+
+# EQUIVALENCE
+# $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
+equiv_check = $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --stages $(3) \
+	--work $(4) --threads $(NUM_CORES) $(5)
+
+# TOOL CHECK
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(LAYOUT_EXE) -version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
+
+.PHONY: tool-versions
