@@ -3,6 +3,7 @@
   "files": [
     "rtl/ep_pkg.sv",
     "rtl/eq_pkg.sv",
+    "rtl/secded_pkg.sv",
     "rtl/xform_pkg.sv",
     "rtl/axis_out_skid.sv",
     "rtl/axis_skid.sv",
@@ -12,6 +13,7 @@
     "rtl/combiner.sv",
     "rtl/dispatch.sv",
     "rtl/divider.sv",
+    "rtl/engine_spine.sv",
     "rtl/ep_scalar.sv",
     "rtl/ep_solve.sv",
     "rtl/eq_engine.sv",
@@ -30,6 +32,7 @@
     "rtl/sram_2048x39.sv",
     "rtl/sram_256x128.sv",
     "rtl/sync_2ff.sv",
+    "rtl/tone_input.sv",
     "rtl/xform.sv",
     "rtl/xform_cmul.sv",
     "rtl/xform_pair.sv",

@@ -6,6 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200000 200000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 3000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 3000 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 30000 N DO 3000 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - u_xform0.u_obs0.u_ram fakeram_256x128 + FIRM ( 20000 20000 ) W ;
     - u_xform0.u_obs1.u_ram fakeram_256x128 + FIRM ( 40000 20000 ) N ;

@@ -1,0 +1,226 @@
+# VARIABLES
+# Shared with the level rules that are included below:
+#   BUILD          build output, one folder a level (BUILD/LEVEL)
+#   PYTHON         Python 3 for the project's own scripts
+#   NUM_CORES      threads of one synthesis or layout run
+#   FLOW_HOME      OpenROAD-flow-scripts (flow folder)
+#   RTL_FILES      every RTL file, packages first
+#   SIGNOFF        the sign-off command
+#   CI_STEPS       targets of `make ci`, in order; each level appends its own
+#   SIGNOFF_STEPS  targets of `make signoff`; each level appends its own
+#   VIEW_STEPS     hand-off view targets of `make views`; each level appends its own
+#   content_stamp  $(call content_stamp,FILES) in the recipe of a stamp file
+#                  that depends on FORCE rewrites it only when the contents of
+#                  FILES change, so stages restart from content, not dates
+#   listed         $(call listed,KEY) succeeds when signoff/pending lists KEY
+#   flow_make      $(call flow_make,LEVEL) runs one level's flow make
+BUILD     ?= build
+PYTHON    ?= python3
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF   ?= signoff
+
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+CI_STEPS      :=
+SIGNOFF_STEPS :=
+VIEW_STEPS    :=
+
+content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && \
+	{ cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
+
+listed = { grep -qE '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
+
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD)/$(1)/flow) \
+	NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+
+.PHONY: all ci signoff views FORCE
+all: eq_engine-route
+
+include tools/tools.mk
+
+# ENGINE PARTITION
+ENGINE         := $(BUILD)/eq_engine
+ENGINE_RESULTS := $(ENGINE)/flow/results/asap7/eq_engine/base
+ENGINE_LOGS    := $(ENGINE)/flow/logs/asap7/eq_engine/base
+ENGINE_SDC     := constraints/eq_engine_func.sdc
+ENGINE_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/eq_engine.json'))['files']))")
+ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc
+
+ENGINE_FLOORPLAN_TCL := $(addprefix flow/eq_engine/,outline.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_check.tcl scan_swap.tcl)
+ENGINE_PLACE_TCL     := $(addprefix flow/eq_engine/,scan_stitch.tcl)
+ENGINE_CTS_TCL       := $(addprefix flow/eq_engine/,clock.tcl repair.tcl)
+ENGINE_ROUTE_TCL     := $(addprefix flow/eq_engine/,route.tcl route_check.tcl)
+
+# synthesis
+$(ENGINE)/synth.sum: FORCE
+	@$(call content_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl)
+
+$(ENGINE)/synth/eq_engine.v: $(ENGINE)/synth.sum
+	$(call synthesize,eq_engine,$(ENGINE)/synth,$(ENGINE_SDC),$(ENGINE_RTL))
+
+# floorplan: outline, macros, pins, taps, grid and scan flops
+$(ENGINE)/floorplan.sum: $(ENGINE)/synth/eq_engine.v FORCE
+	@$(call content_stamp,$< $(ENGINE_CONFIG) $(ENGINE_FLOORPLAN_TCL))
+
+$(ENGINE)/floorplan.def: $(ENGINE)/floorplan.sum
+	mkdir -p $(ENGINE_RESULTS)
+	cp $(ENGINE)/synth/eq_engine.v $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(call flow_make,eq_engine) do-1_synth
+	DB=$(ENGINE_RESULTS)/1_synth.odb OUTLINE=$(ENGINE)/flow/outline \
+	  $(call layout_script,flow/eq_engine/outline.tcl,$(ENGINE)/outline.log)
+	$(call flow_make,eq_engine) do-floorplan
+	DB=$(ENGINE_RESULTS)/2_floorplan.odb DEF=$@ NETLIST=$(ENGINE)/floorplan.v \
+	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/floorplan_export.log)
+	cp $(ENGINE)/floorplan.v $(ENGINE)/last.v
+
+# placement, with the scan chains stitched after global placement
+$(ENGINE)/place.sum: $(ENGINE)/floorplan.def FORCE
+	@$(call content_stamp,$< $(ENGINE_CONFIG) $(ENGINE_PLACE_TCL))
+
+$(ENGINE)/placed.def: $(ENGINE)/place.sum
+	$(call flow_make,eq_engine) do-place
+	DB=$(ENGINE_RESULTS)/3_place.odb DEF=$@ NETLIST=$(ENGINE)/placed.v \
+	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/place_export.log)
+	cp $(ENGINE)/placed.v $(ENGINE)/last.v
+
+# clock tree and timing repair
+$(ENGINE)/cts.sum: $(ENGINE)/placed.def FORCE
+	@$(call content_stamp,$< $(ENGINE_CONFIG) $(ENGINE_CTS_TCL))
+
+$(ENGINE)/cts.def: $(ENGINE)/cts.sum
+	$(call flow_make,eq_engine) do-cts
+	DB=$(ENGINE_RESULTS)/4_cts.odb DEF=$@ NETLIST=$(ENGINE)/cts.v \
+	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/cts_export.log)
+	cp $(ENGINE)/cts.v $(ENGINE)/last.v
+
+# global and detailed routing
+$(ENGINE)/route.sum: $(ENGINE)/cts.def FORCE
+	@$(call content_stamp,$< $(ENGINE_CONFIG) $(ENGINE_ROUTE_TCL))
+
+$(ENGINE)/grt.def: $(ENGINE)/route.sum
+	$(call flow_make,eq_engine) do-5_1_grt
+	DB=$(ENGINE_RESULTS)/5_1_grt.odb DEF=$@ \
+	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/grt_export.log)
+
+$(ENGINE)/routed.def: $(ENGINE)/grt.def
+	$(call flow_make,eq_engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$(ENGINE_RESULTS)/5_route.odb DEF=$@ NETLIST=$(ENGINE)/routed.v \
+	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/route_export.log)
+	cp $(ENGINE)/routed.v $(ENGINE)/last.v
+
+# final database, GDS and reports
+$(ENGINE)/final/eq_engine.def: $(ENGINE)/routed.def
+	$(call flow_make,eq_engine) do-finish
+	mkdir -p $(@D)
+	cp $(ENGINE_RESULTS)/6_final.def $@
+	cp $(ENGINE_RESULTS)/6_final.gds $(@D)/eq_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(@D)/eq_engine.v
+
+# hand-off views: abstract LEF and one Liberty view a corner, timed from an
+# SDC without the driving cells, which would be counted into every arc
+ENGINE_VIEW_DB    ?= $(ENGINE_RESULTS)/3_place.odb
+ENGINE_VIEW_CLOCK ?= 0
+ENGINE_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ENGINE_LEFS        = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+ENGINE_SLOW_LIBS   = $(sort $(wildcard $(ENGINE_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
+	$(ENGINE_LIB_DIR)/fakeram_256x128.lib
+ENGINE_FAST_LIBS   = $(filter-out %250407.lib.gz,$(sort $(wildcard $(ENGINE_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2*.lib*))) \
+	$(ENGINE_LIB_DIR)/fakeram_256x128.lib
+engine_view = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef LEFS="$(ENGINE_LEFS)" \
+	LIBS="$(2)" DB=$(ENGINE_VIEW_DB) SDC=$(ENGINE)/views/views.sdc PLACED_CLOCK=$(ENGINE_VIEW_CLOCK) \
+	LIB=$(ENGINE)/views/eq_engine_$(1).lib $(3) FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/eq_engine/views.tcl,$(ENGINE)/views/$(1).log)
+
+$(ENGINE)/views/eq_engine.lef: $(ENGINE)/placed.def $(ENGINE_SDC) flow/eq_engine/views.tcl
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(ENGINE_SDC) > $(ENGINE)/views/views.sdc
+	$(call engine_view,slow,$(ENGINE_SLOW_LIBS),LEF=$@)
+	$(call engine_view,fast,$(ENGINE_FAST_LIBS))
+
+$(ENGINE)/views/eq_engine_slow.lib $(ENGINE)/views/eq_engine_fast.lib: $(ENGINE)/views/eq_engine.lef
+
+# slow-corner timing of the last placed or clocked stage
+ENGINE_TIMING_DB    ?= $(ENGINE_RESULTS)/3_place.odb
+ENGINE_TIMING_CLOCK ?= 0
+eq_engine-timing:
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef LEFS="$(ENGINE_LEFS)" \
+	  LIBS="$(ENGINE_SLOW_LIBS)" DB=$(ENGINE_TIMING_DB) SDC=$(ENGINE_SDC) PLACED_CLOCK=$(ENGINE_TIMING_CLOCK) \
+	  FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/eq_engine/timing.tcl,$(ENGINE)/timing.rpt)
+
+# equivalence of the last netlist with the RTL
+$(ENGINE)/equiv/pass: $(ENGINE)/last.v
+	$(call equiv_check,eq_engine,$<,$(ENGINE)/synth/stages,$(ENGINE)/equiv,$(ENGINE_RTL))
+	touch $@
+
+.PHONY: eq_engine-synth eq_engine-floorplan eq_engine-place eq_engine-cts eq_engine-grt
+.PHONY: eq_engine-route eq_engine-final eq_engine-equiv eq_engine-views eq_engine-early eq_engine-check
+.PHONY: eq_engine-timing eq_engine-front eq_engine-slack eq_engine-picture eq_engine-signoff ci-eq_engine
+eq_engine-synth: $(ENGINE)/synth/eq_engine.v
+eq_engine-floorplan: $(ENGINE)/floorplan.def
+eq_engine-place: $(ENGINE)/placed.def
+eq_engine-cts: $(ENGINE)/cts.def
+eq_engine-grt: $(ENGINE)/grt.def
+eq_engine-route: $(ENGINE)/routed.def
+eq_engine-final: $(ENGINE)/final/eq_engine.def
+eq_engine-equiv: $(ENGINE)/equiv/pass
+eq_engine-views: $(ENGINE)/views/eq_engine.lef
+
+eq_engine-front:
+	$(SIGNOFF) run signoff/eq_engine.toml --only lock,design,bench
+
+eq_engine-early: $(ENGINE)/placed.def
+	$(SIGNOFF) run signoff/eq_engine.toml --early $<
+
+eq_engine-check: $(ENGINE)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --outline $(ENGINE)/flow/outline.json \
+	  --config flow/eq_engine/config.mk
+	$(PYTHON) scripts/vt_share.py $<
+
+eq_engine-slack:
+	$(PYTHON) scripts/check_flow.py --logs $(ENGINE_LOGS) --reports $(ENGINE)/flow/reports/asap7/eq_engine/base \
+	  --name eq_engine --pending signoff/pending
+
+# congestion map of a global route trial on the placement, routed again by
+# OpenROAD for its heat map
+eq_engine-picture: $(ENGINE)/placed.def
+	LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ENGINE_LEFS)" \
+	DEF=$< REPORT=$(ENGINE)/congestion.rpt HEATMAP=$(ENGINE)/congestion.csv \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(NUM_CORES) flow/eq_engine/picture.tcl \
+	  > $(ENGINE)/picture.log 2>&1
+	$(PYTHON) scripts/heatmap_png.py --csv $(ENGINE)/congestion.csv --png runs/eq_engine_grt_trial.png --width 480
+
+eq_engine-signoff: $(ENGINE)/final/eq_engine.def
+	$(SIGNOFF) run signoff/eq_engine.toml
+
+# Each step that misses stops CI unless signoff/pending lists it, and the
+# steps after it still run, so that one miss does not hide another.
+ci-eq_engine:
+	$(MAKE) eq_engine-front
+	$(MAKE) eq_engine-route || $(call listed,eq_engine_flow)
+	$(MAKE) eq_engine-early || $(call listed,eq_engine_early)
+	$(MAKE) eq_engine-check || $(call listed,eq_engine_floorplan)
+	$(MAKE) eq_engine-slack
+	$(MAKE) eq_engine-equiv || $(call listed,eq_engine_equiv)
+
+CI_STEPS      += ci-eq_engine
+SIGNOFF_STEPS += eq_engine-signoff
+VIEW_STEPS    += eq_engine-views
+
+# TOP LEVEL
+-include flow/monrovia_eq/rules.mk
+
+# PROJECT TARGETS
+ci:
+	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+signoff:
+	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+views: $(VIEW_STEPS)
+
+FORCE:

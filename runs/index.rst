@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the last
+column gives the paths, the diagnosis and the fix. WNS, TNS and hold are at
+the slow corner. Area is that of the standard cells at the last stage
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 1
+     - placement
+     - -1,716
+     - not kept
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Engine partition, first synthesis and layout
+   * - ``eq_engine``
+     - 2
+     - detailed route
+     - -1,571
+     - -17,393
+     - +0.8
+     - 323
+     - 35
+     - 58,695 (placed)
+     - Engine partition, first synthesis and layout
+   * - ``eq_engine``
+     - 3
+     - detailed route
+     - -1,594
+     - -20,470
+     - +0.9
+     - 254
+     - 0
+     - 60,246
+     - Engine partition, first synthesis and layout
+   * - ``eq_engine``
+     - 4
+     - detailed route
+     - -315
+     - -5,376
+     - -0.3
+     - 199
+     - 0
+     - 60,872
+     - Engine partition, first synthesis and layout
+   * - ``eq_engine``
+     - 5
+     - clock tree
+     - -297
+     - not kept
+     - +1.3
+     - not run
+     - not run
+     - not kept
+     - Engine partition, first synthesis and layout

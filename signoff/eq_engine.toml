@@ -1,0 +1,57 @@
+include = "signoff/eq_engine.limits.toml"
+design = "designs/eq_engine.json"
+
+[files]
+synth = "build/eq_engine/synth/eq_engine.v"
+def = "build/eq_engine/final/eq_engine.def"
+gds = "build/eq_engine/final/eq_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_engine_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]             # partition ports arrive at 40% of the period
+output_pct = [0.0, 40.0]            # and leave by 40%
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]             # tester, 4 ns of the 10 ns shift period
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the top's prior buffers, for the top-level bench only
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the partition pin and enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are scan cells, and the chains move through their scan muxes"
