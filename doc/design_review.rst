@@ -26,8 +26,9 @@ Plan review
      - No lockstep. Each slot has its own slot engine and radix-stage units;
        only the solve and moment-matching pipelines are shared, granted per
        pass (specification, section Engine architecture).
-     - Workload run with the 1,536 and 12 pair, FIGURE
-       iteration_excess_cycles; scheduler unit bench. Not run yet.
+     - Workload run with the 1,536 and 12 pair: excess 1,416 cycles (the
+       12-tone slot waits for the other's whole pass); scheduler bench 771.
+       Still open.
    * - R2
      - LLRs of a (4·4) last inverse pass leave in group order (symbols 0, 1,
        96, 97 in one beat).
@@ -35,15 +36,16 @@ Plan review
      - The final pass Y writes LLRs in symbol order into the slot's free
        transform-buffer region and an output pass sends them; pass Y is
        repeated from the unchanged pass-I output.
-     - Every LLR beat compared in order with the model, sizes 1,536 and
-       1,500. Not run yet.
+     - Workload run: all 10,344 LLR beats equal to the model in order, at
+       1,536, 1,500, 972, 768 and 12. Passed.
    * - R3
      - Radix-3 and radix-5 stages at three samples a cycle stretch passes I and
        F for M = 972.
      - high
      - Every radix-stage unit sustains its full rate at every radix.
-     - Slot-engine unit bench over every NR size, cycles per pass printed.
-       Not run yet.
+     - Slot-engine unit bench over all 38 NR sizes: transforms bit-exact,
+       cycles per pass printed. The iteration still misses 1.5M + 200 by up
+       to 64 cycles from 216 tones up (listed).
    * - R4
      - A busy engine holds the shared tone stream (third allocation of a full
        carrier waits up to 40,064 cycles).
@@ -58,22 +60,24 @@ Plan review
      - Per-engine prior write FIFO into cycles without prior reads; a waiting
        slot releases the shared pipelines; the decoder returns priors only
        from LLRs already sent.
-     - Runs with late priors on one engine and with back-pressure on
-       ``llr_tready``. Not run yet.
+     - Testbench runs late_priors and backpressure pass.
    * - R6
      - A double-bit error turns a +7 prior into -5 unmarked.
      - medium
      - An uncorrectable word reaches the engine as eight zero LLRs and is
        counted; a triple error can still be miscorrected.
-     - SECDED unit bench with single and double errors. Not run yet.
+     - SECDED unit bench: all 9,984 single and 55,872 double errors.
+       Passed. Not reachable from the top-level ports.
    * - R7
      - With the datapath at the partition's east edge, 1,440 to 4,256 nets
        cross RAM columns on M6 against about 1,650 free tracks.
      - high
      - Datapath between the observation-and-cavity group (west) and the
        transform-buffer group (east), bank multiplexing in the RAM channels.
-     - Global-route trial of the partition floorplan, congestion map in
-       runs/. Not run yet.
+     - Global-route trials of the full-size partition (runs 2 to 4): all
+       overflow is horizontal M6 across the transform-buffer columns, 199
+       edges in run 4, and detailed routing clears it with 0 violations.
+       Still watched.
    * - R8
      - Bumps at 40 um leave the top's IR drop at 1.5 to 2.5% against 1.5%.
      - high
@@ -84,14 +88,17 @@ Plan review
        logic a stage.
      - high
      - Two stages for every multiply; latencies counted stage by stage.
-     - Unit benches measuring the 18- and 40-cycle latencies; placed timing
-       within 5% of the period. Not run yet.
+     - Unit benches: solve 10 cycles (18 from observation read to
+       transform-buffer write in the slot-engine bench), moment matching and
+       cavity update 22 of 40. Placed timing -315 ps against -34 ps: still
+       open.
    * - R10
      - Row segments under 14 um beside RAMs get no taps.
      - medium
      - Channels and strips of at least 14 um, or taps placed by our own
        script.
-     - Floorplan check in CI and ``signoff --early``. Not run yet.
+     - Floorplan check and ``signoff --early`` taps on the placed
+       partition. Passed.
 
 Second review
 -------------
@@ -115,8 +122,8 @@ Second review
        granted per pass, first come first served; the prior-read port (two
        symbols a cycle per engine) still binds the two slots' Y passes, so the
        pair may still miss. Measured, not argued.
-     - Workload run with the 1,536 and 768 pair and the scheduler bench. Still
-       open until measured.
+     - Scheduler bench: 1,164 cycles of excess for the 768-tone slot beside
+       1,536. Still open.
    * - S2
      - Fusing the solve into the first inverse pair exceeds 18 cycles from
        observation read to transform-buffer write for M = 1,296 (21 cycles
@@ -125,8 +132,8 @@ Second review
      - Pass X writes the solved tones to the transform buffer within 18
        cycles and the first inverse pair reads them back one group later in
        the same pass (specification, slot engine section).
-     - Solve latency measured in the unit benches and the slot-engine bench.
-       Not run yet.
+     - Slot-engine bench: 18 cycles from observation read to
+       transform-buffer write. Fixed.
    * - S3
      - One damping register for the pass gives slot A slot B's table entry
        after the late change.
@@ -151,8 +158,8 @@ Second review
      - high
      - Factor orders whose first forward pass has a group count divisible by
        four, for example 1,500 = (5·5)(4·3)(5), stated for every NR size.
-     - Slot-engine section of the specification and its unit bench over every
-       NR size. Not run yet.
+     - Factor-order rule in the slot-engine section; bench over all 38 NR
+       sizes, and LLR order in the workload at 1,500. Fixed.
 
 Review of the specification
 ---------------------------

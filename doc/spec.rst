@@ -412,6 +412,54 @@ allowance of the requirements alone (16 x 1.5M) takes 78,624 of the 105,358
 slot-cycles. The loads, output passes and prior writes, which hold a slot
 without iterating, are the parts to overlap.
 
+Size
+----
+
+The first synthesis of each level gave far more cells than planned (runs
+recorded in runs/, synthesis at SS with LVT, RVT and SLVT cells, registers
+kept by name).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Measured cells
+     - Registers
+     - Cell area (um2)
+   * - ``eq_engine``, first synthesis
+     - 62,000
+     - 382,845
+     - 56,730
+     - 51,355
+   * - ``eq_engine``, present RTL
+     - 62,000
+     - 378,421
+     - 57,928
+     - about 51,000
+   * - ``monrovia_eq`` own logic, present RTL
+     - 35,000
+     - 61,282
+     - 15,353
+     - not recorded
+
+The average cell is about 0.135 um2. Most of the engine is in the two slot
+engines (about 150,000 cells each, of which the eight stage units and eight
+twiddle multipliers take most) and in the moment-matching pipelines. Each
+slot has its own four radix-stage units in this design, which doubles the
+transform hardware of the plan, so the planned 62,000 cells per engine does
+not hold. We correct the planned size here rather than cut function: the
+engine partition is now planned at about 380,000 cells and 51,000 um2 of
+cells, which with the 25,281 um2 of RAM at 66% utilization gives a core of
+about 434 x 270 um. This is over the specification's ceiling of 124,000
+cells and over what the sign-off machine fits in one level, so the item stays
+open (signoff/pending, eq_engine:size).
+
+``LANES`` stays at 2. The slot engine is not yet built for ``LANES`` = 1,
+which would halve the radix-stage and EP pipelines at half the throughput.
+The next step is to share the radix-stage units between the two slots, as
+the plan had them, and to cut the twiddle multipliers.
+
 Configuration registers
 -----------------------
 

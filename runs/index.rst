@@ -69,3 +69,36 @@ reached.
      - not run
      - not kept
      - Engine partition, first synthesis and layout
+   * - ``monrovia_eq``
+     - 2
+     - global route
+     - -137 (clock tree)
+     - -201 (clock tree)
+     - +10
+     - 190 edges over adjusted capacity
+     - not run
+     - not kept
+     - Top level, first layout on a placeholder engine
+   * - ``monrovia_eq``
+     - 4
+     - detailed route
+     - -226
+     - -432
+     - +2
+     - 42 edges over adjusted capacity
+     - 106,319
+     - not kept
+     - Top level, first layout on a placeholder engine
+   * - ``monrovia_eq``
+     - 7
+     - detailed route
+     - -325
+     - -342
+     - +25
+     - 0.8% of the die over capacity
+     - 0
+     - not kept
+     - Top level, first layout on a placeholder engine
+
+The top-level runs used a placeholder abstract of the planned 285 x 177 um
+engine, so their figures are estimates of the top's own paths only.
