@@ -9,7 +9,10 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-STATUS_PICTURE
+![Top level on a placeholder engine view, run 7](runs/monrovia_eq_floorplan.png)
+
+The picture is the top level's routed layout from run 7, which used a
+placeholder view of the engine partition.
 
 **Not signed off.** This release is the trial netlist stage: the
 specification, model, RTL and testbench exist, and the layout flow runs as far
@@ -18,7 +21,27 @@ figure.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from the runs named, recorded in `runs/index.rst`. Every figure
+near a RAM rests on the abstract SRAM models and is an estimate.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -315 ps after routing; top -325 ps on a placeholder engine | eq_engine 4; monrovia_eq 7 |
+| Hold, slow corner | >= 0 | engine -0.3 ps (estimate at global route); top +25 ps | eq_engine 4; monrovia_eq 7 |
+| Router DRC | 0 | engine 0; top 0 on a placeholder engine | eq_engine 4; monrovia_eq 7 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 378,421 synthesized | first synthesis of the present RTL |
+| Cells, top level | about 35,000, ceiling 70,000 | 61,282 synthesized (engines as black boxes) | top synthesis of the present RTL |
+| Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
+| Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
+| Moment matching and cavity update | at most 40 cycles | 22 | moment-matching unit bench |
+| Utilization at the floorplan | 66% | 66.0% (engine) | eq_engine 4 |
+| SLVT share | at most 28% | 9.9% (engine) | eq_engine 4 |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 7 |
+| Static IR drop | 0.5% engine, 1.5% top | not run | |
+| Testbench | every run passes | 5 of 6 runs pass; test=reset_transfer fails on acknowledge timing | sign-off bench check |
+| Equivalence of the routed netlist | proved | no answer yet (exit 2) | eq_engine 5 |
+| Sign-off | SIGNOFF PASS at every level | not run beyond lock, design and bench | |
+
 
 ## Using the repository
 
