@@ -218,10 +218,9 @@ branches that were hung on the wrong part of the tree (next section).
 Equivalence
 -----------
 
-The check of the run 4 netlist against the RTL failed at a RAM clock pin::
-
-   [eqcheck] Found difference for PO: u_xform1.u_cav0.u_ram.clk (index 0)
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence check of the run 4 netlist against the RTL found a
+difference at the RAM clock pin ``u_xform1.u_cav0.u_ram.clk`` (the checker's
+lines are in tools/logs/eq_engine_equiv.txt).
 
 The RAMs of a slot engine run on that slot's gated clock, and the repair
 script fed each RAM branch from the tree of the nearest register, which can
@@ -230,9 +229,8 @@ of some RAMs. The script now keeps each RAM's own clock net from before the
 tree and takes the nearest register whose tree descends from that net.
 
 The check of the run 5 netlist (after the clock tree) found no difference
-but no proof either::
-
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, if there is one
+but no proof either, because no relation between the registers was found
+without a named reset.
 
 The job now names ``rst_n`` as the reset. The checker also skipped the
 synthesis stages as hints, because they instantiate the RAM without a
