@@ -104,7 +104,7 @@ def main():
         "reset_cycles: 8",
         "hints: [" + ", ".join(f"'{relative(path)}'" for path in hints) + "]",
         f"threads: {args.threads}",
-        "budget_wall_s: 1800",
+        "budget_wall_s: 900",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
