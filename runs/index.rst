@@ -102,3 +102,30 @@ reached.
 
 The top-level runs used a placeholder abstract of the planned 285 x 177 um
 engine, so their figures are estimates of the top's own paths only.
+
+The last run is the CI trial of this landing on the present RTL, in a clean
+clone with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 6
+     - detailed route
+     - -277
+     - -5,896
+     - +1.7
+     - not recorded
+     - 0
+     - 59,560 (cells, at global route)
+     - this table; ``signoff --early`` passed on its placement

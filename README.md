@@ -26,9 +26,9 @@ near a RAM rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -315 ps after routing; top -325 ps on a placeholder engine | eq_engine 4; monrovia_eq 7 |
-| Hold, slow corner | >= 0 | engine -0.3 ps (estimate at global route); top +25 ps | eq_engine 4; monrovia_eq 7 |
-| Router DRC | 0 | engine 0; top 0 on a placeholder engine | eq_engine 4; monrovia_eq 7 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -277 ps after routing; top -325 ps on a placeholder engine | eq_engine 6; monrovia_eq 7 |
+| Hold, slow corner | >= 0 | engine +1.7 ps; top +25 ps | eq_engine 6; monrovia_eq 7 |
+| Router DRC | 0 | engine 0; top 0 on a placeholder engine | eq_engine 6; monrovia_eq 7 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 378,421 synthesized | first synthesis of the present RTL |
 | Cells, top level | about 35,000, ceiling 70,000 | 61,282 synthesized (engines as black boxes) | top synthesis of the present RTL |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
