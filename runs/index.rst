@@ -103,8 +103,9 @@ reached.
 The top-level runs used a placeholder abstract of the planned 285 x 177 um
 engine, so their figures are estimates of the top's own paths only.
 
-The last run is the CI trial of this landing on the present RTL, in a clean
-clone with four threads.
+The last two runs are the CI trial of this landing on the present RTL, in a
+clean clone with four threads. The top's run 8 is its first on the engine's
+own views: the die grows to 1,114 x 557 um with the engine's measured size.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,13 @@ clone with four threads.
      - 0
      - 59,560 (cells, at global route)
      - this table; ``signoff --early`` passed on its placement
+   * - ``monrovia_eq``
+     - 8
+     - detailed route
+     - -819
+     - -100,391
+     - +0.96
+     - not recorded
+     - 0
+     - 517,455 (cells and macros)
+     - this table

@@ -26,9 +26,9 @@ near a RAM rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -277 ps after routing; top -325 ps on a placeholder engine | eq_engine 6; monrovia_eq 7 |
-| Hold, slow corner | >= 0 | engine +1.7 ps; top +25 ps | eq_engine 6; monrovia_eq 7 |
-| Router DRC | 0 | engine 0; top 0 on a placeholder engine | eq_engine 6; monrovia_eq 7 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -277 ps after routing; top -819 ps after routing on the engine's own views | eq_engine 6; monrovia_eq 8 |
+| Hold, slow corner | >= 0 | engine +1.7 ps; top +0.96 ps | eq_engine 6; monrovia_eq 8 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 6; monrovia_eq 8 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 378,421 synthesized | first synthesis of the present RTL |
 | Cells, top level | about 35,000, ceiling 70,000 | 61,282 synthesized (engines as black boxes) | top synthesis of the present RTL |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
@@ -36,7 +36,7 @@ near a RAM rests on the abstract SRAM models and is an estimate.
 | Moment matching and cavity update | at most 40 cycles | 22 | moment-matching unit bench |
 | Utilization at the floorplan | 66% | 66.0% (engine) | eq_engine 4 |
 | SLVT share | at most 28% | 9.9% (engine) | eq_engine 4 |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 7 |
+| Channels between partitions | at most 10 um | 9.99 um (die 1,114 x 557 um) | monrovia_eq 8 |
 | Static IR drop | 0.5% engine, 1.5% top | not run | |
 | Testbench | every run passes | 5 of 6 runs pass; test=reset_transfer fails on acknowledge timing | sign-off bench check |
 | Equivalence of the routed netlist | proved | no answer yet (exit 2) | eq_engine 5 |
