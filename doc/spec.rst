@@ -455,6 +455,10 @@ about 434 x 270 um. This is over the specification's ceiling of 124,000
 cells and over what the sign-off machine fits in one level, so the item stays
 open (signoff/pending, eq_engine:size).
 
+The top's outline follows from the engine's by the floorplan script: 1,114 x
+557 um in the top's run 8, against about 730 x 365 um planned. The outline is
+not frozen yet.
+
 ``LANES`` stays at 2. The slot engine is not yet built for ``LANES`` = 1,
 which would halve the radix-stage and EP pipelines at half the throughput.
 The next step is to share the radix-stage units between the two slots, as
