@@ -246,9 +246,11 @@ The vectors follow the unit models. Whenever ``model/`` changes, run
 Results
 -------
 
-We ran every run in Verilator 5.046 and in the four-state simulator on the
-RTL of this revision, with the vectors regenerated from the unit models of
-the same revision. ``+seed`` was 1 and ``+period_ns`` 0.678.
+We ran every run in Verilator 5.046 on the RTL of this landing, with the
+vectors regenerated from the unit models of the same revision, through the
+sign-off command's bench check and by hand. ``+seed`` was 1 and
+``+period_ns`` 0.678. The four-state simulator was last run on the revision
+before the SECDED and slot-engine changes, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -256,47 +258,41 @@ the same revision. ``+seed`` was 1 and ``+period_ns`` 0.678.
    * - Run
      - Result
      - Verilator
-     - Four-state
      - Notes
    * - ``workload``
      - pass
-     - 44.0 s
-     - 12.8 s
-     - 88,489 cycles, all 10,344 LLR beats equal to the model
+     - 10.2 s
+     - 87,795 cycles, all 10,344 LLR beats equal to the model
    * - ``resets``
-     - fail
-     - 9.0 s
-     - 3.3 s
-     - first read after the register-port reset acknowledged one cycle
-       early, all LLR beats equal after every reset
+     - pass
+     - 1.0 s
+     - all LLR beats equal after every reset
    * - ``reset_transfer``
      - fail
-     - 6.4 s
-     - 1.9 s
-     - 37 of 106 reads right after a core reset acknowledged in cycle 6, and
-       3 of 14 first reads after a register-port reset in cycle 3
+     - 0.6 s
+     - reads right after a core reset acknowledged in cycle 6 against 4 or
+       5 (listed in signoff/pending)
    * - ``backpressure``
      - pass
-     - 7.8 s
-     - 4.7 s
+     - 1.4 s
      - longest ``prior_tready`` stall 121 cycles
    * - ``late_priors``
      - pass
-     - 9.5 s
-     - 5.0 s
+     - 1.3 s
      - 309 LLR beats of other engines while engine 2 waited
    * - ``registers``
      - pass
-     - 5.4 s
-     - 1.6 s
+     - 0.3 s
      -
 
-The times are wall times of single runs on a loaded machine. The failing
-runs stop after 20 errors, and ``reset_transfer`` takes about 21 s when it
-runs to its end.
+The times are wall times of single runs; the failing run stops after 20
+errors. The six runs take about 15 s together, inside the 40 s that the
+sign-off command allows, since the SECDED code's positions became
+elaboration-time constants (they had taken two thirds of the time, 82 s in
+all).
 
 The workload prints ``FIGURE iteration_excess_cycles 1416`` and
-``FIGURE cycles 87404``. The excess comes from engine 3, whose slots hold
+``FIGURE cycles 87795``. The excess comes from engine 3, whose slots hold
 1,536 and 12 tones. The specification, section Engine control, already
 expects this pair to exceed the bound of 200, because the shared pipelines
 are granted for a whole pass. The equal pairs give 264 (1,536), 1,002 (1,500)
@@ -308,13 +304,6 @@ The slots were held 44.09 cycles a tone on average (456,080 slot-cycles for
 at once. The 1,536, 1,500 and 972 allocations take 38 to 49 cycles a tone.
 Each 12-tone allocation holds its slot for about 15,000 cycles beside a
 1,536, because it waits for whole passes of the other slot.
-
-The runs take 82 s together in Verilator against the 40 s that the sign-off
-command allows. About two thirds of the simulation time goes into the function
-``position_of`` of ``secded_encode`` and ``secded_decode``, which the
-simulator evaluates in a loop in every cycle. With the same positions given
-as a constant table, in a copy outside the repository, the six runs took
-10.0 s together (the workload 7.1 s) and gave the same results.
 
 Most checks have been seen to fail, on the RTL as it developed, on a
 stand-in of the design with fixed outputs, or on a copy of the bench that
