@@ -33,3 +33,8 @@ tool-versions:
 	@$(EQUIV_EXE) --version
 
 .PHONY: tool-versions
+
+# UNIT SIZES
+# $(call unit_size,MODULE,LOG,RTL_FILES) synthesizes one unit alone for area
+unit_size = $(SYNTH_EXE) tools/unit_size.tcl $(1) $(NUM_CORES) $(3) > $(2) 2>&1 && \
+	printf '%s: %s\n' $(1) "$$(grep -m1 'FLOW-040' $(2) | sed 's/^Note: \[FLOW-040\] //; s/;.*//')"
