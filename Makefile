@@ -160,6 +160,7 @@ $(ENGINE)/equiv/pass: $(ENGINE)/last.v
 .PHONY: eq_engine-synth eq_engine-floorplan eq_engine-place eq_engine-cts eq_engine-grt
 .PHONY: eq_engine-route eq_engine-final eq_engine-equiv eq_engine-views eq_engine-early eq_engine-check
 .PHONY: eq_engine-timing eq_engine-front eq_engine-slack eq_engine-picture eq_engine-signoff ci-eq_engine
+.PHONY: eq_engine-unit-sizes
 eq_engine-synth: $(ENGINE)/synth/eq_engine.v
 eq_engine-floorplan: $(ENGINE)/floorplan.def
 eq_engine-place: $(ENGINE)/placed.def
@@ -193,6 +194,16 @@ eq_engine-picture: $(ENGINE)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(NUM_CORES) flow/eq_engine/picture.tcl \
 	  > $(ENGINE)/picture.log 2>&1
 	$(PYTHON) scripts/heatmap_png.py --csv $(ENGINE)/congestion.csv --png runs/eq_engine_grt_trial.png --width 480
+
+# cells of each engine unit synthesized alone, for the size breakdown in the
+# specification
+ENGINE_UNITS := xform radix_stage xform_cmul xform_twiddle xform_pair ep_solve ep_scalar mm \
+	pam_dimension cavity sched cfg
+eq_engine-unit-sizes:
+	mkdir -p $(ENGINE)/unit_sizes
+	@for unit in $(ENGINE_UNITS); do \
+	  $(call unit_size,$$unit,$(ENGINE)/unit_sizes/$$unit.log,$(ENGINE_RTL)) || exit 1; \
+	done
 
 eq_engine-signoff: $(ENGINE)/final/eq_engine.def
 	$(SIGNOFF) run signoff/eq_engine.toml

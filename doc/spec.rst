@@ -443,26 +443,94 @@ kept by name).
      - 15,353
      - not recorded
 
-The average cell is about 0.135 um2. Most of the engine is in the two slot
-engines (about 150,000 cells each, of which the eight stage units and eight
-twiddle multipliers take most) and in the moment-matching pipelines. Each
-slot has its own four radix-stage units in this design, which doubles the
-transform hardware of the plan, so the planned 62,000 cells per engine does
-not hold. We correct the planned size here rather than cut function: the
-engine partition is now planned at about 380,000 cells and 51,000 um2 of
-cells, which with the 25,281 um2 of RAM at 66% utilization gives a core of
-about 434 x 270 um. This is over the specification's ceiling of 124,000
-cells and over what the sign-off machine fits in one level, so the item stays
-open (signoff/pending, eq_engine:size).
+The average cell is about 0.135 um2. Where the engine's cells go was
+measured by synthesizing each unit alone for area, with the level's settings
+and no constraints (``make eq_engine-unit-sizes``, present RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells alone
+     - Registers
+     - Instances in the engine
+     - Share of the engine
+   * - ``xform`` (slot engine, all below included)
+     - 156,983
+     - 21,121
+     - 2
+     - 83%
+   * - ``xform_pair`` (two radix stages, two twiddle multiplies)
+     - 20,809
+     - 3,768
+     - 4 in each slot engine
+     - 44%
+   * - ``radix_stage``
+     - 9,265
+     - 2,075
+     - 2 in each pair
+     - in the pairs
+   * - ``xform_cmul``
+     - 2,521
+     - 277
+     - 2 in each pair
+     - in the pairs
+   * - ``xform_twiddle``
+     - 3,171
+     - 416
+     - 4 in each slot engine
+     - 7%
+   * - ``mm`` (two ``pam_dimension``)
+     - 12,233
+     - 2,470
+     - 2
+     - 6%
+   * - ``ep_solve``
+     - 5,339
+     - 1,100
+     - 2
+     - 3%
+   * - ``cavity``
+     - 5,043
+     - 1,168
+     - 2
+     - 3%
+   * - ``ep_scalar``
+     - 2,323
+     - 426
+     - 2
+     - 1%
+   * - ``sched`` and ``cfg``
+     - 2,063
+     - 455
+     - 1 each
+     - under 1%
+
+The slot engine's own addressing, bank multiplexing, ring and LLR assembly
+are the rest of ``xform``, about 61,000 cells by difference. Each slot has its
+own four pairs in this design, which doubles the transform hardware of the
+plan, and a radix-stage unit alone is 9,265 cells, so the planned 62,000 cells
+per engine does not hold. We correct the planned size here rather than cut
+function: the engine partition is now planned at about 380,000 cells and
+51,000 um2 of cells, which with the 25,281 um2 of RAM at 66% utilization gives
+a core of about 434 x 270 um. This is over the specification's ceiling of
+124,000 cells and over the 110,000 cells that the sign-off machine fits in one
+level, so the item stays open (signoff/pending, eq_engine:size).
+
+The counts above bound what the remaining steps can give:
+
+- ``LANES`` = 1 halves the pairs, twiddle generators and EP pipelines, about
+  120,000 cells fewer (near 260,000).
+- Sharing one set of pairs between the two slots, as the plan had it, takes
+  about 42,000 more at ``LANES`` = 1 (near 215,000).
+- Below that, the radix-stage unit itself must shrink. Its register buffer for
+  radix 3 and 5 and its butterfly multipliers dominate.
 
 The top's outline follows from the engine's by the floorplan script: 1,114 x
 557 um in the top's run 8, against about 730 x 365 um planned. The outline is
 not frozen yet.
 
-``LANES`` stays at 2. The slot engine is not yet built for ``LANES`` = 1,
-which would halve the radix-stage and EP pipelines at half the throughput.
-The next step is to share the radix-stage units between the two slots, as
-the plan had them, and to cut the twiddle multipliers.
+``LANES`` stays at 2. The slot engine is not yet built for ``LANES`` = 1.
 
 Configuration registers
 -----------------------
