@@ -21,9 +21,9 @@ layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2
 	{ tail -40 $(2); exit 1; }
 
 # EQUIVALENCE
-# $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
+# $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS]])
 equiv_check = $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --stages $(3) \
-	--work $(4) --threads $(NUM_CORES) $(5)
+	--work $(4) --threads $(NUM_CORES) $(addprefix --blackbox ,$(6)) $(addprefix --clock ,$(7)) $(5)
 
 # TOOL CHECK
 tool-versions:
