@@ -105,7 +105,7 @@ monrovia_eq-route: $(TOP)/routed.def
 monrovia_eq-final: $(TOP)/final/monrovia_eq.def
 
 monrovia_eq-equiv: $(TOP)/last.v
-	$(call equiv_check,monrovia_eq,$<,$(TOP)/synth/stages,$(TOP)/equiv,$(RTL_FILES))
+	$(call equiv_check,monrovia_eq,$<,$(TOP)/synth/stages,$(TOP)/equiv,$(RTL_FILES),eq_engine,clk reg_clk)
 
 monrovia_eq-front:
 	$(SIGNOFF) run signoff/monrovia_eq.toml --only lock,design,bench
