@@ -88,8 +88,20 @@ def main():
     drop_scan_outputs(args.netlist, candidate)
     hints = []
     if os.path.isdir(args.stages):
-        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
-        hints = [os.path.join(inputs, "stages")]
+        stages = os.path.join(inputs, "stages")
+        shutil.copytree(os.path.realpath(args.stages), stages)
+        # The stage netlists leave the boxes undefined, and the checker then
+        # reads none of them as hints, so each gets the boxes' ports.
+        boxes = open(reference + ".boxes").read()
+        for name in glob.glob(os.path.join(stages, "*.v")):
+            with open(name, "rb") as stage:
+                packed = stage.read(2) == b"\x1f\x8b"
+            opener = gzip.open if packed else open
+            with opener(name, "rt") as stage:
+                text = stage.read()
+            with opener(name, "wt") as stage:
+                stage.write(text + "\n" + boxes)
+        hints = [stages]
 
     # JOB
     relative = lambda path: os.path.relpath(path, work)
