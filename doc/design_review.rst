@@ -230,8 +230,10 @@ alone.
        still in reset.
      - medium
      - Reset behaviour and minimum lengths in the interface document; the
-       top holds ports and engine requests for 16 cycles after its reset.
-     - Reset runs of the testbench. Not run yet.
+       top holds ports, commands and observations for 16 cycles after its
+       reset, and the register port's core side leaves reset with the
+       engines' logic.
+     - Runs ``resets`` and ``reset_transfer`` of the testbench pass.
    * - N8
      - About 358 partition pins against the roughly 250 of the requirements'
        risk note.

@@ -43,9 +43,11 @@ The partition has only ``clk`` and ``rst_n``. Every reset input passes a
 two-flop reset synchronizer (``reset_sync``) and a registered distribution
 tree; no flop has an asynchronous reset, since ASAP7 has no scan flop with one.
 The partition synchronizes ``rst_n`` again, so an engine leaves reset a few
-cycles after the top's core logic. The top therefore holds every port and
-every engine-bound request for 16 cycles after its own reset ends, which
-covers the partition's synchronizer and distribution tree.
+cycles after the top's core logic. The top therefore holds its ports, commands
+and observations for 16 cycles after its own reset ends, which covers the
+partition's synchronizer and distribution tree. The register port's core side
+leaves reset 12 cycles earlier, with the engines' own logic, because its
+engine accesses reach that logic only three cycles after they are taken.
 
 Timing is signed off at SS, 0.63 V, 100 C with 20 ps setup and 8 ps hold
 uncertainty and 5% OCV.

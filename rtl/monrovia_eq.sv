@@ -55,9 +55,14 @@ module monrovia_eq (
   // Engines leave reset first; the top's units follow 16 cycles later, so no command or
   // configuration access reaches an engine that is still in reset. The engines' rst_n
   // leaves the spine registers, which take the place of a distribution register.
+  // The core side of the register port leaves reset with the engines' own logic, 12
+  // cycles before the other units, so that a request raised just after rst_n rises is
+  // acknowledged with the normal timing. Its engine accesses still find the engines
+  // out of reset, since they reach the engines' logic three cycles after being taken.
   logic       core_reset;
   logic [4:0] release_count;
   logic       unit_reset;
+  logic       port_reset;
   logic       reg_reset;
 
   reset_sync u_core_reset (
@@ -79,6 +84,7 @@ module monrovia_eq (
       release_count <= release_count - 5'd1;
     end
     unit_reset <= core_reset || release_count != 5'd0;
+    port_reset <= core_reset || release_count > 5'd12;
   end
 
   // UNIT SIDE OF THE SPINE REGISTERS
@@ -305,7 +311,7 @@ module monrovia_eq (
     .reg_rdata        (reg_rdata),
     .reg_ack          (reg_ack),
     .clk              (clk),
-    .reset            (unit_reset),
+    .reset            (port_reset),
     .slot_busy        (slot_busy),
     .slot_wait        (slot_wait),
     .corrected_events (corrected_events),

@@ -370,8 +370,12 @@ Reset sequencing
 ``rst_n`` passes ``reset_sync`` (two flops and a register) and the spine
 register next to each engine before it drives the engines' ``rst_n`` pins. The engines take three
 more cycles. The top's units stay in reset for 16 cycles after the engines'
-pins rise, so that no command, observation or configuration access reaches an
-engine that is still in reset and ``cmd_ready`` is high when the units start.
+pins rise, so that no command or observation reaches an engine that is still
+in reset and ``cmd_ready`` is high when the units start. The core side of
+``regs`` leaves reset at cycle 4 of those 16, when the engines' logic is out of
+reset. A request raised in the first ``reg_clk`` cycle after ``rst_n`` rises
+then gets its acknowledge in cycle 4 or 5, and its engine access reaches the
+engine three cycles after it is taken.
 The 64-cycle minimum on ``rst_n`` is the engines' own.
 
 Latencies
