@@ -2,11 +2,11 @@
 package ep_pkg;
 
   // LATENCIES
-  localparam int SOLVE_LATENCY = 10;
-  localparam int MM_STAGES = 14;
+  localparam int SOLVE_LATENCY = 11;
+  localparam int MM_STAGES = 15;
   localparam int CAVITY_STAGES = 8;
   localparam int MM_LATENCY = MM_STAGES + CAVITY_STAGES;
-  localparam int LLR_LATENCY = 9;
+  localparam int LLR_LATENCY = 11;
 
   // SUMS OF A PASS
   localparam int SUM_WIDTH = 27;                  // 1,536 terms of 16 bits

@@ -17,18 +17,19 @@ module ep_solve
 
   // VALID AND DELAY LINES
   logic [SOLVE_LATENCY:1]  valid_pipe;
-  logic [31:0]             mean_pipe [1:9];
-  logic signed [15:0]      error_i_pipe [3:8];
-  logic signed [15:0]      error_q_pipe [3:8];
-  logic [15:0]             term_pipe [8:9];
+  logic [31:0]             mean_pipe [1:10];
+  logic signed [15:0]      error_i_pipe [4:8];
+  logic signed [15:0]      error_q_pipe [4:8];
+  logic [15:0]             term_pipe [8:10];
 
   always_ff @(posedge clk) begin
     valid_pipe <= {valid_pipe[SOLVE_LATENCY-1:1], in_valid};
     mean_pipe[1] <= in_tone;
-    for (int s = 2; s <= 9; s++) begin
+    for (int s = 2; s <= 10; s++) begin
       mean_pipe[s] <= mean_pipe[s-1];
     end
     term_pipe[9] <= term_pipe[8];
+    term_pipe[10] <= term_pipe[9];
   end
 
   // STAGE 1: INPUT REGISTERS
@@ -57,32 +58,53 @@ module ep_solve
     vbar <= 10'(avg_var >> vbar_width);
   end
 
-  // STAGES 2-3: DENOMINATOR AND RESIDUAL
+  // STAGES 2-4: DENOMINATOR AND RESIDUAL
+  // The gain times the prior mean is taken in four partial products, below
+  // and above gain bit 9, and summed in stage 3, because the residual is not
+  // needed before stage 9.
   logic signed [16:0] gain;
+  logic signed [9:0]  gain_low;
+  logic signed [7:0]  gain_high;
   logic signed [22:0] gain_var_low;
   logic signed [22:0] gain_var_high;
-  logic signed [24:0] gain_mean_i_low;
-  logic signed [24:0] gain_mean_i_high;
-  logic signed [24:0] gain_mean_q_low;
-  logic signed [24:0] gain_mean_q_high;
+  logic signed [21:0] mean_i_low_low;
+  logic signed [20:0] mean_i_low_high;
+  logic signed [20:0] mean_i_high_low;
+  logic signed [19:0] mean_i_high_high;
+  logic signed [21:0] mean_q_low_low;
+  logic signed [20:0] mean_q_low_high;
+  logic signed [20:0] mean_q_high_low;
+  logic signed [19:0] mean_q_high_high;
   logic [31:0]        z_s2;
+  logic [31:0]        z_s3;
 
   assign gain = $signed({1'b0, gain_s1});
+  assign gain_low = $signed({1'b0, gain_s1[8:0]});
+  assign gain_high = $signed({1'b0, gain_s1[15:9]});
 
   mult_partial #(.A_WIDTH(17), .B_WIDTH(11)) u_gain_var (
     .clk(clk), .a(gain), .b($signed({1'b0, vbar})), .low(gain_var_low), .high(gain_var_high)
   );
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_gain_mean_i (
-    .clk(clk), .a($signed(mean_pipe[1][15:0])), .b(gain), .low(gain_mean_i_low), .high(gain_mean_i_high)
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(10)) u_gain_mean_i_low (
+    .clk(clk), .a($signed(mean_pipe[1][15:0])), .b(gain_low), .low(mean_i_low_low), .high(mean_i_low_high)
   );
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_gain_mean_q (
-    .clk(clk), .a($signed(mean_pipe[1][31:16])), .b(gain), .low(gain_mean_q_low), .high(gain_mean_q_high)
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(8)) u_gain_mean_i_high (
+    .clk(clk), .a($signed(mean_pipe[1][15:0])), .b(gain_high), .low(mean_i_high_low), .high(mean_i_high_high)
+  );
+
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(10)) u_gain_mean_q_low (
+    .clk(clk), .a($signed(mean_pipe[1][31:16])), .b(gain_low), .low(mean_q_low_low), .high(mean_q_low_high)
+  );
+
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(8)) u_gain_mean_q_high (
+    .clk(clk), .a($signed(mean_pipe[1][31:16])), .b(gain_high), .low(mean_q_high_low), .high(mean_q_high_high)
   );
 
   always_ff @(posedge clk) begin
     z_s2 <= z_s1;
+    z_s3 <= z_s2;
   end
 
   function automatic logic signed [15:0] saturate16(input logic signed [22:0] value);
@@ -96,21 +118,20 @@ module ep_solve
   endfunction
 
   logic [32:0]        denominator_s3;
-  logic signed [33:0] gain_mean_i;
-  logic signed [33:0] gain_mean_q;
-
-  always_comb begin
-    gain_mean_i = 34'(gain_mean_i_low) + (34'(gain_mean_i_high) <<< 8) + 34'sd2048;
-    gain_mean_q = 34'(gain_mean_q_low) + (34'(gain_mean_q_high) <<< 8) + 34'sd2048;
-  end
+  logic signed [33:0] gain_mean_i_s3;
+  logic signed [33:0] gain_mean_q_s3;
 
   // The +1 keeps the denominator nonzero for g = 0 and zero noise.
   always_ff @(posedge clk) begin
     denominator_s3 <= (33'(gain_var_low) << vbar_shift) + (33'(gain_var_high) << (4'd5 + 4'(vbar_shift)))
                       + {9'd0, sigma2, 8'd0} + 33'd1;
-    error_i_pipe[3] <= saturate16(23'($signed(z_s2[15:0])) - 23'(gain_mean_i >>> 12));
-    error_q_pipe[3] <= saturate16(23'($signed(z_s2[31:16])) - 23'(gain_mean_q >>> 12));
-    for (int s = 4; s <= 8; s++) begin
+    gain_mean_i_s3 <= 34'(mean_i_low_low) + (34'(mean_i_low_high) <<< 5)
+                      + (34'(mean_i_high_low) <<< 9) + (34'(mean_i_high_high) <<< 13) + 34'sd2048;
+    gain_mean_q_s3 <= 34'(mean_q_low_low) + (34'(mean_q_low_high) <<< 5)
+                      + (34'(mean_q_high_low) <<< 9) + (34'(mean_q_high_high) <<< 13) + 34'sd2048;
+    error_i_pipe[4] <= saturate16(23'($signed(z_s3[15:0])) - 23'(gain_mean_i_s3 >>> 12));
+    error_q_pipe[4] <= saturate16(23'($signed(z_s3[31:16])) - 23'(gain_mean_q_s3 >>> 12));
+    for (int s = 5; s <= 8; s++) begin
       error_i_pipe[s] <= error_i_pipe[s-1];
       error_q_pipe[s] <= error_q_pipe[s-1];
     end
@@ -213,21 +234,26 @@ module ep_solve
     .clk(clk), .a(error_q_pipe[8]), .b($signed({1'b0, weight_s8})), .low(update_q_low), .high(update_q_high)
   );
 
-  logic signed [29:0] update_i;
-  logic signed [29:0] update_q;
+  logic signed [22:0] update_i_s10;
+  logic signed [22:0] update_q_s10;
+
+  always_ff @(posedge clk) begin
+    update_i_s10 <= 23'((30'(update_i_low) + (30'(update_i_high) <<< 6) + 30'sd128) >>> 8);
+    update_q_s10 <= 23'((30'(update_q_low) + (30'(update_q_high) <<< 6) + 30'sd128) >>> 8);
+  end
+
+  // STAGE 11: SOLVED TONE
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
 
   always_comb begin
-    update_i = 30'(update_i_low) + (30'(update_i_high) <<< 6) + 30'sd128;
-    update_q = 30'(update_q_low) + (30'(update_q_high) <<< 6) + 30'sd128;
-    sum_i = 23'($signed(mean_pipe[9][15:0])) + 23'(update_i >>> 8);
-    sum_q = 23'($signed(mean_pipe[9][31:16])) + 23'(update_q >>> 8);
+    sum_i = 23'($signed(mean_pipe[10][15:0])) + update_i_s10;
+    sum_q = 23'($signed(mean_pipe[10][31:16])) + update_q_s10;
   end
 
   always_ff @(posedge clk) begin
     out_tone <= {saturate16(sum_q), saturate16(sum_i)};
-    out_term <= term_pipe[9];
+    out_term <= term_pipe[10];
   end
 
   assign out_valid = valid_pipe[SOLVE_LATENCY];

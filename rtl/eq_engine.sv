@@ -53,7 +53,8 @@ module eq_engine
   assign scan_out = '0;
 
   // The slot engine's bank plan was searched for these result latencies, so
-  // the shared pipelines are padded up to them.
+  // the shared pipelines are padded up to them. The last pad stage is held
+  // once for each slot engine, so that each copy can sit by its engine.
   localparam int PLAN_SOLVE_LATENCY = 16;
   localparam int PLAN_MM_LATENCY = 38;
   localparam int SOLVE_PAD = PLAN_SOLVE_LATENCY - SOLVE_LATENCY;
@@ -234,15 +235,15 @@ module eq_engine
   logic [1:0][LANES-1:0][31:0]   x_solve_tone;
   logic [1:0][LANES-1:0][63:0]   x_solve_obs;
   logic [1:0][LANES-1:0]         x_solved_valid;
-  logic [LANES-1:0][31:0]        solved_tone;
+  logic [1:0][LANES-1:0][31:0]   x_solved_tone;
   logic [1:0][LANES-1:0]         x_mm_valid;
   logic [1:0][LANES-1:0][31:0]   x_mm_sample;
   logic [1:0][LANES-1:0][63:0]   x_mm_cavity;
   logic [1:0]                    x_prior_rd_en;
   logic [1:0][10:0]              x_prior_rd_addr;
   logic [1:0][LANES-1:0]         x_ret_valid;
-  logic [LANES-1:0][63:0]        ret_cavity;
-  logic [LANES-1:0][31:0]        ret_llr;
+  logic [1:0][LANES-1:0][63:0]   x_ret_cavity;
+  logic [1:0][LANES-1:0][31:0]   x_ret_llr;
   logic [1:0]                    x_llr_valid;
   logic [1:0][63:0]              x_llr_data;
   logic [1:0]                    x_llr_last;
@@ -282,15 +283,15 @@ module eq_engine
     .solve_tone     (x_solve_tone[0]),
     .solve_obs      (x_solve_obs[0]),
     .solved_valid   (x_solved_valid[0]),
-    .solved_tone    (solved_tone),
+    .solved_tone    (x_solved_tone[0]),
     .mm_valid       (x_mm_valid[0]),
     .mm_sample      (x_mm_sample[0]),
     .mm_cavity      (x_mm_cavity[0]),
     .prior_rd_en    (x_prior_rd_en[0]),
     .prior_rd_addr  (x_prior_rd_addr[0]),
     .mm_ret_valid   (x_ret_valid[0]),
-    .mm_ret_cavity  (ret_cavity),
-    .mm_ret_llr     (ret_llr),
+    .mm_ret_cavity  (x_ret_cavity[0]),
+    .mm_ret_llr     (x_ret_llr[0]),
     .llr_valid      (x_llr_valid[0]),
     .llr_data       (x_llr_data[0]),
     .llr_last       (x_llr_last[0]),
@@ -316,15 +317,15 @@ module eq_engine
     .solve_tone     (x_solve_tone[1]),
     .solve_obs      (x_solve_obs[1]),
     .solved_valid   (x_solved_valid[1]),
-    .solved_tone    (solved_tone),
+    .solved_tone    (x_solved_tone[1]),
     .mm_valid       (x_mm_valid[1]),
     .mm_sample      (x_mm_sample[1]),
     .mm_cavity      (x_mm_cavity[1]),
     .prior_rd_en    (x_prior_rd_en[1]),
     .prior_rd_addr  (x_prior_rd_addr[1]),
     .mm_ret_valid   (x_ret_valid[1]),
-    .mm_ret_cavity  (ret_cavity),
-    .mm_ret_llr     (ret_llr),
+    .mm_ret_cavity  (x_ret_cavity[1]),
+    .mm_ret_llr     (x_ret_llr[1]),
     .llr_valid      (x_llr_valid[1]),
     .llr_data       (x_llr_data[1]),
     .llr_last       (x_llr_last[1]),
@@ -350,7 +351,8 @@ module eq_engine
     logic                       out_valid;
     logic [31:0]                out_tone;
     logic [SOLVE_PAD-1:0]       valid_pad;
-    logic [SOLVE_PAD-1:0][31:0] tone_pad;
+    logic [SOLVE_PAD-2:0][31:0] tone_pad;
+    logic [1:0][31:0]           slot_tone;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -373,12 +375,14 @@ module eq_engine
 
     always_ff @(posedge gated_clk) begin
       valid_pad <= {valid_pad[SOLVE_PAD-2:0], out_valid};
-      tone_pad <= {tone_pad[SOLVE_PAD-2:0], out_tone};
+      tone_pad <= {tone_pad[SOLVE_PAD-3:0], out_tone};
+      slot_tone <= {2{tone_pad[SOLVE_PAD-2]}};
     end
 
     assign term_valid[l] = out_valid;
     assign solve_out_valid[l] = valid_pad[SOLVE_PAD-1];
-    assign solved_tone[l] = tone_pad[SOLVE_PAD-1];
+    assign x_solved_tone[0][l] = slot_tone[0];
+    assign x_solved_tone[1][l] = slot_tone[1];
   end
 
   always_comb begin
@@ -416,9 +420,11 @@ module eq_engine
     logic [31:0]        llr;
     logic               cavity_valid;
     logic [63:0]        new_cavity;
-    logic [LLR_DELAY-1:0][31:0] llr_delay;
+    logic [LLR_DELAY-2:0][31:0] llr_delay;
+    logic [1:0][31:0]           slot_llr;
     logic [MM_PAD-1:0]          valid_pad;
-    logic [MM_PAD-1:0][63:0]    cavity_pad;
+    logic [MM_PAD-2:0][63:0]    cavity_pad;
+    logic [1:0][63:0]           slot_cavity;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -469,14 +475,18 @@ module eq_engine
 
     always_ff @(posedge gated_clk) begin
       valid_pad <= {valid_pad[MM_PAD-2:0], cavity_valid};
-      cavity_pad <= {cavity_pad[MM_PAD-2:0], new_cavity};
-      llr_delay <= {llr_delay[LLR_DELAY-2:0], llr};
+      cavity_pad <= {cavity_pad[MM_PAD-3:0], new_cavity};
+      slot_cavity <= {2{cavity_pad[MM_PAD-2]}};
+      llr_delay <= {llr_delay[LLR_DELAY-3:0], llr};
+      slot_llr <= {2{llr_delay[LLR_DELAY-2]}};
     end
 
     assign var_valid[l] = cavity_valid;
     assign cavity_out_valid[l] = valid_pad[MM_PAD-1];
-    assign ret_cavity[l] = cavity_pad[MM_PAD-1];
-    assign ret_llr[l] = llr_delay[LLR_DELAY-1];
+    assign x_ret_cavity[0][l] = slot_cavity[0];
+    assign x_ret_cavity[1][l] = slot_cavity[1];
+    assign x_ret_llr[0][l] = slot_llr[0];
+    assign x_ret_llr[1][l] = slot_llr[1];
   end
 
   always_comb begin

@@ -25,8 +25,12 @@ module mm
 );
 
   // VALID AND CAVITY DELAY
+  // Every input is registered first, because the sample and the cavity word
+  // come through the slot engines' bank and slot multiplexers.
   logic [MM_STAGES:1] valid_pipe;
   logic [47:0]        cavity_pipe [1:MM_STAGES];
+  logic [31:0]        sample_s1;
+  logic [31:0]        prior_s1;
 
   always_ff @(posedge clk) begin
     valid_pipe <= {valid_pipe[MM_STAGES-1:1], in_valid};
@@ -34,18 +38,24 @@ module mm
     for (int s = 2; s <= MM_STAGES; s++) begin
       cavity_pipe[s] <= cavity_pipe[s-1];
     end
+    sample_s1 <= in_sample;
+    prior_s1 <= in_prior;
   end
 
   // PASS CONSTANTS
-  // The pass constant is registered with the first symbol, and nine times
-  // the curvature one cycle later, before its first use in stage 6.
+  // The pass constant is registered with the first symbol and once more with
+  // the input registers, and nine times the curvature one cycle later.
+  logic [13:0] gain_s1;
+  logic [13:0] curve_s1;
   logic [13:0] gain;
   logic [13:0] curve;
   logic [17:0] curve_nine;
 
   always_ff @(posedge clk) begin
-    gain <= pass_const.gain;
-    curve <= pass_const.curve;
+    gain_s1 <= pass_const.gain;
+    curve_s1 <= pass_const.curve;
+    gain <= gain_s1;
+    curve <= curve_s1;
     curve_nine <= 18'(curve) + (18'(curve) << 3);
   end
 
@@ -60,15 +70,15 @@ module mm
   logic signed [11:0] t_q;
 
   pam_dimension u_dim_i (
-    .clk(clk), .sample($signed(in_sample[15:0])), .mean($signed(in_cavity[15:0])),
-    .mean_s2($signed(cavity_pipe[2][15:0])), .prior(in_prior[15:0]),
+    .clk(clk), .sample($signed(sample_s1[15:0])), .mean($signed(cavity_pipe[1][15:0])),
+    .mean_s2($signed(cavity_pipe[3][15:0])), .prior(prior_s1[15:0]),
     .gain(gain), .curve(curve), .curve_nine(curve_nine),
     .out_llr(llr_i), .out_mean(mean_i), .out_var(var_i), .out_t(t_i)
   );
 
   pam_dimension u_dim_q (
-    .clk(clk), .sample($signed(in_sample[31:16])), .mean($signed(in_cavity[31:16])),
-    .mean_s2($signed(cavity_pipe[2][31:16])), .prior(in_prior[31:16]),
+    .clk(clk), .sample($signed(sample_s1[31:16])), .mean($signed(cavity_pipe[1][31:16])),
+    .mean_s2($signed(cavity_pipe[3][31:16])), .prior(prior_s1[31:16]),
     .gain(gain), .curve(curve), .curve_nine(curve_nine),
     .out_llr(llr_q), .out_mean(mean_q), .out_var(var_q), .out_t(t_q)
   );
@@ -79,7 +89,7 @@ module mm
   // POSTERIOR VARIANCE WITH FLOOR
   // Each dimension variance is at 2**10 a squared window unit, four
   // squared units, so their sum is s2 at 256 a squared unit. The outputs
-  // come from the registers of stage 14, and the cavity update registers
+  // come from the registers of stage 15, and the cavity update registers
   // them first.
   logic [14:0] var_sum;
 

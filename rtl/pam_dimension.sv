@@ -10,7 +10,7 @@ module pam_dimension
   input  logic [13:0]        gain,                  // stage 2
   input  logic [13:0]        curve,                 // stages 5 and 6
   input  logic [17:0]        curve_nine,            // 9 * curve, stage 6
-  output logic [15:0]        out_llr,               // stage 9
+  output logic [15:0]        out_llr,               // stage 10
   output logic signed [17:0] out_mean,              // stage 14, 2**12 a unit
   output logic [13:0]        out_var,               // stage 14, 2**10 a squared window unit
   output logic signed [11:0] out_t                  // stage 14, 64 a unit
@@ -18,12 +18,12 @@ module pam_dimension
 
   // STAGE 1: INPUT REGISTERS
   logic signed [16:0] difference_s1;
-  logic [15:0]        prior_pipe [1:8];
+  logic [15:0]        prior_pipe [1:9];
 
   always_ff @(posedge clk) begin
     difference_s1 <= 17'(sample) - 17'(mean);
     prior_pipe[1] <= prior;
-    for (int s = 2; s <= 8; s++) begin
+    for (int s = 2; s <= 9; s++) begin
       prior_pipe[s] <= prior_pipe[s-1];
     end
   end
@@ -207,7 +207,7 @@ module pam_dimension
     end
   end
 
-  // STAGE 9: WEIGHTS, SUMS, MOST LIKELY POINT, EXTRINSIC LLRS
+  // STAGE 9: WEIGHTS, SUMS, MOST LIKELY POINT, NEAREST POINTS OF EACH BIT
   logic [7:0]  weight [4];
   logic [1:0]  center;
   logic [9:0]  total_s9;
@@ -236,8 +236,8 @@ module pam_dimension
 
   // A distance of 64 marks a bit value that no window point has. Such a
   // bit is constant across the window, and its LLR saturates.
-  logic [6:0]        nearest [4][2];
-  logic signed [9:0] llr_full [4];
+  logic [6:0] nearest [4][2];
+  logic [6:0] nearest_s9 [4][2];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -254,16 +254,28 @@ module pam_dimension
           end
         end
       end
-      llr_full[b] = (10'($signed({1'b0, nearest[b][1]})) - 10'($signed({1'b0, nearest[b][0]}))
-                     - (10'($signed(prior_pipe[8][4*b +: 4])) <<< 3) + 10'sd4) >>> 3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nearest_s9 <= nearest;
+  end
+
+  // STAGE 10: EXTRINSIC LLRS
+  logic signed [9:0] llr_full [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      llr_full[b] = (10'($signed({1'b0, nearest_s9[b][1]})) - 10'($signed({1'b0, nearest_s9[b][0]}))
+                     - (10'($signed(prior_pipe[9][4*b +: 4])) <<< 3) + 10'sd4) >>> 3;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (nearest[b][1] == 7'd64) begin
+      if (nearest_s9[b][1] == 7'd64) begin
         out_llr[4*b +: 4] <= 4'sd7;
-      end else if (nearest[b][0] == 7'd64) begin
+      end else if (nearest_s9[b][0] == 7'd64) begin
         out_llr[4*b +: 4] <= -4'sd7;
       end else if (llr_full[b] > 10'sd7) begin
         out_llr[4*b +: 4] <= 4'sd7;

@@ -236,7 +236,7 @@ module xform #(
     offset[S_H] = 12'd4095;
     if (is_x) begin
       offset[S_W] = 12'(LEAD) + out_write;
-      offset[S_A] = 12'(LEAD) + to_solve - 12'd1;
+      offset[S_A] = 12'(LEAD) + to_solve - 12'd2;
       offset[S_B] = 12'(LEAD) + to_solve + 12'(SOLVE_LATENCY);
       offset[S_C] = 12'(LEAD) + ring_read;
     end else if (is_y | is_yfinal) begin
@@ -329,6 +329,7 @@ module xform #(
   logic [10:0] exponent [4];
   logic        exponent_inverse;
   logic [31:0] generated [4];
+  logic [31:0] generated_copy [4];
   logic [31:0] scale_twiddle;
   assign scale_twiddle    = {cfg.scale, 16'd0};
   assign exponent_inverse = (kind == PASS_I) | is_y | is_yfinal;
@@ -465,6 +466,24 @@ module xform #(
     end
   end
 
+  // Each generator has its own copy of the pass kind, set with the pass
+  // flags, to keep their fanout off the exponent products.
+  logic [3:0] exponent_f;
+  logic [3:0] exponent_i;
+  logic [3:0] exponent_x;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exponent_f <= '0;
+      exponent_i <= '0;
+      exponent_x <= '0;
+    end else if (pass_start) begin
+      exponent_f <= {4{pass_kind == PASS_F}};
+      exponent_i <= {4{pass_kind == PASS_I}};
+      exponent_x <= {4{pass_kind == PASS_X}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       logic [4:0]  l;
@@ -472,13 +491,11 @@ module xform #(
       logic [10:0] e;
       l = 5'(s_i1[S_E] * 4 + 3'(s));
       group = {s_i2[S_E][7:0], s_i1[S_E][0], 1'(s % 2)};
-      if (is_fi) begin
-        if (kind == PASS_F) begin
-          e = 11'(11'(outer_reversed) * (11'(f_offset) + 11'(l)));
-        end else begin
-          e = 11'(11'(inner_reversed) * (11'(g1) * 11'(l)));
-        end
-      end else if (is_x) begin
+      if (exponent_f[s]) begin
+        e = 11'(11'(outer_reversed) * (11'(f_offset) + 11'(l)));
+      end else if (exponent_i[s]) begin
+        e = 11'(11'(inner_reversed) * (11'(g1) * 11'(l)));
+      end else if (exponent_x[s]) begin
         e = 11'(11'(x_base[s % 2]) * 11'(s_i0[S_E]));
       end else begin
         e = 11'(group * 10'(inner_reversed));
@@ -487,13 +504,21 @@ module xform #(
     end
   end
 
+  // The second pair scales the ring and moment-matching samples by K_M, and
+  // its generators give that factor in passes X and Y.
+  logic scaled_pass;
+  assign scaled_pass = is_x | is_y;
+
   for (genvar s = 0; s < 4; s++) begin : g_twiddle
     xform_twiddle u_twiddle (
-      .clk        (clk),
-      .exponent   (exponent[s]),
-      .angle_step (cfg.angle_step),
-      .inverse    (exponent_inverse),
-      .twiddle    (generated[s])
+      .clk          (clk),
+      .exponent     (exponent[s]),
+      .angle_step   (cfg.angle_step),
+      .inverse      (exponent_inverse),
+      .scaled       ((s >= 2) && scaled_pass),
+      .scale        (scale_twiddle),
+      .twiddle      (generated[s]),
+      .twiddle_copy (generated_copy[s])
     );
   end
 
@@ -617,24 +642,32 @@ module xform #(
   end
 
   // PAIR INPUT SAMPLES
-  // Samples of the read words are picked as the words are captured, a cycle
-  // before they enter the pair units, to keep the selection off the
-  // multipliers.
+  // Samples of the read and ring words are picked as the words are captured,
+  // a cycle before they enter the pair units, to keep the selection off the
+  // multipliers. The second pair of pass X takes the ring word. Each sample
+  // is held twice, one copy for each half of the input twiddle products.
   logic [31:0] picked [2][2];
+  logic [31:0] picked_copy [2][2];
 
   always_ff @(posedge clk) begin
-    logic [127:0] next_word [2];
-    for (int c = 0; c < 2; c++) begin
+    logic [127:0] next_word [3];
+    for (int c = 0; c < 3; c++) begin
       next_word[c] = read_issued[c] ? tb_rd[read_bank[c]] : read_word[c];
     end
     for (int p = 0; p < 2; p++) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (is_fi) begin
-          picked[p][lane] <= next_word[0][64 * p + 32 * lane +: 32];
+          picked[p][lane]      <= next_word[0][64 * p + 32 * lane +: 32];
+          picked_copy[p][lane] <= next_word[0][64 * p + 32 * lane +: 32];
+        end else if (is_x && p == 1) begin
+          picked[p][lane]      <= next_word[2][64 * 32'(c_i0_d[1][0]) + 32 * lane +: 32];
+          picked_copy[p][lane] <= next_word[2][64 * 32'(c_i0_d[1][0]) + 32 * lane +: 32];
         end else if (is_x) begin
-          picked[p][lane] <= next_word[lane][32 * 32'(r_i0_d[0][1:0]) +: 32];
+          picked[p][lane]      <= next_word[lane][32 * 32'(r_i0_d[0][1:0]) +: 32];
+          picked_copy[p][lane] <= next_word[lane][32 * 32'(r_i0_d[0][1:0]) +: 32];
         end else begin
-          picked[p][lane] <= next_word[0][64 * 32'(r_i1_d[0][0]) + 32 * lane +: 32];
+          picked[p][lane]      <= next_word[0][64 * 32'(r_i1_d[0][0]) + 32 * lane +: 32];
+          picked_copy[p][lane] <= next_word[0][64 * 32'(r_i1_d[0][0]) + 32 * lane +: 32];
         end
       end
     end
@@ -647,7 +680,9 @@ module xform #(
   logic        pair_shift_b;
   logic        in_valid [2][2];
   logic [31:0] in_sample [2][2];
+  logic [31:0] in_sample_copy [2][2];
   logic [31:0] in_twiddle [2][2];
+  logic [31:0] in_twiddle_copy [2][2];
   logic        out_valid [2][2];
   logic [31:0] out_sample [2][2];
   logic        pair_inverse [2];
@@ -678,8 +713,8 @@ module xform #(
   assign last_pair_lone = lone & (c_i2_d[2] == pairs - 9'd1);
   assign ring_lone      = last_pair_lone;
 
-  // Each pair lane has its own registered input selection, to keep the
-  // pass flags and their buffer trees off the multipliers.
+  // Each pair lane has its own registered input source, which picks its
+  // valid, to keep the pass flags and their buffer trees off the pair inputs.
   localparam logic [1:0] FROM_READ = 2'd0;
   localparam logic [1:0] FROM_RING = 2'd1;
   localparam logic [1:0] FROM_MM = 2'd2;
@@ -703,29 +738,45 @@ module xform #(
     end
   end
 
+  // The second pair takes moment-matching results in pass Y. Its select is
+  // copied once a byte of each sample copy to keep the fanout short.
+  logic [7:0] sample_from_mm [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      sample_from_mm[lane] <= {8{is_y}};
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int lane = 0; lane < 2; lane++) begin
         in_valid[p][lane]   = 1'b0;
-        in_sample[p][lane]  = picked[p][lane];
-        in_twiddle[p][lane] = generated[2 * p + lane];
+        in_twiddle[p][lane]      = generated[2 * p + lane];
+        in_twiddle_copy[p][lane] = generated_copy[2 * p + lane];
         case (in_source[p][lane])
           FROM_READ: begin
             in_valid[p][lane] = r_valid_d[1] & ~(is_x && lane == 1 && lone && r_i2_d[1] == pairs - 9'd1);
           end
           FROM_RING: begin
-            in_valid[p][lane]   = c_valid_d[2] & ~(lane == 1 && ring_lone);
-            in_sample[p][lane]  = read_word[2][64 * 32'(c_i0_d[2][0]) + 32 * lane +: 32];
-            in_twiddle[p][lane] = scale_twiddle;
+            in_valid[p][lane] = c_valid_d[2] & ~(lane == 1 && ring_lone);
           end
           FROM_MM: begin
-            in_valid[p][lane]   = ret_valid[lane];
-            in_sample[p][lane]  = ret_cavity[lane][31:0];
-            in_twiddle[p][lane] = scale_twiddle;
+            in_valid[p][lane] = ret_valid[lane];
           end
           default: begin
           end
         endcase
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      in_sample[0][lane]      = picked[0][lane];
+      in_sample_copy[0][lane] = picked_copy[0][lane];
+      for (int k = 0; k < 4; k++) begin
+        in_sample[1][lane][8 * k +: 8]      = sample_from_mm[lane][k] ? ret_cavity[lane][8 * k +: 8]
+                                                                      : picked[1][lane][8 * k +: 8];
+        in_sample_copy[1][lane][8 * k +: 8] = sample_from_mm[lane][4 + k] ? ret_cavity[lane][8 * k +: 8]
+                                                                          : picked_copy[1][lane][8 * k +: 8];
       end
     end
   end
@@ -733,18 +784,20 @@ module xform #(
   for (genvar p = 0; p < 2; p++) begin : g_pair
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       xform_pair u_pair (
-        .clk        (clk),
-        .rst        (rst | pass_start),
-        .ra         (pair_ra),
-        .rb         (pair_rb),
-        .shift_a    (pair_shift_a),
-        .shift_b    (pair_shift_b),
-        .inverse    (pair_inverse[p]),
-        .in_valid   (in_valid[p][lane]),
-        .in_sample  (in_sample[p][lane]),
-        .in_twiddle (in_twiddle[p][lane]),
-        .out_valid  (out_valid[p][lane]),
-        .out_sample (out_sample[p][lane])
+        .clk             (clk),
+        .rst             (rst | pass_start),
+        .ra              (pair_ra),
+        .rb              (pair_rb),
+        .shift_a         (pair_shift_a),
+        .shift_b         (pair_shift_b),
+        .inverse         (pair_inverse[p]),
+        .in_valid        (in_valid[p][lane]),
+        .in_sample       (in_sample[p][lane]),
+        .in_sample_copy  (in_sample_copy[p][lane]),
+        .in_twiddle      (in_twiddle[p][lane]),
+        .in_twiddle_copy (in_twiddle_copy[p][lane]),
+        .out_valid       (out_valid[p][lane]),
+        .out_sample      (out_sample[p][lane])
       );
     end
   end
@@ -854,11 +907,18 @@ module xform #(
   logic [63:0] tone_data;
   logic [9:0]  tone_index;
   logic        tone_lane;
+  logic        look_valid;
+  logic        look_last;
+  logic        look_lane;
+  logic [63:0] look_data;
+  logic [1:0]  look_bank;
+  logic [7:0]  look_address;
   logic        merge_valid;
   logic        merge_last;
   logic        merge_lane;
   logic [63:0] merge_data;
-  logic [9:0]  merge_index;
+  logic [1:0]  merge_bank;
+  logic [7:0]  merge_address;
   logic        tones_done;
   logic [9:0]  fill;
   logic        fill_done;
@@ -913,8 +973,13 @@ module xform #(
     end
   end
 
+  // The RAM and address of a tone are registered before its word is read,
+  // and the merge writes two cycles after the read. Tones come at most
+  // every second cycle, so the next read of a word follows its write.
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
+      look_valid     <= 1'b0;
+      look_last      <= 1'b0;
       merge_valid    <= 1'b0;
       merge_last     <= 1'b0;
       tones_done     <= 1'b0;
@@ -922,11 +987,18 @@ module xform #(
       fill_done      <= 1'b0;
       load_done_sent <= 1'b0;
     end else begin
-      merge_valid <= tone_valid;
-      merge_last  <= tone_valid & tone_last;
-      merge_lane  <= tone_lane;
-      merge_data  <= tone_data;
-      merge_index <= tone_index;
+      look_valid    <= tone_valid;
+      look_last     <= tone_valid & tone_last;
+      look_lane     <= tone_lane;
+      look_data     <= tone_data;
+      look_bank     <= mod3(tone_index);
+      look_address  <= 8'(div3(tone_index));
+      merge_valid   <= look_valid;
+      merge_last    <= look_last;
+      merge_lane    <= look_lane;
+      merge_data    <= look_data;
+      merge_bank    <= look_bank;
+      merge_address <= look_address;
       if (merge_valid && merge_last) begin
         tones_done <= 1'b1;
       end
@@ -946,10 +1018,18 @@ module xform #(
   assign fill_tbuf = is_load & running & ~fill_done & (fill < 10'(m >> 2));
 
   // OBSERVATION AND CAVITY PORTS
-  logic [1:0]   obs_bank_now;
-  logic [9:0]   obs_index;
+  // The observation stream of pass X runs a cycle early, and its RAM and
+  // address are registered on the way to the RAMs.
+  logic         obs_read_valid;
+  logic [1:0]   obs_read_bank;
+  logic [7:0]   obs_read_address;
   logic [127:0] merged;
-  assign obs_index = s_step[S_A];
+
+  always_ff @(posedge clk) begin
+    obs_read_valid   <= ~rst & is_x & s_valid[S_A];
+    obs_read_bank    <= mod3(s_step[S_A]);
+    obs_read_address <= 8'(div3(s_step[S_A]));
+  end
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
@@ -962,22 +1042,21 @@ module xform #(
       cav_addr[b] = '0;
       cav_wd[b]   = '0;
     end
-    obs_bank_now = mod3(obs_index);
-    if (is_x && s_valid[S_A]) begin
-      obs_ce[obs_bank_now]   = 1'b1;
-      obs_addr[obs_bank_now] = 8'(div3(obs_index));
+    if (obs_read_valid) begin
+      obs_ce[obs_read_bank]   = 1'b1;
+      obs_addr[obs_read_bank] = obs_read_address;
     end
-    if (tone_valid) begin
-      obs_ce[mod3(tone_index)]   = 1'b1;
-      obs_addr[mod3(tone_index)] = 8'(div3(tone_index));
+    if (look_valid) begin
+      obs_ce[look_bank]   = 1'b1;
+      obs_addr[look_bank] = look_address;
     end
-    merged = obs_rd[mod3(merge_index)];
+    merged = obs_rd[merge_bank];
     merged[64 * 32'(merge_lane) +: 64] = merge_data;
     if (merge_valid) begin
-      obs_ce[mod3(merge_index)]   = 1'b1;
-      obs_we[mod3(merge_index)]   = 1'b1;
-      obs_addr[mod3(merge_index)] = 8'(div3(merge_index));
-      obs_wd[mod3(merge_index)]   = merged;
+      obs_ce[merge_bank]   = 1'b1;
+      obs_we[merge_bank]   = 1'b1;
+      obs_addr[merge_bank] = merge_address;
+      obs_wd[merge_bank]   = merged;
     end
     if ((is_y | is_yfinal) && s_valid[S_B]) begin
       cav_ce[mod3(s_step[S_B])]   = 1'b1;
@@ -999,7 +1078,7 @@ module xform #(
   end
 
   always_ff @(posedge clk) begin
-    obs_bank_d <= obs_bank_now;
+    obs_bank_d <= obs_read_bank;
     cav_bank_d <= mod3(s_step[S_B]);
   end
 
@@ -1157,6 +1236,7 @@ module xform #(
     logic       valid_2;
     logic [6:0] address_2;
     logic [1:0] word_mod_2;
+    logic [13:0] recip_2;
     logic       region_2;
     logic       llr_2;
     logic       valid_3;
@@ -1179,6 +1259,7 @@ module xform #(
       valid_2    <= valid_1 & ~rst;
       address_2  <= a;
       word_mod_2 <= 2'(word_1 - 9'(a * 9'd3));
+      recip_2    <= llr_1 ? cfg.llr_recip : cfg.bank_recip;
       region_2   <= region_1;
       llr_2      <= llr_1;
 
@@ -1186,7 +1267,7 @@ module xform #(
       address_3     <= address_2;
       word_mod_3    <= word_mod_2;
       address_mod_3 <= mod3_small(address_2);
-      block_3       <= 7'((21'(address_2) * 21'(llr_2 ? cfg.llr_recip : cfg.bank_recip)) >> 13);
+      block_3       <= 7'((21'(address_2) * 21'(recip_2)) >> 13);
       region_3      <= region_2;
       llr_3         <= llr_2;
 

@@ -4,7 +4,10 @@ module xform_twiddle (
   input  logic [10:0] exponent,
   input  logic [31:0] angle_step,    // round(2^32 / M)
   input  logic        inverse,
-  output logic [31:0] twiddle        // re in 31:16, im in 15:0, Q2.14
+  input  logic        scaled,        // give the scale factor instead, fixed for a pass
+  input  logic [31:0] scale,
+  output logic [31:0] twiddle,       // re in 31:16, im in 15:0, Q2.14
+  output logic [31:0] twiddle_copy   // the same, for half of the products
 );
 
   import xform_pkg::*;
@@ -152,7 +155,8 @@ module xform_twiddle (
   end
 
   always_ff @(posedge clk) begin
-    twiddle <= {cos_q, inverse_6 ? sin_q : -sin_q};
+    twiddle      <= scaled ? scale : {cos_q, inverse_6 ? sin_q : -sin_q};
+    twiddle_copy <= scaled ? scale : {cos_q, inverse_6 ? sin_q : -sin_q};
   end
 
 endmodule

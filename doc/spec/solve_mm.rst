@@ -152,11 +152,11 @@ Its sum over a pass is at most 27 bits.
    * - 1
      - input registers, vbar' and v
    * - 2
-     - partial products g·vbar', g·M (I and Q)
+     - partial products g·vbar', g·M (I and Q, four each)
    * - 3
-     - D, residual e
+     - D, sum g·M
    * - 4
-     - leading zeros and table index of D
+     - leading zeros and table index of D, residual e
    * - 5
      - table lookup of r
    * - 6, 7
@@ -164,10 +164,12 @@ Its sum over a pass is at most 27 bits.
    * - 8
      - shift by the exponent, round, saturate w and term
    * - 9, 10
-     - w·e, add M, saturate
+     - w·e
+   * - 11
+     - add M, saturate
 
-``SOLVE_LATENCY`` is 10. With the store read and the transform-buffer write
-around it this leaves 8 of the specification's 18 cycles.
+``SOLVE_LATENCY`` is 11. With the store read and the transform-buffer write
+around it this leaves 7 of the specification's 18 cycles.
 
 Moment matching
 ~~~~~~~~~~~~~~~
@@ -216,7 +218,7 @@ value 1. This is cheaper than a max-log over all 16 points, whose metrics
 would have to be formed for every point.
 
 The largest metric is found from the six pair differences, each saturated
-to 9 bits in stage 7. The distance of a point is its largest pair
+to 9 bits in stage 8. The distance of a point is its largest pair
 difference, or zero, so the saturation loses nothing below 63/8 bit.
 
 .. list-table::
@@ -225,33 +227,34 @@ difference, or zero, so the saturation loses nothing below 63/8 bit.
    * - Stage
      - Work
    * - 1
-     - input registers, x - mu
-   * - 2, 3
+     - input registers
+   * - 2
+     - x - mu
+   * - 3, 4
      - gain·(x - mu), t
-   * - 4
-     - window start and delta
    * - 5
-     - partial products C·delta, window priors P_j
+     - window start and delta
    * - 6
-     - metrics, each one sum of the partial products
+     - partial products C·delta, window priors P_j
    * - 7
-     - pair differences
+     - metrics, each one sum of the partial products
    * - 8
-     - distances d_j
+     - pair differences
    * - 9
-     - weights, W, sums, most likely point; extrinsic LLRs out
-       (``LLR_LATENCY`` = 9)
+     - distances d_j
    * - 10
-     - C1, C2, table lookup of r
-   * - 11, 12
+     - weights, W, sums, most likely point, nearest point of each bit value
+   * - 11
+     - extrinsic LLRs out (``LLR_LATENCY`` = 11); C1, C2, table lookup of r
+   * - 12, 13
      - C1·r, C2·r, rounding
-   * - 13, 14
+   * - 14, 15
      - offset², variance, mean
 
-The outputs of ``mm`` come from the registers of stage 14, through one adder
+The outputs of ``mm`` come from the registers of stage 15, through one adder
 for s2, and ``cavity`` registers them first. The pass constants are
-registered in ``mm`` with the first symbol, and 9·C one cycle later, before
-its first use in stage 6.
+registered in ``mm`` with the first symbol and again with the input
+registers, and 9·C one cycle later, before its first use in stage 7.
 
 Cavity update
 ~~~~~~~~~~~~~
@@ -304,8 +307,8 @@ The clamp stage holds the comparisons, the multiplexer and the step from the
 old value, so that a comparison against a floor register fits there later.
 The damping factor is registered in the unit, first used in stage 7.
 
-``MM_LATENCY`` is 14 + 8 = 22 cycles, from operands at the ``mm`` inputs to
-the cavity word at the ``cavity`` outputs. It leaves 18 of the
+``MM_LATENCY`` is 15 + 8 = 23 cycles, from operands at the ``mm`` inputs to
+the cavity word at the ``cavity`` outputs. It leaves 17 of the
 specification's 40 cycles for the prior and store reads and the
 forward-transform write.
 
@@ -360,13 +363,13 @@ cavity variance, a final-pass LLR or a pass constant) makes the bench fail.
      - Measured
    * - ``SOLVE_LATENCY``
      - 14
-     - 10
+     - 11
    * - ``MM_LATENCY``
      - 38
-     - 22
+     - 23
    * - ``LLR_LATENCY``
      - none
-     - 9
+     - 11
    * - Scalar unit, average variance
      - none
      - 18 cycles
