@@ -60,6 +60,10 @@ set_output_delay {*}$core_clock -max 271.2 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$register_clock -max 2000 [get_ports {scan_out[39]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[39]}]
+# In functional mode scan_out carries no information (Monrovia-EQ interface,
+# section Scan), so no path to it is timed here. The shift mode times every
+# chain end against the tester's budget.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # SCAN INPUTS
 # With scan_en low, scan_in changes no flop, yet it reaches the engines' scan

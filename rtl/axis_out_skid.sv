@@ -1,7 +1,8 @@
 // Edge output queue that drives a stream from flops and takes its input on credit.
 module axis_out_skid #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,         // a power of two
+  parameter int READY_STAGES = 0   // registers in_ready passes on its way to the source
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -30,10 +31,28 @@ module axis_out_skid #(
   // so that it meets nothing but flops at the edge.
   assign advance = out_ready || !out_valid;
 
+  // LANDING REGISTER
+  // The beat comes over a long wire, so it is registered once before the write select
+  // spreads it over the queue.
+  logic             land_valid;
+  logic [WIDTH-1:0] land_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_data <= in_data;
+  end
+
   // QUEUE
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      storage[write_pointer[POINTER_BITS-1:0]] <= in_data;
+    if (land_valid) begin
+      storage[write_pointer[POINTER_BITS-1:0]] <= land_data;
     end
   end
 
@@ -42,7 +61,7 @@ module axis_out_skid #(
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + (POINTER_BITS+1)'(in_valid);
+      write_pointer <= write_pointer + (POINTER_BITS+1)'(land_valid);
       if (advance && !empty) begin
         read_pointer <= read_pointer + 1'b1;
       end
@@ -60,19 +79,23 @@ module axis_out_skid #(
       out_taken <= out_valid && out_ready;
       if (advance) begin
         out_valid <= !empty;
+      end
+      // An empty queue entry was never written, so it is not loaded.
+      if (advance && !empty) begin
         out_data <= storage[read_pointer[POINTER_BITS-1:0]];
       end
     end
   end
 
   // CREDIT
-  // The source registers its beat before the long wire to the edge, so a beat can be
-  // written in each of the next two cycles and a third can follow this in_ready.
+  // The source registers its beat before the long wire to the edge, so beyond the beats
+  // on in_valid and in the landing register, one can be sent in each of the next two
+  // cycles. Each register on the way back to the source lets one more beat arrive.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= 32'(used) + 32'(in_valid) <= DEPTH - 2;
+      in_ready <= 32'(used) + 32'(land_valid) + 32'(in_valid) <= DEPTH - 2 - READY_STAGES;
     end
   end
 

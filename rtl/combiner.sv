@@ -70,18 +70,18 @@ module combiner #(
   end
 
   // PIPELINE CONTROL
-  logic            valid   [1:5];
-  logic            estimate [1:5];
-  logic [SIDE-1:0] side    [1:5];
+  logic            valid   [1:6];
+  logic            estimate [1:6];
+  logic [SIDE-1:0] side    [1:6];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int s = 1; s <= 5; s++) begin
+      for (int s = 1; s <= 6; s++) begin
         valid[s] <= 1'b0;
       end
     end else begin
       valid[1] <= in_valid;
-      for (int s = 2; s <= 5; s++) begin
+      for (int s = 2; s <= 6; s++) begin
         valid[s] <= valid[s-1];
       end
     end
@@ -90,7 +90,7 @@ module combiner #(
   always_ff @(posedge clk) begin
     estimate[1] <= in_estimate;
     side[1] <= in_side;
-    for (int s = 2; s <= 5; s++) begin
+    for (int s = 2; s <= 6; s++) begin
       estimate[s] <= estimate[s-1];
       side[s] <= side[s-1];
     end
@@ -115,20 +115,34 @@ module combiner #(
   end
 
   // MULTIPLY, FIRST STAGE
-  // Split the left operand into a signed high byte and an unsigned low byte.
+  // Split the left operand into four nibbles, the top one signed and the others unsigned.
+  logic signed [20:0] partial_nibble [ANTENNAS][4][4];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int n = 0; n < 3; n++) begin
+          partial_nibble[a][p][n] <= $signed({17'd0, left[a][p][4*n +: 4]}) * 21'(right[a][p]);
+        end
+        partial_nibble[a][p][3] <= 21'($signed(left[a][p][15:12])) * 21'(right[a][p]);
+      end
+    end
+  end
+
+  // MULTIPLY, SECOND STAGE
   logic signed [24:0] partial_low  [ANTENNAS][4];
   logic signed [23:0] partial_high [ANTENNAS][4];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
       for (int p = 0; p < 4; p++) begin
-        partial_low[a][p] <= $signed({17'd0, left[a][p][7:0]}) * 25'(right[a][p]);
-        partial_high[a][p] <= 24'($signed(left[a][p][15:8])) * 24'(right[a][p]);
+        partial_low[a][p] <= {partial_nibble[a][p][1], 4'd0} + 25'(partial_nibble[a][p][0]);
+        partial_high[a][p] <= {partial_nibble[a][p][3][19:0], 4'd0} + 24'(partial_nibble[a][p][2]);
       end
     end
   end
 
-  // MULTIPLY, SECOND STAGE
+  // MULTIPLY, THIRD STAGE
   logic signed [31:0] product [ANTENNAS][4];
 
   always_ff @(posedge clk) begin
@@ -193,7 +207,7 @@ module combiner #(
 
   // The gain never exceeds 32768 (every component at -1.0), so it needs no saturation.
   always_ff @(posedge clk) begin
-    if (valid[5] && estimate[5]) begin
+    if (valid[6] && estimate[6]) begin
       gain_hold <= shifted_real[15:0];
     end
   end
@@ -203,14 +217,14 @@ module combiner #(
     if (reset) begin
       obs_valid <= 1'b0;
     end else begin
-      obs_valid <= valid[5] && !estimate[5];
+      obs_valid <= valid[6] && !estimate[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid[5] && !estimate[5]) begin
+    if (valid[6] && !estimate[6]) begin
       obs_data <= {16'd0, gain_hold, z_q, z_i};
-      obs_side <= side[5];
+      obs_side <= side[6];
     end
   end
 

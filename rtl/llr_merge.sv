@@ -165,6 +165,7 @@ module llr_merge (
   logic             found;
   logic             offer_valid;
   logic             edge_ready;
+  logic             edge_room;      // edge_ready after its wire from the east edge
   logic [ENTRY-1:0] offer;
 
   always_comb begin
@@ -178,7 +179,7 @@ module llr_merge (
     end
   end
 
-  assign offer_valid = locked && not_empty[current] && edge_ready;
+  assign offer_valid = locked && not_empty[current] && edge_room;
   assign offer = storage[current][read_pointer[current]];
 
   always_comb begin
@@ -208,8 +209,10 @@ module llr_merge (
   always_ff @(posedge clk) begin
     if (reset) begin
       send_valid <= 1'b0;
+      edge_room <= 1'b0;
     end else begin
       send_valid <= offer_valid;
+      edge_room <= edge_ready;
     end
   end
 
@@ -227,8 +230,9 @@ module llr_merge (
   logic [2:0]      shown_slot;
 
   axis_out_skid #(
-    .WIDTH (SENT),
-    .DEPTH (4)
+    .WIDTH        (SENT),
+    .DEPTH        (8),
+    .READY_STAGES (1)
   ) u_output (
     .clk       (clk),
     .reset     (reset),
@@ -247,18 +251,24 @@ module llr_merge (
 
   // SETS SENT
   // The port's beat is recorded each cycle and matched with out_taken one cycle later,
-  // so llr_tready reaches no logic here.
+  // so llr_tready reaches no logic here. Both events are registered once more after the
+  // wire back from the east edge.
   always_ff @(posedge clk) begin
     shown_closes <= llr_tvalid && out_entry[LAST_BIT] && !out_entry[FINAL_BIT];
     shown_ends <= llr_tvalid && out_entry[LAST_BIT] && out_entry[FINAL_BIT];
     shown_slot <= out_entry[SENT-1:SLOT_BIT];
   end
 
-  always_comb begin
-    set_sent = '0;
-    set_sent[shown_slot] = out_taken && shown_closes;
-    final_sent = '0;
-    final_sent[shown_slot] = out_taken && shown_ends;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      set_sent <= '0;
+      final_sent <= '0;
+    end else begin
+      set_sent <= '0;
+      set_sent[shown_slot] <= out_taken && shown_closes;
+      final_sent <= '0;
+      final_sent[shown_slot] <= out_taken && shown_ends;
+    end
   end
 
 endmodule

@@ -187,6 +187,24 @@ module monrovia_eq (
     .beat_data   (beat_data)
   );
 
+  // TONE ARRIVAL
+  // The edge capture is registered again in strip B, so that the wire across the west
+  // channel ends at a register and not at the combiner's select or dispatch's counters.
+  logic             arrival_valid;
+  logic [127:0]     arrival_data;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_data <= beat_data;
+  end
+
   // DISPATCH AND COMBINER
   logic             beat_estimate;
   logic [3:0]       beat_side;
@@ -211,7 +229,7 @@ module monrovia_eq (
     .desc_pop        (held_pop),
     .reject_event    (reject_event),
     .owed_add        (owed_add),
-    .beat_valid      (beat_valid),
+    .beat_valid      (arrival_valid),
     .beat_estimate   (beat_estimate),
     .beat_side       (beat_side),
     .combined_valid  (combined_valid),
@@ -240,9 +258,9 @@ module monrovia_eq (
   ) u_combiner (
     .clk           (clk),
     .reset         (unit_reset),
-    .beat_valid    (beat_valid),
+    .beat_valid    (arrival_valid),
     .beat_estimate (beat_estimate),
-    .beat_data     (beat_data),
+    .beat_data     (arrival_data),
     .beat_side     (beat_side),
     .obs_valid     (combined_valid),
     .obs_data      (combined_data),

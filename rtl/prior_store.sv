@@ -148,16 +148,51 @@ module prior_store (
   logic [1:0]              write_pointer [4];
   logic [1:0]              read_pointer  [4];
   logic [2:0]              queue_count   [4];
-  logic [3:0]              queue_pop;
   logic [3:0]              half;
+  logic [3:0]              write_waiting;
   logic [3:0]              write_now;
   logic [3:0][1:0]         pending;      // set written, command not yet sent
+
+  // The queue state is worked out for a cycle with and without an engine read, and
+  // prior_rd_en picks one at the registers, since it arrives late from the engine pin.
+  logic [3:0]              pushed;
+  logic [3:0]              marker_pop;   // head carries no write and leaves anyway
+  logic [3:0]              free_pop;     // head leaves when the engine does not read
+  logic [1:0]              pointer_read  [4];
+  logic [1:0]              pointer_free  [4];
+  logic [2:0]              count_read    [4];
+  logic [2:0]              count_free    [4];
+  logic [3:0][1:0]         pending_read;
+  logic [3:0][1:0]         pending_free;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       queue_full[k] = (queue_count[k] == 3'(QUEUE_DEPTH));
-      write_now[k] = (queue_count[k] != 3'd0) && entry_write[k][read_pointer[k]] && !prior_rd_en[k];
-      queue_pop[k] = (queue_count[k] != 3'd0) && (!entry_write[k][read_pointer[k]] || (write_now[k] && half[k]));
+      pushed[k] = push && look_target[2:1] == 2'(k);
+      write_waiting[k] = (queue_count[k] != 3'd0) && entry_write[k][read_pointer[k]];
+      write_now[k] = write_waiting[k] && !prior_rd_en[k];
+      marker_pop[k] = (queue_count[k] != 3'd0) && !entry_write[k][read_pointer[k]];
+      free_pop[k] = marker_pop[k] || (write_waiting[k] && half[k]);
+      pointer_read[k] = read_pointer[k] + 2'(marker_pop[k]);
+      pointer_free[k] = read_pointer[k] + 2'(free_pop[k]);
+      count_read[k] = queue_count[k] + 3'(pushed[k]) - 3'(marker_pop[k]);
+      count_free[k] = queue_count[k] + 3'(pushed[k]) - 3'(free_pop[k]);
+      pending_read[k] = pending[k];
+      pending_free[k] = pending[k];
+      for (int s = 0; s < 2; s++) begin
+        if (written_taken[k] && written_slot[k] == 1'(s)) begin
+          pending_read[k][s] = 1'b0;
+          pending_free[k][s] = 1'b0;
+        end
+      end
+      if (entry_last[k][read_pointer[k]]) begin
+        if (marker_pop[k]) begin
+          pending_read[k][entry_slot[k][read_pointer[k]]] = 1'b1;
+        end
+        if (free_pop[k]) begin
+          pending_free[k][entry_slot[k][read_pointer[k]]] = 1'b1;
+        end
+      end
     end
   end
 
@@ -184,24 +219,13 @@ module prior_store (
       pending <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (push && look_target[2:1] == 2'(k)) begin
+        if (pushed[k]) begin
           write_pointer[k] <= write_pointer[k] + 2'd1;
         end
-        if (queue_pop[k]) begin
-          read_pointer[k] <= read_pointer[k] + 2'd1;
-        end
-        queue_count[k] <= queue_count[k] + 3'(push && look_target[2:1] == 2'(k)) - 3'(queue_pop[k]);
-        if (write_now[k]) begin
-          half[k] <= !half[k];
-        end
-        for (int s = 0; s < 2; s++) begin
-          if (written_taken[k] && written_slot[k] == 1'(s)) begin
-            pending[k][s] <= 1'b0;
-          end
-        end
-        if (queue_pop[k] && entry_last[k][read_pointer[k]]) begin
-          pending[k][entry_slot[k][read_pointer[k]]] <= 1'b1;
-        end
+        read_pointer[k] <= prior_rd_en[k] ? pointer_read[k] : pointer_free[k];
+        queue_count[k] <= prior_rd_en[k] ? count_read[k] : count_free[k];
+        half[k] <= half[k] ^ write_now[k];
+        pending[k] <= prior_rd_en[k] ? pending_read[k] : pending_free[k];
       end
     end
   end
@@ -235,12 +259,17 @@ module prior_store (
     end
   end
 
+  // The write data registers load whenever a write waits, read or not, because
+  // ram_we keeps them from the RAM in a read cycle. prior_rd_en, which arrives late
+  // from the engine pin, then selects only the address.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (prior_rd_en[k]) begin
         ram_addr[k] <= prior_rd_addr[k];
       end else if (write_now[k]) begin
         ram_addr[k] <= {entry_slot[k][read_pointer[k]], entry_index[k][read_pointer[k]], half[k]};
+      end
+      if (write_waiting[k]) begin
         ram_write_even[k] <= entry_words[k][read_pointer[k]][2*half[k]];
         ram_write_odd[k] <= entry_words[k][read_pointer[k]][2*half[k]+1];
       end

@@ -98,3 +98,114 @@ foreach {x_low x_high} [list $west_x $spine_west $east_x [expr {$die_width - $ed
   set blockage [odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] $channel_low [expr {round($x_high * $dbu)}] $channel_high]
   $blockage setSoft
 }
+
+# REGISTER REGIONS
+# Registers that the plan puts beside a pin are held in a region there, since
+# the placer would otherwise pull them toward the logic in strip B and leave
+# the long wire on both sides of the register. The registers at the strip B
+# end of each edge wire are held there as well, so that the edge registers
+# cannot drag the logic behind them into the channels. Only named registers
+# join a region, and a register joins the first region that names it.
+set stream_half [snap 60.0 $row]
+set stream_low [expr {$die_height / 2 - $stream_half}]
+set stream_high [expr {$die_height / 2 + $stream_half}]
+set strip_a_west [expr {$west_x + $engine_width}]
+set strip_c_east $east_x
+set column4_east [expr {$column4 + $prior_width}]
+set column2_east [expr {$column2 + $prior_width}]
+set regions [dict create \
+  west_edge [list 0 $stream_low $edge_strip $stream_high \
+    {u_tone_input.* u_desc_input.taken* u_desc_input.in_ready*}] \
+  east_edge [list [expr {$die_width - $edge_strip}] $stream_low $die_width $stream_high \
+    {u_prior_input.taken* u_prior_input.in_ready* u_llr_merge.u_output.* u_llr_merge.shown_*}] \
+  spine0 [list $strip_a_west $north_y $column1 $die_height {u_spine0.*}] \
+  spine2 [list $strip_a_west 0 $column1 $engine_height {u_spine2.*}] \
+  spine1 [list $column4_east $north_y $strip_c_east $die_height {u_spine1.*}] \
+  spine3 [list $column4_east 0 $strip_c_east $engine_height {u_spine3.*}] \
+  strip_b [list $column2_east $stream_low $column3 $stream_high \
+    {arrival_* u_combiner.in_* u_combiner.hold_* u_combiner.square_* u_dispatch.owed_add* \
+     u_desc_input.storage* u_desc_input.count* u_prior_input.storage* u_prior_input.count* \
+     u_llr_merge.send_* u_llr_merge.edge_room* u_llr_merge.set_sent* u_llr_merge.final_sent*}]]
+
+dict for {name region} $regions {
+  lassign $region x_low y_low x_high y_high patterns
+  set fence [odb::dbRegion_create $block $name]
+  odb::dbBox_create $fence [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getRegion] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $fence addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "macros: region $name holds no register"
+  }
+  puts [format "macros: region %s holds %d registers" $name $members]
+}
+
+# A gate whose loads all lie in one region joins it, so that the read select
+# of a queue or the enable tree of an edge register stays beside the
+# registers that it feeds, and a long wire ends at a register's own gate. A
+# gate that drives only ports joins the region of its driver. Repeated
+# passes take in whole cones.
+proc load_region {inst} {
+  set home ""
+  set loads 0
+  set driver_home ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getInst] ne $inst} {
+          set driver_home [[$other getInst] getRegion]
+        }
+      }
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      incr loads
+      set region [$other_inst getRegion]
+      if {$region eq "NULL"} {
+        return ""
+      }
+      if {$home eq ""} {
+        set home $region
+      } elseif {[$region getName] ne [$home getName]} {
+        return ""
+      }
+    }
+  }
+  if {$loads == 0 && $driver_home ne "" && $driver_home ne "NULL"} {
+    return $driver_home
+  }
+  return $home
+}
+
+set joined 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set added {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$master isSequential]} continue
+    set home [load_region $inst]
+    if {$home ne ""} {
+      lappend added $inst $home
+    }
+  }
+  foreach {inst home} $added {
+    $home addInst $inst
+  }
+  incr joined [expr {[llength $added] / 2}]
+  if {![llength $added]} break
+}
+puts "macros: $joined gates joined the regions of their loads"
