@@ -38,3 +38,11 @@ tool-versions:
 # $(call unit_size,MODULE,LOG,RTL_FILES) synthesizes one unit alone for area
 unit_size = $(SYNTH_EXE) tools/unit_size.tcl $(1) $(NUM_CORES) $(3) > $(2) 2>&1 && \
 	printf '%s: %s\n' $(1) "$$(grep -m1 'FLOW-040' $(2) | sed 's/^Note: \[FLOW-040\] //; s/;.*//')"
+
+# SIMULATION CHECKS
+# $(call simulate,FILE_LIST,TOP,LOG) compiles and runs one four-state
+# simulation. A run that ends in $error or a failed assertion exits 1. Wall
+# time and peak memory go to LOG.time.
+simulate = /usr/bin/time -f '%e s wall, %M kB peak' -o $(3).time \
+	$(SIM_EXE) sim -f $(1) --top $(2) --threads $(NUM_CORES) > $(3) 2>&1 || \
+	{ tail -20 $(3); exit 1; }
