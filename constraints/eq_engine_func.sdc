@@ -12,6 +12,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# MODE
+# Scan enable is low in functional mode, as at the top.
+set_case_analysis 0 [get_ports scan_en]
+
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]

@@ -8,7 +8,9 @@ export PLATFORM        = asap7
 # NETLIST AND CONSTRAINTS
 # Synthesis runs outside the flow and leaves results/1_2_yosys.v.
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
-export SDC_FILE      = $(PROJECT)/constraints/eq_engine_func.sdc
+# The Makefile writes flow.sdc, the functional constraints with the scan enable
+# freed (flow/common/flow_scan.sdc).
+export SDC_FILE      = $(WORK_HOME)/flow.sdc
 # The flow unsets SDC_FILE before the clock tree hooks, which read ENGINE_SDC.
 export ENGINE_SDC    = $(SDC_FILE)
 
@@ -30,7 +32,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # outline.mk gives DIE_AREA and CORE_AREA, derived from the synthesized area.
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL       = $(HERE)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(HERE)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(HERE)/../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
 export TAPCELL_TCL         = $(HERE)/taps.tcl
 export PDN_TCL             = $(HERE)/pdn.tcl

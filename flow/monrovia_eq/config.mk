@@ -9,7 +9,9 @@ export PLATFORM        = asap7
 # Synthesis runs outside the flow and leaves results/1_2_yosys.v, with the
 # engines as black boxes.
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
-export SDC_FILE      = $(PROJECT)/constraints/monrovia_eq_func.sdc
+# The rules write flow.sdc, the functional constraints with the scan enable
+# freed (flow/common/flow_scan.sdc).
+export SDC_FILE      = $(WORK_HOME)/flow.sdc
 export TOP_SDC       = $(SDC_FILE)
 
 # LIBRARIES
@@ -31,6 +33,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # outline.mk gives DIE_AREA and CORE_AREA, derived from the engine abstract.
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL       = $(HERE)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(HERE)/../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
 export TAPCELL_TCL         = $(HERE)/taps.tcl
 export PDN_TCL             = $(HERE)/pdn.tcl
@@ -48,6 +51,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(HERE)/scan_stitch.tcl
 
 # CLOCK TREE
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -3,14 +3,14 @@ TOP_RESULTS  := $(TOP)/flow/results/asap7/monrovia_eq/base
 TOP_LOGS     := $(TOP)/flow/logs/asap7/monrovia_eq/base
 TOP_REPORTS  := $(TOP)/flow/reports/asap7/monrovia_eq/base
 TOP_SDC      := constraints/monrovia_eq_func.sdc
-TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC)
+TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) flow/common/flow_scan.sdc
 
 # The hardened engine's abstract and timing views, one Liberty file a corner.
 ENGINE_VIEWS ?= $(ENGINE)/views
 TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib)
 
-TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl)
-TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,clock.tcl repair.tcl)
+TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
+TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl clock.tcl repair.tcl)
 TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
 
 # synthesis, with each engine as a black box that its slow view times
@@ -34,7 +34,8 @@ $(TOP)/floorplan.sum: $(TOP)/synth/monrovia_eq.v $(TOP)/flow/outline.mk FORCE
 $(TOP)/floorplan.def: $(TOP)/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/monrovia_eq.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cat $(TOP_SDC) flow/common/flow_scan.sdc > $(TOP)/flow/flow.sdc
+	cp $(TOP)/flow/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-1_synth do-floorplan
 	DB=$(TOP_RESULTS)/2_floorplan.odb DEF=$@ NETLIST=$(TOP)/floorplan.v \
 	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/floorplan_export.log)

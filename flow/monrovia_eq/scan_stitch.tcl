@@ -1,0 +1,132 @@
+# The top's own flops form eight chains on scan_in[39:32], stitched by
+# location after global placement. Chains 32 to 38 hold the clk flops and
+# chain 39 the reg_clk flops, so every chain stays in one clock domain. SDFH
+# has only QN, so the data inverts at every flop.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stripe [expr {5.0 * $dbu}]
+set clk_chains {32 33 34 35 36 37 38}
+set reg_chain 39
+
+# CLOCK OF A FLOP
+# Before the tree, a flop's clock net is a clock port's net or the output of a
+# clock gate, whose own clock input leads back to the port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+                foreach pin {CLK A} {
+                    set input [$gate findITerm $pin]
+                    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                        set next [$input getNet]
+                        break
+                    }
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    return ""
+}
+
+set clk_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $stripe)}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    switch -- $port {
+        clk     { lappend clk_flops [list $column $key $inst] }
+        reg_clk { lappend reg_flops [list $column $key $inst] }
+        default { error "scan_stitch: [$inst getName] has no clock from a port" }
+    }
+}
+
+proc serpentine {flops} {
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}
+}
+
+proc is_first_sync_stage {inst} {
+    regexp {u_reset_sync/sample\[0\]|u_\w*reset\w*/sample\[0\]|u_sync\w*/sample\[0\]|sync\w*\.sample\[0\]} [$inst getName]
+}
+
+proc clean_tie {net} {
+    # A tie cell that drove a scan output goes once nothing else reads it.
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy [$iterm getInst]
+                odb::dbNet_destroy $net
+            }
+            return
+        }
+    }
+}
+
+proc stitch {block chain members} {
+    # No chain may end on the first stage of a synchronizer.
+    if {[is_first_sync_stage [lindex $members end]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    # scan_in to the first flop
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[llength [$block getNets]]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # last flop to scan_out, through the port buffer where there is one
+    set port_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$port_out getNet]
+    set driver NULL
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        set tie_net [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+    } else {
+        set tie_net $out_net
+        $port_out disconnect
+        $port_out connect $previous
+    }
+    clean_tie $tie_net
+    puts "scan_stitch: chain $chain has [llength $members] flops"
+}
+
+# CHAINS
+set ordered [serpentine $clk_flops]
+set total [llength $ordered]
+set count [llength $clk_chains]
+if {$total < $count || [llength $reg_flops] == 0} {
+    error "scan_stitch: $total clk flops and [llength $reg_flops] reg_clk flops"
+}
+for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    stitch $block [lindex $clk_chains $index] [lrange $ordered $first $last]
+}
+stitch $block $reg_chain [serpentine $reg_flops]
