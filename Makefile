@@ -47,9 +47,9 @@ ENGINE_RESULTS := $(ENGINE)/flow/results/asap7/eq_engine/base
 ENGINE_LOGS    := $(ENGINE)/flow/logs/asap7/eq_engine/base
 ENGINE_SDC     := constraints/eq_engine_func.sdc
 ENGINE_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/eq_engine.json'))['files']))")
-ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc
+ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc flow/common/flow_scan.sdc
 
-ENGINE_FLOORPLAN_TCL := $(addprefix flow/eq_engine/,outline.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_check.tcl scan_swap.tcl)
+ENGINE_FLOORPLAN_TCL := $(addprefix flow/eq_engine/,outline.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
 ENGINE_PLACE_TCL     := $(addprefix flow/eq_engine/,scan_stitch.tcl)
 ENGINE_CTS_TCL       := $(addprefix flow/eq_engine/,clock.tcl repair.tcl)
 ENGINE_ROUTE_TCL     := $(addprefix flow/eq_engine/,route.tcl route_check.tcl)
@@ -68,7 +68,8 @@ $(ENGINE)/floorplan.sum: $(ENGINE)/synth/eq_engine.v FORCE
 $(ENGINE)/floorplan.def: $(ENGINE)/floorplan.sum
 	mkdir -p $(ENGINE_RESULTS)
 	cp $(ENGINE)/synth/eq_engine.v $(ENGINE_RESULTS)/1_2_yosys.v
-	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	cat $(ENGINE_SDC) flow/common/flow_scan.sdc > $(ENGINE)/flow/flow.sdc
+	cp $(ENGINE)/flow/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(call flow_make,eq_engine) do-1_synth
 	DB=$(ENGINE_RESULTS)/1_synth.odb OUTLINE=$(ENGINE)/flow/outline \
 	  $(call layout_script,flow/eq_engine/outline.tcl,$(ENGINE)/outline.log)
@@ -114,35 +115,41 @@ $(ENGINE)/routed.def: $(ENGINE)/grt.def
 
 # final database, GDS and reports
 $(ENGINE)/final/eq_engine.def: $(ENGINE)/routed.def
-	$(call flow_make,eq_engine) do-finish
+	$(call flow_make,eq_engine) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(ENGINE_RESULTS)/6_final.def $@
 	cp $(ENGINE_RESULTS)/6_final.gds $(@D)/eq_engine.gds
 	cp $(ENGINE_RESULTS)/6_final.v $(@D)/eq_engine.v
 
-# hand-off views: abstract LEF and one Liberty view a corner, timed from an
-# SDC without the driving cells, which would be counted into every arc
-ENGINE_VIEW_DB    ?= $(ENGINE_RESULTS)/3_place.odb
-ENGINE_VIEW_CLOCK ?= 0
+# early views of the clocked engine: abstract LEF and one Liberty view a
+# corner, each corner in a session of its own and timed from an SDC without
+# the driving cells, which would be counted into every arc. They are taken
+# after the clock tree, so that the engine's clock pin shows its insertion
+# delay and the top's tree can balance against it.
+ENGINE_VIEW_DB    ?= $(ENGINE_RESULTS)/4_cts.odb
+ENGINE_VIEW_CLOCK ?= 1
 ENGINE_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ENGINE_TECH_LEF   := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ENGINE_LEFS        = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-ENGINE_SLOW_LIBS   = $(sort $(wildcard $(ENGINE_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
-	$(ENGINE_LIB_DIR)/fakeram_256x128.lib
-ENGINE_FAST_LIBS   = $(filter-out %250407.lib.gz,$(sort $(wildcard $(ENGINE_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2*.lib*))) \
-	$(ENGINE_LIB_DIR)/fakeram_256x128.lib
-engine_view = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef LEFS="$(ENGINE_LEFS)" \
-	LIBS="$(2)" DB=$(ENGINE_VIEW_DB) SDC=$(ENGINE)/views/views.sdc PLACED_CLOCK=$(ENGINE_VIEW_CLOCK) \
-	LIB=$(ENGINE)/views/eq_engine_$(1).lib $(3) FLOW_HOME=$(FLOW_HOME) \
-	$(call layout_script,flow/eq_engine/views.tcl,$(ENGINE)/views/$(1).log)
+corner_libs        = $(sort $(wildcard $(ENGINE_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_$(1)_nldm_2*.lib*))
+ENGINE_SLOW_LIBS   = $(call corner_libs,SS) $(ENGINE_LIB_DIR)/fakeram_256x128.lib
+ENGINE_FAST_LIBS   = $(filter-out %250407.lib.gz,$(call corner_libs,FF)) $(ENGINE_LIB_DIR)/fakeram_256x128.lib
+ENGINE_TYPICAL_LIBS = $(call corner_libs,TT) $(ENGINE_LIB_DIR)/fakeram_256x128.lib
 
-$(ENGINE)/views/eq_engine.lef: $(ENGINE)/placed.def $(ENGINE_SDC) flow/eq_engine/views.tcl
+# $(call engine_view,CORNER,LIBS,OUT_DIR,DB,CLOCK_BUILT,EXTRA_VARIABLES)
+engine_view = TECH_LEF=$(ENGINE_TECH_LEF) LEFS="$(ENGINE_LEFS)" LIBS="$(2)" DB=$(4) \
+	SDC=$(3)/views.sdc PLACED_CLOCK=$(5) LIB=$(3)/eq_engine_$(1).lib $(6) FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/eq_engine/views.tcl,$(3)/$(1).log)
+
+$(ENGINE)/views/eq_engine.lef: $(ENGINE)/cts.def $(ENGINE_SDC) flow/eq_engine/views.tcl
 	mkdir -p $(@D)
-	grep -v set_driving_cell $(ENGINE_SDC) > $(ENGINE)/views/views.sdc
-	$(call engine_view,slow,$(ENGINE_SLOW_LIBS),LEF=$@)
-	$(call engine_view,fast,$(ENGINE_FAST_LIBS))
+	grep -v set_driving_cell $(ENGINE_SDC) > $(@D)/views.sdc
+	$(call engine_view,slow,$(ENGINE_SLOW_LIBS),$(@D),$(ENGINE_VIEW_DB),$(ENGINE_VIEW_CLOCK),LEF=$@)
+	$(call engine_view,fast,$(ENGINE_FAST_LIBS),$(@D),$(ENGINE_VIEW_DB),$(ENGINE_VIEW_CLOCK))
+	$(call engine_view,typical,$(ENGINE_TYPICAL_LIBS),$(@D),$(ENGINE_VIEW_DB),$(ENGINE_VIEW_CLOCK))
 
-$(ENGINE)/views/eq_engine_slow.lib $(ENGINE)/views/eq_engine_fast.lib: $(ENGINE)/views/eq_engine.lef
+$(addprefix $(ENGINE)/views/eq_engine_,slow.lib fast.lib typical.lib): $(ENGINE)/views/eq_engine.lef
 
 # slow-corner timing of the last placed or clocked stage
 ENGINE_TIMING_DB    ?= $(ENGINE_RESULTS)/3_place.odb
@@ -224,6 +231,8 @@ VIEW_STEPS    += eq_engine-views
 
 # TOP LEVEL
 -include flow/monrovia_eq/rules.mk
+-include flow/checks.mk
+-include flow/handoff.mk
 
 # PROJECT TARGETS
 ci:

@@ -7,7 +7,7 @@ TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) flow/common/flow_scan.sdc
 
 # The hardened engine's abstract and timing views, one Liberty file a corner.
 ENGINE_VIEWS ?= $(ENGINE)/views
-TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib)
+TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib eq_engine_typical.lib)
 
 TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
 TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl clock.tcl repair.tcl)
@@ -74,8 +74,11 @@ $(TOP)/routed.def: $(TOP)/grt.def
 	cp $(TOP)/routed.v $(TOP)/last.v
 
 # final database and GDS
-$(TOP)/final/monrovia_eq.def: $(TOP)/routed.def
-	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-finish
+# The engine's own GDS is merged in, so the top waits for the engine's final
+# stage here.
+$(TOP)/final/monrovia_eq.def: $(TOP)/routed.def $(ENGINE)/final/eq_engine.def
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) ADDITIONAL_GDS=$(abspath $(ENGINE)/final/eq_engine.gds) \
+	  do-finish do-gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $@
 	cp $(TOP_RESULTS)/6_final.gds $(@D)/monrovia_eq.gds

@@ -1,0 +1,84 @@
+# ENGINE HAND-OFF
+# Final views of the routed engine, beside the placed views that let the top
+# start early. Clocks are propagated, and the Liberty views are timed on the
+# flow's extracted parasitics, one corner a session.
+ENGINE_HANDOFF       := $(ENGINE)/handoff
+ENGINE_FINAL_DB      ?= $(ENGINE_RESULTS)/6_final.odb
+ENGINE_FINAL_SPEF    ?= $(ENGINE_RESULTS)/6_final.spef
+ENGINE_FINAL_NETLIST ?= $(ENGINE)/final/eq_engine.v
+ENGINE_FINAL_GDS     ?= $(ENGINE)/final/eq_engine.gds
+ENGINE_HANDOFF_FILES := $(addprefix $(ENGINE_HANDOFF)/eq_engine,.lef .v .gds _func.sdc _shift.sdc \
+	$(foreach corner,slow fast typical,_$(corner).lib _$(corner).spef))
+
+# ASAP7 has one set of extraction rules, so every corner's SPEF is the same
+# file, linked under each corner's name.
+$(ENGINE_HANDOFF)/eq_engine.lef: $(ENGINE)/final/eq_engine.def $(ENGINE_SDC) constraints/eq_engine_shift.sdc \
+		flow/eq_engine/views.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(ENGINE_SDC) > $(@D)/views.sdc
+	cp $(ENGINE_FINAL_SPEF) $(@D)/eq_engine_slow.spef
+	ln -f $(@D)/eq_engine_slow.spef $(@D)/eq_engine_fast.spef
+	ln -f $(@D)/eq_engine_slow.spef $(@D)/eq_engine_typical.spef
+	$(call engine_view,slow,$(ENGINE_SLOW_LIBS),$(@D),$(ENGINE_FINAL_DB),1,LEF=$@ SPEF=$(@D)/eq_engine_slow.spef)
+	$(call engine_view,fast,$(ENGINE_FAST_LIBS),$(@D),$(ENGINE_FINAL_DB),1,SPEF=$(@D)/eq_engine_fast.spef)
+	$(call engine_view,typical,$(ENGINE_TYPICAL_LIBS),$(@D),$(ENGINE_FINAL_DB),1,SPEF=$(@D)/eq_engine_typical.spef)
+	cp $(ENGINE_FINAL_NETLIST) $(@D)/eq_engine.v
+	cp $(ENGINE_FINAL_GDS) $(@D)/eq_engine.gds
+	cp $(ENGINE_SDC) $(@D)/eq_engine_func.sdc
+	cp constraints/eq_engine_shift.sdc $(@D)/eq_engine_shift.sdc
+
+$(filter-out %.lef,$(ENGINE_HANDOFF_FILES)): $(ENGINE_HANDOFF)/eq_engine.lef
+
+.PHONY: eq_engine-handoff
+eq_engine-handoff: $(ENGINE_HANDOFF_FILES)
+
+VIEW_STEPS += eq_engine-handoff
+
+# FLAT TIMING
+# Both levels' routed netlists linked together, each engine copy with the
+# engine's SPEF under its instance, in every mode at the slow and fast
+# corners, one session each. A session stops on a file that it can't read,
+# on loaded drivers without parasitics and on a report that it can't parse.
+TOP_FLAT             := $(TOP)/flat
+TOP_FLAT_NETLIST     ?= $(TOP)/final/monrovia_eq.v
+TOP_FLAT_SPEF        ?= $(TOP_RESULTS)/6_final.spef
+FLAT_MAX_UNANNOTATED ?= 0
+FLAT_MODES           := func shift
+FLAT_CORNERS         := slow fast
+flat_libs = $(call corner_libs,$(1)) $(addprefix $(ENGINE_LIB_DIR)/,fakeram7_2048x39.lib fakeram_256x128.lib)
+
+# $(call flat_session,MODE,CORNER,LIBS)
+flat_session = LIBS="$(3)" TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(TOP_FLAT_SPEF) \
+	ENGINE_NETLIST=$(ENGINE_HANDOFF)/eq_engine.v ENGINE_SPEF=$(ENGINE_HANDOFF)/eq_engine_$(2).spef ENGINE_COUNT=4 \
+	SDC=constraints/monrovia_eq_$(1).sdc MODE=$(1) CORNER=$(2) MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED) \
+	REPORT=$(TOP_FLAT)/$(1)_$(2).rpt SUMMARY=$(TOP_FLAT)/$(1)_$(2).sum \
+	$(call layout_script,flow/monrovia_eq/flat_timing.tcl,$(TOP_FLAT)/$(1)_$(2).log)
+
+$(TOP_FLAT)/summary.txt: $(TOP)/final/monrovia_eq.def $(ENGINE_HANDOFF)/eq_engine.lef flow/monrovia_eq/flat_timing.tcl \
+		$(foreach mode,$(FLAT_MODES),constraints/monrovia_eq_$(mode).sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call flat_session,func,slow,$(call flat_libs,SS))
+	$(call flat_session,func,fast,$(filter-out %250407.lib.gz,$(call flat_libs,FF)))
+	$(call flat_session,shift,slow,$(call flat_libs,SS))
+	$(call flat_session,shift,fast,$(filter-out %250407.lib.gz,$(call flat_libs,FF)))
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(@D)/$(mode)_$(corner).sum)) > $@
+
+# Negative setup or hold slack fails the target after the summary is written.
+.PHONY: monrovia_eq-flat
+monrovia_eq-flat: $(TOP_FLAT)/summary.txt
+	@grep -v ' path ' $<
+	@awk '$$3 == "setup_wns" && ($$4 < 0 || $$10 < 0) { miss = 1 } END { exit miss }' $< || \
+	  { echo "flat timing: negative slack, see $(TOP_FLAT)"; exit 1; }
+
+SIGNOFF_STEPS += monrovia_eq-flat
+
+# GDS AT BOTH LEVELS
+# The top's GDS must hold every engine copy with the engine's own layout.
+.PHONY: monrovia_eq-gds-check
+monrovia_eq-gds-check: $(TOP)/final/monrovia_eq.def $(ENGINE)/final/eq_engine.def
+	$(PYTHON) flow/monrovia_eq/gds_check.py --top-gds $(TOP)/final/monrovia_eq.gds --top monrovia_eq \
+	  --block-gds $(ENGINE)/final/eq_engine.gds --block eq_engine --copies 4
+
+SIGNOFF_STEPS += monrovia_eq-gds-check
