@@ -1050,8 +1050,7 @@ module xform #(
       obs_ce[look_bank]   = 1'b1;
       obs_addr[look_bank] = look_address;
     end
-    merged = obs_rd[merge_bank];
-    merged[64 * 32'(merge_lane) +: 64] = merge_data;
+    merged = merge_lane ? {merge_data, obs_rd[merge_bank][63:0]} : {obs_rd[merge_bank][127:64], merge_data};
     if (merge_valid) begin
       obs_ce[merge_bank]   = 1'b1;
       obs_we[merge_bank]   = 1'b1;
