@@ -67,7 +67,10 @@
       "+test=reset_transfer",
       "+test=backpressure",
       "+test=late_priors",
-      "+test=registers"
+      "+test=registers",
+      "+test=sizes",
+      "+test=extremes",
+      "+test=ecc +prior_single_word=1027 +prior_double_word=5"
     ],
     "data": [
       "tb/vectors"

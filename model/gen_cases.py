@@ -31,10 +31,39 @@ def tone_line(beat):
     return f"{(tlast << 1) | tuser:01x}{data:032x}"
 
 
+# A double error in the prior buffer reaches the engine as eight zero LLRs
+# for the symbol, while the decoder still sends the priors it made.
+def erasing_equalize(erased):
+    def equalize(observations, m, noise_var, inner, outer, damping, decoder_step):
+        sent = []
+
+        def step(extrinsic):
+            priors = decoder_step(extrinsic)
+            sent.append(priors)
+            return [[0] * len(row) if n in erased else row for n, row in enumerate(priors)]
+
+        llr_sets, _ = EQUALIZE(observations, m, noise_var, inner, outer, damping, step)
+        return llr_sets, sent
+    return equalize
+
+
+EQUALIZE = system.equalize
+
+
+def run_allocation(alloc, case):
+    if not nr_sizes.is_nr_size(alloc["m"]):
+        return system.refused_allocation(alloc)
+    system.equalize = erasing_equalize(set(alloc.get("erased_symbols", [])))
+    try:
+        return system.run_allocation(alloc, case)
+    finally:
+        system.equalize = EQUALIZE
+
+
 def generate(name):
     source = f"{name}.json"
     case = json.loads((CASES / source).read_text())
-    results = system.run_case(case)
+    results = [run_allocation(alloc, case) for alloc in case["allocations"]]
 
     index = []
     tones, llrs, priors = [], [], []

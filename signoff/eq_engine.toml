@@ -37,6 +37,7 @@ name = "fakeram_256x128"
 # the top's prior buffers, for the top-level bench only
 [[macro]]
 name = "fakeram7_2048x39"
+model = "tb/prior_ram_errors.sv"   # flips bits of chosen words for the ecc run
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -55,3 +56,19 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer flops are scan cells, and the chains move through their scan muxes"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cfg"
+text = ["if (excess_valid == 2'b11) begin", "excess_top = $signed(excess[0]) > $signed(excess[1]) ? excess[0] : excess[1];"]
+reason = "the solve pipelines serve one slot at a time, so the two slots never close a measured iteration in the same cycle"
+
+[[coverage.exclude]]
+module = "sched"
+text = ["default: begin"]
+reason = "phase and pass kind use every code that the slot sequence can reach, so no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "ep_scalar"
+text = ["default: begin"]
+reason = "no input leads to an unused state code of the scalar unit"

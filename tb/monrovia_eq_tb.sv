@@ -393,6 +393,7 @@ module monrovia_eq_tb;
   int     extra_taken = 0;
   int     stray_taken = 0;
   longint stray_take_cycle = -1;
+  longint stray_cycles [$];
   int     prior_stall = 0;
   int     prior_stall_max = 0;
 
@@ -494,6 +495,7 @@ module monrovia_eq_tb;
       extra_taken = 0;
       stray_taken = 0;
       stray_take_cycle = -1;
+      stray_cycles.delete();
       prior_stall = 0;
       prior_stall_max = 0;
       for (int c = 0; c < 4; c++)
@@ -526,6 +528,7 @@ module monrovia_eq_tb;
       if (prior_tvalid && prior_tready) begin
         if (send_stray) begin
           stray_taken++;
+          stray_cycles.push_back(cycle - 1);
           if (stray_take_cycle < 0)
             stray_take_cycle = cycle - 1;
         end else if (send_beat < alloc_m[send_alloc] / 4) begin
@@ -699,6 +702,7 @@ module monrovia_eq_tb;
   logic [31:0] rdata_held = '0;
   int     ack_count = 0;
   longint ack_cycle = -1;
+  longint ack_clk_cycle = -1;
   realtime ack_time = 0;
   logic [31:0] ack_data = '0;
 
@@ -733,6 +737,7 @@ module monrovia_eq_tb;
       ack_count++;
       ack_cycle = sampled;
       ack_time = $realtime;
+      ack_clk_cycle = cycle - 1;
       ack_data = reg_rdata;
     end
     ack_prev = reg_ack === 1'b1;
@@ -963,6 +968,21 @@ module monrovia_eq_tb;
     end
   endfunction
 
+  // A STATS_CLEAR written in traffic spans these clk cycles, from the rise of
+  // its request to its acknowledge. An iteration may fall on either side of it
+  // unless its outer iteration ends before the request or starts after the
+  // acknowledge.
+  longint clear_from [4] = '{-1, -1, -1, -1};
+  longint clear_to   [4] = '{-1, -1, -1, -1};
+
+  task automatic stats_clear_in_traffic(int engine);
+    clear_from[engine] = cycle;
+    reg_write(engine_addr(engine, STATS_CLEAR), 32'h0);
+    clear_to[engine] = ack_clk_cycle;
+    $display("%s: STATS_CLEAR of engine %0d from cycle %0d to %0d", test_name, engine, clear_from[engine],
+             clear_to[engine]);
+  endtask
+
   // Reads the statistics of every engine and holds them against the spans
   // seen at the ports. Returns the largest MAX_EXCESS.
   task automatic check_iterations(output int largest_excess);
@@ -973,6 +993,7 @@ module monrovia_eq_tb;
       logic [31:0] excess;
       logic [31:0] count;
       int expected_count;
+      int fewest;
       int upper;
       bit measured;
       reg_read(engine_addr(k, ITER_CYCLES0), cycles[0]);
@@ -983,28 +1004,33 @@ module monrovia_eq_tb;
                test_name, k, cycles[0], cycles[1], $signed(excess), count);
 
       expected_count = 0;
+      fewest = 0;
       upper = 32'h8000_0000;
       measured = 1'b0;
       for (int i = 0; i < desc_count; i++) begin
         if (alloc_refused[i] || alloc_carrier[i] != k)
           continue;
-        expected_count += (alloc_inner[i] - 1) * alloc_outer[i];
-        if (alloc_inner[i] < 2)
-          continue;
-        measured = 1'b1;
         for (int o = 0; o < alloc_outer[i]; o++) begin
           longint begin_cycle;
           int span_excess;
           begin_cycle = o == 0 ? tone_last_cycle[i] : prior_last_cycle[i][o - 1];
+          if (clear_from[k] >= 0 && llr_first_cycle[i][o] < clear_from[k])
+            continue;
+          expected_count += alloc_inner[i] - 1;
+          if (clear_to[k] < 0 || begin_cycle > clear_to[k])
+            fewest += alloc_inner[i] - 1;
+          if (alloc_inner[i] < 2)
+            continue;
+          measured = 1'b1;
           span_excess = int'(llr_first_cycle[i][o] - begin_cycle) - 3 * alloc_m[i] / 2;
           if (span_excess > upper)
             upper = span_excess;
         end
       end
-      if (count != 32'(expected_count))
-        fail($sformatf("ITER_COUNT of engine %0d is %0d, expected %0d measured iterations",
-                       k, count, expected_count));
-      if (!measured) begin
+      if (count < 32'(fewest) || count > 32'(expected_count))
+        fail($sformatf("ITER_COUNT of engine %0d is %0d, expected %0d to %0d measured iterations",
+                       k, count, fewest, expected_count));
+      if (!measured || (fewest == 0 && excess === NO_EXCESS)) begin
         check_equal($sformatf("MAX_EXCESS of engine %0d", k), excess, NO_EXCESS);
         continue;
       end
@@ -1032,6 +1058,8 @@ module monrovia_eq_tb;
           if (cycles[s] < 32'(alloc_m[last]) || longint'(cycles[s]) > span)
             fail($sformatf("ITER_CYCLES%0d of engine %0d is %0d, outside M = %0d to the port span %0d of tag %0d",
                            s, k, cycles[s], alloc_m[last], span, alloc_tag[last]));
+          if (clear_to[k] >= 0 && begin_cycle <= clear_to[k])
+            continue;
           if ($signed(excess) < int'(cycles[s]) - 3 * alloc_m[last] / 2)
             fail($sformatf("MAX_EXCESS of engine %0d is %0d, below slot %0d's last iteration excess %0d",
                            k, $signed(excess), s, int'(cycles[s]) - 3 * alloc_m[last] / 2));
@@ -1284,6 +1312,102 @@ module monrovia_eq_tb;
     report_slot_time();
     $display("FIGURE iteration_excess_cycles %0d", excess);
     $display("FIGURE cycles %0d", last_llr_cycle - first_desc_cycle);
+  endtask
+
+  // EVERY SIZE
+  task automatic run_sizes();
+    int excess;
+    watchdog_cycles = 150000;
+    load_case(case_name);
+    power_up();
+    read_lanes();
+    start_traffic();
+    clk_cycles($urandom_range(12000, 20000));
+    stats_clear_in_traffic(2);
+    wait_traffic_done(140000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+    $display("%s: largest MAX_EXCESS %0d, traffic done at cycle %0d", test_name, excess, cycle);
+  endtask
+
+  // INPUTS AT THE ENDS OF THEIR RANGES
+  // The case gives every allocation of carrier k the damping written here.
+  task automatic run_extremes();
+    int excess;
+    logic [31:0] damping [4];
+    damping = '{32'h0000_8000, 32'h0000_FFFF, 32'h0000_0200, 32'h0000_7FFF};
+    watchdog_cycles = 60000;
+    load_case(case_name);
+    power_up();
+    read_lanes();
+    for (int k = 0; k < 4; k++) begin
+      reg_write(engine_addr(k, DAMPING), damping[k]);
+      reg_expect(engine_addr(k, DAMPING), damping[k], $sformatf("DAMPING of engine %0d", k));
+    end
+    start_traffic();
+    wait_traffic_done(50000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+  endtask
+
+  // PRIOR STORAGE ERRORS
+  // The RAM model flips bits of the words named by +prior_single_word and
+  // +prior_double_word in every prior buffer. Each pass Y after the first
+  // outer iteration reads the slot's M/2 words once from both buffers, and an
+  // outer iteration has Ni + 1 of them.
+  function automatic int error_reads(int word);
+    int total;
+    total = 0;
+    if (word < 0)
+      return 0;
+    for (int i = 0; i < desc_count; i++)
+      if (!alloc_refused[i] && desc_taken[i] && alloc_slot[i] == word / 1024 && word % 1024 < alloc_m[i] / 2)
+        total += 2 * (alloc_outer[i] - 1) * (alloc_inner[i] + 1);
+    return total;
+  endfunction
+
+  task automatic run_ecc();
+    int excess;
+    int single_word;
+    int double_word;
+    int corrected;
+    int erased;
+    single_word = -1;
+    double_word = -1;
+    void'($value$plusargs("prior_single_word=%d", single_word));
+    void'($value$plusargs("prior_double_word=%d", double_word));
+    watchdog_cycles = 60000;
+    load_case(case_name);
+    power_up();
+    read_lanes();
+    start_traffic();
+    wait_traffic_done(50000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_iterations(excess);
+    corrected = error_reads(single_word);
+    erased = error_reads(double_word);
+    $display("%s: %0d corrected and %0d erased reads expected", test_name, corrected, erased);
+    if (corrected == 0 || erased == 0)
+      fail("the run needs +prior_single_word and +prior_double_word on words that the case reads");
+    reg_expect(ADDR_ECC_CORRECTED, 32'(corrected), "ECC_CORRECTED");
+    reg_expect(ADDR_ECC_ERASED, 32'(erased), "ECC_ERASED");
+    reg_expect(ADDR_DESC_REJECTED, 32'h0, "DESC_REJECTED");
+    reg_expect(ADDR_PRIOR_DROPPED, 32'h0, "PRIOR_DROPPED");
+
+    // each clear bit alone
+    reg_write(ADDR_COUNTER_CLEAR, 32'h1);
+    reg_expect(ADDR_ECC_CORRECTED, 32'h0, "ECC_CORRECTED after its clear");
+    reg_expect(ADDR_ECC_ERASED, 32'(erased), "ECC_ERASED after the ECC_CORRECTED clear");
+    reg_write(ADDR_COUNTER_CLEAR, 32'h2);
+    reg_expect(ADDR_ECC_ERASED, 32'h0, "ECC_ERASED after its clear");
   endtask
 
   // RESETS IN MID-TRAFFIC
@@ -1581,6 +1705,40 @@ module monrovia_eq_tb;
     check_counters(0, 0);
     reg_expect(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
 
+    // a PRIOR_DROPPED clear among dropped beats
+    begin
+      longint from;
+      longint to;
+      int first;
+      int last;
+      logic [31:0] dropped;
+      stray_request = 120;
+      dec_enable = 1'b1;
+      while (stray_taken < 3 + 40 && cycle < watchdog_cycles)
+        clk_edge();
+      from = cycle;
+      reg_write(ADDR_COUNTER_CLEAR, 32'h8);
+      to = ack_clk_cycle;
+      while (stray_taken < 3 + 120 && cycle < watchdog_cycles)
+        clk_edge();
+      dec_enable = 1'b0;
+      clk_cycles(20);
+      reg_read(ADDR_PRIOR_DROPPED, dropped);
+      first = 0;
+      last = 0;
+      foreach (stray_cycles[b]) begin
+        if (stray_cycles[b] > to)
+          first++;
+        if (stray_cycles[b] >= from - 8)
+          last++;
+      end
+      $display("%s: PRIOR_DROPPED %0d after a clear among dropped beats, %0d to %0d expected", test_name,
+               dropped, first, last);
+      if (dropped < 32'(first) || dropped > 32'(last))
+        fail($sformatf("PRIOR_DROPPED is %0d after a clear among dropped beats, expected %0d to %0d",
+                       dropped, first, last));
+    end
+
     // statistics clear of engine 1 only
     reg_read(engine_addr(2, MAX_EXCESS), max_excess2);
     reg_read(engine_addr(2, ITER_COUNT), count2);
@@ -1615,6 +1773,9 @@ module monrovia_eq_tb;
       "backpressure":   run_backpressure();
       "late_priors":    run_late_priors();
       "registers":      run_registers();
+      "sizes":          run_sizes();
+      "extremes":       run_extremes();
+      "ecc":            run_ecc();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
