@@ -218,6 +218,28 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        an unknown tag are dropped and counted. ``COUNTER_CLEAR`` clears only
        the counters whose bits are set, ``STATS_CLEAR`` only its own engine.
      - interface, sections Registers and Requests that meet
+   * - ``+test=sizes``
+     - Case sizes. The 23 NR sizes that no other case uses: equal pairs at
+       24, 48, 216 and 288, and unequal pairs beside 1,152 to 1,440.
+       ``STATS_CLEAR`` of engine 2 in mid-traffic.
+     - Every LLR beat. The iteration statistics of engine 2 are held to a
+       lower and an upper bound, since the clear falls inside an iteration.
+     - transform sizes at the ports, ``STATS_CLEAR`` in traffic
+   * - ``+test=extremes``
+     - Case extremes. Estimates and samples at full scale, SNR from -8 to
+       90 dB, priors of reliability 1 to 7, ``DAMPING`` of 0x8000, 0xFFFF,
+       0x0200 and 0x7FFF.
+     - Every LLR beat.
+     - saturation and clamps in the datapath
+   * - ``+test=ecc``
+     - Case ecc, with ``+prior_single_word=1027 +prior_double_word=5``. The
+       prior RAM model ``tb/prior_ram_errors.sv`` flips one data bit of the
+       first word and a data and a check bit of the second, in every prior
+       buffer.
+     - Every LLR beat, with the double-error symbols taken as zero priors
+       (erasures). ``ECC_CORRECTED`` and ``ECC_ERASED`` are exactly 48 each,
+       and each clear bit of ``COUNTER_CLEAR`` clears only its counter.
+     - review case R6, interface section Prior storage errors
 
 The DAMPING write in ``registers`` is made while the slot waits for priors, so
 the pass Y that first samples it is known. A write at any other time is
@@ -248,51 +270,50 @@ Results
 
 We ran every run in Verilator 5.046 on the RTL of this landing, with the
 vectors regenerated from the unit models of the same revision, through the
-sign-off command's bench check and by hand. ``+seed`` was 1 and
-``+period_ns`` 0.678. The four-state simulator was last run on the revision
-before the SECDED and slot-engine changes, with the same results.
+sign-off command's bench check at both levels. ``+seed`` was 1 and
+``+period_ns`` 0.678. The four-state simulator was not run on the whole bench
+for this landing.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Verilator
      - Notes
    * - ``workload``
      - pass
-     - 10.2 s
-     - 87,795 cycles, all 10,344 LLR beats equal to the model
+     - 87,805 cycles, all 10,344 LLR beats equal to the model, longest
+       ``prior_tready`` stall 769 cycles (bound 780)
    * - ``resets``
      - pass
-     - 1.0 s
      - all LLR beats equal after every reset
    * - ``reset_transfer``
-     - fail
-     - 0.6 s
-     - reads right after a core reset acknowledged in cycle 6 against 4 or
-       5 (listed in signoff/pending)
+     - pass
+     - every acknowledge within the interface's cycles
    * - ``backpressure``
      - pass
-     - 1.4 s
-     - longest ``prior_tready`` stall 121 cycles
+     - longest ``prior_tready`` stall 102 cycles (bound 252)
    * - ``late_priors``
      - pass
-     - 1.3 s
      - 309 LLR beats of other engines while engine 2 waited
    * - ``registers``
      - pass
-     - 0.3 s
      -
+   * - ``sizes``
+     - pass
+     - all LLR beats equal, 23 further NR sizes
+   * - ``extremes``
+     - pass
+     - all LLR beats equal
+   * - ``ecc``
+     - pass
+     - 48 corrected and 48 erased words, LLRs with the erasures equal
 
-The times are wall times of single runs; the failing run stops after 20
-errors. The six runs take about 15 s together, inside the 40 s that the
-sign-off command allows, since the SECDED code's positions became
-elaboration-time constants (they had taken two thirds of the time, 82 s in
-all).
+The nine runs take about 20 s together, inside the 40 s that the sign-off
+command allows.
 
 The workload prints ``FIGURE iteration_excess_cycles 1416`` and
-``FIGURE cycles 87795``. The excess comes from engine 3, whose slots hold
+``FIGURE cycles 87805``. The excess comes from engine 3, whose slots hold
 1,536 and 12 tones. The specification, section Engine control, already
 expects this pair to exceed the bound of 200, because the shared pipelines
 are granted for a whole pass. The equal pairs give 264 (1,536), 1,002 (1,500)
@@ -320,14 +341,103 @@ beats.
 Not covered here
 ----------------
 
-- Prior storage errors (review case R6). The interface offers no way to
-  inject an error at the ports, and the bench may not reach inside the RAM
-  models. Single and double errors, the erasure and both ECC counters are
-  covered by the unit bench of the prior store. At the top we only check
-  that both counters stay 0 in error-free traffic.
 - The order of LLR sets between engines (round robin). The bench cannot see
   which engines have a set waiting, so it accepts any order of whole sets.
 - A ``COUNTER_CLEAR`` or ``STATS_CLEAR`` in the same cycle as a counted event.
-  The register access time makes the cycle unpredictable from the port.
+  The register access time makes the cycle unpredictable from the port. The
+  bounds the bench applies after such a clear have not been seen to fail.
 - Counter saturation, which needs 2**32 events.
-- Scan, which has its own shift simulation.
+- Scan, which has its own shift simulation (below).
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants over the RTL with
+this bench. Three lines are excluded in signoff/*.toml, each with its reason
+(a ``default`` of two state machines that no input reaches, and two slots
+closing an iteration in the same cycle, which the shared solve pipelines rule
+out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+   * - ``eq_engine``
+     - 99.3%
+     - 96.7%
+     - 26 of 30
+     - 19 of 20
+   * - ``monrovia_eq``
+     - 99.3%
+     - 96.8%
+     - see signoff/pending
+     - see signoff/pending
+
+These figures come from the sign-off command's coverage and mutants checks on
+the RTL of this landing with nine runs. The engine's draw leaves five
+survivors, which need tests that the bench does not have yet:
+
+- ``pam_dimension``, one bit of the compare of the distance against -1,024,
+  which needs more extreme inputs;
+- ``sched``, the phase bit in the start command of a repeated pass Y, which
+  needs a slot reused after an allocation of several outer iterations;
+- ``ep_solve``, a bit of the leading-zero count, which needs more extreme
+  inputs;
+- ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
+  the cases run;
+- ``xform_pkg``, the twiddle table entry of one factor order, which needs
+  that size in slot 1.
+
+Still unreached by coverage: the combiner's saturation, several clamps of the
+scalar unit, the negative-variance clamp of moment matching, one saturation
+of the cavity update, one bypass case of the radix stage and ``llr_ready`` low
+in one state of the slot engine's output pass. Counter saturation (2**32
+events), the 2**24-cycle saturation of the iteration counter and a command
+held while an engine is in reset are reachable only in far longer runs.
+
+Scan shift simulation
+---------------------
+
+``make eq_engine-scan`` and ``make monrovia_eq-scan`` flush every chain of a
+level's stitched netlist in the simulator. ``scripts/scan_flush.py trace``
+follows each ``scan_in`` through buffers and inverters to its ``scan_out``,
+counts flops and inversions, and holds them to the chain lengths that the
+stitch script logged. It also checks that every flop is a scan cell in a chain
+with ``scan_en`` on its enable. ``tb/scan/scan_flush_tb.sv`` then shifts a
+marker and a 0011 pattern through every chain with ``scan_en`` high, for the
+longest chain plus 32 cycles, and every ``scan_out`` must give the pattern
+back after exactly its chain's length. Cells are zero-delay models written
+from the SS Liberty files by ``scripts/cell_models.py``. At the top each
+engine stands in as a model of its eight chains, with the lengths and
+inversions traced from the engine's netlist.
+
+Two bad inputs were seen to fail it: an engine netlist with the scan inputs of
+two flops swapped between chains, and one with a falling-edge flop in a chain.
+A missing netlist or stitch log fails it too.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs ``tb/xcheck/eq_engine_xcheck_tb.sv`` and
+``tb/xcheck/monrovia_eq_xcheck_tb.sv`` on the RTL in the four-state simulator.
+Every register starts unknown, both resets are held for their minimum length,
+and the inputs that a valid or request qualifies are driven unknown. From edge
+4 of each reset to 600 cycles after release, an unknown or floating control
+output is an error:
+
+- engine: ``cmd_ready``, ``slot_busy``, ``slot_wait``, ``prior_rd_en``,
+  ``llr_valid``, ``llr_slot``, ``llr_last``;
+- top: ``tone_tready``, ``desc_ready``, ``prior_tready``, ``llr_tvalid``,
+  ``llr_tlast``, ``llr_tuser``, ``reg_ack`` and ``reg_rdata``.
+
+A copy of the engine with the reset of ``llr_last`` removed was seen to fail
+it. The check has a known weakness: while the reset synchronizer is still
+unknown, ``if (reset)`` takes the else branch in the simulator, so a register
+whose next value does not depend on its own state gets a known value without
+its reset, and the check misses a lost reset there. Removing the reset of
+``cmd_ready`` or ``slot_busy`` was not caught for this reason. A random start
+state was not tried.
