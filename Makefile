@@ -179,7 +179,7 @@ eq_engine-equiv: $(ENGINE)/equiv/pass
 eq_engine-views: $(ENGINE)/views/eq_engine.lef
 
 eq_engine-front:
-	$(SIGNOFF) run signoff/eq_engine.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/eq_engine.toml --only lock,design,bench,coverage,mutants
 
 eq_engine-early: $(ENGINE)/placed.def
 	$(SIGNOFF) run signoff/eq_engine.toml --early $<

@@ -112,7 +112,7 @@ monrovia_eq-equiv: $(TOP)/last.v
 	$(call equiv_check,monrovia_eq,$<,$(TOP)/synth/stages,$(TOP)/equiv,$(RTL_FILES),eq_engine,clk reg_clk)
 
 monrovia_eq-front:
-	$(SIGNOFF) run signoff/monrovia_eq.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/monrovia_eq.toml --only lock,design,bench,coverage,mutants
 
 monrovia_eq-early: $(TOP)/placed.def
 	$(SIGNOFF) run signoff/monrovia_eq.toml --early $<
@@ -130,6 +130,9 @@ ci-monrovia_eq:
 	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
 	$(MAKE) monrovia_eq-slack
 	$(MAKE) monrovia_eq-equiv || $(call listed,monrovia_eq_equiv)
+	$(MAKE) xcheck || $(call listed,xcheck)
+	$(MAKE) eq_engine-scan || $(call listed,eq_engine_scan)
+	$(MAKE) monrovia_eq-scan || $(call listed,monrovia_eq_scan)
 
 CI_STEPS      += ci-monrovia_eq
 SIGNOFF_STEPS += monrovia_eq-signoff
