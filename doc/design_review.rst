@@ -88,10 +88,10 @@ Plan review
        logic a stage.
      - high
      - Two stages for every multiply; latencies counted stage by stage.
-     - Unit benches: solve 10 cycles (18 from observation read to
+     - Unit benches: solve 11 cycles (18 from observation read to
        transform-buffer write in the slot-engine bench), moment matching and
-       cavity update 22 of 40. Placed timing -315 ps against -34 ps: still
-       open.
+       cavity update 23 of 40. Routed timing of the engine -65 ps against
+       -34 ps (engine run 8): still open.
    * - R10
      - Row segments under 14 um beside RAMs get no taps.
      - medium

@@ -1,10 +1,13 @@
 include = "signoff/eq_engine.limits.toml"
 design = "designs/eq_engine.json"
 
+[vars]
+build = "build"                           # -D build=... for another build folder
+
 [files]
-synth = "build/eq_engine/synth/eq_engine.v"
-def = "build/eq_engine/final/eq_engine.def"
-gds = "build/eq_engine/final/eq_engine.gds"
+synth = "$build/eq_engine/synth/eq_engine.v"
+def = "$build/eq_engine/final/eq_engine.def"
+gds = "$build/eq_engine/final/eq_engine.gds"
 
 [[mode]]
 name = "func"

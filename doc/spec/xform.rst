@@ -1548,7 +1548,9 @@ two passes at once yet.
 
 With the reduced pipelines (``SOLVE_LATENCY`` = 10, ``MM_LATENCY`` = 23, or
 22 with the extra register) and their own bank plan the unit testbench
-measures the table below. The 21
+measured the table below. The solve and moment-matching units now take 11 and
+23 cycles, so running them unpadded needs a plan for that pair, which has not
+been searched yet; the engine pads both to 16 and 38. The 21
 sizes from 360 upward still miss the budget, by 1 to 46 cycles.
 
 .. list-table::
