@@ -161,6 +161,16 @@ placement, the placer spread stream logic into the east channel, 444 nets
 crossed its mouth against the 279 of the streams, and global routing failed
 there.
 
+The placer pulled the edge registers 300 to 500 um toward strip B, which
+put whole die crossings into single cycles. Placement regions in
+``flow/monrovia_eq/macros.tcl`` now hold the plan's registers in place: the
+tone, descriptor and prior input registers and the LLR output queue in the
+west and east strips at mid height, the four spine register sets in strips A
+and C, and the strip-B ends of the edge wires in strip B at mid height. Gates
+whose loads all lie in one region are placed in it too. A region for the whole
+of strip B made placement fail, and regions that held only registers left
+their driving gates far away, so neither is used.
+
 Rows stop one site (0.054 um) short of every macro side, because a rail that
 ends on the macro edge shorts to its obstruction. Strips A and C therefore
 have 13.9 um of rows. One row is dropped above and below every macro, because
