@@ -374,8 +374,8 @@ out).
    * - ``monrovia_eq``
      - 99.3%
      - 96.8%
-     - see signoff/pending
-     - see signoff/pending
+     - 20 of 30 (bar 26)
+     - 18 of 20
 
 These figures come from the sign-off command's coverage and mutants checks on
 the RTL of this landing with nine runs. The engine's draw leaves five
@@ -391,6 +391,17 @@ survivors, which need tests that the bench does not have yet:
   the cases run;
 - ``xform_pkg``, the twiddle table entry of one factor order, which needs
   that size in slot 1.
+
+The top's draw leaves ten survivors over all modules, so it misses its bar
+(signoff/pending). The command's equivalence proofs of the survivors ran out
+of memory in that run, so some may yet prove harmless. They are a constant
+bit of the radix stage's bypass, ``llr_drained`` stuck at 1, one bit of the
+cavity update's mean step, the dispatch's start of a loaded slot, an
+observation RAM's chip enable stuck at 1, bit 63 of the combiner's
+observation word, one bit of the LLR merge's credit, a twiddle table entry,
+the register port's step condition and the reset of the prior input's count,
+and in control logic an index bit of a sequencer and the pass start of the
+exponent register.
 
 Still unreached by coverage: the combiner's saturation, several clamps of the
 scalar unit, the negative-variance clamp of moment matching, one saturation
