@@ -57,8 +57,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(HERE)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HERE)/repair.tcl
-# With 10 ps, hold came out 0.5 to 1.7 ps short after detailed routing.
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -58,8 +58,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(HERE)/clock.tcl
 export POST_CTS_TCL           = $(HERE)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# With 10 ps, hold came out 0.5 to 1.7 ps short after detailed routing.
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # FINAL REPORT
