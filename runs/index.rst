@@ -140,3 +140,65 @@ own views: the die grows to 1,114 x 557 um with the engine's measured size.
      - 0
      - 517,455 (cells and macros)
      - this table
+
+The second pass (record: Both levels, second pass) changed the scan enable's
+constraints, the RTL's long stages, the engine views and the top's register
+placement. Engine run 7 and top run 9 ran on eight threads and are the
+figures of this landing. Runs 8 and 10 added a 20 ps hold margin, which the
+top could not take (its port inputs got about 300 ps of hold buffers), so the
+margin went back to 10 ps. WNS and TNS are the flow's final report, hold at
+the slow corner after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 7
+     - GDS
+     - -88
+     - -356
+     - -0.2
+     - 135 tracks on 121 edges
+     - 0
+     - 85,698 (cells and macros)
+     - Both levels, second pass
+   * - ``eq_engine``
+     - 8
+     - GDS
+     - -65
+     - -235
+     - -2.0
+     - 129 tracks on 121 edges
+     - 0
+     - 88,778 (cells and macros)
+     - Both levels, second pass
+   * - ``monrovia_eq``
+     - 9
+     - GDS
+     - -214
+     - -109
+     - -1.7
+     - 163 tracks on 158 edges
+     - 0
+     - 517,402 (cells and macros)
+     - Both levels, second pass
+   * - ``monrovia_eq``
+     - 10
+     - detailed route
+     - -619
+     - not kept
+     - +0.8
+     - 437 tracks on 415 edges
+     - 0
+     - not kept
+     - Both levels, second pass

@@ -136,9 +136,125 @@ generators and of the input twiddle multiplies (``lo_lo``, ``sum_im``), which
 need a further stage inside the transform pairs. That lengthens every pass,
 so it was left for the next RTL change with new pass-cycle counts.
 
+Top results
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 8 (first landing)
+     - Top run 9
+     - Top run 10
+   * - Synthesized cells (own logic)
+     - 61,282
+     - 67,715
+     - about the same
+   * - Setup WNS (ps)
+     - -819
+     - -177 after routing, -214 in the final report
+     - -619 after routing
+   * - Hold after routing (ps)
+     - +0.96
+     - -1.7
+     - +0.8
+   * - Global-route overflow
+     - not recorded
+     - 163 tracks on 158 edges
+     - 437 tracks on 415 edges
+   * - Router DRC
+     - 0
+     - 0
+     - 0
+   * - SLVT share of cells
+     - not recorded
+     - 13.6%
+     - 12.8%
+
+The worst path of run 9 runs from ``llr_tready`` to the enable of the LLR
+output queue's data register (-214 ps), where the east strip's clock arrives
+about 60 ps late against the tree's other branches. The edge strips need the
+branch of their own that the plan gives them.
+
+Run 10 had a hold margin of 20 ps. The hold repair then put up to seven
+buffers on each port input (``prior_tdata`` to ``u_prior_input.taken_data``
+-840 ps at the clock tree), since the edge registers' clock arrives about
+300 ps after the port's zero-delay minimum. We went back to 10 ps.
+
+Top scan and equivalence
+------------------------
+
+The top's 17,563 flops became scan flops after the floorplan and were
+stitched after global placement, seven chains of 2,496 or 2,497 flops on
+``clk`` (``scan_in[38:32]``) and one of 88 flops on ``reg_clk``
+(``scan_in[39]``). The scan shift simulation flushed all 40 chains of run 9
+(the top's eight and the engines' 32, each engine chain of 7,532 or 7,533
+stages as the engine model gives them). The equivalence check proved the
+routed top netlist of run 9 equal to the RTL, with the engines and RAMs
+compared at their pins and both clocks listed.
+
+Flat timing
+-----------
+
+``make monrovia_eq-flat`` read the top's final netlist of run 9 with the
+engine's routed netlist of run 7 under each of the four instances, each with
+its extracted SPEF, one session for each mode and corner. Every loaded net
+was annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Failing setup endpoints
+     - Hold WNS (ps)
+     - Failing hold endpoints
+   * - func
+     - slow
+     - -213.8
+     - -1,531
+     - 42,324
+     - +12.1
+     - 0
+   * - func
+     - fast
+     - +0.5
+     - 0
+     - 0
+     - -0.2
+     - 4
+   * - shift
+     - slow
+     - +391.3
+     - 0
+     - 0
+     - -27.0
+     - 5
+   * - shift
+     - fast
+     - +541.2
+     - 0
+     - 0
+     - -19.0
+     - 9
+
+The worst functional setup paths are the top's own (the LLR output queue,
+as above), then the engines' transform pairs. The shift-mode hold misses are
+at scan inputs of the top's own chains (a combiner register, a prior-store
+address, an LLR merge input and the register-port reset synchronizer, -22 to
+-27 ps). The top's flow times those paths with the scan enable free and
+repairs their hold, so the gap between its figures and the flat run's is not
+explained yet. The functional fast-corner misses (-0.2 ps) are at one scan
+input inside each engine copy.
+
 Not run or not checked
 ----------------------
 
 - A post-route repair stage (ECO) for the last setup and hold misses.
-- The engine's timing, IR and the function checks of the sign-off command on
-  these layouts (see the sign-off section of the README for what ran).
+- On the engine's run 7 layout the sign-off command's placement, grid and
+  macros checks passed; its routing check ran out of memory (the machine's
+  47 GB, shared with other runs), and drc, lvs, timing, power, IR and the
+  function checks on netlists did not run. The engine is far over the size
+  that the sign-off machine fits in one level.
