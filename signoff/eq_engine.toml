@@ -54,12 +54,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the partition pin and enters only the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan cells, and the chains move through their scan muxes"
-
 # COVERAGE
 [[coverage.exclude]]
 module = "cfg"
