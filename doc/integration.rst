@@ -72,7 +72,19 @@ the RAM areas are estimates and must be rechecked with the real memories.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty for each corner, the netlist, the
-SPEF and the SDC of each level into ``build/views``. The partition's Liberty
-views are written one corner per session, from an SDC without the driving-cell
-lines, so that the fast view keeps the fast clock-to-output delays.
+``make eq_engine-handoff`` writes the engine partition's hand-off set into
+``build/eq_engine/handoff``: the routed GDS and netlist, the LEF abstract,
+Liberty views at the slow, typical and fast corners with propagated clocks,
+the SPEF (ASAP7 has one set of extraction rules, so the three corners' SPEF
+files are one file) and the functional and shift SDC. The Liberty views are
+written one corner per session, from an SDC without the driving-cell lines,
+so that the fast view keeps the fast clock-to-output delays (slow 565 ps,
+typical 413 ps, fast 326 ps on ``cfg_rdata[0]``). ``make eq_engine-views``
+writes the early views from the engine's clock-tree database, which the top
+uses while the engine is routed. The top's own GDS, with the engine merged in,
+and netlist are in ``build/monrovia_eq/final``.
+
+The engine's timing views carry the insertion delay of its own tree (325 to
+490 ps at the slow corner). A top that balances its tree against the views of
+a placed engine with an ideal clock misses its spine-to-engine paths by about
+360 ps, so only the clocked or routed views serve.
