@@ -78,8 +78,8 @@ Liberty views at the slow, typical and fast corners with propagated clocks,
 the SPEF (ASAP7 has one set of extraction rules, so the three corners' SPEF
 files are one file) and the functional and shift SDC. The Liberty views are
 written one corner per session, from an SDC without the driving-cell lines,
-so that the fast view keeps the fast clock-to-output delays (slow 565 ps,
-typical 413 ps, fast 326 ps on ``cfg_rdata[0]``). ``make eq_engine-views``
+so that the fast view keeps the fast clock-to-output delays.
+``make eq_engine-views``
 writes the early views from the engine's clock-tree database, which the top
 uses while the engine is routed. The top's own GDS, with the engine merged in,
 and netlist are in ``build/monrovia_eq/final``.
