@@ -84,7 +84,7 @@ writes the early views from the engine's clock-tree database, which the top
 uses while the engine is routed. The top's own GDS, with the engine merged in,
 and netlist are in ``build/monrovia_eq/final``.
 
-The engine's timing views carry the insertion delay of its own tree (325 to
-490 ps at the slow corner). A top that balances its tree against the views of
+The engine's timing views carry the insertion delay of its own tree (about
+300 to 500 ps at the slow corner). A top that balances its tree against the views of
 a placed engine with an ideal clock misses its spine-to-engine paths by about
 360 ps, so only the clocked or routed views serve.
