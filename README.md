@@ -53,7 +53,7 @@ models and is an estimate.
 - Lock, design, bench, coverage and mutants at both levels, and `--early` on
   both placed levels, in CI.
 - On the engine's layout of this pass: placement, grid and macros passed. The
-  routing check ran out of memory on the 460,000-cell engine, and drc, lvs,
+  routing check ran out of memory on the engine of about 426,000 routed cells, and drc, lvs,
   the timing, power and IR checks and the function checks on netlists were
   not completed. On the layout of the first pass the timing group finished:
   functional setup -265 ps at the slow corner (the scan enable's paths, since
