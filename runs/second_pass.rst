@@ -249,6 +249,35 @@ repairs their hold, so the gap between its figures and the flat run's is not
 explained yet. The functional fast-corner misses (-0.2 ps) are at one scan
 input inside each engine copy.
 
+Sign-off runs
+-------------
+
+The whole sign-off run on top run 9, with the engine's routed hand-off views,
+gave these results before the machine's memory stopped it (the command had
+reached 28 GB beside the CI trial, and was killed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, grid, equiv
+     - pass
+   * - structure
+     - fail: 25 unread inputs (``desc_data[31:27]``, ``desc_data[63:48]``,
+       ``reg_addr[1:0]`` and two more), which the interface says are
+       ignored
+   * - crossings
+     - fail: ``scan_in`` into the engines' chains in functional mode had no
+       entry, and the entry for the shift mode matched nothing, since the
+       check does not search that mode
+   * - the rest
+     - no result
+
+The configuration now allows the ignored inputs by name, lists ``scan_in``
+as a static crossing in functional mode and drops the shift entry. Neither
+change has been run.
+
 Not run or not checked
 ----------------------
 

@@ -58,7 +58,13 @@ models and is an estimate.
   not completed. On the layout of the first pass the timing group finished:
   functional setup -265 ps at the slow corner (the scan enable's paths, since
   mended in the constraints), hold +2.9 ps, and shift mode met setup and hold.
-- The whole run on the top: see `runs/second_pass.rst`.
+- The whole run on the top (run 9, with the engine's routed hand-off views)
+  passed lock, design, size, placement, grid and equiv. Structure failed on
+  25 unread inputs and crossings on the functional scan inputs and on a
+  crossing entry for the shift mode; the configuration has been changed for
+  both but not run again. The run was then stopped by the machine's memory
+  (the command took 28 GB beside the CI trial), so bench on netlists, gatesim,
+  rtl, timing, power, IR, drc and lvs have no result at the top yet.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
 in `runs/second_pass.rst`.
