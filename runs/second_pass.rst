@@ -274,6 +274,14 @@ reached 28 GB beside the CI trial, and was killed):
    * - the rest
      - no result
 
+A second run of the timing and layout groups alone, on the same layout,
+passed placement, grid, power, macros, parasitics and corners. Its slack
+check failed: functional setup -200 ps at the slow corner (1,775 endpoints,
+worst ``llr_tready`` to the LLR queue's data register) and -63 ps at the
+typical corner, the engine views' minimum period -88 ps, and shift hold
+-27 ps from ``scan_in[39]`` into the first flop of its chain, the
+register-port reset synchronizer (5 endpoints).
+
 The configuration now allows the ignored inputs by name, lists ``scan_in``
 as a static crossing in functional mode and drops the shift entry. Neither
 change has been run.

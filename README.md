@@ -64,7 +64,9 @@ models and is an estimate.
   crossing entry for the shift mode; the configuration has been changed for
   both but not run again. The run was then stopped by the machine's memory
   (the command took 28 GB beside the CI trial), so bench on netlists, gatesim,
-  rtl, timing, power, IR, drc and lvs have no result at the top yet.
+  rtl, IR, drc and lvs have no result at the top yet. A second run of the
+  timing and layout groups passed power, macros, parasitics and corners, and
+  its slack check failed with functional setup -200 ps and shift hold -27 ps.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
 in `runs/second_pass.rst`.
