@@ -63,7 +63,7 @@ models and is an estimate.
   25 unread inputs and crossings on the functional scan inputs and on a
   crossing entry for the shift mode; the configuration has been changed for
   both but not run again. The run was then stopped by the machine's memory
-  (the command took 28 GB beside the CI trial), so bench on netlists, gatesim,
+  (the command took 28 GB beside the CI trial), so gatesim,
   rtl, IR, drc and lvs have no result at the top yet. A second run of the
   timing and layout groups passed power, macros, parasitics and corners, and
   its slack check failed with functional setup -200 ps and shift hold -27 ps.
