@@ -280,7 +280,10 @@ check failed: functional setup -200 ps at the slow corner (1,775 endpoints,
 worst ``llr_tready`` to the LLR queue's data register) and -63 ps at the
 typical corner, the engine views' minimum period -88 ps, and shift hold
 -27 ps from ``scan_in[39]`` into the first flop of its chain, the
-register-port reset synchronizer (5 endpoints).
+register-port reset synchronizer (5 endpoints). Its IR check failed with
+2.28% static drop on VDD and 2.30% on VSS against the top's 1.5%, fed at the
+1,296 bump points, worst at clock buffers of the east edge strip. The
+electrical and clock checks had not run when the session ended.
 
 The configuration now allows the ignored inputs by name, lists ``scan_in``
 as a static crossing in functional mode and drops the shift entry. Neither

@@ -39,7 +39,7 @@ models and is an estimate.
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
 | SLVT share | at most 28% | engine 17.2%; top 13.6% | eq_engine 7; monrovia_eq 9 (our script) |
 | Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 8 |
-| Static IR drop | 0.5% engine, 1.5% top | not run by sign-off; the flow's own estimate at the top reads 28%, with feed points that are not the bumps | monrovia_eq 9 |
+| Static IR drop | 0.5% engine, 1.5% top | top 2.28% (VDD) and 2.30% (VSS) from the sign-off command, at the bump points; engine not run | monrovia_eq 9 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 20 and 18 | sign-off mutants check |
@@ -64,9 +64,11 @@ models and is an estimate.
   crossing entry for the shift mode; the configuration has been changed for
   both but not run again. The run was then stopped by the machine's memory
   (the command took 28 GB beside the CI trial), so gatesim,
-  rtl, IR, drc and lvs have no result at the top yet. A second run of the
-  timing and layout groups passed power, macros, parasitics and corners, and
-  its slack check failed with functional setup -200 ps and shift hold -27 ps.
+  rtl, drc and lvs have no result at the top yet. A second run of the
+  timing and layout groups passed power, macros, parasitics and corners. Its
+  slack check failed with functional setup -200 ps and shift hold -27 ps, and
+  its IR check with 2.28% and 2.30% static drop against 1.5%. That run had not
+  reached the electrical and clock checks when the session ended.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
 in `runs/second_pass.rst`.
@@ -77,7 +79,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants
+It took 97 minutes in a clean-clone trial on four threads. It runs the
+sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
 check, the equivalence check, the four-state reset check and the scan shift
