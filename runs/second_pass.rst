@@ -283,7 +283,7 @@ typical corner, the engine views' minimum period -88 ps, and shift hold
 register-port reset synchronizer (5 endpoints). Its IR check failed with
 2.28% static drop on VDD and 2.30% on VSS against the top's 1.5%, fed at the
 1,296 bump points, worst at clock buffers of the east edge strip. The
-electrical and clock checks had not run when the session ended.
+electrical and clock checks had not run when this landing was made.
 
 The configuration now allows the ignored inputs by name, lists ``scan_in``
 as a static crossing in functional mode and drops the shift entry. Neither

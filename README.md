@@ -68,7 +68,7 @@ models and is an estimate.
   timing and layout groups passed power, macros, parasitics and corners. Its
   slack check failed with functional setup -200 ps and shift hold -27 ps, and
   its IR check with 2.28% and 2.30% static drop against 1.5%. That run had not
-  reached the electrical and clock checks when the session ended.
+  reached the electrical and clock checks when this landing was made.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
 in `runs/second_pass.rst`.
