@@ -14,11 +14,21 @@ synthesize = rm -rf $(2)/stages && mkdir -p $(2) && \
 # LAYOUT
 # The flow runs every stage in the layout tool, and our own scripts run in it
 # as plain OpenROAD Tcl.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+# Repair settings of the layout tool's own go in before the floorplan.
+LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath $(LAYOUT_TOOL_SETTINGS))
 
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || \
 	{ tail -40 $(2); exit 1; }
+
+# TIMING ECO
+# $(call eco_timing,LEVEL[,FLOW_VARIABLES]) repairs the routed database of
+# one level under the flow's make, in ECO_ROUNDS rounds of repair and routing.
+ECO_SCRIPT := tools/eco_timing.tcl
+ECO_ROUNDS ?= 3
+eco_timing = $(call flow_make,$(1)) $(2) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco \
+	ECO_ROUNDS=$(ECO_ROUNDS)
 
 # EQUIVALENCE
 # $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS]])
