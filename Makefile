@@ -47,12 +47,12 @@ ENGINE_RESULTS := $(ENGINE)/flow/results/asap7/eq_engine/base
 ENGINE_LOGS    := $(ENGINE)/flow/logs/asap7/eq_engine/base
 ENGINE_SDC     := constraints/eq_engine_func.sdc
 ENGINE_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/eq_engine.json'))['files']))")
-ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc flow/common/flow_scan.sdc
+ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc flow/common/flow_scan.sdc $(LAYOUT_TOOL_SETTINGS)
 
 ENGINE_FLOORPLAN_TCL := $(addprefix flow/eq_engine/,outline.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
 ENGINE_PLACE_TCL     := $(addprefix flow/eq_engine/,scan_stitch.tcl)
 ENGINE_CTS_TCL       := $(addprefix flow/eq_engine/,clock.tcl repair.tcl)
-ENGINE_ROUTE_TCL     := $(addprefix flow/eq_engine/,route.tcl route_check.tcl)
+ENGINE_ROUTE_TCL     := flow/eq_engine/route.tcl
 
 # synthesis
 $(ENGINE)/synth.sum: FORCE
@@ -107,8 +107,20 @@ $(ENGINE)/grt.def: $(ENGINE)/route.sum
 	DB=$(ENGINE_RESULTS)/5_1_grt.odb DEF=$@ \
 	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/grt_export.log)
 
-$(ENGINE)/routed.def: $(ENGINE)/grt.def
-	$(call flow_make,eq_engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing is saved as it left the router, so that the timing ECO
+# below restarts from it alone.
+$(ENGINE)/droute.sum: $(ENGINE)/grt.def
+	$(call flow_make,eq_engine) do-5_2_route
+	cp $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_route_pre_eco.odb
+	sha256sum $(ENGINE_RESULTS)/5_2_route_pre_eco.odb > $@
+
+# timing ECO on the routed database, then fill
+$(ENGINE)/eco.sum: $(ENGINE)/droute.sum FORCE
+	@$(call content_stamp,$< $(ECO_SCRIPT) $(ENGINE_CONFIG))
+
+$(ENGINE)/routed.def: $(ENGINE)/eco.sum
+	$(call eco_timing,eq_engine)
+	$(call flow_make,eq_engine) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(ENGINE_RESULTS)/5_route.odb DEF=$@ NETLIST=$(ENGINE)/routed.v \
 	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/route_export.log)
 	cp $(ENGINE)/routed.v $(ENGINE)/last.v

@@ -4,9 +4,10 @@ import os
 import sys
 
 # The clock tree step reports before its repair hook, so the hook's own
-# figures (4_2_cts_repair) stand for that stage.
+# figures (4_2_cts_repair) stand for that stage, and the timing ECO's
+# (5_2_eco) stand for the routed database.
 STAGES = ["2_1_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "4_2_cts_repair",
-          "5_1_grt", "5_2_route", "5_2_route_check", "6_report"]
+          "5_1_grt", "5_2_route", "5_2_eco", "6_report"]
 
 
 def pending_keys(path):
@@ -42,14 +43,14 @@ def main():
                 figures["setup_slack"] = value
             elif key.endswith("__timing__hold__ws") and stage >= "4":
                 figures["hold_slack"] = value
-            elif key == "detailedroute__route__drc_errors":
+            elif key in ("detailedroute__route__drc_errors", "eco__route__drc_errors"):
                 figures["drc"] = value
-            elif key == "routecheck__route__wiring_faults":
+            elif key == "eco__route__wiring_faults":
                 figures["unrouted"] = value
 
     # the router's report, where the metrics lack the count
     drc_report = os.path.join(args.reports, "5_route_drc.rpt")
-    if "drc" not in figures and os.path.exists(drc_report) and reached in ("5_2_route", "5_2_route_check"):
+    if "drc" not in figures and os.path.exists(drc_report) and reached in ("5_2_route", "5_2_eco"):
         figures["drc"] = open(drc_report).read().count("violation type")
 
     if reached is None:

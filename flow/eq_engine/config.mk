@@ -62,4 +62,3 @@ export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(HERE)/route.tcl
-export POST_DETAIL_ROUTE_TCL  = $(HERE)/route_check.tcl

@@ -18,18 +18,19 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at 66% utilization, with the planned aspect
-# of 285 um wide by 177 um high. Width snaps up to the site (0.054 um) and
-# height to the row (0.270 um), and the die adds an 8-row margin all round.
-set utilization 0.66
-set aspect [expr {177.0 / 285.0}]
-set site 0.054
+# Frozen at RTL freeze from the synthesized engine of engine run 7: cells of
+# 51,146 um2 and macros of 25,281 um2 at 66% utilization, with the planned
+# aspect of 285 um by 177 um, snapped to the site (0.054 um) and the row
+# (0.270 um). The die adds an 8-row margin all round. A later netlist must
+# still fit the frozen core at no more than 70%.
+set width 431.838
+set height 268.380
 set row 0.270
 set margin [expr {8 * $row}]
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {ceil(sqrt($core_area / $aspect) / $site) * $site}]
-set height [expr {ceil($core_area / $width / $row) * $row}]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$utilization > 0.70} {
+    error [format "outline: cells and macros fill %.1f%% of the frozen core" [expr {100 * $utilization}]]
+}
 
 # Two RAMs of 84 um stand in each column, with a row of halo above and below.
 set ram_stack [expr {2 * 84.0 + 2 * $row}]
@@ -49,8 +50,8 @@ close $stream
 
 set stream [open $::env(OUTLINE).json w]
 puts $stream [format {{"cell_area_um2": %.1f, "macro_area_um2": %.1f, "macros": %d, "utilization": %.3f, "core_width_um": %.3f, "core_height_um": %.3f, "core_area_um2": %.1f}} \
-    $cell_area $macro_area $macro_count [expr {($cell_area + $macro_area) / ($width * $height)}] $width $height [expr {$width * $height}]]
+    $cell_area $macro_area $macro_count $utilization $width $height [expr {$width * $height}]]
 close $stream
 
-puts [format "outline: cells %.1f um2, %d macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_count $macro_area $width $height]
+puts [format "outline: cells %.1f um2, %d macros %.1f um2, frozen core %.3f x %.3f um at %.1f%%" \
+    $cell_area $macro_count $macro_area $width $height [expr {100 * $utilization}]]

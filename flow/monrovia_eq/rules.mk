@@ -3,7 +3,8 @@ TOP_RESULTS  := $(TOP)/flow/results/asap7/monrovia_eq/base
 TOP_LOGS     := $(TOP)/flow/logs/asap7/monrovia_eq/base
 TOP_REPORTS  := $(TOP)/flow/reports/asap7/monrovia_eq/base
 TOP_SDC      := constraints/monrovia_eq_func.sdc
-TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) flow/common/flow_scan.sdc
+TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc
+TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LAYOUT_TOOL_SETTINGS)
 
 # The hardened engine's abstract and timing views, one Liberty file a corner.
 ENGINE_VIEWS ?= $(ENGINE)/views
@@ -18,8 +19,10 @@ TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
 $(TOP)/synth.sum: $(TOP_ENGINE_VIEWS) FORCE
 	@$(call content_stamp,$(RTL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)/eq_engine_slow.lib tools/synth.tcl)
 
-$(TOP)/synth/monrovia_eq.v: export SYNTH_EXTRA_LIBS = $(ENGINE_VIEWS)/eq_engine_slow.lib
+# The library is set in the recipe's own shell, since a target-specific
+# export would reach the engine's synthesis among the prerequisites too.
 $(TOP)/synth/monrovia_eq.v: $(TOP)/synth.sum
+	export SYNTH_EXTRA_LIBS=$(ENGINE_VIEWS)/eq_engine_slow.lib; \
 	$(call synthesize,monrovia_eq,$(TOP)/synth,$(TOP_SDC),$(RTL_FILES))
 
 # outline from the engine abstract
@@ -34,7 +37,7 @@ $(TOP)/floorplan.sum: $(TOP)/synth/monrovia_eq.v $(TOP)/flow/outline.mk FORCE
 $(TOP)/floorplan.def: $(TOP)/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/monrovia_eq.v $(TOP_RESULTS)/1_2_yosys.v
-	cat $(TOP_SDC) flow/common/flow_scan.sdc > $(TOP)/flow/flow.sdc
+	cat $(TOP_SDC) $(TOP_FLOW_SDC) > $(TOP)/flow/flow.sdc
 	cp $(TOP)/flow/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-1_synth do-floorplan
 	DB=$(TOP_RESULTS)/2_floorplan.odb DEF=$@ NETLIST=$(TOP)/floorplan.v \
@@ -67,8 +70,20 @@ $(TOP)/grt.def: $(TOP)/cts.def
 	DB=$(TOP_RESULTS)/5_1_grt.odb DEF=$@ \
 	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/grt_export.log)
 
-$(TOP)/routed.def: $(TOP)/grt.def
-	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing is saved as it left the router, so that the timing ECO
+# below restarts from it alone.
+$(TOP)/droute.sum: $(TOP)/grt.def
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	sha256sum $(TOP_RESULTS)/5_2_route_pre_eco.odb > $@
+
+# timing ECO on the routed database, then fill
+$(TOP)/eco.sum: $(TOP)/droute.sum FORCE
+	@$(call content_stamp,$< $(ECO_SCRIPT) $(TOP_CONFIG))
+
+$(TOP)/routed.def: $(TOP)/eco.sum
+	$(call eco_timing,monrovia_eq,$(TOP_FLOW_VARS))
+	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(TOP_RESULTS)/5_route.odb DEF=$@ NETLIST=$(TOP)/routed.v \
 	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/route_export.log)
 	cp $(TOP)/routed.v $(TOP)/last.v
