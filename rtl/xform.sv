@@ -580,8 +580,14 @@ module xform #(
     end
   end
 
-  // Two requests on one RAM would lose one of them.
+  // Two requests on one RAM would lose one of them. The check starts at the
+  // first reset, because a random start state is arbitrary until then.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
     for (int b = 0; b < 3; b++) begin
       int count;
       count = 0;
@@ -590,7 +596,7 @@ module xform #(
           count++;
         end
       end
-      assert (rst || count <= 1) else $error("transform buffer %0d: %0d accesses in one cycle", b, count);
+      assert (!checking || rst || count <= 1) else $error("transform buffer %0d: %0d accesses in one cycle", b, count);
     end
   end
 
