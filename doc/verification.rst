@@ -93,8 +93,8 @@ from ``+period_ns``.
 Checks made in every run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every LLR beat equals the model's, in order per tag, and no beat of another
-  set appears inside a set.
+- Every LLR beat outside a core reset equals the model's, in order per tag,
+  and no beat of another set appears inside a set.
 - An LLR beat does not change while ``llr_tready`` is low.
 - At the end, every LLR beat and every prior beat has been transferred.
 - ``prior_tready`` is never low for more than M/LANES + 12 cycles in a row
@@ -193,7 +193,9 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
    * - ``+test=backpressure``
      - Case backpressure. ``llr_tready`` high in 35% of the cycles, with one
        stop of 2,500 cycles once 20 beats have gone, and gaps in 25% of the
-       tone cycles.
+       tone cycles. Then case slots: both slots of every engine busy
+       (M = 96 on carriers 0 and 2, 288 on carriers 1 and 3) with
+       ``llr_tready`` high in 5% of the cycles.
      - All LLR beats match after the stalls.
      - review case R5, interface section Back-pressure
    * - ``+test=late_priors``
@@ -309,7 +311,7 @@ for this landing.
      - pass
      - 48 corrected and 48 erased words, LLRs with the erasures equal
 
-The nine runs take about 20 s together, inside the 40 s that the sign-off
+The nine runs take about 21 s together, inside the 40 s that the sign-off
 command allows.
 
 The workload prints ``FIGURE iteration_excess_cycles 1416`` and
@@ -374,7 +376,7 @@ out).
    * - ``monrovia_eq``
      - 99.3%
      - 96.8%
-     - 20 of 30 (bar 26)
+     - 22 of 30 (bar 26)
      - 18 of 20
 
 These figures come from the sign-off command's coverage and mutants checks on
@@ -392,16 +394,73 @@ survivors, which need tests that the bench does not have yet:
 - ``xform_pkg``, the twiddle table entry of one factor order, which needs
   that size in slot 1.
 
-The top's draw leaves ten survivors over all modules, so it misses its bar
-(signoff/pending). The command's equivalence proofs of the survivors ran out
-of memory in that run, so some may yet prove harmless. They are a constant
-bit of the radix stage's bypass, ``llr_drained`` stuck at 1, one bit of the
-cavity update's mean step, the dispatch's start of a loaded slot, an
-observation RAM's chip enable stuck at 1, bit 63 of the combiner's
-observation word, one bit of the LLR merge's credit, a twiddle table entry,
-the register port's step condition and the reset of the prior input's count,
-and in control logic an index bit of a sequencer and the pass start of the
-exponent register.
+The top's draw on the previous landing left ten survivors over all modules.
+We made nine of them by hand in a copy of the RTL (all but the radix stage's
+constant) and ran the bench on each, the register mutant on five of the nine
+runs. Two needed new stimulus, and the ``backpressure``
+run now ends with case slots for them. That case gives both slots of every
+engine an allocation of one size (96 tones on carriers 0 and 2, 288 on
+carriers 1 and 3), and the decoder stand-in takes an LLR beat in 5% of the
+cycles.
+
+- ``llr_drained`` stuck at 1 in engine 3 lets an output pass end while the
+  engine's LLR queue still holds beats. When the other slot's set starts at
+  once, those beats leave with its tag. This needs a slow decoder and both
+  slots waiting to send, and the run now sees a beat of one tag inside a set
+  of the other.
+- The pair twiddle W_8^6, lost in slot 1 of engine 2, is used only by sizes
+  whose first stage pair has eight points (96, 288 and 1,152). No case had
+  one in that slot. Case slots has one in slot 1 of every engine, and the
+  mutant changes the first LLR set of tag 126.
+
+Both hand-made mutants fail the changed run, and the RTL passes it. The
+sign-off command's draw on this landing then caught 22 of 30 over all modules
+(bar 26) and 18 of 20 in control logic. It proved none of the survivors
+equivalent. We found no test at the ports for the eight over all modules:
+
+- ``radix_stage``, a constant bit on the tap arm of a select whose condition
+  is constant true (n = r - 1). That arm would read tap 0, which does not
+  exist, and it is never selected.
+- ``cavity``, bit 1 of the mean step forced to 1 before 1,024 is added and
+  bits 10:0 are dropped. The rounded step could change only where bits 10:0
+  are 1,022 or 1,023, and both have bit 1 set already. A SAT proof in Yosys
+  that the new mean is the same for all inputs passed, and the same proof
+  failed with bit 10 forced instead.
+- ``combiner``, bit 63 of the observation word inverted. Bits 63:48 are
+  stored with the observation and never read, because the solve takes bits
+  47:0.
+- ``sram_256x128``, the chip enable of one observation RAM held at 1. The RAM
+  then also reads in idle cycles, whose read data nothing takes, and its write
+  enable rises only with the chip enable.
+- ``dispatch``, ``start_loaded`` set while an engine's command register is
+  full and its ``cmd_ready`` is low. An engine raises ``cmd_ready`` in every
+  cycle outside its reset, and the top's units enter reset before the engines
+  and leave it 16 cycles after them, so this cannot happen once the core has
+  been reset.
+- ``axis_skid``, the reset of the prior input's count removed. The prior store
+  takes a beat in every cycle of its own reset, so the count is 0 well before
+  the top's units leave reset.
+- ``regs``, the step condition of the engine access fields (``cfg_we``,
+  ``cfg_addr``, ``cfg_wdata``) stuck at 1. The fields are then copied in every
+  cycle, but their source changes only when a request is taken, and an engine
+  reads them only with ``cfg_req``, when both copies agree.
+- ``llr_merge``, bit 1 of the credit stuck at 0. It stops an engine one engine
+  beat early. At the ports the only change is that the first beat that the
+  engine sends after a stop arrives one cycle later, and the interface does
+  not fix that cycle. After a stop of 200 cycles inside a set, the RTL and the
+  hand-made mutant both sent 13 beats in a row, and the mutant's next beat
+  came one cycle later.
+
+For the dispatch and prior input cases we added a monitor to a copy of the
+RTL and ran four runs (``resets`` and ``reset_transfer`` from a start of
+zeros, ``resets`` from random values and ``registers`` from ones).
+``cmd_ready`` never fell while the top's units were out of reset, and the
+count was 0 at each of the 128 ends of their reset.
+
+The two control-logic survivors are an index bit of a transform sequencer,
+which only M = 1,500 in slot 1 of engine 3 reaches, and the pass start of
+slot 1's exponent register in engine 0. We wrote no test for them, since the
+control logic meets its bar.
 
 Still unreached by coverage: the combiner's saturation, several clamps of the
 scalar unit, the negative-variance clamp of moment matching, one saturation

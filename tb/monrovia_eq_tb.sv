@@ -518,8 +518,8 @@ module monrovia_eq_tb;
       if (llr_stalled && !core_in_reset() && llr_held !== {llr_tvalid, llr_tlast, llr_tuser, llr_tdata})
         fail("LLR beat changed while llr_tready was low");
 
-      // LLR beat taken
-      if (llr_tvalid === 1'b1 && llr_tready)
+      // LLR beat taken, outside core resets
+      if (llr_tvalid === 1'b1 && llr_tready && !core_in_reset())
         check_llr_beat();
       llr_stalled = llr_tvalid === 1'b1 && !llr_tready;
       llr_held = {llr_tvalid, llr_tlast, llr_tuser, llr_tdata};
@@ -1496,6 +1496,20 @@ module monrovia_eq_tb;
     clk_cycles(2500);
     llr_hold = 1'b0;
     wait_traffic_done(120000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+
+    // slow decoder with both slots of every engine busy
+    for (int k = 0; k < 4; k++)
+      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+    load_case("slots");
+    llr_ready_percent = 5;
+    tone_gap_percent = 0;
+    start_traffic();
+    wait_traffic_done(60000);
     stop_traffic();
     check_stream_totals();
     check_prior_stall();

@@ -42,17 +42,19 @@ a start command leaves it:
 where owed(n) has already been reduced by the beats that are known to be
 taken.
 
-The LLR output uses ``axis_out_skid``, a four-entry queue at the east edge
-whose output register drives the port. ``llr_tready`` enables that register
-and the queue's read pointer, which is the one place where a port input
-drives logic before a flop (a register enable). Everything else sees a
-registered copy. ``llr_merge`` feeds the queue from its own send register in
-strip B, on a registered credit: the queue offers room while
+The LLR output uses ``axis_out_skid``, an eight-entry queue at the east edge
+whose output register drives the port. Beats from strip B first land in a
+landing register at the edge. ``llr_tready`` enables the output register and
+the queue's read pointer, which is the one place where a port input drives
+logic before a flop (a register enable). Everything else sees a registered
+copy. ``llr_merge`` feeds the queue from its own send register in strip B, on
+a registered credit that passes one more register on its way back (R = 1).
+The queue offers room while
 
-  used(n) + in_valid(n) <= 2
+  used(n) + landing(n) + in_valid(n) <= 8 - 2 - R = 5
 
-which covers the entries in flight on the wire and in the send register, and
-keeps one entry a cycle.
+which covers the beats in flight on the wire, in the landing register and in
+the send register, and keeps one beat a cycle.
 
 Spine registers
 ~~~~~~~~~~~~~~~
