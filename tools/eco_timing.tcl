@@ -1,35 +1,55 @@
 # ROUTED DATABASE
-# Runs under the flow's make (target run), which gives the level's libraries,
-# corners and results folder.
+# Runs under the flow's make (target run) with one corner in CORNERS, which
+# gives that corner's libraries alone. With both corners in one session the
+# port delays at the mean clock arrival take the fast corner's latency in the
+# slow scene, so each corner is repaired in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ECO_SLVT_SCRIPT)
+set corner $::env(CORNERS)
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
-    # one reading a corner, or the fast corner keeps the slow one's wires
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
-    }
+    read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 # BEFORE
-read_extracted 5_2_route_pre_eco
+read_extracted 5_2_eco_${corner}_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-report_tns
 
 # REPAIR ROUNDS
 # Each round repairs setup and hold on extracted wires, routes the changed
 # nets again and keeps the round only where it gains.
-set eco_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+set eco_drc $::env(REPORTS_DIR)/5_eco_${corner}_drc.rpt
 file delete $eco_drc
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc]
 
+# SLVT SHARE
+# Only at the slow corner, which is where repair spends SLVT cells.
+if {$corner eq "slow"} {
+    read_extracted 5_2_eco_${corner}_repaired
+    slvt_recover $::env(ECO_SLVT_CAP) 30 40
+
+    # Repair once more with every cell's threshold voltage kept, to win back
+    # by sizing and buffering some of the slack that the swaps cost.
+    set_opt_config -keep_sizing_vt 1
+    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc] \
+        -repair_args [list -skip_vt_swap]
+    read_extracted 5_2_eco_${corner}_kept
+    slvt_recover $::env(ECO_SLVT_CAP) 30 10
+}
+
 # AFTER
-read_extracted 5_2_route_eco
+read_extracted 5_2_eco_${corner}
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 report_tns
@@ -45,12 +65,13 @@ close $stream
 if {![design_is_routed]} {
     error "eco: the repaired design has unrouted nets"
 }
-puts [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d wiring faults, %d router violations" \
-    $setup_before $setup_after $hold_before $hold_after $faults $violations]
+lassign [slvt_share] total slvt
+puts [format "eco %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d wiring faults, %d router violations, SLVT %.1f%%" \
+    $corner $setup_before $setup_after $hold_before $hold_after $faults $violations [expr {100.0 * [llength $slvt] / $total}]]
 
 # FIGURES
-set stream [open $::env(LOG_DIR)/5_2_eco.json w]
-puts $stream [format {{"eco__timing__setup__ws": %.3f, "eco__timing__hold__ws": %.3f, "eco__route__wiring_faults": %d, "eco__route__drc_errors": %d}} \
-    $setup_after $hold_after $faults $violations]
+set stream [open $::env(LOG_DIR)/5_2_eco_${corner}.json w]
+puts $stream [format {{"eco_%s__timing__setup__ws": %.3f, "eco_%s__timing__hold__ws": %.3f, "eco__route__wiring_faults": %d, "eco__route__drc_errors": %d}} \
+    $corner $setup_after $corner $hold_after $faults $violations]
 close $stream
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

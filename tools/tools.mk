@@ -23,12 +23,18 @@ layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2
 	{ tail -40 $(2); exit 1; }
 
 # TIMING ECO
-# $(call eco_timing,LEVEL[,FLOW_VARIABLES]) repairs the routed database of
-# one level under the flow's make, in ECO_ROUNDS rounds of repair and routing.
+# $(call eco_timing,LEVEL,SDC[,FLOW_VARIABLES]) repairs the routed database of
+# one level under the flow's make, in ECO_ROUNDS rounds of repair and routing
+# a corner: first the slow corner alone, with the SLVT share brought under the
+# cap, then the fast corner alone.
 ECO_SCRIPT := tools/eco_timing.tcl
 ECO_ROUNDS ?= 3
-eco_timing = $(call flow_make,$(1)) $(2) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco \
-	ECO_ROUNDS=$(ECO_ROUNDS)
+ECO_SLVT_CAP ?= 0.279
+eco_session = $(call flow_make,$(1)) $(3) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco_$(4) \
+	CORNERS=$(4) ECO_INPUT=$(5) ECO_OUTPUT=$(6) ECO_SDC=$(abspath $(2)) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_SLVT_SCRIPT=$(abspath flow/common/slvt_recover.tcl) ECO_SLVT_CAP=$(ECO_SLVT_CAP)
+eco_timing = $(call eco_session,$(1),$(2),$(3),slow,5_2_route_pre_eco.odb,5_2_route_eco_slow.odb) && \
+	$(call eco_session,$(1),$(2),$(3),fast,5_2_route_eco_slow.odb,5_2_route.odb)
 
 # EQUIVALENCE
 # $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS]])
