@@ -116,10 +116,10 @@ $(ENGINE)/droute.sum: $(ENGINE)/grt.def
 
 # timing ECO on the routed database, then fill
 $(ENGINE)/eco.sum: $(ENGINE)/droute.sum FORCE
-	@$(call content_stamp,$< $(ECO_SCRIPT) $(ENGINE_CONFIG))
+	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(ENGINE_CONFIG))
 
 $(ENGINE)/routed.def: $(ENGINE)/eco.sum
-	$(call eco_timing,eq_engine)
+	$(call eco_timing,eq_engine,$(ENGINE)/flow/flow.sdc)
 	$(call flow_make,eq_engine) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(ENGINE_RESULTS)/5_route.odb DEF=$@ NETLIST=$(ENGINE)/routed.v \
 	  $(call layout_script,flow/eq_engine/export.tcl,$(ENGINE)/route_export.log)

@@ -79,10 +79,13 @@ $(TOP)/droute.sum: $(TOP)/grt.def
 
 # timing ECO on the routed database, then fill
 $(TOP)/eco.sum: $(TOP)/droute.sum FORCE
-	@$(call content_stamp,$< $(ECO_SCRIPT) $(TOP_CONFIG))
+	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(TOP_CONFIG))
 
+# The ECO times each corner alone, so it also repairs hold at the data ports,
+# which the flow's own constraints leave out.
 $(TOP)/routed.def: $(TOP)/eco.sum
-	$(call eco_timing,monrovia_eq,$(TOP_FLOW_VARS))
+	cat $(TOP_SDC) $(filter-out %flow_port_hold.sdc,$(TOP_FLOW_SDC)) > $(TOP)/flow/eco.sdc
+	$(call eco_timing,monrovia_eq,$(TOP)/flow/eco.sdc,$(TOP_FLOW_VARS))
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(TOP_RESULTS)/5_route.odb DEF=$@ NETLIST=$(TOP)/routed.v \
 	  $(call layout_script,flow/monrovia_eq/export.tcl,$(TOP)/route_export.log)
