@@ -196,10 +196,12 @@ eq_engine-front:
 eq_engine-early: $(ENGINE)/placed.def
 	$(SIGNOFF) run signoff/eq_engine.toml --early $<
 
+# The SLVT share is taken on the routed database, since repair after
+# placement changes it most.
 eq_engine-check: $(ENGINE)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --outline $(ENGINE)/flow/outline.json \
 	  --config flow/eq_engine/config.mk
-	$(PYTHON) scripts/vt_share.py $<
+	$(PYTHON) scripts/vt_share.py $(ENGINE)/routed.def
 
 eq_engine-slack:
 	$(PYTHON) scripts/check_flow.py --logs $(ENGINE_LOGS) --reports $(ENGINE)/flow/reports/asap7/eq_engine/base \

@@ -117,7 +117,7 @@ monrovia_eq-picture:
 
 .PHONY: monrovia_eq-synth monrovia_eq-floorplan monrovia_eq-place monrovia_eq-cts monrovia_eq-grt
 .PHONY: monrovia_eq-route monrovia_eq-final monrovia_eq-equiv monrovia_eq-early monrovia_eq-front
-.PHONY: monrovia_eq-slack monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-picture ci-monrovia_eq
+.PHONY: monrovia_eq-slack monrovia_eq-check monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-picture ci-monrovia_eq
 monrovia_eq-synth: $(TOP)/synth/monrovia_eq.v
 monrovia_eq-floorplan: $(TOP)/floorplan.def
 monrovia_eq-place: $(TOP)/placed.def
@@ -135,6 +135,9 @@ monrovia_eq-front:
 monrovia_eq-early: $(TOP)/placed.def
 	$(SIGNOFF) run signoff/monrovia_eq.toml --early $<
 
+monrovia_eq-check: $(TOP)/routed.def
+	$(PYTHON) scripts/vt_share.py $<
+
 monrovia_eq-slack:
 	$(PYTHON) scripts/check_flow.py --logs $(TOP_LOGS) --reports $(TOP_REPORTS) \
 	  --name monrovia_eq --pending signoff/pending
@@ -146,6 +149,7 @@ ci-monrovia_eq:
 	$(MAKE) monrovia_eq-front
 	$(MAKE) monrovia_eq-route || $(call listed,monrovia_eq_flow)
 	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
+	$(MAKE) monrovia_eq-check || $(call listed,monrovia_eq_vt)
 	$(MAKE) monrovia_eq-slack
 	$(MAKE) monrovia_eq-equiv || $(call listed,monrovia_eq_equiv)
 	$(MAKE) xcheck || $(call listed,xcheck)
