@@ -42,8 +42,8 @@ Outline
 -------
 
 The outline follows from the engine abstract and is computed by
-``flow/monrovia_eq/outline.py`` whenever the abstract changes. We take the
-engine size (Wp by Hp) and work outwards:
+``flow/monrovia_eq/outline.py``. We take the engine size (Wp by Hp) and work
+outwards:
 
 - height H = 2 Hp + c, where the channel c is the widest that is at most
   10 um and keeps H a whole number of 0.27 um rows;
@@ -73,8 +73,10 @@ The script stops if the channel falls under 5 um, if strip B falls under
    * - Strip B
      - 18.9 um
 
-The figures are those of the planned engine size. They move with the hardened
-engine's abstract, and the outline is frozen from that abstract at RTL freeze.
+The figures above are those of the planned engine size. The engine's outline
+is frozen at RTL freeze (436.158 x 272.700 um, specification, section RTL
+freeze and outline), which gives a die of 1,110.780 x 555.390 um with a spine
+of 208.464 um and strip B of 99.144 um.
 
 Spine
 -----

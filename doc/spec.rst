@@ -528,11 +528,55 @@ The counts above bound what the remaining steps can give:
 - Below that, the radix-stage unit itself must shrink. Its register buffer for
   radix 3 and 5 and its butterfly multipliers dominate.
 
-The top's outline follows from the engine's by the floorplan script: 1,114 x
-557 um in the top's run 8, against about 730 x 365 um planned. The outline is
-not frozen yet.
-
 ``LANES`` stays at 2. The slot engine is not yet built for ``LANES`` = 1.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that adds this section. A later RTL change
+needs a reason from a report, a review finding or a failing test, and its run
+record names that reason. The engine's size is such a reason already: it is
+three times the specification's ceiling, and the change of architecture that
+it needs goes through the same review as the plan.
+
+The outline is derived from the synthesized engine of engine run 7 and fixed
+in the floorplan scripts. The engine core holds its cells and RAMs at 66%
+utilization with the planned aspect of 285 um by 177 um. The top stacks two
+engines with the channel between them and takes the 2:1 width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Engine standard cells
+     - 51,146 um2
+     - synthesized netlist, engine run 7
+   * - Engine RAMs
+     - 25,281 um2
+     - 18 x 16.72 x 84.0 um
+   * - Engine core
+     - 431.838 x 268.380 um
+     - 76,427 um2 / 0.66, planned aspect, snapped to the site and row
+   * - Engine die
+     - 436.158 x 272.700 um
+     - core and an 8-row margin (2.16 um) all round
+   * - Top die height
+     - 555.390 um
+     - 2 x 272.700 um and a 9.99 um channel, 2,057 rows
+   * - Top die width
+     - 1,110.780 um
+     - 2:1 outline
+   * - Spine
+     - 208.464 um
+     - width less two 15 um edge strips and two engines
+   * - Strip B
+     - 99.144 um
+     - spine less strips A and C (14 um each) and four buffer columns
+
+A later engine netlist must still fit the frozen core at no more than 70%
+utilization, or the floorplan stage stops.
 
 Configuration registers
 -----------------------
