@@ -1,9 +1,12 @@
 
-# SCAN INPUT HOLD IN THE FLOW
+# SCAN INPUT HOLD IN THE TIMING ECO
 # The functional constraints leave scan_in out of hold, while mode shift
-# times it from the mean clock arrival with no external delay. The flow takes
-# the shift mode's minimum delays, so that hold repair covers the first flop
-# of each top chain and the engines' scan pins.
+# times it from the mean clock arrival with no external delay. The timing
+# ECO, which times each corner alone, takes the shift mode's minimum delays,
+# so that hold repair covers the first flop of each top chain and the
+# engines' scan pins. In the flow, with both corners loaded, the same lines
+# gave about 300 ps of hold buffers, which broke the one-period bound on
+# scan_in by 146 ps (top run 13, flat timing).
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set core_scan_in {}
 for {set chain 0} {$chain < 39} {incr chain} {

@@ -3,8 +3,9 @@ TOP_RESULTS  := $(TOP)/flow/results/asap7/monrovia_eq/base
 TOP_LOGS     := $(TOP)/flow/logs/asap7/monrovia_eq/base
 TOP_REPORTS  := $(TOP)/flow/reports/asap7/monrovia_eq/base
 TOP_SDC      := constraints/monrovia_eq_func.sdc
-TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc flow/monrovia_eq/flow_port_hold.sdc
-TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LAYOUT_TOOL_SETTINGS)
+TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_port_hold.sdc
+TOP_ECO_SDC  := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc
+TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_ECO_SDC) $(LAYOUT_TOOL_SETTINGS)
 
 # The hardened engine's abstract and timing views, one Liberty file a corner.
 ENGINE_VIEWS ?= $(ENGINE)/views
@@ -81,10 +82,10 @@ $(TOP)/droute.sum: $(TOP)/grt.def
 $(TOP)/eco.sum: $(TOP)/droute.sum FORCE
 	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(TOP_CONFIG))
 
-# The ECO times each corner alone, so it also repairs hold at the data ports,
-# which the flow's own constraints leave out.
+# The ECO times each corner alone, so it also repairs hold at the data ports
+# and the scan inputs, which the flow's own constraints leave out.
 $(TOP)/routed.def: $(TOP)/eco.sum
-	cat $(TOP_SDC) $(filter-out %flow_port_hold.sdc,$(TOP_FLOW_SDC)) > $(TOP)/flow/eco.sdc
+	cat $(TOP_SDC) $(TOP_ECO_SDC) > $(TOP)/flow/eco.sdc
 	$(call eco_timing,monrovia_eq,$(TOP)/flow/eco.sdc,$(TOP_FLOW_VARS))
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(TOP_RESULTS)/5_route.odb DEF=$@ NETLIST=$(TOP)/routed.v \
