@@ -9,42 +9,44 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 9](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 13](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 9: the four engine
+The picture is the top level's routed layout from run 13: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
 **Not signed off.** The specification, model, RTL, testbench and both
 levels' layouts to GDS exist, but timing, the engine's size, the iteration
 budget and several sign-off checks are still open. Every open item stands in
-`signoff/pending` with its figure. The RTL is not frozen: the engine's size
-still needs an architecture change (specification, section Size).
+`signoff/pending` with its figure. The RTL is frozen, with the outline derived
+in the specification (section RTL freeze and outline). The engine's size is a
+known reason for a later change of architecture.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/index.rst` and
-`runs/second_pass.rst`. Every figure near a RAM rests on the abstract SRAM
-models and is an estimate.
+Figures are from the runs named, recorded in `runs/index.rst`,
+`runs/second_pass.rst` and `runs/third_pass.rst`. Every figure near a RAM
+rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -88 ps after routing; top -177 ps after routing on the engine's clocked views | eq_engine 7; monrovia_eq 9 |
-| Hold, slow corner | >= 0 | engine -0.2 ps; top -1.7 ps | eq_engine 7; monrovia_eq 9 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 7; monrovia_eq 9 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 370,491 synthesized | eq_engine 7 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,715 synthesized (engines as black boxes) | monrovia_eq 9 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -75 ps after the timing ECO (TNS -21.5 ns); top -206 ps (TNS -37 ns) on the engine's clocked views | eq_engine 10; monrovia_eq 13 |
+| Hold, each corner timed alone | >= 0 | engine +21.7 ps SS, +11.3 ps FF; top +10.1 ps SS, -4.7 ps FF | eq_engine 10; monrovia_eq 13 (timing ECO) |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 10; monrovia_eq 13 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 10 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,479 synthesized (engines as black boxes) | monrovia_eq 13 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share | at most 28% | engine 17.2%; top 13.6% | eq_engine 7; monrovia_eq 9 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 8 |
-| Static IR drop | 0.5% engine, 1.5% top | top 2.28% (VDD) and 2.30% (VSS) from the sign-off command, at the bump points; engine not run | monrovia_eq 9 |
+| SLVT share, routed | at most 28% | engine 27.3%; top 26.0% | eq_engine 10; monrovia_eq 13 (our script) |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 13 |
+| Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
+| Static IR drop | 0.5% engine, 1.5% top | top 2.28% (VDD) and 2.30% (VSS) from the sign-off command; engine not run | monrovia_eq 9 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
-| Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check |
-| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 20 and 18 | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine no answer in 900 s | monrovia_eq 9; eq_engine 7 |
-| Scan chains | 8 per engine, flushed | 8 of 7,400 or 7,401 flops per engine and 8 top chains (7 of about 2,500 on clk, 88 on reg_clk), all 40 flushed | eq_engine 7; monrovia_eq 9 |
+| Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check, second pass |
+| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 22 and 18 | sign-off mutants check |
+| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine no answer in 900 s | monrovia_eq 13; eq_engine 7 |
+| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 7; monrovia_eq 9 |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
@@ -52,23 +54,21 @@ models and is an estimate.
 
 - Lock, design, bench, coverage and mutants at both levels, and `--early` on
   both placed levels, in CI.
-- On the engine's layout of this pass: placement, grid and macros passed. The
-  routing check ran out of memory on the engine of about 426,000 routed cells, and drc, lvs,
-  the timing, power and IR checks and the function checks on netlists were
-  not completed. On the layout of the first pass the timing group finished:
-  functional setup -265 ps at the slow corner (the scan enable's paths, since
-  mended in the constraints), hold +2.9 ps, and shift mode met setup and hold.
-- The whole run on the top (run 9, with the engine's routed hand-off views)
-  passed lock, design, size, placement, grid and equiv. Structure failed on
-  25 unread inputs and crossings on the functional scan inputs and on a
-  crossing entry for the shift mode; the configuration has been changed for
-  both but not run again. The run was then stopped by the machine's memory
-  (the command took 28 GB beside the CI trial), so gatesim,
-  rtl, drc and lvs have no result at the top yet. A second run of the
-  timing and layout groups passed power, macros, parasitics and corners. Its
-  slack check failed with functional setup -200 ps and shift hold -27 ps, and
-  its IR check with 2.28% and 2.30% static drop against 1.5%. That run had not
-  reached the electrical and clock checks when this landing was made.
+- At the engine (second pass): placement, grid and macros passed. The
+  routing check ran out of memory on the engine of about 426,000 routed
+  cells, and drc, lvs, the timing, power and IR checks and the function
+  checks on netlists were not completed. On the layout of the first pass the
+  timing group finished: functional setup -265 ps at the slow corner (the
+  scan enable's paths, since mended in the constraints), hold +2.9 ps, and
+  shift mode met setup and hold.
+- At the top, on run 9 with the engine's routed hand-off views: lock, design,
+  size, placement, grid, equiv, power, macros, parasitics and corners passed
+  in the second pass. The logic checks, run alone in this pass, passed
+  structure, crossings and rtl. Gatesim failed on an RTL assertion before
+  reset, since mended (runs/third_pass.rst).
+- At the top, on trial run 12: power passed; slack failed with functional
+  setup -92 ps and hold -99 ps at SS at the data ports, and electrical with 30
+  pins over the slew limit and `scan_out[39]` without a port buffer.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
 in `runs/second_pass.rst`.
@@ -79,7 +79,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It took 97 minutes in a clean-clone trial on four threads. It runs the
+It took 97 minutes in a clean-clone trial on four threads in the second
+pass, before the timing ECO; it now runs on eight. It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
