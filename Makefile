@@ -231,13 +231,23 @@ eq_engine-signoff: $(ENGINE)/final/eq_engine.def
 
 # Each step that misses stops CI unless signoff/pending lists it, and the
 # steps after it still run, so that one miss does not hide another.
+# The top's front checks run beside the engine's layout, and the engine's
+# equivalence check beside the top's layout (flow/monrovia_eq/rules.mk), to
+# keep CI within its time.
 ci-eq_engine:
 	$(MAKE) eq_engine-front
-	$(MAKE) eq_engine-route || $(call listed,eq_engine_flow)
+	$(MAKE) -j2 --no-print-directory ci-eq_engine-flow monrovia_eq-front
 	$(MAKE) eq_engine-early || $(call listed,eq_engine_early)
 	$(MAKE) eq_engine-check || $(call listed,eq_engine_floorplan)
 	$(MAKE) eq_engine-slack
+
+ci-eq_engine-flow:
+	$(MAKE) eq_engine-route || $(call listed,eq_engine_flow)
+
+ci-eq_engine-equiv:
 	$(MAKE) eq_engine-equiv || $(call listed,eq_engine_equiv)
+
+.PHONY: ci-eq_engine-flow ci-eq_engine-equiv
 
 CI_STEPS      += ci-eq_engine
 SIGNOFF_STEPS += eq_engine-signoff

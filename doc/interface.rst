@@ -466,7 +466,8 @@ registers added to the engine later need no change at the top.
 
 Engine byte addresses 0x1040 to 0x1053 (words 0x10 to 0x14) and their
 copies in the other windows are reserved for a later damping table and
-variance floor. The frozen design reads 0 there and ignores writes. The
+variance floor. The frozen design reads 0 there and ignores writes. Every
+engine register ignores write data bits 31:16. The
 Monrovia-EQ specification, section Engine control, defines when an engine
 updates its statistics.
 

@@ -258,6 +258,8 @@ Commands (``cmd_data``):
      - outer iterations minus one (start)
    * - 32:17
      - noise variance (start)
+   * - 44:33
+     - zero, ignored
 
 A start command is sent only for a slot whose ``slot_busy`` is 0, and the
 allocation's tones follow it. ``slot_busy[s]`` rises with the start command

@@ -202,3 +202,75 @@ the slow corner after detailed routing.
      - 0
      - not kept
      - Both levels, second pass
+
+The third pass (record: Both levels, third pass) added the repair settings,
+the timing ECO and the SLVT recovery, and took port hold out of the flow's
+own constraints. Engine run 9 and top runs 11 and 12 were trials; engine run
+10 and top run 13 are the figures of this landing. WNS and TNS are after the
+timing ECO at the slow corner timed alone, hold the worse of the two corners
+each timed alone. Engine run 9 and top run 11 had the one-session ECO, so
+their hold is the flow's, with both corners loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 9
+     - GDS
+     - -33 (SLVT 36.2%)
+     - -17
+     - +11.4
+     - 89 tracks on 85 edges
+     - 0
+     - 86,545 (cells and macros)
+     - Both levels, third pass
+   * - ``eq_engine``
+     - 10
+     - GDS
+     - -75 (SLVT 27.3%)
+     - -21.5
+     - +11.3
+     - 89 tracks on 85 edges
+     - 0
+     - 86,554 (cells and macros)
+     - Both levels, third pass
+   * - ``monrovia_eq``
+     - 11
+     - detailed route
+     - -357
+     - -149
+     - +7.9
+     - not kept
+     - 0
+     - not kept
+     - Both levels, third pass
+   * - ``monrovia_eq``
+     - 12
+     - GDS
+     - -98
+     - -19
+     - +7.9 in the flow, -99 at sign-off
+     - 220 tracks on 215 edges
+     - 0
+     - 517,028 (cells and macros)
+     - Both levels, third pass
+   * - ``monrovia_eq``
+     - 13
+     - GDS
+     - -206
+     - -37
+     - -4.7 (FF)
+     - 220 tracks on 215 edges
+     - 0
+     - 517,085 (cells and macros)
+     - Both levels, third pass

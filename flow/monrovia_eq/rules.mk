@@ -147,8 +147,7 @@ monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def
 	$(SIGNOFF) run signoff/monrovia_eq.toml
 
 ci-monrovia_eq:
-	$(MAKE) monrovia_eq-front
-	$(MAKE) monrovia_eq-route || $(call listed,monrovia_eq_flow)
+	$(MAKE) -j2 --no-print-directory ci-eq_engine-equiv ci-monrovia_eq-flow
 	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
 	$(MAKE) monrovia_eq-check || $(call listed,monrovia_eq_vt)
 	$(MAKE) monrovia_eq-slack
@@ -156,6 +155,11 @@ ci-monrovia_eq:
 	$(MAKE) xcheck || $(call listed,xcheck)
 	$(MAKE) eq_engine-scan || $(call listed,eq_engine_scan)
 	$(MAKE) monrovia_eq-scan || $(call listed,monrovia_eq_scan)
+
+ci-monrovia_eq-flow:
+	$(MAKE) monrovia_eq-route || $(call listed,monrovia_eq_flow)
+
+.PHONY: ci-monrovia_eq-flow
 
 CI_STEPS      += ci-monrovia_eq
 SIGNOFF_STEPS += monrovia_eq-signoff
