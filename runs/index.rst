@@ -206,7 +206,8 @@ the slow corner after detailed routing.
 The third pass (record: Both levels, third pass) added the repair settings,
 the timing ECO and the SLVT recovery, and took port hold out of the flow's
 own constraints. Engine run 9 and top runs 11 and 12 were trials; engine run
-10 and top run 13 are the figures of this landing. WNS and TNS are after the
+10 and top run 14 are the figures of this landing (top run 13 repaired scan
+input hold in the flow, which run 14 moved into the ECO). WNS and TNS are after the
 timing ECO at the slow corner timed alone, hold the worse of the two corners
 each timed alone. Engine run 9 and top run 11 had the one-session ECO, so
 their hold is the flow's, with both corners loaded.
@@ -273,4 +274,14 @@ their hold is the flow's, with both corners loaded.
      - 220 tracks on 215 edges
      - 0
      - 517,085 (cells and macros)
+     - Both levels, third pass
+   * - ``monrovia_eq``
+     - 14
+     - GDS
+     - -160
+     - -27
+     - -3.6 (FF)
+     - 202 tracks on 194 edges
+     - 0
+     - 517,229 (cells and macros)
      - Both levels, third pass

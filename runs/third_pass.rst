@@ -2,9 +2,9 @@ Both levels, third pass: timing ECO, SLVT share and port hold
 =============================================================
 
 These runs followed the second pass (engine run 7 at -88 ps, top run 9 at
--214 ps). All ran on eight threads, but for the top's trial runs 11 and 12 on
+-214 ps). All ran on eight threads, but for the top's runs 11, 12 and 14 on
 six. Engine run 9 and top runs 11 and 12 were trials in a build folder of
-their own. Engine run 10 and top run 13 are the figures of this landing.
+their own. Engine run 10 and top run 14 are the figures of this landing.
 Every figure near a RAM rests on the abstract RAM models and is an estimate.
 
 Engine: repair settings and the timing ECO
@@ -180,6 +180,47 @@ setup listed. Two fixes are left for the next pass: a larger output load in
 the engine's constraints, so that its port buffers can drive the top's
 wires, and a smaller engine, whose tree sets the top's depth.
 
+Top: scan input hold
+--------------------
+
+Top run 13 also gave the scan inputs the shift mode's minimum delays in the
+flow, to mend the -27 ps of shift hold at ``scan_in[39]`` of run 9. With both
+corners loaded this put about 300 ps of hold buffers on them, and flat
+timing of run 13 showed the functional one-period bound on ``scan_in`` into
+the engines missed by 146 ps. Run 14 repairs scan input hold in the ECO
+only, one corner a session. Flat timing of run 14 still misses that bound by
+125 ps, so the ECO's buffers are also too many for it, and shift hold at the
+top's own chain needs another way (a delay cell on ``scan_in[39]`` alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ECO setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Flat setup SS (ps)
+     - Flat hold FF (ps)
+     - SLVT
+   * - run 13
+     - -206.2
+     - +10.1
+     - -4.7
+     - -153.1
+     - -12.0
+     - 26.0%
+   * - run 14
+     - -159.9
+     - +7.8
+     - -3.6
+     - -199.4
+     - -6.2
+     - 27.4%
+
+Run 14's flat setup is worse than its own ECO figure because the flat run
+times the ``llr_tdata`` outputs against the engines' real clock paths, and
+the ECO's hold buffers at the outputs cost them setup.
+
 Gate-level runs and the reset assertion
 ---------------------------------------
 
@@ -198,6 +239,48 @@ the first reset, through a flag that only the assertion reads and that
 synthesis removes (the netlist of engine run 10 equals run 9's). The logs
 also showed the bench judging ``llr_tvalid`` in cycle 0 from the all-ones
 start, which the testbench no longer does while the core is in reset.
+
+Sign-off runs
+-------------
+
+On top run 14, with the engine's routed hand-off views of engine run 10, the
+timing and layout groups (two cores, 75 minutes beside the CI trial):
+
+::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   8 of 13 items passed
+         fail slew/func/SS: 16 pins over; worst hold58968/Y 0.5297 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[39]
+   OPEN  slack        28 of 36 items passed
+         fail setup/func/SS: -0.15116 ns, llr_tready to u_llr_merge.u_output.out_data[35]; 884 of 36357 endpoints miss
+         fail output_setup/func/SS: -0.13892 ns, u_llr_merge.u_output.out_data[60] to llr_tdata[60]
+         fail min_period/func/SS: -0.075481 ns, u_engine0/clk
+         fail hold/func/FF: -0.01427 ns, u_engine1/llr_data[4] to u_spine1.llr_data_out[4]; 3 of 36309 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.429 % (at most 1.5), 17 mV at clkbuf_leaf_674_clk (1100.47, 217.35)
+         fail drop/VSS: 2.4539 % (at most 1.5), 17.2 mV at clkbuf_leaf_663_clk (1101.28, 338.04)
+
+The clocks, sdc, constrained, exceptions, macros and routing checks of that
+run had not reported when this record was written. The logic group
+(structure, crossings, gatesim, rtl, equiv) and drc and lvs were not run on
+top run 14, for memory beside the CI trial.
+
+At the engine, structure and crossings ran alone on engine run 10 (two
+cores): crossings passed, and structure failed only on 28 unread inputs
+(``cfg_wdata[31:16]``, ``cmd_data[44:33]``), which the interface leaves
+unused. They are now allowed by name, and structure then passed.
+
+The clean-clone CI trial of this pass ran the checks one after another on
+eight threads. Its engine part (front checks, layout to the ECO, early,
+floorplan, SLVT and slack checks, equivalence) took about 90 minutes and
+gave the engine figures above to the picosecond. CI now runs the top's
+front checks beside the engine's layout and the engine's equivalence check
+beside the top's layout, a change that no full trial has run yet.
 
 Not run or not checked
 ----------------------

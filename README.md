@@ -9,9 +9,9 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 13](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 14](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 13: the four engine
+The picture is the top level's routed layout from run 14: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
@@ -30,22 +30,22 @@ rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -75 ps after the timing ECO (TNS -21.5 ns); top -206 ps (TNS -37 ns) on the engine's clocked views | eq_engine 10; monrovia_eq 13 |
-| Hold, each corner timed alone | >= 0 | engine +21.7 ps SS, +11.3 ps FF; top +10.1 ps SS, -4.7 ps FF | eq_engine 10; monrovia_eq 13 (timing ECO) |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 10; monrovia_eq 13 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -75 ps after the timing ECO (TNS -21.5 ns); top -160 ps after the ECO (TNS -27 ns) and -151 ps at sign-off on the engine's routed views | eq_engine 10; monrovia_eq 14 |
+| Hold, each corner timed alone | >= 0 | engine +21.7 ps SS, +11.3 ps FF; top +7.8 ps SS, -3.6 ps FF after the ECO and -14.3 ps FF at sign-off (3 endpoints) | eq_engine 10; monrovia_eq 14 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 10; monrovia_eq 14 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 10 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,479 synthesized (engines as black boxes) | monrovia_eq 13 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,479 synthesized (engines as black boxes) | monrovia_eq 14 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.3%; top 26.0% | eq_engine 10; monrovia_eq 13 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 13 |
+| SLVT share, routed | at most 28% | engine 27.3%; top 27.4% | eq_engine 10; monrovia_eq 14 (our script) |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 14 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 2.28% (VDD) and 2.30% (VSS) from the sign-off command; engine not run | monrovia_eq 9 |
+| Static IR drop | 0.5% engine, 1.5% top | top 2.43% (VDD) and 2.45% (VSS) from the sign-off command, at the east edge strip; engine not run | monrovia_eq 14 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check, second pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 22 and 18 | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine no answer in 900 s | monrovia_eq 13; eq_engine 7 |
+| Equivalence of the routed netlist | proved | top proved (run 13, and in the CI trial on run 14's flow), engines compared at their pins; engine no answer in 900 s | monrovia_eq 13; eq_engine 10 |
 | Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 7; monrovia_eq 9 |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
@@ -66,12 +66,19 @@ rests on the abstract SRAM models and is an estimate.
   in the second pass. The logic checks, run alone in this pass, passed
   structure, crossings and rtl. Gatesim failed on an RTL assertion before
   reset, since mended (runs/third_pass.rst).
-- At the top, on trial run 12: power passed; slack failed with functional
-  setup -92 ps and hold -99 ps at SS at the data ports, and electrical with 30
-  pins over the slew limit and `scan_out[39]` without a port buffer.
+- At the top, on run 14 with the engine's routed hand-off views: placement,
+  grid, parasitics, corners, power and macros passed. Slack failed with
+  functional setup -151 ps at SS (884 endpoints, `llr_tready` into the LLR
+  queue) and hold -14.3 ps at FF (3 endpoints), electrical with 16 pins over
+  the slew limit at SS and `scan_out[39]` without a port buffer, and IR with
+  2.43% and 2.45% drop. The logic group, drc and lvs were not run on run 14.
+- At the engine, on run 10: structure (after the unread configuration and
+  command bits were allowed) and crossings passed.
 
-Flat timing across both levels (`make monrovia_eq-flat`, our own script) is
-in `runs/second_pass.rst`.
+Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
+top run 14 and engine run 10: functional setup -199.4 ps at SS, functional
+and shift hold -6.2 ps at FF (26 endpoints), and the one-period bound on
+`scan_in` into the engines missed by 125 ps (`runs/third_pass.rst`).
 
 ## Using the repository
 
@@ -80,7 +87,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It took 97 minutes in a clean-clone trial on four threads in the second
-pass, before the timing ECO; it now runs on eight. It runs the
+pass, before the timing ECO. It now runs on eight threads, with the top's
+front checks beside the engine's layout and the engine's equivalence check
+beside the top's layout. It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
