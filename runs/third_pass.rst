@@ -276,11 +276,14 @@ cores): crossings passed, and structure failed only on 28 unread inputs
 unused. They are now allowed by name, and structure then passed.
 
 The clean-clone CI trial of this pass ran the checks one after another on
-eight threads. Its engine part (front checks, layout to the ECO, early,
-floorplan, SLVT and slack checks, equivalence) took about 90 minutes and
-gave the engine figures above to the picosecond. CI now runs the top's
+eight threads and passed in 144 minutes (8,629 s), with 15 listed misses. It
+gave the engine's figures above to the picosecond (-75.3 ps, hold +11.3 ps,
+SLVT 27.3%) and the top's of run 14 (-159.9 ps, hold -3.6 ps, 0 router
+violations), proved the top's routed netlist equivalent and flushed all 40
+top chains. That is too near CI's 170-minute limit, so CI now runs the top's
 front checks beside the engine's layout and the engine's equivalence check
-beside the top's layout, a change that no full trial has run yet.
+(a listed miss that spends its 900 s budget) beside the top's layout. No
+full trial has run that arrangement yet.
 
 Not run or not checked
 ----------------------

@@ -86,10 +86,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It took 97 minutes in a clean-clone trial on four threads in the second
-pass, before the timing ECO. It now runs on eight threads, with the top's
-front checks beside the engine's layout and the engine's equivalence check
-beside the top's layout. It runs the
+A clean-clone trial of this landing's flow passed in 144 minutes on eight
+threads with every step in sequence. CI now runs the top's front checks
+beside the engine's layout and the engine's equivalence check beside the
+top's layout, which no full trial has run yet. It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
