@@ -265,8 +265,13 @@ timing and layout groups (two cores, 75 minutes beside the CI trial):
          fail drop/VDD: 2.429 % (at most 1.5), 17 mV at clkbuf_leaf_674_clk (1100.47, 217.35)
          fail drop/VSS: 2.4539 % (at most 1.5), 17.2 mV at clkbuf_leaf_663_clk (1101.28, 338.04)
 
-The clocks, sdc, constrained, exceptions, macros and routing checks of that
-run had not reported when this record was written. The logic group
+Macros, sdc, constrained, exceptions and routing passed in the same run.
+Clocks failed on port register skew:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.046106 ns (at most 0.0339), u_llr_merge.u_output.out_data[138] at 0.8853, mean 0.8392; 12 of 461 port registers over The logic group
 (structure, crossings, gatesim, rtl, equiv) and drc and lvs were not run on
 top run 14, for memory beside the CI trial.
 

@@ -67,7 +67,9 @@ rests on the abstract SRAM models and is an estimate.
   structure, crossings and rtl. Gatesim failed on an RTL assertion before
   reset, since mended (runs/third_pass.rst).
 - At the top, on run 14 with the engine's routed hand-off views: placement,
-  grid, parasitics, corners, power and macros passed. Slack failed with
+  grid, parasitics, corners, power, macros, sdc, constrained, exceptions and
+  routing passed. Clocks failed on port register skew (46 ps against 33.9 ps,
+  12 of 461 port registers, at the east edge strip). Slack failed with
   functional setup -151 ps at SS (884 endpoints, `llr_tready` into the LLR
   queue) and hold -14.3 ps at FF (3 endpoints), electrical with 16 pins over
   the slew limit at SS and `scan_out[39]` without a port buffer, and IR with
