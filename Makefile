@@ -31,7 +31,7 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && \
 
 listed = { grep -qE '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
 
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD)/$(1)/flow) \
 	NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
@@ -236,16 +236,16 @@ eq_engine-signoff: $(ENGINE)/final/eq_engine.def
 # keep CI within its time.
 ci-eq_engine:
 	$(MAKE) eq_engine-front
-	$(MAKE) -j2 --no-print-directory ci-eq_engine-flow monrovia_eq-front
+	$(MAKE) -j2 --no-print-directory ci-eq_engine-flow ci-monrovia_eq-front
 	$(MAKE) eq_engine-early || $(call listed,eq_engine_early)
 	$(MAKE) eq_engine-check || $(call listed,eq_engine_floorplan)
 	$(MAKE) eq_engine-slack
 
 ci-eq_engine-flow:
-	$(MAKE) eq_engine-route || $(call listed,eq_engine_flow)
+	$(MAKE) -j1 eq_engine-route || $(call listed,eq_engine_flow)
 
 ci-eq_engine-equiv:
-	$(MAKE) eq_engine-equiv || $(call listed,eq_engine_equiv)
+	$(MAKE) -j1 eq_engine-equiv || $(call listed,eq_engine_equiv)
 
 .PHONY: ci-eq_engine-flow ci-eq_engine-equiv
 

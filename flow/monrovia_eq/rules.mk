@@ -156,10 +156,13 @@ ci-monrovia_eq:
 	$(MAKE) eq_engine-scan || $(call listed,eq_engine_scan)
 	$(MAKE) monrovia_eq-scan || $(call listed,monrovia_eq_scan)
 
-ci-monrovia_eq-flow:
-	$(MAKE) monrovia_eq-route || $(call listed,monrovia_eq_flow)
+ci-monrovia_eq-front:
+	$(MAKE) -j1 monrovia_eq-front
 
-.PHONY: ci-monrovia_eq-flow
+ci-monrovia_eq-flow:
+	$(MAKE) -j1 monrovia_eq-route || $(call listed,monrovia_eq_flow)
+
+.PHONY: ci-monrovia_eq-flow ci-monrovia_eq-front
 
 CI_STEPS      += ci-monrovia_eq
 SIGNOFF_STEPS += monrovia_eq-signoff
