@@ -47,7 +47,7 @@ ENGINE_RESULTS := $(ENGINE)/flow/results/asap7/eq_engine/base
 ENGINE_LOGS    := $(ENGINE)/flow/logs/asap7/eq_engine/base
 ENGINE_SDC     := constraints/eq_engine_func.sdc
 ENGINE_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/eq_engine.json'))['files']))")
-ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc flow/common/flow_scan.sdc $(LAYOUT_TOOL_SETTINGS)
+ENGINE_CONFIG  := flow/eq_engine/config.mk constraints/eq_engine_func.sdc flow/common/flow_scan.sdc flow/common/pre_floorplan.tcl $(LAYOUT_TOOL_SETTINGS)
 
 ENGINE_FLOORPLAN_TCL := $(addprefix flow/eq_engine/,outline.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
 ENGINE_PLACE_TCL     := $(addprefix flow/eq_engine/,scan_stitch.tcl)

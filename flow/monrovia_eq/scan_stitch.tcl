@@ -75,14 +75,40 @@ proc clean_tie {net} {
     }
 }
 
+# A port buffer goes at its port, inside the core; detailed placement
+# legalizes it.
+proc place_at_port {block buffer port} {
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 proc stitch {block chain members} {
+    global port_buffers
     # No chain may end on the first stage of a synchronizer.
     if {[is_first_sync_stage [lindex $members end]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
-    # scan_in to the first flop
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # scan_in to the first flop, through a port buffer of our own: the top's
+    # scan inputs read nothing before the stitch, so the flow buffered none of
+    # them, and a port net straight into a flop leaves hold repair no net to
+    # put a delay on (shift hold at scan_in[39] missed by 25 ps at SS).
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$port_in getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block "scan_in_port_$chain"]
+        $port_in connect $in_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $previous
+    place_at_port $block $buffer $port_in
+    incr port_buffers
     foreach inst $members {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -109,15 +135,25 @@ proc stitch {block chain members} {
         $buffer_input disconnect
         $buffer_input connect $previous
     } else {
+        # The flow's port buffering skips a port that a tie cell drives, so a
+        # port buffer of our own goes in here, placed at the port inside the
+        # core (the sign-off command wants a buffer between a port and logic).
         set tie_net $out_net
         $port_out disconnect
-        $port_out connect $previous
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        $port_out connect $port_net
+        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm A] connect $previous
+        place_at_port $block $buffer $port_out
+        incr port_buffers
     }
     clean_tie $tie_net
     puts "scan_stitch: chain $chain has [llength $members] flops"
 }
 
 # CHAINS
+set port_buffers 0
 set ordered [serpentine $clk_flops]
 set total [llength $ordered]
 set count [llength $clk_chains]
@@ -130,3 +166,7 @@ for {set index 0} {$index < $count} {incr index} {
     stitch $block [lindex $clk_chains $index] [lrange $ordered $first $last]
 }
 stitch $block $reg_chain [serpentine $reg_flops]
+if {$port_buffers} {
+    global_connect
+}
+puts "scan_stitch: $port_buffers scan port buffers added"
