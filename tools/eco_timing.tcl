@@ -6,12 +6,38 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(ECO_SLVT_SCRIPT)
+# A session that reads the database itself must set the forbidden cells apart
+# itself: without this, hold repair had put fractional-drive delay cells
+# (HB1xp67) on the top's output ports, at 0.53 ns of slew at SS.
+set_dont_use $::env(DONT_USE_CELLS)
 set corner $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# PORT NETS
+# Repair leaves the nets at the data ports alone, so that a delay for hold
+# goes in behind the port buffer and the port buffer keeps driving the
+# port's load (a delay cell at a top output had cost 90 ps into 22 fF at SS).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    lappend port_nets [$net getName]
+}
+set port_nets [lsort -unique $port_nets]
+set_dont_touch [get_nets $port_nets]
+puts "eco: [llength $port_nets] port nets kept as they are"
 
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -24,12 +50,22 @@ read_extracted 5_2_eco_${corner}_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 
+# HOLD MARGIN
+# The fast session keeps a small margin only (ECO_FAST_HOLD_MARGIN): at FF the
+# data ports sit within a few ps of their hold bound, and the flow's margin
+# there had put about eleven delay buffers on each such end, which cost up to
+# 145 ps of setup at SS that this session can't see.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$corner eq "fast" && [info exists ::env(ECO_FAST_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_FAST_HOLD_MARGIN)
+}
+
 # REPAIR ROUNDS
 # Each round repairs setup and hold on extracted wires, routes the changed
 # nets again and keeps the round only where it gains.
 set eco_drc $::env(REPORTS_DIR)/5_eco_${corner}_drc.rpt
 file delete $eco_drc
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc]
 
 # SLVT SHARE
@@ -41,7 +77,7 @@ if {$corner eq "slow"} {
     # Repair once more with every cell's threshold voltage kept, to win back
     # by sizing and buffering some of the slack that the swaps cost.
     set_opt_config -keep_sizing_vt 1
-    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc] \
         -repair_args [list -skip_vt_swap]
     read_extracted 5_2_eco_${corner}_kept
@@ -49,6 +85,7 @@ if {$corner eq "slow"} {
 }
 
 # AFTER
+unset_dont_touch [get_nets $port_nets]
 read_extracted 5_2_eco_${corner}
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]

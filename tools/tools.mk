@@ -14,9 +14,12 @@ synthesize = rm -rf $(2)/stages && mkdir -p $(2) && \
 # LAYOUT
 # The flow runs every stage in the layout tool, and our own scripts run in it
 # as plain OpenROAD Tcl.
-# Repair settings of the layout tool's own go in before the floorplan.
+# Repair settings of the layout tool's own go in before the floorplan;
 LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath $(LAYOUT_TOOL_SETTINGS))
+# flow/common/pre_floorplan.tcl sets the forbidden cells apart and then reads
+# these settings.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath flow/common/pre_floorplan.tcl) \
+	LAYOUT_TOOL_SETTINGS=$(abspath $(LAYOUT_TOOL_SETTINGS))
 
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || \
@@ -30,9 +33,11 @@ layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2
 ECO_SCRIPT := tools/eco_timing.tcl
 ECO_ROUNDS ?= 3
 ECO_SLVT_CAP ?= 0.279
+ECO_FAST_HOLD_MARGIN ?= 3
 eco_session = $(call flow_make,$(1)) $(3) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco_$(4) \
 	CORNERS=$(4) ECO_INPUT=$(5) ECO_OUTPUT=$(6) ECO_SDC=$(abspath $(2)) ECO_ROUNDS=$(ECO_ROUNDS) \
-	ECO_SLVT_SCRIPT=$(abspath flow/common/slvt_recover.tcl) ECO_SLVT_CAP=$(ECO_SLVT_CAP)
+	ECO_SLVT_SCRIPT=$(abspath flow/common/slvt_recover.tcl) ECO_SLVT_CAP=$(ECO_SLVT_CAP) \
+	ECO_FAST_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)
 eco_timing = $(call eco_session,$(1),$(2),$(3),slow,5_2_route_pre_eco.odb,5_2_route_eco_slow.odb) && \
 	$(call eco_session,$(1),$(2),$(3),fast,5_2_route_eco_slow.odb,5_2_route.odb)
 
