@@ -580,23 +580,6 @@ engines with the channel between them and takes the 2:1 width.
 A later engine netlist must still fit the frozen core at no more than 70%
 utilization, or the floorplan stage stops.
 
-RTL changes after the freeze:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Change
-     - Reason
-   * - ``xform``
-     - the transform-buffer assertion starts at the first reset
-     - it fired before reset in every gate-level run on top run 9
-   * - ``axis_out_skid`` (LLR output)
-     - a pair of output registers, so that ``llr_tready`` reaches four flops
-       and no wide enable (section Top-level units)
-     - the sign-off timing report on top run 14: ``llr_tready`` to the output
-       register missed setup by 151 ps at SS
-
 Configuration registers
 -----------------------
 

@@ -22,11 +22,14 @@ module axis_out_skid #(
   logic [POINTER_BITS:0] read_pointer;
   logic [POINTER_BITS:0] used;
   logic                  empty;
-  logic                  load;           // the queue's head moves into an output register
-  logic                  take;           // the beat on the port is transferred
+  logic                  advance;
 
   assign used = write_pointer - read_pointer;
   assign empty = (used == '0);
+
+  // out_ready is used only as the enable of the output register and the read pointer,
+  // so that it meets nothing but flops at the edge.
+  assign advance = out_ready || !out_valid;
 
   // LANDING REGISTER
   // The beat comes over a long wire, so it is registered once before the write select
@@ -59,60 +62,28 @@ module axis_out_skid #(
       read_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + (POINTER_BITS+1)'(land_valid);
-      if (load) begin
+      if (advance && !empty) begin
         read_pointer <= read_pointer + 1'b1;
       end
     end
   end
 
-  // OUTPUT PAIR
-  // Two output registers take turns at the port, in the order they were filled.
-  // out_ready reaches only the two valid flags, the port select and out_taken: which
-  // register fills next, and whether the queue is read, follow from flops alone, so a
-  // port input drives no wide enable. The register on the port is always the older
-  // one, so the port shows no beat while both are empty.
-  logic [WIDTH-1:0] pair_data [2];
-  logic [1:0]       pair_valid;
-  logic             show;            // register on the port
-  logic             fill;            // register that fills next
-
-  assign out_valid = pair_valid[show];
-  assign out_data  = pair_data[show];
-  assign take      = out_valid && out_ready;
-  // An empty queue entry was never written, so it is not loaded.
-  assign load      = !empty && !pair_valid[fill];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pair_valid <= '0;
-      show <= 1'b0;
-      fill <= 1'b0;
-      out_taken <= 1'b0;
-    end else begin
-      out_taken <= take;
-      for (int i = 0; i < 2; i++) begin
-        if (load && fill == 1'(i)) begin
-          pair_valid[i] <= 1'b1;
-        end else if (take && show == 1'(i)) begin
-          pair_valid[i] <= 1'b0;
-        end
-      end
-      if (take) begin
-        show <= !show;
-      end
-      if (load) begin
-        fill <= !fill;
-      end
-    end
-  end
-
+  // OUTPUT REGISTER
   // The output data is reset as well, so that last and user bits are known after reset.
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_data[0] <= '0;
-      pair_data[1] <= '0;
-    end else if (load) begin
-      pair_data[fill] <= storage[read_pointer[POINTER_BITS-1:0]];
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_taken <= 1'b0;
+    end else begin
+      out_taken <= out_valid && out_ready;
+      if (advance) begin
+        out_valid <= !empty;
+      end
+      // An empty queue entry was never written, so it is not loaded.
+      if (advance && !empty) begin
+        out_data <= storage[read_pointer[POINTER_BITS-1:0]];
+      end
     end
   end
 

@@ -43,15 +43,11 @@ where owed(n) has already been reduced by the beats that are known to be
 taken.
 
 The LLR output uses ``axis_out_skid``, an eight-entry queue at the east edge
-followed by a pair of output registers that take turns at the port. Beats
-from strip B first land in a landing register at the edge. The queue's head
-moves into the pair's next free register, a choice made from flops alone, and
-the register on the port is always the older of the two. ``llr_tready``
-reaches only the pair's two valid flags, the port select and the taken flag,
-so no port input drives a wide register enable. (The first layouts had
-``llr_tready`` enable the 147-bit output register and the read pointer, and
-that path missed setup by 151 ps at SS in top run 14.) Everything else sees
-a registered copy. ``llr_merge`` feeds the queue from its own send register in strip B, on
+whose output register drives the port. Beats from strip B first land in a
+landing register at the edge. ``llr_tready`` enables the output register and
+the queue's read pointer, which is the one place where a port input drives
+logic before a flop (a register enable). Everything else sees a registered
+copy. ``llr_merge`` feeds the queue from its own send register in strip B, on
 a registered credit that passes one more register on its way back (R = 1).
 The queue offers room while
 
