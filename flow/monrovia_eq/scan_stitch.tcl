@@ -87,7 +87,6 @@ proc place_at_port {block buffer port} {
 }
 
 proc stitch {block chain members} {
-    global port_buffers
     # No chain may end on the first stage of a synchronizer.
     if {[is_first_sync_stage [lindex $members end]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
@@ -96,7 +95,8 @@ proc stitch {block chain members} {
     # scan_in to the first flop, through a port buffer of our own: the top's
     # scan inputs read nothing before the stitch, so the flow buffered none of
     # them, and a port net straight into a flop leaves hold repair no net to
-    # put a delay on (shift hold at scan_in[39] missed by 25 ps at SS).
+    # put a delay on (shift hold at scan_in[39] missed by 25 ps at SS). The
+    # port buffers are kept from later repair, which had removed six of them.
     set port_in [$block findBTerm "scan_in\[$chain\]"]
     set in_net [$port_in getNet]
     if {$in_net eq "NULL"} {
@@ -108,7 +108,8 @@ proc stitch {block chain members} {
     [$buffer findITerm A] connect $in_net
     [$buffer findITerm Y] connect $previous
     place_at_port $block $buffer $port_in
-    incr port_buffers
+    $buffer setDoNotTouch 1
+    incr ::scan_port_buffers
     foreach inst $members {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -146,14 +147,15 @@ proc stitch {block chain members} {
         [$buffer findITerm Y] connect $port_net
         [$buffer findITerm A] connect $previous
         place_at_port $block $buffer $port_out
-        incr port_buffers
+        $buffer setDoNotTouch 1
+        incr ::scan_port_buffers
     }
     clean_tie $tie_net
     puts "scan_stitch: chain $chain has [llength $members] flops"
 }
 
 # CHAINS
-set port_buffers 0
+set ::scan_port_buffers 0
 set ordered [serpentine $clk_flops]
 set total [llength $ordered]
 set count [llength $clk_chains]
@@ -166,7 +168,7 @@ for {set index 0} {$index < $count} {incr index} {
     stitch $block [lindex $clk_chains $index] [lrange $ordered $first $last]
 }
 stitch $block $reg_chain [serpentine $reg_flops]
-if {$port_buffers} {
+if {$::scan_port_buffers} {
     global_connect
 }
-puts "scan_stitch: $port_buffers scan port buffers added"
+puts "scan_stitch: $::scan_port_buffers scan port buffers added"
