@@ -46,8 +46,9 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.sum
 	cp $(TOP)/floorplan.v $(TOP)/last.v
 
 # placement
+# The scan stitch runs inside placement, after global placement.
 $(TOP)/place.sum: $(TOP)/floorplan.def FORCE
-	@$(call content_stamp,$< $(TOP_CONFIG))
+	@$(call content_stamp,$< $(TOP_CONFIG) flow/monrovia_eq/scan_stitch.tcl)
 
 $(TOP)/placed.def: $(TOP)/place.sum
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-place
