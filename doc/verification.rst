@@ -194,8 +194,8 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
      - Case backpressure. ``llr_tready`` high in 35% of the cycles, with one
        stop of 2,500 cycles once 20 beats have gone, and gaps in 25% of the
        tone cycles. Then case slots: both slots of every engine busy
-       (M = 96 on carriers 0 and 2, 288 on carriers 1 and 3) with
-       ``llr_tready`` high in 5% of the cycles.
+       (M = 96 on carriers 0 and 2, 288 on carriers 1 and 3), run twice
+       with ``llr_tready`` high in 5% and then 7% of the cycles.
      - All LLR beats match after the stalls.
      - review case R5, interface section Back-pressure
    * - ``+test=late_priors``
@@ -400,14 +400,18 @@ constant) and ran the bench on each, the register mutant on five of the nine
 runs. Two needed new stimulus, and the ``backpressure``
 run now ends with case slots for them. That case gives both slots of every
 engine an allocation of one size (96 tones on carriers 0 and 2, 288 on
-carriers 1 and 3), and the decoder stand-in takes an LLR beat in 5% of the
-cycles.
+carriers 1 and 3). The run plays it twice, with the decoder stand-in taking
+an LLR beat in 5% and then 7% of the cycles.
 
 - ``llr_drained`` stuck at 1 in engine 3 lets an output pass end while the
   engine's LLR queue still holds beats. When the other slot's set starts at
   once, those beats leave with its tag. This needs a slow decoder and both
   slots waiting to send, and the run now sees a beat of one tag inside a set
-  of the other.
+  of the other. Only about one pass end in three leaves beats in the queue,
+  and at one rate the ends tend to repeat the same outcome. In a trial of a
+  second output register at the east edge (top run 15, since reverted) the
+  5% pass alone missed the mutant, so the run adds a pass at 7%. With both passes the mutant
+  failed the run at each of 16 seeds, and the RTL passed at 8.
 - The pair twiddle W_8^6, lost in slot 1 of engine 2, is used only by sizes
   whose first stage pair has eight points (96, 288 and 1,152). No case had
   one in that slot. Case slots has one in slot 1 of every engine, and the

@@ -1483,7 +1483,8 @@ module monrovia_eq_tb;
   // BACK-PRESSURE
   task automatic run_backpressure();
     int excess;
-    watchdog_cycles = 150000;
+    int slow_percent [2] = '{5, 7};
+    watchdog_cycles = 200000;
     load_case(case_name);
     power_up();
     read_lanes();
@@ -1503,18 +1504,23 @@ module monrovia_eq_tb;
     check_iterations(excess);
 
     // slow decoder with both slots of every engine busy
-    for (int k = 0; k < 4; k++)
-      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
-    load_case("slots");
-    llr_ready_percent = 5;
-    tone_gap_percent = 0;
-    start_traffic();
-    wait_traffic_done(60000);
-    stop_traffic();
-    check_stream_totals();
-    check_prior_stall();
-    check_counters(0, 0);
-    check_iterations(excess);
+    // Each pass end leaves beats in an engine's own LLR queue only about one
+    // time in three, and at one rate the ends tend to repeat that outcome, so
+    // the case runs at two rates.
+    foreach (slow_percent[r]) begin
+      for (int k = 0; k < 4; k++)
+        reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+      load_case("slots");
+      llr_ready_percent = slow_percent[r];
+      tone_gap_percent = 0;
+      start_traffic();
+      wait_traffic_done(60000);
+      stop_traffic();
+      check_stream_totals();
+      check_prior_stall();
+      check_counters(0, 0);
+      check_iterations(excess);
+    end
   endtask
 
   // LATE PRIORS AND HEAD OF LINE
