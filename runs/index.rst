@@ -285,3 +285,74 @@ their hold is the flow's, with both corners loaded.
      - 0
      - 517,229 (cells and macros)
      - Both levels, third pass
+
+The fourth pass (record: Both levels, fourth pass) set the forbidden cells
+apart at every stage, sized the engine's outputs for the top's wires, kept
+the ECO off the port nets and kept the top's scan port buffers. Engine run 11
+and top run 17 are the figures of this landing. Engine run 12 and top run 15
+were trials that were not kept. WNS, TNS and hold are after both ECO
+sessions, the top's timed at SS by our script with the ECO's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 11
+     - GDS
+     - -94 (SLVT 27.9%)
+     - -74.4
+     - +11.5
+     - 180 tracks on 173 edges
+     - 0
+     - 86,533 (cells and macros)
+     - Both levels, fourth pass
+   * - ``eq_engine``
+     - 12
+     - detailed route and ECO
+     - -115 (SLVT 28.0%)
+     - not kept
+     - +25.7
+     - not kept
+     - 2
+     - not kept
+     - Both levels, fourth pass
+   * - ``monrovia_eq``
+     - 15
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 602 tracks on 512 edges
+     - 17 to 22, not converging
+     - not kept
+     - Both levels, fourth pass
+   * - ``monrovia_eq``
+     - 16
+     - ECO
+     - -192
+     - -39.0
+     - -26.2
+     - 212 tracks on 207 edges
+     - 0
+     - not kept
+     - Both levels, fourth pass
+   * - ``monrovia_eq``
+     - 17
+     - GDS
+     - -162
+     - -44.4
+     - +26.8 (+3.6 FF)
+     - 224 tracks on 213 edges
+     - 0
+     - 517,695 (cells and macros)
+     - Both levels, fourth pass

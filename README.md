@@ -9,9 +9,9 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 14](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 17](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 14: the four engine
+The picture is the top level's routed layout from run 17: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
@@ -25,28 +25,28 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst` and `runs/third_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst` and `runs/fourth_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -75 ps after the timing ECO (TNS -21.5 ns); top -160 ps after the ECO (TNS -27 ns) and -151 ps at sign-off on the engine's routed views | eq_engine 10; monrovia_eq 14 |
-| Hold, each corner timed alone | >= 0 | engine +21.7 ps SS, +11.3 ps FF; top +7.8 ps SS, -3.6 ps FF after the ECO and -14.3 ps FF at sign-off (3 endpoints) | eq_engine 10; monrovia_eq 14 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 10; monrovia_eq 14 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 10 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,479 synthesized (engines as black boxes) | monrovia_eq 14 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -94 ps after the timing ECO (TNS -74 ns); top -91.5 ps after the ECO's slow session and -162 ps after both sessions (TNS -44 ns, our script); sign-off figure below | eq_engine 11; monrovia_eq 17 |
+| Hold, each corner timed alone | >= 0 | engine +11.5 ps SS, +3.7 ps FF; top +26.8 ps SS, +3.6 ps FF after the ECO (our script); sign-off figure below | eq_engine 11; monrovia_eq 17 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 11; monrovia_eq 17 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 11 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,214 synthesized (engines as black boxes) | monrovia_eq 17 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.3%; top 27.4% | eq_engine 10; monrovia_eq 14 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 14 |
+| SLVT share, routed | at most 28% | engine 27.9%; top 23.7% | eq_engine 11; monrovia_eq 17 (our script) |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 17 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 2.43% (VDD) and 2.45% (VSS) from the sign-off command, at the east edge strip; engine not run | monrovia_eq 14 |
+| Static IR drop | 0.5% engine, 1.5% top | top 2.43% (VDD) and 2.45% (VSS) from the sign-off command, at the east edge strip; not rerun on run 17; engine not run | monrovia_eq 14 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check, second pass |
-| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 22 and 18 | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved (run 13, and in the CI trial on run 14's flow), engines compared at their pins; engine no answer in 900 s | monrovia_eq 13; eq_engine 10 |
-| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 7; monrovia_eq 9 |
+| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19 with the back-pressure run of this landing; top 22 and 18 in the CI trial before that change | sign-off mutants check |
+| Equivalence of the routed netlist | proved | top proved in the CI trial of run 17's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 17; eq_engine 11 |
+| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 11; monrovia_eq 17 (CI trial) |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
@@ -76,11 +76,24 @@ rests on the abstract SRAM models and is an estimate.
   2.43% and 2.45% drop. The logic group, drc and lvs were not run on run 14.
 - At the engine, on run 10: structure (after the unread configuration and
   command bits were allowed) and crossings passed.
+- At the top, on run 17 with the engine run 11 routed hand-off views (slack,
+  electrical and clocks only): slack failed with functional setup -172 ps at
+  SS (893 endpoints, `prior_tdata` into the prior input register behind hold
+  buffers), -47 ps at TT, hold -2.1 ps at SS and -1.3 ps at FF (one endpoint
+  each) and the engine views' minimum period -94 ps. Electrical failed on 3
+  engine input pins over their own slew limits (worst 0.252 ns against
+  0.229 ns), against 16 pins and a missing port buffer on run 14.
+  Clocks failed on port register skew (43.6 ps against 33.9 ps at SS, 68 of
+  461 port registers over, worst the tone input register at the west edge,
+  44 ps early).
+  In the CI trial of run 17's flow the early checks passed placement, sdc,
+  constrained and exceptions at the top.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
-top run 14 and engine run 10: functional setup -199.4 ps at SS, functional
-and shift hold -6.2 ps at FF (26 endpoints), and the one-period bound on
-`scan_in` into the engines missed by 125 ps (`runs/third_pass.rst`).
+top run 17 and engine run 11: functional setup -186.1 ps at SS (worst
+`prior_tdata` into the prior input register), the one-period bound on
+`scan_in` into the engines missed by 97 ps, and hold -15.2 ps at FF in both
+modes (68 endpoints, `tone_tready` and `llr_tdata`) (`runs/fourth_pass.rst`).
 
 ## Using the repository
 
@@ -88,10 +101,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A clean-clone trial of this landing's flow passed in 144 minutes on eight
-threads with every step in sequence. CI now runs the top's front checks
-beside the engine's layout and the engine's equivalence check beside the
-top's layout, which no full trial has run yet. It runs the
+CI runs the top's front checks beside the engine's layout and the engine's
+equivalence check beside the top's layout. A clean-clone trial of that
+arrangement passed in 93 minutes on eight threads (`runs/fourth_pass.rst`).
+It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
