@@ -240,8 +240,9 @@ A clean-clone CI trial of this landing's flow (before the back-pressure
 change of the bench) passed in 5,404 s with the same ECO figures as engine
 run 11 and top run 17, so the flow repeats exactly at eight threads. It
 proved the top's routed netlist equal to the RTL. The engine's mutants check
-with the new back-pressure run passed (26 of 30 and 19 of 20); the top's
-mutants were not rerun with it.
+with the new back-pressure run passed (26 of 30 and 19 of 20). The top's
+caught 22 of 30 and 18 of 20 with it, as before, and coverage passed at both
+levels' benches.
 
 Cause of the narrow windows
 ---------------------------
@@ -263,5 +264,4 @@ Not run
 - The sign-off command's logic group, layout group, drc, lvs and IR on top
   run 17, and every engine check that ran out of memory before
   (signoff/pending).
-- The top's mutants with the new back-pressure run.
 - Engine equivalence (no answer within its budget, as before).
