@@ -21,7 +21,7 @@ The engine's layout ran in a CI step of two parallel jobs, and the flow's own
 make inherited that job server, so its fill and final-route targets ran at
 once. The flow's make and each parallel CI step now run one job at a time
 inside. A clean-clone trial of that commit passed in 5,592 s (93 minutes,
-against 144 minutes in sequence) with 15 listed misses.
+against 144 minutes in sequence), every miss listed.
 
 Forbidden cells
 ---------------
