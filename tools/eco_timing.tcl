@@ -1,8 +1,11 @@
 # ROUTED DATABASE
-# Runs under the flow's make (target run) with one corner in CORNERS, which
-# gives that corner's libraries alone. With both corners in one session the
-# port delays at the mean clock arrival take the fast corner's latency in the
-# slow scene, so each corner is repaired in a session of its own.
+# Runs under the flow's make (target run), in two sessions (ECO_SESSION). The
+# slow session loads the slow corner alone, repairs setup and brings the SLVT
+# share under the cap. The joint session loads both corners, so that its hold
+# repair at the fast corner stops where setup at the slow corner would fail.
+# A fast session of its own had put up to eight delay buffers on a data input
+# that missed hold at FF by 18 ps, which cost 170 ps of setup at SS that it
+# could not see (top run 18).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(ECO_SLVT_SCRIPT)
@@ -10,7 +13,8 @@ source $::env(ECO_SLVT_SCRIPT)
 # itself: without this, hold repair had put fractional-drive delay cells
 # (HB1xp67) on the top's output ports, at 0.53 ns of slew at SS.
 set_dont_use $::env(DONT_USE_CELLS)
-set corner $::env(CORNERS)
+set session $::env(ECO_SESSION)
+set ::corners $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -39,39 +43,65 @@ set port_nets [lsort -unique $port_nets]
 set_dont_touch [get_nets $port_nets]
 puts "eco: [llength $port_nets] port nets kept as they are"
 
+# The kit has one set of extraction rules, so every corner reads one SPEF.
+proc read_parasitics {name} {
+    if {[llength $::corners] == 1} {
+        read_spef $::env(RESULTS_DIR)/$name.spef
+        return
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+    read_parasitics $name
 }
 
 # BEFORE
-read_extracted 5_2_eco_${corner}_before
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before extraction, they
+# had picked a register 22 ps ahead of the mean at FF (top run 18), so they
+# are read again on the extracted wires, and the parasitics after them, since
+# a port load set later is timed wrongly until the SPEF is read again.
+read_extracted 5_2_eco_${session}_before
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics 5_2_eco_${session}_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 
 # HOLD MARGIN
-# The fast session keeps a small margin only (ECO_FAST_HOLD_MARGIN): at FF the
-# data ports sit within a few ps of their hold bound, and the flow's margin
-# there had put about eleven delay buffers on each such end, which cost up to
-# 145 ps of setup at SS that this session can't see.
+# The joint session keeps a small margin only (ECO_FAST_HOLD_MARGIN): at FF
+# the data ports sit within a few ps of their hold bound, and the flow's
+# margin there had put about eleven delay buffers on each such end.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {$corner eq "fast" && [info exists ::env(ECO_FAST_HOLD_MARGIN)]} {
+if {$session eq "both"} {
     set hold_margin $::env(ECO_FAST_HOLD_MARGIN)
 }
 
 # REPAIR ROUNDS
 # Each round repairs setup and hold on extracted wires, routes the changed
-# nets again and keeps the round only where it gains.
-set eco_drc $::env(REPORTS_DIR)/5_eco_${corner}_drc.rpt
+# nets again and keeps the round only where it gains. The joint session keeps
+# every cell's threshold voltage, so the SLVT share stays where the slow
+# session left it.
+set eco_drc $::env(REPORTS_DIR)/5_eco_${session}_drc.rpt
 file delete $eco_drc
+set repair_args {}
+if {$session eq "both"} {
+    set_opt_config -keep_sizing_vt 1
+    set repair_args [list -skip_vt_swap]
+}
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc]
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc] \
+    -repair_args $repair_args
 
 # SLVT SHARE
-# Only at the slow corner, which is where repair spends SLVT cells.
-if {$corner eq "slow"} {
-    read_extracted 5_2_eco_${corner}_repaired
+# Only in the slow session, which is where repair spends SLVT cells.
+if {$session eq "slow"} {
+    read_extracted 5_2_eco_${session}_repaired
     slvt_recover $::env(ECO_SLVT_CAP) 30 40
 
     # Repair once more with every cell's threshold voltage kept, to win back
@@ -80,13 +110,13 @@ if {$corner eq "slow"} {
     repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc] \
         -repair_args [list -skip_vt_swap]
-    read_extracted 5_2_eco_${corner}_kept
+    read_extracted 5_2_eco_${session}_kept
     slvt_recover $::env(ECO_SLVT_CAP) 30 10
 }
 
 # AFTER
 unset_dont_touch [get_nets $port_nets]
-read_extracted 5_2_eco_${corner}
+read_extracted 5_2_eco_${session}
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 report_tns
@@ -104,11 +134,11 @@ if {![design_is_routed]} {
 }
 lassign [slvt_share] total slvt
 puts [format "eco %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d wiring faults, %d router violations, SLVT %.1f%%" \
-    $corner $setup_before $setup_after $hold_before $hold_after $faults $violations [expr {100.0 * [llength $slvt] / $total}]]
+    $session $setup_before $setup_after $hold_before $hold_after $faults $violations [expr {100.0 * [llength $slvt] / $total}]]
 
 # FIGURES
-set stream [open $::env(LOG_DIR)/5_2_eco_${corner}.json w]
+set stream [open $::env(LOG_DIR)/5_2_eco_${session}.json w]
 puts $stream [format {{"eco_%s__timing__setup__ws": %.3f, "eco_%s__timing__hold__ws": %.3f, "eco__route__wiring_faults": %d, "eco__route__drc_errors": %d}} \
-    $corner $setup_after $corner $hold_after $faults $violations]
+    $session $setup_after $session $hold_after $faults $violations]
 close $stream
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

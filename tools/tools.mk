@@ -21,6 +21,16 @@ LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath flow/common/pre_floorplan.tcl) \
 	LAYOUT_TOOL_SETTINGS=$(abspath $(LAYOUT_TOOL_SETTINGS))
 
+# CLOCK TREE OF THE TOP
+# The tree builder spends skew on timing unless its own -max_skew bounds it,
+# and had moved port registers up to 44 ps from the mean arrival, against 5%
+# of the period at sign-off. CTS_ARGS replaces the flow's own flags, so those
+# are given again.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 25
+TOP_TOOL_VARS = CTS_ARGS="$(TOP_CTS_ARGS)"
+TOP_CTS_SETTINGS := tools/tools.mk
+
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || \
 	{ tail -40 $(2); exit 1; }
@@ -28,18 +38,19 @@ layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2
 # TIMING ECO
 # $(call eco_timing,LEVEL,SDC[,FLOW_VARIABLES]) repairs the routed database of
 # one level under the flow's make, in ECO_ROUNDS rounds of repair and routing
-# a corner: first the slow corner alone, with the SLVT share brought under the
-# cap, then the fast corner alone.
+# a session: first the slow corner alone, with the SLVT share brought under
+# the cap, then both corners together.
 ECO_SCRIPT := tools/eco_timing.tcl
 ECO_ROUNDS ?= 3
 ECO_SLVT_CAP ?= 0.279
 ECO_FAST_HOLD_MARGIN ?= 3
+# $(call eco_session,LEVEL,SDC,FLOW_VARIABLES,SESSION,CORNERS,INPUT,OUTPUT)
 eco_session = $(call flow_make,$(1)) $(3) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco_$(4) \
-	CORNERS=$(4) ECO_INPUT=$(5) ECO_OUTPUT=$(6) ECO_SDC=$(abspath $(2)) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_SESSION=$(4) CORNERS="$(5)" ECO_INPUT=$(6) ECO_OUTPUT=$(7) ECO_SDC=$(abspath $(2)) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SLVT_SCRIPT=$(abspath flow/common/slvt_recover.tcl) ECO_SLVT_CAP=$(ECO_SLVT_CAP) \
 	ECO_FAST_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)
-eco_timing = $(call eco_session,$(1),$(2),$(3),slow,5_2_route_pre_eco.odb,5_2_route_eco_slow.odb) && \
-	$(call eco_session,$(1),$(2),$(3),fast,5_2_route_eco_slow.odb,5_2_route.odb)
+eco_timing = $(call eco_session,$(1),$(2),$(3),slow,slow,5_2_route_pre_eco.odb,5_2_route_eco_slow.odb) && \
+	$(call eco_session,$(1),$(2),$(3),both,slow fast,5_2_route_eco_slow.odb,5_2_route.odb)
 
 # EQUIVALENCE
 # $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS]])
