@@ -4,11 +4,11 @@ import os
 import sys
 
 # The clock tree step reports before its repair hook, so the hook's own
-# figures (4_2_cts_repair) stand for that stage, and the timing ECO's
-# (5_2_eco_slow and 5_2_eco_fast, each corner timed alone) stand for the
-# routed database, the worse of the two for each figure.
+# figures (4_2_cts_repair) stand for that stage. The timing ECO's second
+# session (5_2_eco_both) times both corners together, so its figures stand
+# for the routed database.
 STAGES = ["2_1_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "4_2_cts_repair",
-          "5_1_grt", "5_2_route", "5_2_eco_slow", "5_2_eco_fast", "6_report"]
+          "5_1_grt", "5_2_route", "5_2_eco_slow", "5_2_eco_both", "6_report"]
 
 
 def pending_keys(path):
@@ -38,14 +38,12 @@ def main():
             continue
         newest = os.path.getmtime(path)
         metrics = json.load(open(path))
-        reached_before = reached
         reached = stage
-        eco_pair = stage == "5_2_eco_fast" and reached_before == "5_2_eco_slow"
         for key, value in metrics.items():
             if key.endswith("__timing__setup__ws"):
-                figures["setup_slack"] = min(value, figures["setup_slack"]) if eco_pair else value
+                figures["setup_slack"] = value
             elif key.endswith("__timing__hold__ws") and stage >= "4":
-                figures["hold_slack"] = min(value, figures["hold_slack"]) if eco_pair else value
+                figures["hold_slack"] = value
             elif key in ("detailedroute__route__drc_errors", "eco__route__drc_errors"):
                 figures["drc"] = value
             elif key == "eco__route__wiring_faults":
@@ -53,7 +51,7 @@ def main():
 
     # the router's report, where the metrics lack the count
     drc_report = os.path.join(args.reports, "5_route_drc.rpt")
-    if "drc" not in figures and os.path.exists(drc_report) and reached in ("5_2_route", "5_2_eco_slow", "5_2_eco_fast"):
+    if "drc" not in figures and os.path.exists(drc_report) and reached in ("5_2_route", "5_2_eco_slow", "5_2_eco_both"):
         figures["drc"] = open(drc_report).read().count("violation type")
 
     if reached is None:

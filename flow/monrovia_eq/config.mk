@@ -16,7 +16,7 @@ export TOP_SDC       = $(SDC_FILE)
 
 # LIBRARIES
 # ENGINE_VIEWS holds the hardened engine's abstract and one Liberty file a corner.
-ENGINE_VIEWS ?= $(PROJECT)/build/eq_engine/views
+ENGINE_VIEWS ?= $(PROJECT)/build/eq_engine/handoff
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast

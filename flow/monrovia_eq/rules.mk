@@ -7,13 +7,16 @@ TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_port_hold.sdc
 TOP_ECO_SDC  := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc
 TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_ECO_SDC) flow/common/pre_floorplan.tcl $(LAYOUT_TOOL_SETTINGS)
 
-# The hardened engine's abstract and timing views, one Liberty file a corner.
-ENGINE_VIEWS ?= $(ENGINE)/views
+# The hardened engine's abstract and timing views, one Liberty file a corner,
+# taken from the routed engine. The early views of the engine's clock tree
+# gave a clock latency over the routed engine's, so a top balanced to them
+# missed hold at sign-off.
+ENGINE_VIEWS ?= $(ENGINE)/handoff
 TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib eq_engine_typical.lib)
 
 TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
 TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl clock.tcl repair.tcl)
-TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
+TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) $(TOP_TOOL_VARS)
 
 # synthesis, with each engine as a black box that its slow view times
 # (tools/synth.tcl reads the Liberty files named in SYNTH_EXTRA_LIBS)
@@ -58,7 +61,7 @@ $(TOP)/placed.def: $(TOP)/place.sum
 
 # clock tree and timing repair
 $(TOP)/cts.sum: $(TOP)/placed.def FORCE
-	@$(call content_stamp,$< $(TOP_CONFIG) $(TOP_PLACE_TCL))
+	@$(call content_stamp,$< $(TOP_CONFIG) $(TOP_PLACE_TCL) $(TOP_CTS_SETTINGS))
 
 $(TOP)/cts.def: $(TOP)/cts.sum
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-cts
