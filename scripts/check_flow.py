@@ -5,8 +5,9 @@ import sys
 
 # The clock tree step reports before its repair hook, so the hook's own
 # figures (4_2_cts_repair) stand for that stage. The timing ECO's second
-# session (5_2_eco_both) times both corners together, so its figures stand
-# for the routed database.
+# session (5_2_eco_both) times both corners together with hold at the data
+# ports, which the flow's own constraints leave out, so the final report
+# (6_report) counts with the worse of its figures and the ECO's.
 STAGES = ["2_1_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "4_2_cts_repair",
           "5_1_grt", "5_2_route", "5_2_eco_slow", "5_2_eco_both", "6_report"]
 
@@ -38,12 +39,13 @@ def main():
             continue
         newest = os.path.getmtime(path)
         metrics = json.load(open(path))
+        after_eco = stage == "6_report" and reached == "5_2_eco_both"
         reached = stage
         for key, value in metrics.items():
             if key.endswith("__timing__setup__ws"):
-                figures["setup_slack"] = value
+                figures["setup_slack"] = min(value, figures["setup_slack"]) if after_eco else value
             elif key.endswith("__timing__hold__ws") and stage >= "4":
-                figures["hold_slack"] = value
+                figures["hold_slack"] = min(value, figures["hold_slack"]) if after_eco else value
             elif key in ("detailedroute__route__drc_errors", "eco__route__drc_errors"):
                 figures["drc"] = value
             elif key == "eco__route__wiring_faults":

@@ -66,18 +66,37 @@ def power_table(sources, bumps, columns, rows):
     return "\n".join(lines) + "\n"
 
 
+def split_power_table(text):
+    """The configuration before, within and after its [power] table."""
+    if "[power]" not in text:
+        return text.rstrip("\n") + "\n\n", "", ""
+    start = text.index("[power]")
+    lines = text[start:].split("\n")
+    end = next((index for index in range(1, len(lines)) if lines[index].startswith("[")), len(lines))
+    while end > 1 and (lines[end - 1].startswith("#") or not lines[end - 1].strip()):
+        end -= 1
+    return text[:start], "\n".join(lines[:end]).rstrip("\n") + "\n", "\n".join(lines[end:])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bump feed points on the M9 mesh, as the sign-off [power] table.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with the power grid")
-    parser.add_argument("--toml", required=True, help="configuration whose trailing [power] table is replaced")
+    parser.add_argument("--toml", required=True, help="configuration whose [power] table is replaced")
+    parser.add_argument("--check", action="store_true", help="fail if the table differs, and change nothing")
     args = parser.parse_args()
 
     straps, width, height = m9_straps(Path(args.def_file).read_text())
     sources, bumps, columns, rows = bump_sources(straps, width, height)
+    table = power_table(sources, bumps, columns, rows)
     config = Path(args.toml)
-    text = config.read_text()
-    head = text[:text.index("[power]")] if "[power]" in text else text.rstrip("\n") + "\n\n"
-    config.write_text(head + power_table(sources, bumps, columns, rows))
+    head, current, tail = split_power_table(config.read_text())
+    if args.check:
+        if current != table:
+            raise SystemExit(f"bumps: the [power] table of {config} is not the one that the die "
+                             f"({width:.2f} x {height:.2f} um, {columns} x {rows} bumps) gives; run make monrovia_eq-bumps")
+        print(f"bumps: the [power] table matches the die ({columns} x {rows} bumps)")
+        return
+    config.write_text(head + table + ("\n" + tail if tail else ""))
     print(f"bumps: {columns} x {rows}, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS points")
 
 

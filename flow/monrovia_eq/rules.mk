@@ -108,8 +108,14 @@ $(TOP)/final/monrovia_eq.def: $(TOP)/routed.def $(ENGINE)/final/eq_engine.def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/monrovia_eq.v
 
 # bump feed points for the drop analysis, read off the M9 straps
+# The table is committed in the sign-off configuration, so CI checks it
+# against the floorplan of each run: a table left from an earlier outline had
+# fed only the south-west 716 x 352 um of the die.
 monrovia_eq-bumps: $(TOP)/floorplan.def
 	$(PYTHON) flow/monrovia_eq/bumps.py --def $< --toml signoff/monrovia_eq.toml
+
+monrovia_eq-bumps-check: $(TOP)/floorplan.def
+	$(PYTHON) flow/monrovia_eq/bumps.py --def $< --toml signoff/monrovia_eq.toml --check
 
 # layout picture of the last database that was exported
 monrovia_eq-picture:
@@ -122,7 +128,7 @@ monrovia_eq-picture:
 
 .PHONY: monrovia_eq-synth monrovia_eq-floorplan monrovia_eq-place monrovia_eq-cts monrovia_eq-grt
 .PHONY: monrovia_eq-route monrovia_eq-final monrovia_eq-equiv monrovia_eq-early monrovia_eq-front
-.PHONY: monrovia_eq-slack monrovia_eq-check monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-picture ci-monrovia_eq
+.PHONY: monrovia_eq-slack monrovia_eq-check monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-bumps-check monrovia_eq-picture ci-monrovia_eq
 monrovia_eq-synth: $(TOP)/synth/monrovia_eq.v
 monrovia_eq-floorplan: $(TOP)/floorplan.def
 monrovia_eq-place: $(TOP)/placed.def
@@ -154,6 +160,7 @@ ci-monrovia_eq:
 	$(MAKE) -j2 --no-print-directory ci-eq_engine-equiv ci-monrovia_eq-flow
 	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
 	$(MAKE) monrovia_eq-check || $(call listed,monrovia_eq_vt)
+	$(MAKE) monrovia_eq-bumps-check || $(call listed,monrovia_eq_bumps)
 	$(MAKE) monrovia_eq-slack
 	$(MAKE) monrovia_eq-equiv || $(call listed,monrovia_eq_equiv)
 	$(MAKE) xcheck || $(call listed,xcheck)
