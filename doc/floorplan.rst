@@ -276,16 +276,20 @@ the cut spacing of V6, V7 (45 nm) and V8 (57 nm). The buffers' M4 supply bars
 connect to the M5 straps over them.
 
 Supply comes from a bump array at 30 um, with VDD and VSS alternating along
-both rows and columns: 24 x 12 bumps, 144 of each net. Each bump is centred
+both rows and columns: 37 x 18 bumps over the whole die, 333 of each net.
+Each bump is centred
 between a VDD and a VSS strap, so every 15 um pad covers three M9 straps of
 its own net. Sign-off takes each bump as nine feed points, three along each
 of those straps. ``flow/monrovia_eq/bumps.py`` reads the straps from the
-floorplan DEF and writes the ``[power]`` table of the sign-off configuration.
+floorplan DEF and writes the ``[power]`` table of the sign-off configuration,
+and CI checks that table against each run's floorplan.
 
 The static drop limit at the top is 1.5% of the supply, the top's share of
 the 2% total. At about 2.4 W/mm2 the die draws about 0.9 A at 0.7 V, or about
-6 mA a bump. The drop has not been analysed yet, so this share is not yet
-shown to hold.
+3 mA a bump. The sign-off command's drop analysis on top run 19 gave 1.15%
+on VDD and 1.21% on VSS. It takes the engines' and prior buffers' power from
+their views, so the figure is an estimate, and the engines' own share has
+not been analysed.
 
 Clock
 -----

@@ -356,3 +356,54 @@ sessions, the top's timed at SS by our script with the ECO's constraints.
      - 0
      - 517,695 (cells and macros)
      - Both levels, fourth pass
+
+The fifth pass (record: Both levels, fifth pass) built the top on the routed
+engine's views with a skew limit on its clock tree, read the port budgets
+again on extracted wires in the ECO, and repaired hold at FF with both
+corners loaded. Engine run 13 and top run 19 are the figures of this
+landing. The top's WNS, TNS and hold are from the ECO's joint session, which
+times SS and FF together (hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 13
+     - GDS
+     - -94 (SLVT 27.9%)
+     - -74.5
+     - +11.5 (+3.7 FF)
+     - 180 tracks on 173 edges
+     - 0
+     - 86,533 (cells and macros)
+     - Both levels, fifth pass
+   * - ``monrovia_eq``
+     - 18
+     - GDS
+     - -158
+     - not taken
+     - +4.4 (FF)
+     - 142 tracks on 139 edges
+     - 0
+     - 517,156 (cells and macros)
+     - Both levels, fifth pass
+   * - ``monrovia_eq``
+     - 19
+     - GDS
+     - -70.0 (SLVT 27.8%)
+     - -11.3
+     - -0.2 (FF)
+     - 142 tracks on 139 edges
+     - 0
+     - 517,045 (cells and macros)
+     - Both levels, fifth pass

@@ -9,9 +9,9 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 17](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 19](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 17: the four engine
+The picture is the top level's routed layout from run 19: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
@@ -25,23 +25,23 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst` and `runs/fourth_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst` and `runs/fifth_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -94 ps after the timing ECO (TNS -74 ns); top -91.5 ps after the ECO's slow session and -162 ps after both sessions (TNS -44 ns, our script); sign-off figure below | eq_engine 11; monrovia_eq 17 |
-| Hold, each corner timed alone | >= 0 | engine +11.5 ps SS, +3.7 ps FF; top +26.8 ps SS, +3.6 ps FF after the ECO (our script); sign-off figure below | eq_engine 11; monrovia_eq 17 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 11; monrovia_eq 17 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 11 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,214 synthesized (engines as black boxes) | monrovia_eq 17 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -94 ps after the timing ECO (TNS -74 ns); top -70.0 ps after the ECO, both corners timed together (TNS -11.3 ns, our script); sign-off figure below | eq_engine 13; monrovia_eq 19 |
+| Hold | >= 0 | engine +11.5 ps SS, +3.7 ps FF; top -0.2 ps at FF after the ECO (one endpoint, our script); sign-off figure below | eq_engine 13; monrovia_eq 19 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 13; monrovia_eq 19 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 13 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,374 synthesized (engines as black boxes) | monrovia_eq 19 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.9%; top 23.7% | eq_engine 11; monrovia_eq 17 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 17 |
+| SLVT share, routed | at most 28% | engine 27.9%; top 27.8% | eq_engine 13; monrovia_eq 19 (our script) |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 19 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 2.43% (VDD) and 2.45% (VSS) from the sign-off command, at the east edge strip; not rerun on run 17; engine not run | monrovia_eq 14 |
+| Static IR drop | 0.5% engine, 1.5% top | top 1.15% (VDD) and 1.21% (VSS) from the sign-off command, with 37 x 18 bumps over the whole die; engine not run | monrovia_eq 19 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check, second pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 22 and 18 (both with the back-pressure run of this landing) | sign-off mutants check |
@@ -77,23 +77,29 @@ rests on the abstract SRAM models and is an estimate.
 - At the engine, on run 10: structure (after the unread configuration and
   command bits were allowed) and crossings passed.
 - At the top, on run 17 with the engine run 11 routed hand-off views (slack,
-  electrical and clocks only): slack failed with functional setup -172 ps at
-  SS (893 endpoints, `prior_tdata` into the prior input register behind hold
-  buffers), -47 ps at TT, hold -2.1 ps at SS and -1.3 ps at FF (one endpoint
-  each) and the engine views' minimum period -94 ps. Electrical failed on 3
-  engine input pins over their own slew limits (worst 0.252 ns against
-  0.229 ns), against 16 pins and a missing port buffer on run 14.
-  Clocks failed on port register skew (43.6 ps against 33.9 ps at SS, 68 of
-  461 port registers over, worst the tone input register at the west edge,
-  44 ps early).
-  In the CI trial of run 17's flow the early checks passed placement, sdc,
-  constrained and exceptions at the top.
+  electrical and clocks only): functional setup -172 ps at SS, hold -2.1 ps
+  at SS and -1.3 ps at FF, 3 engine input pins over their slew limits, and
+  port register skew 43.6 ps against 33.9 ps (68 of 461 port registers over).
+- At the top, on run 18 with the engine run 13 routed hand-off views (timing
+  and layout groups): placement, grid, parasitics, corners, power (128 mW),
+  macros, exceptions, constrained, sdc, routing and electrical passed. Slack
+  failed with setup -157 ps at SS, and IR with 2.26% and 2.32% on a bump
+  table left from an earlier outline, since replaced (`runs/fifth_pass.rst`).
+- At the top, on run 19 (slack, electrical, clocks and IR): electrical passed
+  and IR passed with 1.15% on VDD and 1.21% on VSS. Slack failed with
+  functional setup -77.9 ps at SS (836 endpoints, the prior input register
+  into the prior input store), hold -12.8 ps at FF in both modes (175
+  endpoints, `prior_tdata` into the prior input register) and the engine
+  views' minimum period -94.1 ps; TT met. Clocks failed on port register
+  skew (39.9 ps against 33.9 ps at SS, 13 of 461 port registers over, worst
+  the LLR output register at the east edge). The logic group, gatesim, drc
+  and lvs were not run on runs 18 and 19.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
-top run 17 and engine run 11: functional setup -186.1 ps at SS (worst
-`prior_tdata` into the prior input register), the one-period bound on
-`scan_in` into the engines missed by 97 ps, and hold -15.2 ps at FF in both
-modes (68 endpoints, `tone_tready` and `llr_tdata`) (`runs/fourth_pass.rst`).
+top run 19 and engine run 13: functional setup -94.1 ps at SS (the engines'
+own solve adders), the one-period bound on `scan_in` into the engines missed
+by 73 ps, and hold -1.9 ps at FF in both modes (20 endpoints)
+(`runs/fifth_pass.rst`).
 
 ## Using the repository
 
