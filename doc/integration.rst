@@ -79,9 +79,10 @@ the SPEF (ASAP7 has one set of extraction rules, so the three corners' SPEF
 files are one file) and the functional and shift SDC. The Liberty views are
 written one corner per session, from an SDC without the driving-cell lines,
 so that the fast view keeps the fast clock-to-output delays.
-``make eq_engine-views``
-writes the early views from the engine's clock-tree database, which the top
-uses while the engine is routed. The top's own GDS, with the engine merged in,
+The top's own flow is built on these routed views. ``make eq_engine-views``
+writes early views from the engine's clock-tree database, which can start a
+top before the engine is routed. Their clock latency is above the routed
+engine's, so a top balanced against them misses hold at sign-off. The top's own GDS, with the engine merged in,
 and netlist are in ``build/monrovia_eq/final``.
 
 The engine's timing views carry the insertion delay of its own tree (about

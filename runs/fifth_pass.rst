@@ -207,7 +207,10 @@ Not run or not checked
 - The sign-off command's drc and lvs at the top. The top's GDS holds four
   engines of about 430,000 cells each, and the whole run on top run 9 ran
   out of memory before them.
-- The logic group and gatesim at the top on top runs 18 and 19.
+- Gatesim at the top on top runs 18 and 19. The logic group on top run 19
+  passed size, structure, equiv, crossings and rtl, with 128 of 54,368
+  compare points of the rtl check resting on 20,000 random cycles (the prior
+  store's corrected-error counters), not on proof.
 - Any sign-off check at the engine level in this pass.
 - The layout tool's extraction was not calibrated against the sign-off
   command's; the differences above come from comparing one path in each.

@@ -92,8 +92,10 @@ rests on the abstract SRAM models and is an estimate.
   endpoints, `prior_tdata` into the prior input register) and the engine
   views' minimum period -94.1 ps; TT met. Clocks failed on port register
   skew (39.9 ps against 33.9 ps at SS, 13 of 461 port registers over, worst
-  the LLR output register at the east edge). The logic group, gatesim, drc
-  and lvs were not run on runs 18 and 19.
+  the LLR output register at the east edge). The logic group passed size,
+  structure, equiv, crossings and rtl (128 of 54,368 compare points of the
+  rtl check rest on 20,000 random cycles, not on proof). Gatesim, drc and lvs
+  were not run on runs 18 and 19.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
 top run 19 and engine run 13: functional setup -94.1 ps at SS (the engines'
