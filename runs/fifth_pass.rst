@@ -134,7 +134,11 @@ stopped them. A repair of the routed tree (``repair_clock_tree`` with the
 25 ps limit, both corners) undid its only round, since hold got worse. A
 rerun of top run 19 from the clock tree with clock wires from M5 up and the
 non-default rule on every level of the tree gave the same figures to the
-tenth of a ps, so we kept run 19's settings.
+tenth of a ps, so we kept run 19's settings. No skew on purpose
+(``-may_skew 0 -useful_skew 0`` beside the 25 ps limit) gave the same tree,
+339 to 820 ps of latency with the engine pins, and the builder reported its
+skew of 122 ps as within the limit. By our count the top's own registers lie
+between 27 ps ahead of and 56 ps behind the mean at SS on top run 18.
 
 Flat timing
 -----------
