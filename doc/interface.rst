@@ -287,6 +287,15 @@ engine ended them. When a set ends, the next set comes from the next engine in
 round-robin order (engine k+1, k+2, and so on, modulo 4) that has a beat of a
 set waiting.
 
+After a stop, the beats that the LLR merge holds for the engine leave first,
+and the merge starts the engine again early enough for its next beats to
+follow within a few cycles. When ``llr_tready`` has been low for 1,000
+cycles or more with a beat waiting and is then held high, at least 13 beats
+leave in consecutive cycles, and the gap after them is at most three cycles,
+unless the set ends first. The merge raises the engine's ``llr_ready`` as
+soon as it has room for six engine beats again (Monrovia-EQ specification,
+section Partition ports).
+
 One allocation
 --------------
 

@@ -266,7 +266,8 @@ allocation's tones follow it. ``slot_busy[s]`` rises with the start command
 and falls after slot s's final LLR word has left the partition.
 ``slot_wait[s]`` is high while slot s has sent an LLR set that is not final
 and waits for its priors; the top then writes the priors and sends the
-priors-written command.
+priors-written command. While slot s waits, its slot engine reads and writes
+none of its nine memories, and their chip enables stay low.
 
 Prior reads have a fixed latency: ``prior_rd_data`` is at the partition pins
 exactly four cycles after ``prior_rd_en`` and its address were at the pins.

@@ -8,6 +8,9 @@ from *Monrovia-EQ specification* and *Monrovia-EQ interface*, not from the
 RTL. Expected LLRs come from the system model, ``model/system.py``, which
 takes each allocation from transmitted bits through the channel, the
 combiner and the EP loop, bit for bit with the unit models of ``model/``.
+The model of the 256x128 RAM, ``tb/sram_256x128_checks.sv``, also checks
+the pins of every engine memory against what the bench has seen at the ports
+(see Memory pin checks).
 
 Model and vectors
 -----------------
@@ -105,6 +108,12 @@ Checks made in every run
 - Every register access outside a reset is acknowledged in cycle 4 or 5 of
   the access, for exactly one cycle and only while ``reg_req`` is high, with ``reg_rdata`` = 0
   on a write. ``reg_rdata`` does not change between accesses.
+- After a stop of 1,000 cycles or more with ``llr_tready`` then held high,
+  at least 13 LLR beats come in consecutive cycles and the gap after them is
+  at most three cycles, unless the set ends first (interface, section LLRs).
+  These bounds are what the RTL gives (13 to 15 beats, then a gap of three
+  cycles), with no margin, so a change of the LLR merge's credit or queue
+  depth must revisit them.
 - A watchdog in ``clk`` cycles ends every run.
 
 Reset timing is counted as in the interface, in rising edges from the first
@@ -120,6 +129,35 @@ edge that samples the reset pin at its new level (edge 0). Whenever
 
 Whenever ``reg_rst_n`` is applied, ``reg_ack`` and ``reg_rdata`` are 0 from
 ``reg_clk`` edge 4 after the fall to edge 3 after the rise.
+
+Memory pin checks
+~~~~~~~~~~~~~~~~~
+
+No port shows an engine memory that is enabled without need, or the unused
+bits of an observation word, so ``tb/sram_256x128_checks.sv`` checks them at
+the memory pins. It replaces the kit's model of ``fakeram_256x128`` and reads
+and writes as that model does. It finds its engine, slot and kind from its
+instance name (``u_engineK``, ``u_xformS``, ``u_obsN``), which is the same in
+the RTL and in flattened netlists. The bench passes it two facts through the
+package ``monrovia_eq_tb_state``: whether the core is out of reset, and which
+slots wait for priors. It reports through the same package, and every report
+is an error of the run.
+
+- While a slot waits for priors, every memory of its slot engine has
+  ``ce_in`` low (specification, section Partition ports). The bench counts
+  the wait from 16 cycles after the last beat of a set that is not final,
+  since the engine may end the set after that beat, to the last beat of its
+  priors. It gives slots lowest free first, and a descriptor taken while
+  both slots of its engine are held gets the first slot to free.
+- Each half of a word written to an observation store either equals the word
+  read in the cycle before or has bits 63:48 zero (specification, section
+  Partition ports). The merge of a tone reads the word in the cycle before
+  its write, so the half that it keeps is not judged.
+
+Both sign-off configurations name the file as the model of
+``fakeram_256x128``, as they do for ``tb/prior_ram_errors.sv``. With the
+kit's own model in its place these checks are absent and the bench still
+passes.
 
 Iteration statistics
 ~~~~~~~~~~~~~~~~~~~~
@@ -193,10 +231,14 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
    * - ``+test=backpressure``
      - Case backpressure. ``llr_tready`` high in 35% of the cycles, with one
        stop of 2,500 cycles once 20 beats have gone, and gaps in 25% of the
-       tone cycles. Then case slots: both slots of every engine busy
-       (M = 96 on carriers 0 and 2, 288 on carriers 1 and 3), run twice
-       with ``llr_tready`` high in 5% and then 7% of the cycles.
-     - All LLR beats match after the stalls.
+       tone cycles. Each engine whose beats did not follow that stop then
+       gets a stop of 1,100 cycles inside a set with 26 beats or more to go.
+       After each stop ``llr_tready`` is high for 26 cycles. Then case slots:
+       both slots of every engine busy (M = 96 on carriers 0 and 2, 288 on
+       carriers 1 and 3), run twice with ``llr_tready`` high in 5% and then
+       7% of the cycles.
+     - All LLR beats match after the stalls. The beats after a stop are
+       checked for every engine.
      - review case R5, interface section Back-pressure
    * - ``+test=late_priors``
      - Case backpressure (the default of this run), in strict order, with the priors of carrier 2 held for
@@ -254,7 +296,7 @@ Running
 The sign-off command builds the bench in Verilator (``--binary --timing``) and
 runs every plusarg set from the project root. By hand, the file list is the
 RTL with its packages first, the RAM models ``tb/unit/prior_ram_model.sv`` and
-``tb/unit/sram_256x128_model.sv``, a model of the kit's clock-gate cell
+``tb/sram_256x128_checks.sv``, a model of the kit's clock-gate cell
 (``ICGx1_ASAP7_75t_R``) and the bench::
 
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
@@ -271,10 +313,12 @@ Results
 -------
 
 We ran every run in Verilator 5.046 on the RTL of this landing, with the
-vectors regenerated from the unit models of the same revision, through the
-sign-off command's bench check at both levels. ``+seed`` was 1 and
-``+period_ns`` 0.678. The four-state simulator was not run on the whole bench
-for this landing.
+committed vectors, through the sign-off command's bench check at both levels.
+``+seed`` was 1 and ``+period_ns`` 0.678. The top's check ran with
+``tb/sram_256x128_checks.sv`` as the model of ``fakeram_256x128`` (see Memory
+pin checks), the engine's with the kit's model. By hand, the nine runs also
+passed in Verilator from a start of ones and from random starts at seeds 2
+and 7, and in the four-state simulator with the checking RAM model.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +338,9 @@ for this landing.
      - every acknowledge within the interface's cycles
    * - ``backpressure``
      - pass
-     - longest ``prior_tready`` stall 102 cycles (bound 252)
+     - longest ``prior_tready`` stall 1 cycle (bound 252), against 102
+       before the stops for every engine changed the prior traffic. The
+       beats after a stop were checked once for each engine.
    * - ``late_priors``
      - pass
      - 309 LLR beats of other engines while engine 2 waited
@@ -311,8 +357,8 @@ for this landing.
      - pass
      - 48 corrected and 48 erased words, LLRs with the erasures equal
 
-The nine runs take about 21 s together, inside the 40 s that the sign-off
-command allows.
+The nine runs take about 17 s together (16.8 s in the sign-off command's
+bench check), inside the 40 s that it allows.
 
 The workload prints ``FIGURE iteration_excess_cycles 1416`` and
 ``FIGURE cycles 87805``. The excess comes from engine 3, whose slots hold
@@ -369,19 +415,24 @@ out).
      - Mutants caught, all modules
      - Mutants caught, control logic
    * - ``eq_engine``
-     - 99.3%
-     - 96.7%
+     - 99.8%
+     - 97.9%
      - 26 of 30
      - 19 of 20
    * - ``monrovia_eq``
-     - 99.3%
-     - 96.8%
-     - 22 of 30 (bar 26)
+     - 99.7%
+     - 97.6%
+     - 25 of 30 (bar 26)
      - 18 of 20
 
-These figures come from the sign-off command's coverage and mutants checks on
-the RTL of this landing with nine runs. The engine's draw leaves five
-survivors, which need tests that the bench does not have yet:
+These figures come from the sign-off command's coverage and mutants checks
+with nine runs, on the present bench and with the checking RAM model at
+both levels. With the kit's own model of
+``fakeram_256x128`` in place of ``tb/sram_256x128_checks.sv``, the two memory
+pin checks are absent and the top catches 23 of 30 (18 of 20 in control
+logic), with the same coverage.
+The engine's draw leaves four survivors (four more were proved equivalent),
+which need tests that the bench does not have yet:
 
 - ``pam_dimension``, one bit of the compare of the distance against -1,024,
   which needs more extreme inputs;
@@ -390,9 +441,10 @@ survivors, which need tests that the bench does not have yet:
 - ``ep_solve``, a bit of the leading-zero count, which needs more extreme
   inputs;
 - ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
-  the cases run;
-- ``xform_pkg``, the twiddle table entry of one factor order, which needs
-  that size in slot 1.
+  the cases run.
+
+The engine's control-logic survivor is the case match of the start command
+in ``sched`` that sets ``three_pairs``.
 
 The top's draw on the previous landing left ten survivors over all modules.
 We made nine of them by hand in a copy of the RTL (all but the radix stage's
@@ -418,42 +470,82 @@ an LLR beat in 5% and then 7% of the cycles.
   mutant changes the first LLR set of tag 126.
 
 Both hand-made mutants fail the changed run, and the RTL passes it. The
-sign-off command's draw on this landing then caught 22 of 30 over all modules
-(bar 26) and 18 of 20 in control logic. It proved none of the survivors
-equivalent. We found no test at the ports for the eight over all modules:
+sign-off command's draw then caught 22 of 30 over all modules (bar 26) and
+18 of 20 in control logic, with no survivor proved equivalent. Three of the
+eight survivors acted only on memory pins or on the timing of LLR beats, and
+the bench now has a check for each. We made each of them by hand in a copy of
+the RTL outside the repository and ran the nine runs in Verilator with the
+checking RAM model and ``+seed=1``. The RTL passed the same runs.
 
-- ``radix_stage``, a constant bit on the tap arm of a select whose condition
-  is constant true (n = r - 1). That arm would read tap 0, which does not
-  exist, and it is never selected.
-- ``cavity``, bit 1 of the mean step forced to 1 before 1,024 is added and
-  bits 10:0 are dropped. The rounded step could change only where bits 10:0
-  are 1,022 or 1,023, and both have bit 1 set already. A SAT proof in Yosys
-  that the new mean is the same for all inputs passed, and the same proof
-  failed with bit 10 forced instead.
-- ``combiner``, bit 63 of the observation word inverted. Bits 63:48 are
-  stored with the observation and never read, because the solve takes bits
-  47:0.
-- ``sram_256x128``, the chip enable of one observation RAM held at 1. The RAM
-  then also reads in idle cycles, whose read data nothing takes, and its write
-  enable rises only with the chip enable.
-- ``dispatch``, ``start_loaded`` set while an engine's command register is
-  full and its ``cmd_ready`` is low. An engine raises ``cmd_ready`` in every
-  cycle outside its reset, and the top's units enter reset before the engines
-  and leave it 16 cycles after them, so this cannot happen once the core has
-  been reset.
-- ``axis_skid``, the reset of the prior input's count removed. The prior store
-  takes a beat in every cycle of its own reset, so the count is 0 well before
-  the top's units leave reset.
-- ``regs``, the step condition of the engine access fields (``cfg_we``,
-  ``cfg_addr``, ``cfg_wdata``) stuck at 1. The fields are then copied in every
-  cycle, but their source changes only when a request is taken, and an engine
-  reads them only with ``cfg_req``, when both copies agree.
-- ``llr_merge``, bit 1 of the credit stuck at 0. It stops an engine one engine
-  beat early. At the ports the only change is that the first beat that the
-  engine sends after a stop arrives one cycle later, and the interface does
-  not fix that cycle. After a stop of 200 cycles inside a set, the RTL and the
-  hand-made mutant both sent 13 beats in a row, and the mutant's next beat
-  came one cycle later.
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (draw number)
+     - Check
+     - Hand-made mutant
+   * - ``sram_256x128``, ``ce_in`` of observation store 0 of engine 0 slot 1
+       held at 1 (19)
+     - every memory of a slot has ``ce_in`` low while the slot waits for
+       priors (Memory pin checks)
+     - ``workload``, ``backpressure``, ``late_priors``, ``sizes`` and ``ecc``
+       fail
+   * - ``combiner``, bit 63 of the observation word inverted (20)
+     - a changed half of an observation-store word has bits 63:48 zero
+       (Memory pin checks)
+     - every run with traffic fails (all but ``reset_transfer``)
+   * - ``llr_merge``, bit 1 of engine 1's room less ``have_low`` held at 0
+       (21)
+     - the beats after a stop of 1,000 cycles or more (Checks made in every
+       run); ``backpressure`` now stops ``llr_tready`` inside a set of every
+       engine
+     - ``backpressure`` fails at each of seeds 1 to 6, where the RTL passes
+
+The LLR merge mutant stops engine 1 one engine beat early and starts it one
+cycle late after a stop. At the ports, the first beat after the 13 to 15
+beats that leave in consecutive cycles comes after a gap of four cycles
+instead of three. A copy with bit 1 of every engine's credit held at 0 gave
+only 12 consecutive beats, which the same check reported in the four-state
+simulator. There, ``workload`` and ``backpressure`` gave the same outcomes
+as in Verilator for the three mutants.
+
+The sign-off command's draw on this landing, which is the same draw, caught
+25 of 30 over all modules and 18 of 20 in control logic. A run with the
+kit's own RAM model caught 23 of 30, with mutants 19 and 20 among the
+survivors. No survivor was proved equivalent, and the command
+did not try the survivors for differences that no output uses, because the
+design is too large. We found no test for the five that remain over all
+modules:
+
+- ``radix_stage`` (0), a constant bit on the tap arm of a select whose
+  condition is constant true (n = r - 1). That arm would read tap 0, which
+  does not exist, and it is never selected.
+- ``cavity`` (9), bit 1 of the mean step forced to 1 before 1,024 is added
+  and bits 10:0 are dropped. The rounded step could change only where bits
+  10:0 are 1,022 or 1,023, and both have bit 1 set already. A SAT proof in
+  Yosys that the new mean is the same for all inputs passed, and the same
+  proof failed with bit 10 forced instead.
+- ``dispatch`` (18), ``start_loaded`` set while an engine's command register
+  is full and its ``cmd_ready`` is low. An engine raises ``cmd_ready`` in
+  every cycle outside its reset, and the top's units enter reset before the
+  engines and leave it 16 cycles after them, so this cannot happen once the
+  core has been reset.
+- ``regs`` (23), the condition ``busy && step == 3'd1`` of the engine access
+  fields (``cfg_we``, ``cfg_addr``, ``cfg_wdata``) stuck at 1. The fields are
+  then copied in every cycle. Their source changes only when a request is
+  taken, which is followed by step 1 unless the core side is in reset, and an
+  engine reads them only with ``cfg_req``, which comes only with step 1. Both
+  copies therefore agree whenever an engine reads them.
+- ``axis_skid`` (27), the reset of the prior input's count removed. The prior
+  store takes a beat in every cycle of its own reset, so the count is 0 well
+  before the top's units leave reset.
+
+These five act on no port and on no memory pin. A check on the register
+fields or on the prior input's count would need the bench to reach inside the
+design, which the sign-off command's design check refuses (it reported a
+``bind`` onto the RAM macro as reaching inside), and the mutants run on a
+flattened netlist in which only the memories and clock gates keep their
+instance names. The top therefore stays at 25 of 30 against the bar of 26
+over all modules.
 
 For the dispatch and prior input cases we added a monitor to a copy of the
 RTL and ran four runs (``resets`` and ``reset_transfer`` from a start of

@@ -36,6 +36,7 @@ load_ff = 30.0                      # the top's wires from the engine pins
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/sram_256x128_checks.sv"   # checks chip enable and observation words
 
 # the top's prior buffers, for the top-level bench only
 [[macro]]

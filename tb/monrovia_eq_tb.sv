@@ -1,4 +1,13 @@
-// Top-level testbench of Monrovia-EQ, driven and checked at the ports only.
+// Top-level testbench of Monrovia-EQ, driven and checked at the ports, with pin checks in the 256x128 RAM model.
+
+// STATE FOR THE RAM MODEL
+package monrovia_eq_tb_state;
+  bit    core_running = 1'b0;  // from edge 20 after a core reset
+  bit    slot_waiting [8];     // engine k slot s at 2k+s, from the ports
+  int    memory_faults = 0;
+  string memory_fault = "";
+endpackage
+
 module monrovia_eq_tb;
 
   // SIZES
@@ -363,6 +372,15 @@ module monrovia_eq_tb;
     end
   end
 
+  // SLOT WAITS
+  // A slot waits from the last beat of a set that is not final until the
+  // last beat of its priors. The bench counts the wait from WAIT_MARGIN
+  // cycles after that beat, since the engine may end the set later.
+  localparam int WAIT_MARGIN = 16;
+  int     slot_of     [DESC_DEPTH] = '{default: -1};
+  int     slot_holder [8] = '{default: -1};    // engine k slot s at 2k+s
+  longint wait_from   [8] = '{default: -1};
+
   // DECODER STAND-IN
   int     llr_pos        [DESC_DEPTH];
   int     llr_sets_done  [DESC_DEPTH];
@@ -474,6 +492,8 @@ module monrovia_eq_tb;
         carrier_done[alloc_carrier[alloc]]++;
       end else begin
         queue_priors(alloc, set);
+        if (slot_of[alloc] >= 0)
+          wait_from[2 * alloc_carrier[alloc] + slot_of[alloc]] = cycle + WAIT_MARGIN;
       end
     end
   endfunction
@@ -538,8 +558,11 @@ module monrovia_eq_tb;
         end
         send_beat++;
         if (send_beat == send_total) begin
-          if (!send_stray)
+          if (!send_stray) begin
             prior_last_cycle[send_alloc][send_set] = cycle - 1;
+            if (slot_of[send_alloc] >= 0)
+              wait_from[2 * alloc_carrier[send_alloc] + slot_of[send_alloc]] = -1;
+          end
           send_alloc = -1;
           send_stray = 1'b0;
         end
@@ -602,6 +625,57 @@ module monrovia_eq_tb;
     end
   end
 
+  // LLR BEATS AFTER A STOP
+  // After a stop of STOP_CYCLES or more, while llr_tready stays high, at
+  // least RUN_BEATS beats leave in consecutive cycles, and the gap that ends
+  // them is at most GAP_CYCLES long (interface, section LLRs). The end of
+  // the set ends the check.
+  localparam int STOP_CYCLES = 1000;
+  localparam int RUN_BEATS   = 13;
+  localparam int GAP_CYCLES  = 3;
+  int llr_stop = 0;
+  int run_beats = 0;      // 0 outside a run
+  int run_gap = 0;
+  int run_engine = 0;
+  int llr_runs [4] = '{0, 0, 0, 0};   // runs checked to their first gap, per engine
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = llr_tvalid === 1'b1 && llr_tready;
+    if (traffic_clear || core_in_reset() || !llr_tready) begin
+      run_beats = 0;
+    end else if (run_beats > 0 && taken) begin
+      if (run_gap > 0) begin
+        llr_runs[run_engine]++;
+        run_beats = 0;
+      end else begin
+        run_beats++;
+      end
+      if (llr_tlast)
+        run_beats = 0;
+    end else if (run_beats > 0) begin
+      if (run_gap == 0 && run_beats < RUN_BEATS)
+        fail($sformatf("%0d LLR beats of engine %0d in consecutive cycles after a stop, expected %0d",
+                       run_beats, run_engine, RUN_BEATS));
+      run_gap++;
+      if (run_gap > GAP_CYCLES)
+        fail($sformatf("gap of more than %0d cycles after the first %0d LLR beats of engine %0d after a stop",
+                       GAP_CYCLES, run_beats, run_engine));
+      if (run_beats < RUN_BEATS || run_gap > GAP_CYCLES)
+        run_beats = 0;
+    end else if (taken && llr_stop >= STOP_CYCLES && !llr_tlast) begin
+      int alloc;
+      alloc = find_alloc(int'(llr_tuser[7:0]));
+      run_engine = alloc < 0 ? 0 : alloc_carrier[alloc];
+      run_beats = 1;
+      run_gap = 0;
+    end
+    if (llr_tvalid === 1'b1 && !llr_tready)
+      llr_stop++;
+    else
+      llr_stop = 0;
+  end
+
   // CORE RESET WINDOW
   // A value sampled at a rising edge belongs to the cycle before it, so the
   // checks work on cycle - 1. Reset timing is counted in edges from the first
@@ -661,6 +735,41 @@ module monrovia_eq_tb;
     if (core_rise >= 0 && sampled >= core_rise && tone_tready !== 1'b0 &&
         (first_take_cycle < 0 || sampled <= first_take_cycle))
       fail("tone_tready is high after reset before any descriptor was taken");
+  end
+
+  // RAM MODEL STATE AND REPORTS
+  // Slots are given lowest free first, as in the interface. A descriptor
+  // taken while both slots of its engine are held gets the first to free.
+  int memory_faults_seen = 0;
+
+  always @(posedge clk) begin
+    if (traffic_clear || core_in_reset()) begin
+      for (int i = 0; i < DESC_DEPTH; i++)
+        slot_of[i] = -1;
+      for (int i = 0; i < 8; i++) begin
+        slot_holder[i] = -1;
+        wait_from[i] = -1;
+      end
+    end
+    for (int i = 0; i < desc_count; i++) begin
+      if (desc_taken[i] && !alloc_refused[i] && slot_of[i] < 0) begin
+        for (int s = 0; s < 2; s++) begin
+          int held;
+          held = slot_holder[2 * alloc_carrier[i] + s];
+          if (slot_of[i] < 0 && (held < 0 || alloc_done[held])) begin
+            slot_of[i] = s;
+            slot_holder[2 * alloc_carrier[i] + s] = i;
+          end
+        end
+      end
+    end
+    monrovia_eq_tb_state::core_running = !core_in_reset();
+    for (int i = 0; i < 8; i++)
+      monrovia_eq_tb_state::slot_waiting[i] = wait_from[i] >= 0 && cycle >= wait_from[i];
+    if (monrovia_eq_tb_state::memory_faults != memory_faults_seen) begin
+      memory_faults_seen = monrovia_eq_tb_state::memory_faults;
+      fail(monrovia_eq_tb_state::memory_fault);
+    end
   end
 
   // Sequences drive core inputs a quarter period after the clk edge. After
@@ -1481,6 +1590,17 @@ module monrovia_eq_tb;
   endtask
 
   // BACK-PRESSURE
+  task automatic llr_stop_then_run(int stop);
+    int percent;
+    percent = llr_ready_percent;
+    llr_hold = 1'b1;
+    clk_cycles(stop);
+    llr_hold = 1'b0;
+    llr_ready_percent = 100;
+    clk_cycles(2 * RUN_BEATS);
+    llr_ready_percent = percent;
+  endtask
+
   task automatic run_backpressure();
     int excess;
     int slow_percent [2] = '{5, 7};
@@ -1493,11 +1613,22 @@ module monrovia_eq_tb;
     start_traffic();
     while (llr_beats < 20 && cycle < 60000)
       clk_edge();
-    llr_hold = 1'b1;
-    clk_cycles(2500);
-    llr_hold = 1'b0;
+    llr_stop_then_run(2500);
+
+    // a stop inside a set of every other engine
+    while (!traffic_done() && cycle < 100000) begin
+      clk_edge();
+      if (set_owner >= 0 && llr_runs[alloc_carrier[set_owner]] == 0 &&
+          alloc_m[set_owner] / 4 - llr_pos[set_owner] % (alloc_m[set_owner] / 4) >= 2 * RUN_BEATS)
+        llr_stop_then_run(STOP_CYCLES + 100);
+    end
     wait_traffic_done(120000);
     stop_traffic();
+    for (int k = 0; k < 4; k++) begin
+      $display("%s: engine %0d, %0d runs of LLR beats checked after a stop", test_name, k, llr_runs[k]);
+      if (llr_runs[k] == 0)
+        fail($sformatf("no run of LLR beats of engine %0d checked after a stop", k));
+    end
     check_stream_totals();
     check_prior_stall();
     check_counters(0, 0);
