@@ -205,6 +205,21 @@ These figures take the power of the engines and the prior buffers from their
 views, so they are estimates, and the engine's own share of the drop (0.5%)
 was not measured.
 
+CI trial
+--------
+
+A clean-clone trial of the flow of this landing (commit 6b4a403, before the
+testbench changes below) with an empty home folder passed in 3,446 s
+(57 minutes) on eight threads, every miss listed. It repeated engine run 13
+and top run 19 exactly (ECO -94.1 ps and -70.0 ps, SLVT 27.9% and 27.8%),
+proved the top's routed netlist equal to the RTL with the engines compared at
+their pins, matched the bump table against the floorplan and flushed all 40
+scan chains. The engine's equivalence check again gave no answer within its
+900 s. The testbench changes and the RAM model of the sign-off
+configurations came after this trial. Their bench, coverage and mutants
+checks were run on their own at both levels (Monrovia-EQ verification,
+section Coverage and mutants).
+
 Not run or not checked
 ----------------------
 

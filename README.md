@@ -43,10 +43,10 @@ rests on the abstract SRAM models and is an estimate.
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
 | Static IR drop | 0.5% engine, 1.5% top | top 1.15% (VDD) and 1.21% (VSS) from the sign-off command, with 37 x 18 bumps over the whole die; engine not run | monrovia_eq 19 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
-| Coverage | 90% of lines and branches | engine 99.3% and 96.7%; top 99.3% and 96.8% | sign-off coverage check, second pass |
-| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 22 and 18 (both with the back-pressure run of this landing) | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved in the CI trial of run 17's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 17; eq_engine 11 |
-| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 11; monrovia_eq 17 (CI trial) |
+| Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
+| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
+| Equivalence of the routed netlist | proved | top proved in the CI trial of run 19's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 19; eq_engine 13 |
+| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 13; monrovia_eq 19 (CI trial) |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
@@ -111,7 +111,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 CI runs the top's front checks beside the engine's layout and the engine's
 equivalence check beside the top's layout. A clean-clone trial of that
-arrangement passed in 93 minutes on eight threads (`runs/fourth_pass.rst`).
+arrangement passed in 57 minutes on eight threads on this pass's machine
+(`runs/fifth_pass.rst`), against 93 minutes on the machine of the fourth
+pass.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
