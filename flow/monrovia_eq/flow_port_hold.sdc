@@ -6,7 +6,8 @@
 # 70 ps and more when each corner is timed alone, and its buffers cost setup
 # (top run 11: llr_tready got 320 ps of hold buffers, and met hold by 198 ps
 # at SS and 74 ps at FF without them). The flow therefore leaves hold at the
-# data ports to sign-off, which times each corner alone. Scan ports keep
+# data ports to the timing ECO, which reads the budgets again on extracted
+# wires before it repairs. Scan ports keep
 # their hold repair, since shift has time to spare for over-buffering.
 set flow_data_inputs {}
 foreach port [all_inputs] {

@@ -2,7 +2,8 @@
 # SCAN INPUT HOLD IN THE TIMING ECO
 # The functional constraints leave scan_in out of hold, while mode shift
 # times it from the mean clock arrival with no external delay. The timing
-# ECO, which times each corner alone, takes the shift mode's minimum delays,
+# ECO, which reads the port budgets again on extracted wires, takes the shift
+# mode's minimum delays,
 # so that hold repair covers the first flop of each top chain and the
 # engines' scan pins. In the flow, with both corners loaded, the same lines
 # gave about 300 ps of hold buffers, which broke the one-period bound on

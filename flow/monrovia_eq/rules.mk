@@ -86,8 +86,9 @@ $(TOP)/droute.sum: $(TOP)/grt.def
 $(TOP)/eco.sum: $(TOP)/droute.sum FORCE
 	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(TOP_CONFIG))
 
-# The ECO times each corner alone, so it also repairs hold at the data ports
-# and the scan inputs, which the flow's own constraints leave out.
+# The ECO reads the port budgets again on extracted wires, so it also repairs
+# hold at the data ports and the scan inputs, which the flow's own
+# constraints leave out.
 $(TOP)/routed.def: $(TOP)/eco.sum
 	cat $(TOP_SDC) $(TOP_ECO_SDC) > $(TOP)/flow/eco.sdc
 	$(call eco_timing,monrovia_eq,$(TOP)/flow/eco.sdc,$(TOP_FLOW_VARS))
