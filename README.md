@@ -118,7 +118,8 @@ It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
-check, the equivalence check, the four-state reset check and the scan shift
+check, our check of the bump table against the top's floorplan, the
+equivalence check, the four-state reset check and the scan shift
 simulation of both levels.
 `make signoff` rebuilds every level from a clean checkout and runs the whole
 sign-off. `build/` holds all output; it may be a link to a cache folder.
