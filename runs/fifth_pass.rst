@@ -220,6 +220,11 @@ configurations came after this trial. Their bench, coverage and mutants
 checks were run on their own at both levels (Monrovia-EQ verification,
 section Coverage and mutants).
 
+A second clean-clone trial, of commit 7fac2d5 with the testbench changes
+and the RAM model, passed in 3,416 s (57 minutes), every miss listed. Its
+mutants check caught 25 of 30 at the top (bar 26, listed) and passed at the
+engine, and the flow repeated the figures above.
+
 Not run or not checked
 ----------------------
 
