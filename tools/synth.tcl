@@ -38,10 +38,21 @@ set_memory_limit 8192
 # DESIGN
 read_rtl -top $top {*}$rtl_files
 link_design $top
+# Without a clock tree there is no mean arrival for the port budgets to count
+# from: this flag makes the constraints put them on virtual clocks, which
+# synthesis times from the registers' clock edge.
+set ::synthesis_port_clock 1
 read_sdc -read_dir /opt/signoff $sdc
+# Path margins of synthesis alone (tools/synth_margin_TOP.sdc), see there.
+set margin_file [file join [file dirname [info script]] synth_margin_$top.sdc]
+if {[file exists $margin_file]} {
+    read_sdc $margin_file
+}
 
 # BUILD
-synthesize -stages $out_dir/stages
+# High effort builds at medium too and keeps the better netlist, for some
+# 3% of the period at about five times the time (a few minutes here).
+synthesize -effort high -stages $out_dir/stages
 write_verilog -noattr $out_dir/$top.v
 write_register_record $out_dir/registers.txt
 
