@@ -56,7 +56,7 @@ ENGINE_ROUTE_TCL     := flow/eq_engine/route.tcl
 
 # synthesis
 $(ENGINE)/synth.sum: FORCE
-	@$(call content_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl)
+	@$(call content_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl $(wildcard tools/synth_margin_eq_engine.sdc))
 
 $(ENGINE)/synth/eq_engine.v: $(ENGINE)/synth.sum
 	$(call synthesize,eq_engine,$(ENGINE)/synth,$(ENGINE_SDC),$(ENGINE_RTL))

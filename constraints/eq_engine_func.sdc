@@ -26,8 +26,16 @@ set_load 30.0 [all_outputs]
 # PORT BUDGETS
 # Partition ports arrive and leave at 40% of the period, counted from the
 # mean clock arrival at the registers.
+# Synthesis sets ::synthesis_port_clock and times them from the registers'
+# clock edge on a virtual clock of the same period, since it has no tree to
+# take a mean arrival from.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::synthesis_port_clock]} {
+  create_clock -name clk_at_registers -period $period
+  set outside {-clock clk_at_registers}
+} else {
+  set outside [at_mean_arrival clk]
+}
 set budget [expr {0.4 * $period}]
 set inputs [get_ports {scan_en scan_in[*] obs_* cmd_valid cmd_data[*] prior_rd_data[*] llr_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max $budget $inputs

@@ -22,9 +22,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # PORT BUDGETS
+# Synthesis sets ::synthesis_port_clock and times them from the registers'
+# clock edge on virtual clocks of the same periods, since it has no tree to
+# take a mean arrival from.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival reg_clk]
+if {[info exists ::synthesis_port_clock]} {
+  create_clock -name clk_at_registers -period 678
+  create_clock -name reg_clk_at_registers -period 5000
+  set core_clock {-clock clk_at_registers}
+  set register_clock {-clock reg_clk_at_registers}
+} else {
+  set core_clock [at_mean_arrival clk]
+  set register_clock [at_mean_arrival reg_clk]
+}
 
 proc ports_in {direction patterns} {
   get_ports -filter "direction == $direction" $patterns

@@ -21,7 +21,7 @@ TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) $(TOP_TOOL_VARS)
 # synthesis, with each engine as a black box that its slow view times
 # (tools/synth.tcl reads the Liberty files named in SYNTH_EXTRA_LIBS)
 $(TOP)/synth.sum: $(TOP_ENGINE_VIEWS) FORCE
-	@$(call content_stamp,$(RTL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)/eq_engine_slow.lib tools/synth.tcl)
+	@$(call content_stamp,$(RTL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)/eq_engine_slow.lib tools/synth.tcl $(wildcard tools/synth_margin_monrovia_eq.sdc))
 
 # The library is set in the recipe's own shell, since a target-specific
 # export would reach the engine's synthesis among the prerequisites too.
