@@ -177,7 +177,8 @@ $(ENGINE)/equiv/pass: $(ENGINE)/last.v
 	touch $@
 
 .PHONY: eq_engine-synth eq_engine-floorplan eq_engine-place eq_engine-cts eq_engine-grt
-.PHONY: eq_engine-route eq_engine-final eq_engine-equiv eq_engine-views eq_engine-early eq_engine-check
+.PHONY: eq_engine-route eq_engine-final eq_engine-equiv eq_engine-views eq_engine-early eq_engine-check \
+	eq_engine-floorplan-check eq_engine-vt
 .PHONY: eq_engine-timing eq_engine-front eq_engine-slack eq_engine-picture eq_engine-signoff ci-eq_engine
 .PHONY: eq_engine-unit-sizes
 eq_engine-synth: $(ENGINE)/synth/eq_engine.v
@@ -196,12 +197,18 @@ eq_engine-front:
 eq_engine-early: $(ENGINE)/placed.def
 	$(SIGNOFF) run signoff/eq_engine.toml --early $<
 
-# The SLVT share is taken on the routed database, since repair after
-# placement changes it most.
-eq_engine-check: $(ENGINE)/placed.def
+# The floorplan and scan targets are checked on the placed design, and the
+# SLVT share on the routed one, since repair after placement changes it most.
+# They are two targets, so that a listed miss of one does not leave out the
+# other.
+eq_engine-check: eq_engine-floorplan-check eq_engine-vt
+
+eq_engine-floorplan-check: $(ENGINE)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --outline $(ENGINE)/flow/outline.json \
 	  --config flow/eq_engine/config.mk
-	$(PYTHON) scripts/vt_share.py $(ENGINE)/routed.def
+
+eq_engine-vt: $(ENGINE)/routed.def
+	$(PYTHON) scripts/vt_share.py $<
 
 eq_engine-slack:
 	$(PYTHON) scripts/check_flow.py --logs $(ENGINE_LOGS) --reports $(ENGINE)/flow/reports/asap7/eq_engine/base \
@@ -238,7 +245,8 @@ ci-eq_engine:
 	$(MAKE) eq_engine-front
 	$(MAKE) -j2 --no-print-directory ci-eq_engine-flow ci-monrovia_eq-front
 	$(MAKE) eq_engine-early || $(call listed,eq_engine_early)
-	$(MAKE) eq_engine-check || $(call listed,eq_engine_floorplan)
+	$(MAKE) eq_engine-floorplan-check || $(call listed,eq_engine_floorplan)
+	$(MAKE) eq_engine-vt || $(call listed,eq_engine_vt)
 	$(MAKE) eq_engine-slack
 
 ci-eq_engine-flow:
