@@ -287,7 +287,7 @@ and CI checks that table against each run's floorplan.
 The static drop limit at the top is 1.5% of the supply, the top's share of
 the 2% total. At about 2.4 W/mm2 the die draws about 0.9 A at 0.7 V, or about
 3 mA a bump. The sign-off command's drop analysis on top run 19 gave 1.15%
-on VDD and 1.21% on VSS. It takes the engines' and prior buffers' power from
+on VDD and 1.21% on VSS, and on top run 20 1.32% on the worse supply. It takes the engines' and prior buffers' power from
 their views, so the figure is an estimate, and the engines' own share has
 not been analysed.
 

@@ -519,8 +519,10 @@ per engine does not hold. We correct the planned size here rather than cut
 function: the engine partition is now planned at about 380,000 cells and
 51,000 um2 of cells, which with the 25,281 um2 of RAM at 66% utilization gives
 a core of about 434 x 270 um. This is over the specification's ceiling of
-124,000 cells and over the 110,000 cells that the sign-off machine fits in one
-level, so the item stays open (signoff/pending, eq_engine:size).
+124,000 cells, so the item stays open (signoff/pending, eq_engine:size). The
+sign-off command's whole run does not fit the sign-off machine at this size,
+but its timing group and its routing check each ran alone on the engine in
+the sixth pass (runs/sixth_pass.rst).
 
 The counts above bound what the remaining steps can give:
 

@@ -407,3 +407,76 @@ times SS and FF together (hold at FF).
      - 0
      - 517,045 (cells and macros)
      - Both levels, fifth pass
+
+The sixth pass (record: Both levels, sixth pass) changed what synthesis
+aims at: port budgets from the registers' clock edge and, at the engine, a
+margin that takes the transform's register inputs out of the aim. Engine
+run 14 and top run 20 are the figures of this landing. Engine run 15 was a
+trial of a higher price of leakage in synthesis, and top runs 21 and 22 were
+trials of the top's old synthesis on the engine run 14 views. WNS, TNS and
+hold are from the ECO (the top's joint session times SS and FF together);
+overflow is the last figure of the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 14
+     - GDS
+     - -78.5 (SLVT 27.9%)
+     - -29.6
+     - +8.2 (both corners)
+     - 53 tracks on 50 edges
+     - 0
+     - 85,856 (cells and macros)
+     - Both levels, sixth pass
+   * - ``eq_engine``
+     - 15
+     - final report
+     - -72.8 (SLVT 27.9%)
+     - -72.8
+     - +3.2 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, sixth pass
+   * - ``monrovia_eq``
+     - 20
+     - GDS
+     - -115.5 (SLVT 26.5%)
+     - -12.3
+     - +2.9 (both corners)
+     - 234 tracks on 231 edges
+     - 0
+     - 517,191 (cells and macros)
+     - Both levels, sixth pass
+   * - ``monrovia_eq``
+     - 21
+     - ECO
+     - -491.0
+     - not kept
+     - +2.0 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, sixth pass
+   * - ``monrovia_eq``
+     - 22
+     - ECO, slow session
+     - -155.8
+     - not kept
+     - -88.5 (SS)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, sixth pass

@@ -9,9 +9,9 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 19](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 20](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 19: the four engine
+The picture is the top level's routed layout from run 20: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
@@ -25,28 +25,28 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst` and `runs/fifth_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst` and `runs/sixth_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -94 ps after the timing ECO (TNS -74 ns); top -70.0 ps after the ECO, both corners timed together (TNS -11.3 ns, our script); sign-off figure below | eq_engine 13; monrovia_eq 19 |
-| Hold | >= 0 | engine +11.5 ps SS, +3.7 ps FF; top -0.2 ps at FF after the ECO (one endpoint, our script); sign-off figure below | eq_engine 13; monrovia_eq 19 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 13; monrovia_eq 19 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 367,627 synthesized | eq_engine 13 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,374 synthesized (engines as black boxes) | monrovia_eq 19 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -78.5 ps after the timing ECO (TNS -29.6 ns), -73.3 ps at sign-off; top -115.5 ps after the ECO, both corners timed together (TNS -12.3 ns, our script), -118.6 ps at sign-off | eq_engine 14; monrovia_eq 20 |
+| Hold | >= 0 | engine +8.2 ps after the ECO (both corners in one session), met at sign-off; top +2.9 ps after the ECO (our script), -6.9 ps at FF at sign-off (26 endpoints) | eq_engine 14; monrovia_eq 20 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 14; monrovia_eq 20 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 364,523 synthesized | eq_engine 14 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,249 synthesized (engines as black boxes) | monrovia_eq 20 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.9%; top 27.8% | eq_engine 13; monrovia_eq 19 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 19 |
+| SLVT share, routed | at most 28% | engine 27.9%; top 26.5% | eq_engine 14; monrovia_eq 20 (our script) |
+| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 20 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 1.15% (VDD) and 1.21% (VSS) from the sign-off command, with 37 x 18 bumps over the whole die; engine not run | monrovia_eq 19 |
+| Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine not run | monrovia_eq 20 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved in the CI trial of run 19's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 19; eq_engine 13 |
-| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 13; monrovia_eq 19 (CI trial) |
+| Equivalence of the routed netlist | proved | top proved in the CI trial of run 20's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 20; eq_engine 14 |
+| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 14; monrovia_eq 20 (CI trial) |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
@@ -55,9 +55,10 @@ rests on the abstract SRAM models and is an estimate.
 - Lock, design, bench, coverage and mutants at both levels, and `--early` on
   both placed levels, in CI.
 - At the engine (second pass): placement, grid and macros passed. The
-  routing check ran out of memory on the engine of about 426,000 routed
+  whole run ran out of memory on the engine of about 426,000 routed
   cells, and drc, lvs, the timing, power and IR checks and the function
-  checks on netlists were not completed. On the layout of the first pass the
+  checks on netlists were not completed. In the sixth pass the timing group
+  and the routing check each ran alone (below). On the layout of the first pass the
   timing group finished: functional setup -265 ps at the slow corner (the
   scan enable's paths, since mended in the constraints), hold +2.9 ps, and
   shift mode met setup and hold.
@@ -96,12 +97,43 @@ rests on the abstract SRAM models and is an estimate.
   structure, equiv, crossings and rtl (128 of 54,368 compare points of the
   rtl check rest on 20,000 random cycles, not on proof). Gatesim, drc and lvs
   were not run on runs 18 and 19.
+- At the engine, on engine run 13 (sixth pass, each with `--only`): the
+  timing group gave functional setup -92.0 ps at SS (2,713 endpoints) with
+  hold met (stopped before its shift mode and clocks check, once run 14
+  replaced the engine); the routing check passed all its items in 2,674 s.
+- At the engine, on engine run 14 (timing group): functional setup -73.3 ps
+  at SS (1,183 endpoints, TNS -22.3 ns, most in the transform), met at TT and
+  FF; hold met at every corner in both modes. Electrical, parasitics and
+  corners passed. The clocks check passed
+  (port register skew 22.6 ps against 33.9 ps, mean latency 454 ps at SS,
+  clock slew 28 ps); the timing group took 10,835 s in all.
+  The routing check, run alone after the CI trial, passed all its items in
+  2,087 s (its only miss was that the pending list still named it, and the
+  row is now removed).
+- At the top, on run 20 with the engine run 14 routed views (slack,
+  electrical and clocks): electrical passed. Slack failed with functional
+  setup -118.6 ps at SS (449 endpoints, TNS -12.3 ns, one combiner input
+  register into its partial products), the engine views' minimum period
+  -78.5 ps, hold -6.9 ps at FF (26 endpoints) and -2.6 ps at SS (one
+  endpoint) in both modes; TT met. Clocks failed on port register skew
+  (40.7 ps against 33.9 ps at SS, 76 of 461 port registers over, the prior
+  input registers at the east edge 41 ps early).
+  The logic group (size, structure, equiv, crossings, rtl) passed, and so
+  did placement, macros, grid, power (128.9 mW), IR (1.32% against 1.5%),
+  sdc, constrained and exceptions. Routing, antenna, gatesim, drc and lvs
+  were not run on run 20.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
-top run 19 and engine run 13: functional setup -94.1 ps at SS (the engines'
-own solve adders), the one-period bound on `scan_in` into the engines missed
-by 73 ps, and hold -1.9 ps at FF in both modes (20 endpoints)
-(`runs/fifth_pass.rst`).
+top run 20 and engine run 14: functional setup -115.7 ps at SS (6,809
+endpoints, the top's combiner input register first, then the engines' own
+paths), the one-period bound on `scan_in` into the engines missed by 102 ps,
+and hold met at SS and FF in both modes (+2.7 ps) (`runs/sixth_pass.rst`).
+
+The sign-off command extracts vias with the kit's resistance, and the layout
+tool's extraction, which the flow and its ECO use, gives them none. On top
+run 19 that alone made the difference between our timer's -70.3 ps on the
+layout tool's extraction and sign-off's -77.9 ps at SS (`runs/sixth_pass.rst`); the flow does not yet
+compensate for it, and it is listed as a weakness.
 
 ## Using the repository
 
@@ -111,9 +143,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 CI runs the top's front checks beside the engine's layout and the engine's
 equivalence check beside the top's layout. A clean-clone trial of that
-arrangement passed in 57 minutes on eight threads on this pass's machine
-(`runs/fifth_pass.rst`), against 93 minutes on the machine of the fourth
-pass.
+arrangement passed in 62 minutes (3,734 s) on eight threads in the sixth
+pass, with sign-off runs beside it (`runs/sixth_pass.rst`), against 57
+minutes in the fifth pass and 93 minutes on the machine of the fourth.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
