@@ -117,7 +117,7 @@ repairs them.
 The layout's repairs took the share of SLVT cells from 23% to 36.1% on run
 14, and the ECO's swaps back under the cap of 28% cost 25 ps (-52.6 ps to
 -78.3 ps). Run 15 added a higher price of leakage in synthesis
-(``leak_price 0.12``), which left 13.6% SLVT at synthesis, but the repairs
+(tools/README.rst, section Synthesis), which left 13.6% SLVT at synthesis, but the repairs
 still went to 34.6%; it ended 6 ps better in WNS and 2.5 times worse in TNS,
 so it was not kept.
 
@@ -152,11 +152,11 @@ and the tree builder reported a skew of 137.8 ps for the top's registers,
 against the limit of 25 ps that it was given. Two trials of the tree on run
 20's placement, stopped at global route:
 
-- ``-max_skew 75``, which the builder's message had suggested as a limit
-  with room: a skew of 182.3 ps, and -287.5 ps and -145.7 ns at global
+- a skew limit of 75 ps, which the builder's message had suggested as a
+  limit with room: a skew of 182.3 ps, and -287.5 ps and -145.7 ns at global
   route;
-- ``-no_timing`` beside the limit of 25 ps: a skew of 155.5 ps, and
-  -204.2 ps and -122.9 ns at global route.
+- a tree built without looking at the data paths, beside the limit of
+  25 ps: a skew of 155.5 ps, and -204.2 ps and -122.9 ns at global route.
 
 Both were worse than run 20 (137.8 ps; -166.6 ps and -19.6 ns), so the
 settings stay.
@@ -177,9 +177,9 @@ layout tool on four SPEF files of the same routed design:
    * - The layout tool's extraction (as in the flow and the ECO)
      - -70.3
    * - The layout tool's extraction with the cut layers' resistance set in
-       the database, with and without ``-lef_res``, and with resistance on
-       every technology via
-     - -71.0
+       the database, with and without resistance taken from the technology
+       LEF, and with resistance on every technology via
+     - -70.3 to -71.0
    * - OpenROAD's extraction with the same rules, no via resistance
      - -66.7
    * - OpenROAD's extraction with the kit's via resistances (17.2 ohm a cut
