@@ -480,3 +480,33 @@ overflow is the last figure of the global route.
      - 0
      - not kept
      - Both levels, sixth pass
+
+The seventh pass (record: Both levels, seventh pass) ran the engine's
+remaining sign-off checks on engine run 14, one group at a time, and tried
+a synthesis margin on the top's combiner (top run 23, not kept). WNS, TNS
+and hold of run 23 are those after the tree's repair, on estimated wires,
+since its detailed route left violations and its ECO did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``monrovia_eq``
+     - 23
+     - detailed route
+     - -105.7 (after the tree)
+     - -15.5 (after the tree)
+     - +3.2 (after the tree)
+     - 753 tracks on 457 edges
+     - 512
+     - not kept
+     - Both levels, seventh pass

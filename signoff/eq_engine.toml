@@ -1,5 +1,6 @@
 include = "signoff/eq_engine.limits.toml"
 design = "designs/eq_engine.json"
+patience = 3                              # about 430,000 routed cells
 
 [vars]
 build = "build"                           # -D build=... for another build folder

@@ -25,7 +25,7 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst` and `runs/sixth_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst` and `runs/seventh_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -110,6 +110,16 @@ rests on the abstract SRAM models and is an estimate.
   The routing check, run alone after the CI trial, passed all its items in
   2,087 s (its only miss was that the pending list still named it, and the
   row is now removed).
+- At the engine, on engine run 14, the remaining checks (seventh pass, one
+  group at a time): equiv, structure, crossings, placement, macros, grid,
+  sdc, constrained, exceptions, drc and lvs passed (the drc deck ran on 247
+  of the die's 1,232 windows that the command draws, and lvs traced metal to
+  the cells' pins, since the kit has no LVS deck); antenna does not apply.
+  Size is open as listed, and rtl is open: 1,056 of 60,538 registers differ
+  in their next state from the RTL, all in entry 0 of the radix stages'
+  column holds, and 274 RTL registers have no partner in the netlist.
+  Power, IR and gatesim have no result on the engine
+  (record: Both levels, seventh pass).
 - At the top, on run 20 with the engine run 14 routed views (slack,
   electrical and clocks): electrical passed. Slack failed with functional
   setup -118.6 ps at SS (449 endpoints, TNS -12.3 ns, one combiner input
