@@ -36,8 +36,8 @@ routed cells):
      - pass
      - 464 s
    * - power, ir
-     - still running when this record was written; see the pending list
-     - 
+     - power passes (315.5 mW); IR open (below)
+     - 5,501 s
    * - gatesim
      - not run in this pass, for time
      - 
@@ -66,7 +66,17 @@ What each pass means, as the command reported it:
 - size (open): 362,840 cells without buffers and ties against 186,000, as
   listed.
 
-The pending rows ``eq_engine:drc`` and ``eq_engine:lvs`` are removed.
+- power: 315.5 mW on the simulated workload (60 us of the bench on the
+  routed netlist, without cell delays, so glitch power is left out; the
+  RAMs count only as their Liberty views and the configured estimate of 4 mW each).
+- ir (open): static drop 0.759% on VDD (5.31 mV, worst at a clock leaf
+  buffer) and 0.799% on VSS (5.6 mV) against the partition's 0.5%, with
+  each supply fed over its 50 pin shapes on M6. The engine's grid and its
+  pins are what the next pass has to change; the top's own drop (1.32% on
+  top run 20) comes on top of it.
+
+The pending rows ``eq_engine:drc``, ``eq_engine:lvs`` and
+``eq_engine:power`` are removed.
 
 Top run 23: a synthesis margin on the combiner (trial, not kept)
 ---------------------------------------------------------------
@@ -149,8 +159,9 @@ Memory
 
 The top's LVS check, run alone on top run 20, held 22 GB after nine minutes
 while the engine's power check compiled its simulation beside it, and the
-machine had 5 GB left; we stopped the LVS check. The rows
-``monrovia_eq:drc`` and ``monrovia_eq:lvs`` stay without a result.
+machine had 5 GB left; we stopped the LVS check. A drc run on top run 20
+was started later and had not finished when this landing was made. The
+rows ``monrovia_eq:drc`` and ``monrovia_eq:lvs`` stay without a result.
 
 Excerpts of the sign-off output
 -------------------------------
@@ -192,5 +203,14 @@ Lines of the sign-off command's output on engine run 14, shortened at
      note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
            and no device was extracted
 
-The only miss of the equiv, drc and lvs runs was the pending row that still
+   FAIL  power        3 of 4 items passed, 4708 s
+     fail pending/*: nothing fails under the pending row eq_engine:power: remove the row
+     note: activity comes from a run without cell delays, so glitch power is left out
+   OPEN  ir           0 of 2 items passed, 5501 s
+     fail drop/VDD: 0.759 % (at most 0.5), 5.31 mV at clkbuf_leaf_482__062567_ (387.288, 96.93)
+     fail drop/VSS: 0.79943 % (at most 0.5), 5.6 mV at clkbuf_6_38__f__062567_ (419.526, 165.78)
+     note: static, with ideal supplies: VDD over its 50 pin shapes on M6; VSS over its 50 pin shapes on M6
+   figures: power_mw=315.48
+
+The only miss of the equiv, drc, lvs and power runs was the pending row that still
 named the check; those rows are now removed.

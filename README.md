@@ -41,7 +41,7 @@ rests on the abstract SRAM models and is an estimate.
 | SLVT share, routed | at most 28% | engine 27.9%; top 26.5% | eq_engine 14; monrovia_eq 20 (our script) |
 | Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 20 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine not run | monrovia_eq 20 |
+| Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine 0.80% (VSS; VDD 0.76%) fed over its M6 pins | monrovia_eq 20, eq_engine 14 |
 | Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
@@ -118,7 +118,9 @@ rests on the abstract SRAM models and is an estimate.
   Size is open as listed, and rtl is open: 1,056 of 60,538 registers differ
   in their next state from the RTL, all in entry 0 of the radix stages'
   column holds, and 274 RTL registers have no partner in the netlist.
-  Power, IR and gatesim have no result on the engine
+  Power passed (315.5 mW on the bench's workload); IR is open, with a
+  static drop of 0.76% on VDD and 0.80% on VSS against the partition's
+  0.5%. Gatesim was not run on the engine
   (record: Both levels, seventh pass).
 - At the top, on run 20 with the engine run 14 routed views (slack,
   electrical and clocks): electrical passed. Slack failed with functional
