@@ -160,7 +160,8 @@ Memory
 The top's LVS check, run alone on top run 20, held 22 GB after nine minutes
 while the engine's power check compiled its simulation beside it, and the
 machine had 5 GB left; we stopped the LVS check. A drc run on top run 20
-was started later and had not finished when this landing was made. The
+was started later; it had cut its 247 windows but not finished after 70
+minutes, and we stopped it to land. The
 rows ``monrovia_eq:drc`` and ``monrovia_eq:lvs`` stay without a result.
 
 Excerpts of the sign-off output
