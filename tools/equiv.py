@@ -45,6 +45,76 @@ def drop_scan_outputs(source, target):
     open(target, "w").write(text)
 
 
+# SHORT STAGES
+# Large stages come in a short form that this checker does not read, so they
+# are written out in full. After a first line //short, "^d1,d2,.." repeats
+# the line before with its numbers moved by d1, d2 .., and "=EXPR" assigns
+# the next bit of the vector assigned last, @n being the bit n places back.
+# Digit runs with a leading zero or of ten digits and more are no numbers.
+NUMBER = re.compile(r"\d+")
+VECTOR_BIT = re.compile(r"assign (\\\S+ |[^\s\[=]+)\[(\d+)\]=")
+BACK = re.compile(r"@(\d+)")
+
+
+def numbers(line):
+    return [run for run in NUMBER.finditer(line)
+            if (run.group() == "0" or run.group()[0] != "0") and len(run.group()) < 10]
+
+
+def repeated(previous, steps):
+    runs = numbers(previous)
+    if len(steps) > len(runs) and any(steps[len(runs):]):
+        raise ValueError(f"more steps than numbers after: {previous}")
+    parts = []
+    end = 0
+    for run, step in zip(runs, steps + [""] * (len(runs) - len(steps))):
+        value = int(run.group()) + int(step) if step else int(run.group())
+        if value < 0:
+            raise ValueError(f"a number below 0 after: {previous}")
+        parts += [previous[end:run.start()], str(value)]
+        end = run.end()
+    return "".join(parts) + previous[end:]
+
+
+def long_lines(lines):
+    previous = ""
+    vector = None
+    bit = 0
+    for line in lines:
+        line = line.rstrip("\n")
+        if line.startswith("^"):
+            line = repeated(previous, line[1:].split(","))
+        previous = line
+        if line.startswith("="):
+            if vector is None:
+                raise ValueError(f"no vector for: {line}")
+            bit += 1
+            expression = BACK.sub(lambda back: f"{vector}[{bit - int(back.group(1))}]", line[1:])
+            line = f"assign {vector}[{bit}]={expression};"
+        else:
+            found = VECTOR_BIT.match(line)
+            if found:
+                vector, bit = found.group(1), int(found.group(2))
+            elif not line.startswith("  wire"):
+                vector = None
+        yield line + "\n"
+
+
+def write_stage(source, target, boxes):
+    with open(source, "rb") as stage:
+        packed = stage.read(2) == b"\x1f\x8b"
+    with (gzip.open if packed else open)(source, "rt") as stage, open(target, "w") as plain:
+        first = stage.readline()
+        if first.strip() == "//short":
+            plain.writelines(long_lines(stage))
+        else:
+            plain.write(first)
+            shutil.copyfileobj(stage, plain)
+        # The stage netlists leave the boxes undefined, and the checker then
+        # reads none of them as hints, so each gets the boxes' ports.
+        plain.write("\n" + boxes)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -54,6 +124,7 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--x-any", action="store_true")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -86,24 +157,26 @@ def main():
     # CANDIDATE
     candidate = os.path.join(inputs, "net.v")
     drop_scan_outputs(args.netlist, candidate)
+
+    # HINTS
     hints = []
     if os.path.isdir(args.stages):
         stages = os.path.join(inputs, "stages")
-        shutil.copytree(os.path.realpath(args.stages), stages)
-        # The stage netlists leave the boxes undefined, and the checker then
-        # reads none of them as hints, so each gets the boxes' ports.
+        os.makedirs(stages)
         boxes = open(reference + ".boxes").read()
-        for name in glob.glob(os.path.join(stages, "*.v")):
-            with open(name, "rb") as stage:
-                packed = stage.read(2) == b"\x1f\x8b"
-            opener = gzip.open if packed else open
-            with opener(name, "rt") as stage:
-                text = stage.read()
-            with opener(name, "wt") as stage:
-                stage.write(text + "\n" + boxes)
+        for name in os.listdir(os.path.realpath(args.stages)):
+            source = os.path.join(os.path.realpath(args.stages), name)
+            if name.endswith(".v"):
+                write_stage(source, os.path.join(stages, name), boxes)
+            elif os.path.isfile(source):
+                shutil.copyfile(source, os.path.join(stages, name))
         hints = [stages]
 
     # JOB
+    # --x-any lets the netlist take any value where the reference holds x
+    # (findings of kind x, such as reads past an array's end); without it the
+    # netlist has to agree whatever the x holds.
+    golden_x = "dont_care" if args.x_any else "free"
     relative = lambda path: os.path.relpath(path, work)
     clocks = args.clock or ["clk"]
     job = os.path.join(work, "job.yaml")
@@ -115,7 +188,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{relative(path)}'" for path in libraries) + "]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         "constants: {scan_en: 0}",
@@ -123,7 +196,7 @@ def main():
         "reset_cycles: 8",
         "hints: [" + ", ".join(f"'{relative(path)}'" for path in hints) + "]",
         f"threads: {args.threads}",
-        "budget_wall_s: 900",
+        "budget_wall_s: 2400",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]

@@ -53,9 +53,9 @@ eco_timing = $(call eco_session,$(1),$(2),$(3),slow,slow,5_2_route_pre_eco.odb,5
 	$(call eco_session,$(1),$(2),$(3),both,slow fast,5_2_route_eco_slow.odb,5_2_route.odb)
 
 # EQUIVALENCE
-# $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS]])
+# $(call equiv_check,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,BLACK_BOXES[,CLOCKS[,OPTIONS]]])
 equiv_check = $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --stages $(3) \
-	--work $(4) --threads $(NUM_CORES) $(addprefix --blackbox ,$(6)) $(addprefix --clock ,$(7)) $(5)
+	--work $(4) --threads $(NUM_CORES) $(addprefix --blackbox ,$(6)) $(addprefix --clock ,$(7)) $(8) $(5)
 
 # TOOL CHECK
 tool-versions:
