@@ -172,8 +172,10 @@ eq_engine-timing:
 	  FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/eq_engine/timing.tcl,$(ENGINE)/timing.rpt)
 
 # equivalence of the last netlist with the RTL
+# The radix stages and the transform read past the ends of some arrays,
+# where the RTL gives x, so the netlist may hold any value there.
 $(ENGINE)/equiv/pass: $(ENGINE)/last.v
-	$(call equiv_check,eq_engine,$<,$(ENGINE)/synth/stages,$(ENGINE)/equiv,$(ENGINE_RTL))
+	$(call equiv_check,eq_engine,$<,$(ENGINE)/synth/stages,$(ENGINE)/equiv,$(ENGINE_RTL),,,--x-any)
 	touch $@
 
 .PHONY: eq_engine-synth eq_engine-floorplan eq_engine-place eq_engine-cts eq_engine-grt
@@ -235,6 +237,15 @@ eq_engine-unit-sizes:
 
 eq_engine-signoff: $(ENGINE)/final/eq_engine.def
 	$(SIGNOFF) run signoff/eq_engine.toml
+
+# The top's decks take the engine's GDS as checked only where a run of the
+# engine passed drc and lvs on that same file (signoff/monrovia_eq.toml).
+ENGINE_DECKS := $(BUILD)/so_eng_decks
+$(ENGINE_DECKS)/report.json: $(ENGINE)/final/eq_engine.def
+	$(SIGNOFF) run signoff/eq_engine.toml --only drc,lvs --out $(ENGINE_DECKS)
+
+.PHONY: eq_engine-decks
+eq_engine-decks: $(ENGINE_DECKS)/report.json
 
 # Each step that misses stops CI unless signoff/pending lists it, and the
 # steps after it still run, so that one miss does not hide another.

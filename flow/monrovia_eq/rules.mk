@@ -154,7 +154,7 @@ monrovia_eq-slack:
 	$(PYTHON) scripts/check_flow.py --logs $(TOP_LOGS) --reports $(TOP_REPORTS) \
 	  --name monrovia_eq --pending signoff/pending
 
-monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def
+monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def $(ENGINE_DECKS)/report.json
 	$(SIGNOFF) run signoff/monrovia_eq.toml
 
 ci-monrovia_eq:

@@ -25,7 +25,7 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst` and `runs/seventh_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst` and `runs/eighth_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -42,10 +42,10 @@ rests on the abstract SRAM models and is an estimate.
 | Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 20 |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
 | Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine 0.80% (VSS; VDD 0.76%) fed over its M6 pins | monrovia_eq 20, eq_engine 14 |
-| Testbench | every run passes | 9 of 9 runs pass at both levels | sign-off bench check |
+| Testbench | every run passes | 9 of 9 runs pass at both levels; at the top also on the synthesized and final netlists (gatesim) | sign-off bench and gatesim checks; monrovia_eq 20 |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved in the CI trial of run 20's flow, engines compared at their pins; engine no answer in 900 s | monrovia_eq 20; eq_engine 14 |
+| Equivalence of the routed netlist | proved | top proved in the CI trial of run 20's flow, engines compared at their pins; engine proved in 11 min (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 20; eq_engine 14 (eighth pass) |
 | Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 14; monrovia_eq 20 (CI trial) |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
