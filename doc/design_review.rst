@@ -258,3 +258,15 @@ alone.
      - low
      - Accepted: one lane halves throughput, as the requirements state.
      - None needed.
+   * - N12
+     - The RTL reads past the end of some arrays, where it gives x: the
+       column holds of the one-column radix stages (a one-bit column index
+       into a one-entry array), and the transform's history, observation,
+       cavity and buffer reads. Synthesis may give any value there, and the
+       sign-off rtl check flags entry 0 of those column holds.
+     - low
+     - None yet. The one-column index stays 0 from reset on, and the
+       engine's equivalence proof takes each such x as any value; bounding
+       the indices would remove the x at the next RTL change.
+     - The engine's equivalence check (record: Both levels, eighth pass);
+       the rtl row of the pending list.
