@@ -510,3 +510,43 @@ since its detailed route left violations and its ECO did not run.
      - 512
      - not kept
      - Both levels, seventh pass
+
+The eighth pass (record: Both levels, eighth pass) built both levels again
+from the repository on a new machine, which gave engine run 14 and top run
+20 again, and tried two changes at the top's placement (top runs 24 and 25,
+not kept). Their WNS, TNS and hold are those after the tree's repair, on
+estimated wires, and both stopped at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``monrovia_eq``
+     - 24
+     - global route
+     - -198.4 (after the tree)
+     - -156.7 (after the tree)
+     - +1.4 (after the tree)
+     - 222 tracks on 218 edges
+     - not run
+     - not kept
+     - Both levels, eighth pass
+   * - ``monrovia_eq``
+     - 25
+     - global route
+     - -156.6 (after the tree)
+     - -55.8 (after the tree)
+     - +1.2 (after the tree)
+     - 608 tracks on 590 edges
+     - not run
+     - not kept
+     - Both levels, eighth pass

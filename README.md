@@ -133,7 +133,17 @@ rests on the abstract SRAM models and is an estimate.
   The logic group (size, structure, equiv, crossings, rtl) passed, and so
   did placement, macros, grid, power (128.9 mW), IR (1.32% against 1.5%),
   sdc, constrained and exceptions. Routing, antenna, gatesim, drc and lvs
-  were not run on run 20.
+  were not run on run 20 in that pass.
+- Eighth pass, on a new machine: both levels were built again from the
+  repository and gave engine run 14 and top run 20 again. At the top, gatesim
+  passed (all nine runs on the synthesized and final netlists, from three
+  random starts and from all ones, 522 s). The engine's drc and lvs passed
+  again on the rebuilt GDS (5,606 s with four cores), and the top's
+  configuration now names that run, so that its decks take the engine's
+  GDS as checked. The top's routing check passed (3,697 s) and antenna does
+  not apply. The top's drc was stopped about four hours short of its 1,255
+  windows, and its lvs had not finished at this landing. Gatesim was not run
+  on the engine (record: Both levels, eighth pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
 top run 20 and engine run 14: functional setup -115.7 ps at SS (6,809
