@@ -62,10 +62,14 @@ the drc check alone would have needed some four hours more, past the end of
 this session. We stopped it and ran lvs alone. No drc marker was judged, and
 the row ``monrovia_eq:drc`` stays without a result.
 
-The lvs check, started alone at 01:01 UTC with twelve cores, was still
-holding the top's GDS to the database after 90 minutes when this record was
-written, beside the routing check below. It has no result yet, and the row
-``monrovia_eq:lvs`` stays open.
+The lvs check, started alone at 01:01 UTC with twelve cores (the routing
+check below ran beside it for most of the time), passed all its items in
+5,669 s: no wire, via, pin or cell of the database is missing from the GDS,
+no n-well lacks a tap, all 647 ports carry their labels, and none of the
+92,183 nets is open or shorted. The engines were traced to their pins and
+not checked inside, as the engine's own passing run allows, and the prior
+RAMs were taken as their LEF pins. Its only miss was the pending row that
+still named it, and the row ``monrovia_eq:lvs`` is removed.
 
 The top's routing and antenna checks had not run on top run 20. Run
 together beside lvs with two cores, routing passed all six items in
@@ -205,6 +209,20 @@ The engine's drc and lvs on engine run 14, rebuilt::
            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
            note: 91723 markers lie in 13 rules that stock blocks break too, and are not judged
 
+The top's lvs check on top run 20::
+
+   FAIL  lvs          7 of 8 items passed, 5669 s
+           fail pending/*: nothing fails under the pending row monrovia_eq:lvs: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: eq_engine
+
+The top's routing check on top run 20::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  routing      6 of 6 items passed, 3697 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
 The engine's equivalence check at eight threads (``make eq_engine-equiv``),
 shortened::
 
@@ -219,5 +237,4 @@ What was not run
   netlist would need about 32 GB beside the other runs.
 - The top's slack, clocks, logic, layout, power and IR checks were not run
   again; their records on top run 20 stand (sixth pass).
-- The top's drc check was stopped about four hours short, and its lvs check
-  had not finished at the time of this record.
+- The top's drc check was stopped about four hours short.

@@ -142,7 +142,8 @@ rests on the abstract SRAM models and is an estimate.
   configuration now names that run, so that its decks take the engine's
   GDS as checked. The top's routing check passed (3,697 s) and antenna does
   not apply. The top's drc was stopped about four hours short of its 1,255
-  windows, and its lvs had not finished at this landing. Gatesim was not run
+  windows. The top's lvs passed (5,669 s, every net traced, the engines to
+  their pins). Gatesim was not run
   on the engine (record: Both levels, eighth pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
