@@ -107,10 +107,16 @@ the sign-off command's rtl miss on the engine. Entry 0 of ``hold_1`` and
 ``hold_2`` in ``u_stage_b`` is written by the RTL only when the one-bit
 column index is 0, and that index stays 0 from reset on, since the stage has
 one column. Synthesis dropped the decode, so the next states differ only in
-states that reset never reaches. We added no ``[[retimed]]`` entry for them
-and did not run the logic group again, so the row ``eq_engine:rtl`` stays
-open with this reading. Bounding the indices in the RTL would remove the x;
-we made no RTL change in this pass.
+states that reset never reaches. We tried listing the 1,056 holds under
+``[[retimed]]`` and ran the rtl check alone (1,844 s, eight cores). The
+check then compared what they feed over its 64 random runs of 20,000
+cycles, which start from a random state, and found 704 differences in the
+stages' output register ``u_stage_b.held`` in cycle 0, where the one-bit
+index can still be 1. The entry was therefore not kept, and the row
+``eq_engine:rtl`` stays open. Bounding the indices in the RTL would remove
+the x and the miss; we made no RTL change in this pass. In the same run,
+11,671 of 186,434 compare points rested on the random cycles (the RAM
+inputs of ``u_xform1.u_cav2`` among them).
 
 The mouth of the east channel
 -----------------------------
