@@ -239,9 +239,10 @@ ready depend on the valid or data in the same cycle.
 Descriptors
 ~~~~~~~~~~~
 
-The descriptor input holds one descriptor. ``desc_ready`` is high only while
-it is empty, and then at most every second cycle, so a descriptor offered
-steadily is taken within two cycles of the input emptying. A held descriptor
+The descriptor input holds one descriptor. ``desc_ready`` is low while it
+holds one. While the input is empty, ``desc_ready`` is high in every second
+cycle, so a descriptor offered steadily is taken within two cycles of the
+input emptying. A held descriptor
 is handled by dispatch in order of arrival:
 
 - when M is not an NR size it is refused. It is dropped, ``DESC_REJECTED``
@@ -466,7 +467,8 @@ registers added to the engine later need no change at the top.
      - ``STATS_CLEAR``
      - WO
      -
-     - any write clears ``MAX_EXCESS`` to 0x8000_0000 and ``ITER_COUNT`` to 0
+     - any write clears ``MAX_EXCESS`` to 0x8000_0000 and ``ITER_COUNT`` to
+       0; reads 0
    * - 0x08
      - ``ITER_COUNT``
      - RO
@@ -499,6 +501,8 @@ raises its acknowledge 6 cycles after taking the request. A write has taken effe
 when ``reg_ack`` is given, so a read that follows returns the written value.
 Back-to-back accesses keep this timing, because the request of cycle N+2 after
 an acknowledge in cycle N is taken at once.
+``reg_clk`` may stop between accesses, from cycle N+2 after an acknowledge in
+cycle N.
 
 Prior storage errors
 --------------------
@@ -623,6 +627,9 @@ Core reset alone
 From edge 4 after ``rst_n`` falls, ``desc_ready``, ``tone_tready``,
 ``prior_tready`` and ``llr_tvalid`` are low and ``llr_tuser`` and ``llr_tlast``
 are 0. Every beat not yet sent is lost, and so are beats taken before edge 4.
+The front end and the decoder must drop every descriptor, tone beat and prior
+beat not taken by edge 4, and every prior set that answers an LLR set sent
+before the reset. The front end then starts with a new descriptor.
 The engines' ``rst_n`` pins follow at edge 4 as well. The prior buffers are not
 cleared, but an engine reads no prior before the decoder has written it.
 
