@@ -16,6 +16,10 @@ RATIO_CLAMP = 192           # s2 / ve of 3/4 at 2**8, where the update is clampe
 # Reciprocal of a mantissa 128 + i at the middle of its interval, 10 bits
 RECIPROCAL = [round(2 ** 17 / (128 + i + 0.5)) for i in range(128)]
 
+# SOLVE LIMITS
+WEIGHT_BITS = 16            # vbar / (g vbar + sigma2) in Q8.8, up to 1/g for g of 1/256
+ZEROS_MAX = 26              # leading zeros of the denominator, held below 2**6
+
 
 def rshift_round(value, shift):
     if shift <= 0:
@@ -41,11 +45,12 @@ def leading_zeros(value, bits):
     return bits - value.bit_length()
 
 
-def table_reciprocal(value, bits):
+def table_reciprocal(value, bits, zeros_max):
     """Index and left shift for the reciprocal table of a value below 2**bits.
 
-    1 / value is about RECIPROCAL[index] * 2**(shift - bits - 9)."""
-    shift = leading_zeros(value, bits)
+    1 / value is about RECIPROCAL[index] * 2**(shift - bits - 9) while its
+    leading zeros are at most zeros_max, where the shift is held."""
+    shift = min(zeros_max, leading_zeros(value, bits))
     index = ((value << shift) >> (bits - 8)) & 127
     return RECIPROCAL[index], shift
 
@@ -64,8 +69,10 @@ def solve_tone(tone, obs, avg_var, noise_var):
     error_i = saturate(z_i - rshift_round(gain * mean_i, 12), 16)
     error_q = saturate(z_q - rshift_round(gain * mean_q, 12), 16)
 
-    recip, shift = table_reciprocal(denominator, 33)
-    weight = saturate_unsigned(rshift_round(vbar_mantissa * recip, 22 - shift - vbar_shift), 12)
+    # A denominator below 2**6 has no noise part, and with vbar at 8 or more
+    # the weight saturates even at the held shift.
+    recip, shift = table_reciprocal(denominator, 33, ZEROS_MAX)
+    weight = saturate_unsigned(rshift_round(vbar_mantissa * recip, 22 - shift - vbar_shift), WEIGHT_BITS)
     term = saturate_unsigned(rshift_round(noise_var * recip, 18 - shift), 16)
 
     out_i = saturate(mean_i + rshift_round(weight * error_i, 8), 16)

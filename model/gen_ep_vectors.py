@@ -8,7 +8,7 @@ import ep
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OUT = ROOT / "tb" / "unit" / "vectors" / "ep"
-PASSES = 8
+PASSES = 9
 PASS_LENGTH = 64
 
 
@@ -31,14 +31,25 @@ def pick(rng, low, high, edge=0.1):
 def solve_lines(rng):
     lines = []
     for p in range(PASSES):
-        avg_var = [ep.V0, 2000, 300, 40, 8, 65535, rng.randint(8, 65535), 1][p]
-        noise_var = [400, 100, 25, 4000, 1, 0, rng.randint(0, 65535), 65535][p]
+        avg_var = [ep.V0, 2000, 300, 40, 8, 65535, rng.randint(8, 65535), 1, 8][p]
+        noise_var = [400, 100, 25, 4000, 1, 0, rng.randint(0, 65535), 65535, 0][p]
         for _ in range(PASS_LENGTH):
-            gain = rng.choice([rng.randint(0, 65535), rng.randint(2048, 20000), 0, 65535])
+            gain = rng.choice([rng.randint(0, 65535), rng.randint(2048, 20000), rng.randint(1, 512), 0, 65535])
+
+            # The last pass keeps the denominator near the held shift, 2**6.
+            if p == PASSES - 1:
+                gain = rng.randint(4, 40)
+
             mean = (pick(rng, -32768, 32767), pick(rng, -32768, 32767))
             if rng.random() < 0.5:
                 mean = (rng.randint(-4096, 4096), rng.randint(-4096, 4096))
             z = (pick(rng, -32768, 32767), pick(rng, -32768, 32767))
+
+            # Observations near g times a tone close to the mean, so that weak
+            # channels are solved without saturation.
+            if rng.random() < 0.3:
+                z = tuple(ep.saturate(round(gain * (c + rng.randint(-2048, 2048)) / 4096 + rng.gauss(0, 4)), 16)
+                          for c in mean)
             (out_i, out_q), term = ep.solve_tone(mean, (z[0], z[1], gain), avg_var, noise_var)
             word = 0
             for value, bits in ((u(mean[0], 16), 16), (u(mean[1], 16), 16), (u(z[0], 16), 16),

@@ -107,11 +107,11 @@ module ep_solve
     z_s3 <= z_s2;
   end
 
-  function automatic logic signed [15:0] saturate16(input logic signed [22:0] value);
-    if (value > 23'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [24:0] value);
+    if (value > 25'sd32767) begin
       return 16'sh7FFF;
     end
-    if (value < -23'sd32768) begin
+    if (value < -25'sd32768) begin
       return 16'sh8000;
     end
     return value[15:0];
@@ -129,8 +129,8 @@ module ep_solve
                       + (34'(mean_i_high_low) <<< 9) + (34'(mean_i_high_high) <<< 13) + 34'sd2048;
     gain_mean_q_s3 <= 34'(mean_q_low_low) + (34'(mean_q_low_high) <<< 5)
                       + (34'(mean_q_high_low) <<< 9) + (34'(mean_q_high_high) <<< 13) + 34'sd2048;
-    error_i_pipe[4] <= saturate16(23'($signed(z_s3[15:0])) - 23'(gain_mean_i_s3 >>> 12));
-    error_q_pipe[4] <= saturate16(23'($signed(z_s3[31:16])) - 23'(gain_mean_q_s3 >>> 12));
+    error_i_pipe[4] <= saturate16(25'($signed(z_s3[15:0])) - 25'(gain_mean_i_s3 >>> 12));
+    error_q_pipe[4] <= saturate16(25'($signed(z_s3[31:16])) - 25'(gain_mean_q_s3 >>> 12));
     for (int s = 5; s <= 8; s++) begin
       error_i_pipe[s] <= error_i_pipe[s-1];
       error_q_pipe[s] <= error_q_pipe[s-1];
@@ -138,12 +138,13 @@ module ep_solve
   end
 
   // STAGES 4-5: RECIPROCAL OF THE DENOMINATOR
-  // The shift is held at 24. Below 2**8 the denominator has no noise part,
-  // so the weight saturates and the term is zero either way.
+  // The shift is held at 26. Below 2**6 the denominator has no noise part,
+  // so the term is zero, and with vbar at 8 or more the weight saturates
+  // at the held shift as well.
   function automatic logic [4:0] leading_zeros(input logic [32:0] value);
     logic [4:0] count;
-    count = 5'd24;
-    for (int b = 8; b <= 32; b++) begin
+    count = 5'd26;
+    for (int b = 6; b <= 32; b++) begin
       if (value[b]) begin
         count = 5'(32 - b);
       end
@@ -194,61 +195,65 @@ module ep_solve
   logic [4:0]  weight_amount_s7;
   logic [25:0] term_s7;
 
+  // The shift and vbar shift add up to 32 at most, so the amount fits 5 bits.
   always_ff @(posedge clk) begin
     weight_s7 <= 21'(weight_low) + (21'(weight_high) << 5);
-    weight_amount_s7 <= 5'd30 - shift_pipe[6] - 5'(vbar_shift);
+    weight_amount_s7 <= 5'(6'd32 - 6'(shift_pipe[6]) - 6'(vbar_shift));
     term_s7 <= 26'(term_low) + (26'(term_high) << 5);
   end
 
   // Scale by 2**(shift + vbar shift - 22) and 2**(shift - 18), as right
-  // shifts of the products moved up by 8 and 6, with one more bit for rounding.
-  logic [29:0] weight_shifted;
+  // shifts of the products moved up by 10 and 6, with one more bit for
+  // rounding. The term's amount wraps for a shift above 24, where sigma2 and
+  // so the term are zero.
+  logic [31:0] weight_shifted;
   logic [32:0] term_shifted;
-  logic [29:0] weight_rounded;
+  logic [31:0] weight_rounded;
   logic [32:0] term_rounded;
-  logic [11:0] weight_s8;
+  logic [15:0] weight_s8;
 
   always_comb begin
-    weight_shifted = {weight_s7, 9'd0} >> weight_amount_s7;
+    weight_shifted = {weight_s7, 11'd0} >> weight_amount_s7;
     term_shifted = {term_s7, 7'd0} >> (5'd24 - shift_pipe[7]);
-    weight_rounded = (weight_shifted + 30'd1) >> 1;
+    weight_rounded = (weight_shifted + 32'd1) >> 1;
     term_rounded = (term_shifted + 33'd1) >> 1;
   end
 
   always_ff @(posedge clk) begin
-    weight_s8 <= (weight_rounded > 30'd4095) ? 12'hFFF : weight_rounded[11:0];
+    weight_s8 <= (weight_rounded > 32'd65535) ? 16'hFFFF : weight_rounded[15:0];
     term_pipe[8] <= (term_rounded > 33'd65535) ? 16'hFFFF : term_rounded[15:0];
   end
 
   // STAGES 9-10: WEIGHT TIMES RESIDUAL
-  logic signed [22:0] update_i_low;
-  logic signed [22:0] update_i_high;
-  logic signed [22:0] update_q_low;
-  logic signed [22:0] update_q_high;
+  // The weight is split at bit 8 into two 16x9 products.
+  logic signed [24:0] update_i_low;
+  logic signed [24:0] update_i_high;
+  logic signed [24:0] update_q_low;
+  logic signed [24:0] update_q_high;
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(13)) u_update_i (
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_update_i (
     .clk(clk), .a(error_i_pipe[8]), .b($signed({1'b0, weight_s8})), .low(update_i_low), .high(update_i_high)
   );
 
-  mult_partial #(.A_WIDTH(16), .B_WIDTH(13)) u_update_q (
+  mult_partial #(.A_WIDTH(16), .B_WIDTH(17)) u_update_q (
     .clk(clk), .a(error_q_pipe[8]), .b($signed({1'b0, weight_s8})), .low(update_q_low), .high(update_q_high)
   );
 
-  logic signed [22:0] update_i_s10;
-  logic signed [22:0] update_q_s10;
+  logic signed [23:0] update_i_s10;
+  logic signed [23:0] update_q_s10;
 
   always_ff @(posedge clk) begin
-    update_i_s10 <= 23'((30'(update_i_low) + (30'(update_i_high) <<< 6) + 30'sd128) >>> 8);
-    update_q_s10 <= 23'((30'(update_q_low) + (30'(update_q_high) <<< 6) + 30'sd128) >>> 8);
+    update_i_s10 <= 24'((33'(update_i_low) + (33'(update_i_high) <<< 8) + 33'sd128) >>> 8);
+    update_q_s10 <= 24'((33'(update_q_low) + (33'(update_q_high) <<< 8) + 33'sd128) >>> 8);
   end
 
   // STAGE 11: SOLVED TONE
-  logic signed [22:0] sum_i;
-  logic signed [22:0] sum_q;
+  logic signed [24:0] sum_i;
+  logic signed [24:0] sum_q;
 
   always_comb begin
-    sum_i = 23'($signed(mean_pipe[10][15:0])) + update_i_s10;
-    sum_q = 23'($signed(mean_pipe[10][31:16])) + update_q_s10;
+    sum_i = 25'($signed(mean_pipe[10][15:0])) + 25'(update_i_s10);
+    sum_q = 25'($signed(mean_pipe[10][31:16])) + 25'(update_q_s10);
   end
 
   always_ff @(posedge clk) begin

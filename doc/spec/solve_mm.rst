@@ -128,21 +128,52 @@ Per tone, with mean M, observation (z, g), vbar and sigma2:
   v = max(0, bit length of vbar - 10);
 - D = g·vbar'·2**v + 256·sigma2 + 1 (the 1 keeps D above zero);
 - e = sat16(z - round(g·M / 2**12)), per component;
-- w = sat12u(round(vbar'·r·2**(k + v - 22))), the gain
-  vbar/(g·vbar + sigma2) in Q4.8;
+- w = sat16u(round(vbar'·r·2**(k + v - 22))), the gain
+  vbar/(g·vbar + sigma2) in unsigned Q8.8;
 - term = sat16u(round(sigma2·r·2**(k - 18))), sigma2/(g·vbar + sigma2) in
   Q0.16;
 - out = sat16(M + round(w·e / 2**8)).
 
 The reciprocal comes from one table. With k the leading zeros of D in 33
-bits, the index i is bits 31:25 of D·2**k, and r = R[i] with
+bits, held at 26, the index i is bits 31:25 of D·2**k, and r = R[i] with
 R[i] = round(2**17/(128 + i + 0.5)), so 1/D is about r·2**(k - 42) with a
-relative error below 0.4%. The hardware holds k at 24. A denominator below
-2**8 has no noise part, so the weight saturates and the term is zero for
-either shift.
+relative error below 0.4%. D is below 2**32, so k is at least 1 and k + v
+at most 32. A denominator below 2**6 has no noise part, so the term is zero.
+The weight then saturates for either shift, because vbar'·r is at least
+8·513 for vbar of 8 or more (the scalar unit's floor), which gives more than
+65535 already at k = 26.
 
-The term is (vbar - posterior variance)/vbar, so nu = vbar·(sum of terms)/M.
-Its sum over a pass is at most 27 bits.
+The term is the posterior variance over vbar. Its average over a pass,
+times vbar, is nu (nu = vbar·(sum of terms)/M), and its sum over a pass is
+at most 27 bits.
+
+The product w·e is 16 by 17 bits, signed, taken as two 16x9 partial
+products split at bit 8 of w. round(w·e / 2**8) fits 24 bits and the sum
+with M 25 bits before the saturation.
+
+Range. The weight is 1/g without noise and smaller with it, so it stays
+below saturation for every g of 16 (1/256) or more, with any noise field and
+any vbar from 8 up. From g = 16 to the combiner's largest gain, 32768 (8.0),
+the solve is therefore an MMSE solve within the table's 0.4% and the
+rounding of w. At g = 16 itself the weight may meet its saturation within
+that error. Below g = 16 the weight can saturate at 255.996, which is less
+than the MMSE weight at low noise, so such a tone is pulled toward the prior
+mean. We do not widen the weight further, because there the Q4.12 gain has
+fewer than five significant bits, and its rounding alone can move an outer
+256-QAM point (15 units) by half the distance to a decision boundary or
+more.
+
+For a channel of rms gain a on each of the four antennas (a as a fraction of
+Q1.15 full scale), g averages 4·a², so g = 16 is reached at a = 1/32 on
+average and at larger a in a fade. A sample component clips when the real
+or imaginary part of h·x reaches 16 units (32767 at 2048 a unit). A
+DFT-spread 256-QAM tone is 13 units rms, so clipping begins near a = 0.3 and
+reaches about 1% of the sample components at a = 0.5. z saturates only
+above that. In the model, 256-QAM allocations of 96 to 300 tones with one to
+four taps and 30 dB SNR per antenna decode without a hard-decision error
+from a = 0.1 to 0.3. Below about 0.08 some tones in a fade are misplaced
+even at 50 dB, and a floating-point LMMSE on the same rounded z and g also
+makes errors there.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +187,7 @@ Its sum over a pass is at most 27 bits.
    * - 3
      - D, sum g·M
    * - 4
-     - leading zeros and table index of D, residual e
+     - leading zeros (held at 26) and table index of D, residual e
    * - 5
      - table lookup of r
    * - 6, 7
@@ -164,7 +195,7 @@ Its sum over a pass is at most 27 bits.
    * - 8
      - shift by the exponent, round, saturate w and term
    * - 9, 10
-     - w·e
+     - w·e, two 16x9 partial products and their sum
    * - 11
      - add M, saturate
 
@@ -348,12 +379,13 @@ Verification
 ~~~~~~~~~~~~
 
 ``model/gen_ep_vectors.py`` writes the vectors under ``tb/unit/vectors/ep``
-from the model. ``tb/unit/solve_tb.sv`` runs 512 tones in eight passes, and
-``tb/unit/mm_tb.sv`` runs the scalar unit and then 512 symbols through ``mm``
-and ``cavity`` in eight passes, two of them final. Both check every result
-bit for bit, measure the latencies and pass in the simulator and in
-Verilator. A vector file with one expected bit changed (a solve term, a
-cavity variance, a final-pass LLR or a pass constant) makes the bench fail.
+from the model. ``tb/unit/solve_tb.sv`` runs 576 tones in nine passes, the
+last with D near 2**6, and ``tb/unit/mm_tb.sv`` runs the scalar unit and
+then 512 symbols through ``mm`` and ``cavity`` in eight passes, two of them
+final. Both check every result bit for bit, measure the latencies and pass
+in the simulator and in Verilator. A vector file with one expected bit
+changed (a solve term, a cavity variance, a final-pass LLR or a pass
+constant) makes the bench fail.
 
 .. list-table::
    :header-rows: 1

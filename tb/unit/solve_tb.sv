@@ -2,7 +2,7 @@
 module solve_tb;
   import ep_pkg::*;
 
-  localparam int VECTORS = 512;
+  localparam int VECTORS = 576;
   localparam int PASS_LENGTH = 64;
 
   logic        clk = 1'b0;
