@@ -39,6 +39,13 @@ flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci signoff views FORCE
 all: eq_engine-route
 
+# BENCH VECTORS
+# The vectors are committed, and this rewrites them from tests/cases and the
+# model after either changes.
+.PHONY: vectors
+vectors:
+	$(PYTHON) model/gen_cases.py
+
 include tools/tools.mk
 
 # ENGINE PARTITION

@@ -70,7 +70,10 @@
       "+test=registers",
       "+test=sizes",
       "+test=extremes",
-      "+test=ecc +prior_single_word=1027 +prior_double_word=5"
+      "+test=ecc +prior_single_word=1027 +prior_double_word=5",
+      "+test=weak_channel",
+      "+test=status",
+      "+test=excess"
     ],
     "data": [
       "tb/vectors"

@@ -40,8 +40,26 @@ a decoder that makes progress, so each outer iteration sees new priors. Each
 outer iteration takes the damping that is in force when its passes Y start
 (0x6000 unless the case gives a list).
 
-``python3 model/gen_cases.py [NAME ...]`` writes ``tb/vectors/NAME_*.hex``
-for every case, or for those named. The workload case takes about a minute.
+Case weak_channel (channel kind ``weak``, ``model/weak_channel.py``) is drawn
+differently, to test the solve where the channel is weak:
+
+- the symbols go through a floating-point unitary DFT instead of the
+  transform model;
+- each antenna has its own channel of one to four taps with an exponential
+  delay profile, scaled to an rms gain of exactly 0.1, so estimates are near
+  3,300 LSB and samples near 2,700 LSB rms;
+- noise is 30 dB below the signal on every antenna, and no estimate or
+  sample may reach full scale.
+
+The generator then runs a floating-point per-tone LMMSE on the same
+quantized estimates and samples, removes the mean bias of the tones after the
+inverse DFT and slices each dimension to the nearest PAM point. It stops with
+an error if any bit differs from the bit sent, so the case is one that an
+MMSE solve decodes without error. It writes the sent bits for the bench.
+
+``python3 model/gen_cases.py [NAME ...]`` (or ``make vectors``) writes
+``tb/vectors/NAME_*.hex`` for every case, or for those named. The workload
+case takes about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +84,12 @@ for every case, or for those named. The workload case takes about a minute.
      - prior beat
      - ``prior_tlast``, ``prior_tuser``, ``prior_tdata``, grouped by
        allocation
+   * - ``NAME_bits.hex``
+     - expected LLR beat (case weak_channel)
+     - the bit sent for each LLR, in bit 0 of the LLR's nibble
 
 The vectors are committed so that the bench runs without Python. They total
-about 1.7 MB.
+about 4.8 MB.
 
 How the bench works
 -------------------
@@ -77,7 +98,9 @@ The front end offers descriptors in case order, one at a time. By default it
 interleaves carriers: it offers the first descriptor that has not been sent
 and whose carrier has fewer than two allocations in flight, keeping the
 order within a carrier. In strict mode it offers them in case order,
-whatever the carrier. Tone beats follow in the order the descriptors were
+whatever the carrier. A run can hold back every descriptor from a given one
+on, or offer a descriptor a given number of cycles after the first tone beat
+of the one before it. Tone beats follow in the order the descriptors were
 taken, at one beat a cycle unless a run adds gaps.
 
 The decoder stand-in takes every LLR beat and compares it with the next
@@ -284,6 +307,62 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        (erasures). ``ECC_CORRECTED`` and ``ECC_ERASED`` are exactly 48 each,
        and each clear bit of ``COUNTER_CLEAR`` clears only its counter.
      - review case R6, interface section Prior storage errors
+   * - ``+test=weak_channel``
+     - Case weak_channel. One allocation on each carrier (M = 96, 144, 192
+       and 300), four inner iterations and one outer, on a weak channel with
+       noise 30 dB below the signal (see Model and vectors).
+     - Every LLR beat. The hard decision of every LLR of the final sets (its
+       sign bit, so a zero LLR counts as bit value 0) equals the bit sent.
+     - the per-tone MMSE solve of the specification, section EP arithmetic
+   * - ``+test=status``
+     - Case status, in strict order with ``llr_tready`` held low. One
+       allocation of 48 tones (one inner and one outer iteration) on each
+       carrier in turn, then one of two outer iterations on carrier 1 whose
+       priors are held back.
+     - While each final set waits at ``llr_``, 200 back-to-back ``STATUS``
+       reads show its slot busy and nothing else. Once ``llr_tready`` rises,
+       a read raised more than 4 cycles after the last beat shows every slot
+       free. Before the first set of the second allocation has left, the slot
+       shows busy and not waiting. After that, while the priors are held, it
+       shows busy and waiting, and a read raised more than 28 cycles after the
+       last prior beat shows no wait bit.
+     - interface, sections One allocation, Decoder contract and Registers
+   * - ``+test=excess``
+     - Cases excess_unequal and excess_mixed, one pair an engine, four inner
+       and one outer iteration, strict order, tones at one beat a cycle.
+       Five rounds, with ``STATS_CLEAR`` of every engine before each: 1,536
+       with 432, 600, 648 and 768 back to back, then 1,536 with 1,536 (second
+       offered 5,000 cycles after the first tone beat of the first), 972
+       with 972 and 972 with 324 back to back and 1,536 with 432 at 3,393,
+       then the unequal pairs three more times at 3,714, 4,356 and 4,998,
+       each engine at each offset once.
+     - The iteration statistics of every round. Prints each pair's offset,
+       the cycles between the ends of its two loads and ``FIGURE
+       iteration_excess_cycles``, the largest ``MAX_EXCESS`` of all rounds.
+       The bound of 200 is held by the sign-off goals, not by the run.
+     - throughput of the requirements for unequal and equal pairs at
+       several phases
+
+In ``status`` a read samples ``STATUS`` after its request rises and before
+its acknowledge, so a read that straddles the last beat may show either
+value. The margin of 4 cycles is one cycle for the slot to free, one for
+``STATUS``, which shows the slot state one cycle late, and two to spare, and
+the register crossing adds more. Priors-written reaches the engine at most 24
+cycles after the last prior beat, so the wait bit has 28.
+
+In ``excess`` the offsets are counted from the first tone beat of the first
+allocation, so that the tone loads of other engines do not move them. A
+1,536-tone load ends 3,072 cycles after its first beat, and the three swept
+offsets add a quarter, a half and three quarters of the 2,568 cycles that
+its iteration takes beside the smaller allocation.
+
+The sign-off command takes ``FIGURE iteration_excess_cycles`` of the
+workload run as ``bench_iteration_excess_cycles``, which the locked goal
+holds to 200, and the largest over all runs as
+``bench_max_iteration_excess_cycles``. The sign-off configuration of the top
+holds that second figure to the same 200, so the pairs of ``excess`` count
+against the bound as well. A run passes or fails on its own checks, and
+a miss of the bound is reported by the goals check.
 
 The DAMPING write in ``registers`` is made while the slot waits for priors, so
 the pass Y that first samples it is known. A write at any other time is
@@ -316,9 +395,11 @@ We ran every run in Verilator 5.046 on the RTL of this landing, with the
 committed vectors, through the sign-off command's bench check at both levels.
 ``+seed`` was 1 and ``+period_ns`` 0.678. The top's check ran with
 ``tb/sram_256x128_checks.sv`` as the model of ``fakeram_256x128`` (see Memory
-pin checks), the engine's with the kit's model. By hand, the nine runs also
-passed in Verilator from a start of ones and from random starts at seeds 2
-and 7, and in the four-state simulator with the checking RAM model.
+pin checks), the engine's with the kit's model. By hand, the first nine runs
+also passed in Verilator from a start of ones and from random starts at seeds
+2 and 7, and in the four-state simulator with the checking RAM model. The
+last three runs have been run only through the sign-off command's bench
+check and by hand in Verilator with ``+seed=1``.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +437,64 @@ and 7, and in the four-state simulator with the checking RAM model.
    * - ``ecc``
      - pass
      - 48 corrected and 48 erased words, LLRs with the erasures equal
+   * - ``weak_channel``
+     - fail
+     - all 183 LLR beats equal to the model, but 284 of the 5,856 hard
+       decisions wrong (4, 59, 112 and 109 for M = 96, 144, 192 and 300),
+       where the floating-point LMMSE makes none
+   * - ``status``
+     - fail
+     - 199 of 200 reads show the slot free while its final set waits at
+       ``llr_``, on every engine, and 19 of 20 show the wait bit before the
+       first set of tag 144 has left. The reads after the release, the
+       waiting state and the end of the wait pass. All LLR beats equal.
+   * - ``excess``
+     - pass
+     - 159,000 cycles, all 10,662 LLR beats equal to the model, largest
+       ``MAX_EXCESS`` 1,920
 
-The nine runs take about 17 s together (16.8 s in the sign-off command's
-bench check), inside the 40 s that it allows.
+``weak_channel`` and ``status`` fail on this RTL and stand as listed misses
+of the bench check at both levels. The first needs a change of the solve's
+arithmetic and of its model, after which the vectors of the case are written
+again. The second needs the slot to stay busy, and not yet waiting, until
+the set's last beat has been transferred.
+
+The twelve runs took 22.0 s and 23.8 s together in two runs of the top's
+bench check and 25.3 s in the engine's, inside the 40 s that it allows. The
+first nine took 19.2 s. ``excess`` is the longest run, at about 6 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine pair (tones)
+     - Second descriptor offered at
+     - ``MAX_EXCESS``
+   * - 1,536 and 432
+     - back to back, 3,393, 3,714, 4,356 and 4,998
+     - 1,920 at each
+   * - 1,536 and 600
+     - back to back, 3,714, 4,356 and 4,998
+     - 1,668 at each
+   * - 1,536 and 648
+     - back to back, 3,714, 4,356 and 4,998
+     - 1,596 at each
+   * - 1,536 and 768
+     - back to back, 3,714, 4,356 and 4,998
+     - 1,416 at each
+   * - 1,536 and 1,536
+     - 5,000
+     - 1,006
+   * - 972 and 972
+     - back to back
+     - 967
+   * - 972 and 324
+     - back to back
+     - 1,225
+
+``excess`` prints ``FIGURE iteration_excess_cycles 1920``, and the goals
+check reports it against 200 as ``bench_max_iteration_excess_cycles``. In
+every unequal pair the 1,536-tone slot takes 2,568 cycles an iteration (an
+excess of 264) and the smaller slot carries the excess, whatever the offset.
 
 The workload prints ``FIGURE iteration_excess_cycles 1416`` and
 ``FIGURE cycles 87805``. The excess comes from engine 3, whose slots hold
@@ -385,6 +521,15 @@ descriptor, ``tone_tvalid`` held low while an engine is full). Two have not
 been seen to fail: the count of tone beats taken while an engine is full
 (holding tones back made the design stall first) and the count of extra prior
 beats.
+
+The hard decisions of ``weak_channel`` and the reads of ``status`` while a
+set waits at ``llr_`` fail on this RTL. The read after the release, the
+waiting state and both ends of the wait were seen to fail on a copy of the
+bench with each expected value changed. The branch for a read acknowledged
+between the release and the last beat was not, since no read completes in
+the few cycles that a 12-beat set takes to leave. The generator's LMMSE check
+stopped the case at an SNR of 15 dB (121 bit errors), and its full-scale
+check at an rms gain of 0.9.
 
 Not covered here
 ----------------

@@ -9,6 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import nr_sizes  # noqa: E402
 import system  # noqa: E402
+import weak_channel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 VECTORS = ROOT / "tb" / "vectors"
@@ -53,6 +54,8 @@ EQUALIZE = system.equalize
 def run_allocation(alloc, case):
     if not nr_sizes.is_nr_size(alloc["m"]):
         return system.refused_allocation(alloc)
+    if case.get("channel", {}).get("kind") == "weak":
+        return weak_channel.run_allocation(alloc, case)
     system.equalize = erasing_equalize(set(alloc.get("erased_symbols", [])))
     try:
         return system.run_allocation(alloc, case)
@@ -66,13 +69,14 @@ def generate(name):
     results = [run_allocation(alloc, case) for alloc in case["allocations"]]
 
     index = []
-    tones, llrs, priors = [], [], []
+    tones, llrs, priors, bits = [], [], [], []
     for alloc, result in zip(case["allocations"], results):
         refused = not nr_sizes.is_nr_size(alloc["m"])
         index.append(f"{int(refused):08x}{len(tones):08x}{len(llrs):08x}{len(priors):08x}")
         tones.extend(result["tones"])
         llrs.extend(result["llr"])
         priors.extend(result["prior"])
+        bits.extend(result.get("bits", []))
     counts = f"{len(results):08x}{len(tones):08x}{len(llrs):08x}{len(priors):08x}"
 
     write_hex(VECTORS / f"{name}_desc.hex", source, [f"{r['descriptor']:016x}" for r in results])
@@ -80,6 +84,8 @@ def generate(name):
     write_hex(VECTORS / f"{name}_tone.hex", source, [tone_line(b) for b in tones])
     write_hex(VECTORS / f"{name}_llr.hex", source, [stream_line(b) for b in llrs])
     write_hex(VECTORS / f"{name}_prior.hex", source, [stream_line(b) for b in priors])
+    if bits:
+        write_hex(VECTORS / f"{name}_bits.hex", source, [f"{data:032x}" for _, _, data in bits])
     print(f"{name}: {len(results)} descriptors, {len(tones)} tone beats, "
           f"{len(llrs)} LLR beats, {len(priors)} prior beats")
 

@@ -180,6 +180,7 @@ module monrovia_eq_tb;
   logic [131:0] tone_mem  [TONE_DEPTH];
   logic [143:0] llr_mem   [LLR_DEPTH];
   logic [143:0] prior_mem [PRIOR_DEPTH];
+  logic [127:0] llr_seen  [LLR_DEPTH];
   int desc_count = 0;
   int tone_count = 0;
   int llr_count = 0;
@@ -195,6 +196,8 @@ module monrovia_eq_tb;
   int alloc_tone_start [DESC_DEPTH];
   int alloc_llr_start  [DESC_DEPTH];
   int alloc_prior_start[DESC_DEPTH];
+  int alloc_allowed = DESC_DEPTH;     // descriptors from this index on are held back
+  int alloc_offset [DESC_DEPTH];      // offered this many cycles after the previous one's first tone beat
 
   task automatic load_case(string name);
     string prefix;
@@ -214,7 +217,9 @@ module monrovia_eq_tb;
       desc_count = 0;
     end
     max_m = 0;
+    alloc_allowed = DESC_DEPTH;
     for (int i = 0; i < desc_count; i++) begin
+      alloc_offset[i]       = 0;
       alloc_carrier[i]     = int'(desc_mem[i][1:0]);
       alloc_m[i]           = int'(desc_mem[i][12:2]);
       alloc_tag[i]         = int'(desc_mem[i][20:13]);
@@ -264,12 +269,24 @@ module monrovia_eq_tb;
   longint first_desc_cycle = -1;
   int     tones_while_full = 0;
 
+  function automatic bit offer_due(int i);
+    if (i >= alloc_allowed)
+      return 1'b0;
+    if (alloc_offset[i] > 0 && i > 0)
+      return tone_first_cycle[i - 1] >= 0 && cycle >= tone_first_cycle[i - 1] + longint'(alloc_offset[i]);
+    return 1'b1;
+  endfunction
+
   function automatic int next_descriptor();
     bit blocked [4];
     for (int c = 0; c < 4; c++)
       blocked[c] = 1'b0;
     for (int i = 0; i < desc_count; i++) begin
       if (desc_sent[i])
+        continue;
+      if (fe_strict && !offer_due(i))
+        return -1;
+      if (!offer_due(i))
         continue;
       if (fe_strict || alloc_refused[i])
         return i;
@@ -479,6 +496,7 @@ module monrovia_eq_tb;
                      expected[143], expected[136:128], expected[127:0]));
     if (llr_pos[alloc] % beats_per_set == 0)
       llr_first_cycle[alloc][set] = cycle - 1;
+    llr_seen[alloc_llr_start[alloc] + llr_pos[alloc]] = llr_tdata;
     llr_pos[alloc]++;
     llr_beats++;
     last_llr_cycle = cycle - 1;
@@ -1731,6 +1749,264 @@ module monrovia_eq_tb;
     check_iterations(excess);
   endtask
 
+  // WEAK CHANNEL
+  // The case comes with the bits that were sent. The sign bit of each final
+  // LLR is its hard decision, so a zero LLR counts as bit value 0.
+  logic [127:0] bits_mem [LLR_DEPTH];
+
+  task automatic run_weak_channel();
+    int excess;
+    int wrong;
+    int zeros;
+    int total_wrong;
+    int fd;
+    string path;
+    watchdog_cycles = 40000;
+    load_case(case_name);
+    path = {"tb/vectors/", case_name, "_bits.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s missing", path));
+      return;
+    end
+    $fclose(fd);
+    $readmemh(path, bits_mem);
+    power_up();
+    read_lanes();
+    start_traffic();
+    wait_traffic_done(30000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+
+    total_wrong = 0;
+    for (int i = 0; i < desc_count; i++) begin
+      int first;
+      int beats;
+      if (alloc_refused[i] || !alloc_done[i])
+        continue;
+      beats = alloc_m[i] / 4;
+      first = alloc_llr_start[i] + (alloc_outer[i] - 1) * beats;
+      wrong = 0;
+      zeros = 0;
+      for (int b = first; b < first + beats; b++) begin
+        for (int j = 0; j < 32; j++) begin
+          if (llr_seen[b][4 * j +: 4] == 4'h0)
+            zeros++;
+          if (llr_seen[b][4 * j + 3] != bits_mem[b][4 * j])
+            wrong++;
+        end
+      end
+      $display("%s: tag %0d, M = %0d, %0d of %0d hard decisions wrong, %0d LLRs zero", test_name, alloc_tag[i],
+               alloc_m[i], wrong, 8 * alloc_m[i], zeros);
+      total_wrong += wrong;
+    end
+    if (total_wrong > 0)
+      fail($sformatf("%0d hard decisions of the final LLR sets differ from the bits sent", total_wrong));
+  endtask
+
+  // STATUS AGAINST THE PORTS
+  // A read samples STATUS after its request rises and before its
+  // acknowledge. A slot must read busy in every read acknowledged before the
+  // last beat of its final set is transferred, and free in every read raised
+  // more than FREE_CYCLES after it. The same windows hold for the wait bit
+  // around the set before the priors. Priors-written reaches the engine at
+  // most 24 cycles after the last prior beat (interface, section Decoder
+  // contract).
+  localparam int STATUS_READS   = 200;
+  localparam int FREE_CYCLES    = 4;
+  localparam int WRITTEN_CYCLES = 24 + FREE_CYCLES;
+
+  task automatic status_read(output logic [31:0] value, output longint from, output longint to);
+    from = cycle - 1;
+    reg_read(ADDR_STATUS, value);
+    to = ack_clk_cycle;
+  endtask
+
+  // Reads STATUS back to back while the set of allocation i waits at llr_,
+  // then releases llr_tready and reads on until the slot must show free.
+  task automatic status_until_free(int i, logic [31:0] held_value, logic [31:0] done_value);
+    logic [31:0] value;
+    longint from;
+    longint to;
+    int wrong;
+    logic [31:0] first_wrong;
+    wrong = 0;
+    first_wrong = '0;
+    for (int r = 0; r < STATUS_READS; r++) begin
+      status_read(value, from, to);
+      if (value !== held_value) begin
+        if (wrong == 0)
+          first_wrong = value;
+        wrong++;
+      end
+    end
+    if (llr_pos[i] != 0)
+      fail($sformatf("%0d LLR beats of tag %0d transferred while llr_tready was low", llr_pos[i], alloc_tag[i]));
+    $display("%s: tag %0d on engine %0d, %0d of %0d STATUS reads differ from 0x%08h while its set waits at llr_",
+             test_name, alloc_tag[i], alloc_carrier[i], wrong, STATUS_READS, held_value);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d STATUS reads differ from 0x%08h (first 0x%08h) while no beat of tag %0d has been transferred",
+                     wrong, STATUS_READS, held_value, first_wrong, alloc_tag[i]));
+
+    llr_hold = 1'b0;
+    for (int r = 0; r < 20; r++) begin
+      longint last;
+      status_read(value, from, to);
+      last = alloc_done[i] ? final_cycle[i] : -1;
+      if (last < 0 || to <= last) begin
+        if (value !== held_value)
+          fail($sformatf("STATUS 0x%08h acknowledged in cycle %0d, before the last beat of tag %0d, expected 0x%08h",
+                         value, to, alloc_tag[i], held_value));
+      end else if (from > last + FREE_CYCLES) begin
+        if (value !== done_value)
+          fail($sformatf("STATUS 0x%08h read from cycle %0d, %0d cycles after the last beat of tag %0d, expected 0x%08h",
+                         value, from, from - last, alloc_tag[i], done_value));
+        return;
+      end
+    end
+    fail($sformatf("the final set of tag %0d did not leave after llr_tready was released", alloc_tag[i]));
+  endtask
+
+  task automatic run_status();
+    int excess;
+    int waiting;
+    int engine;
+    logic [31:0] value;
+    longint from;
+    longint to;
+    longint last;
+    int wrong;
+    logic [31:0] first_wrong;
+    watchdog_cycles = 100000;
+    load_case(case_name);
+    power_up();
+    read_lanes();
+    fe_strict = 1'b1;
+    llr_hold = 1'b1;
+    alloc_allowed = 0;
+    start_traffic();
+
+    // final set held at llr_, one engine at a time
+    waiting = desc_count - 1;
+    for (int i = 0; i < waiting; i++) begin
+      llr_hold = 1'b1;
+      alloc_allowed = i + 1;
+      while (llr_tvalid !== 1'b1 && cycle < watchdog_cycles)
+        clk_edge();
+      clk_cycles(20);
+      status_until_free(i, 32'h1 << (2 * alloc_carrier[i]), 32'h0);
+    end
+
+    // a set that is not final, then its priors held back
+    engine = alloc_carrier[waiting];
+    prior_hold_tag[alloc_tag[waiting]] = 1'b1;
+    llr_hold = 1'b1;
+    alloc_allowed = waiting + 1;
+    while (llr_tvalid !== 1'b1 && cycle < watchdog_cycles)
+      clk_edge();
+    clk_cycles(20);
+    wrong = 0;
+    for (int r = 0; r < 20; r++) begin
+      status_read(value, from, to);
+      if (value !== 32'h1 << (2 * engine)) begin
+        if (wrong == 0)
+          first_wrong = value;
+        wrong++;
+      end
+    end
+    $display("%s: tag %0d on engine %0d, %0d of 20 STATUS reads differ from 0x%08h while its first set waits at llr_",
+             test_name, alloc_tag[waiting], engine, wrong, 32'h1 << (2 * engine));
+    if (wrong > 0)
+      fail($sformatf("%0d of 20 STATUS reads differ from 0x%08h (first 0x%08h) before the first set of tag %0d has left",
+                     wrong, 32'h1 << (2 * engine), first_wrong, alloc_tag[waiting]));
+    llr_hold = 1'b0;
+    wait_sets(waiting, 1, 2000);
+    clk_cycles(FREE_CYCLES + 1);
+    for (int r = 0; r < 20; r++) begin
+      status_read(value, from, to);
+      check_equal($sformatf("STATUS while tag %0d waits for priors", alloc_tag[waiting]), value,
+                  (32'h101 << (2 * engine)));
+    end
+    prior_hold_tag[alloc_tag[waiting]] = 1'b0;
+    for (int r = 0; r < 20 && !alloc_done[waiting]; r++) begin
+      status_read(value, from, to);
+      last = prior_last_cycle[waiting][0];
+      if (last < 0 || to <= last) begin
+        if (value[8 + 2 * engine] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h acknowledged before the last prior beat of tag %0d, expected its wait bit",
+                         value, alloc_tag[waiting]));
+      end else if (from > last + WRITTEN_CYCLES && value[15:8] !== 8'h0) begin
+        fail($sformatf("STATUS 0x%08h read %0d cycles after the last prior beat of tag %0d, expected no wait bit",
+                       value, from - last, alloc_tag[waiting]));
+      end
+    end
+    wait_traffic_done(5000);
+    stop_traffic();
+    clk_cycles(FREE_CYCLES + 1);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the traffic");
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+  endtask
+
+  // ITERATION EXCESS OF PAIRS
+  // Each round plays a case of one pair an engine, offered in case order.
+  // The second descriptor of a pair is offered back to back (0) or the given
+  // number of cycles after the first tone beat of the first. The 1,536-tone
+  // loads end 3,072 cycles after their first beat, and the sweep adds a
+  // quarter, a half and three quarters of a 2,568-cycle iteration to that.
+  // The statistics are cleared before every round.
+  typedef struct {
+    string name;
+    int    offset [4];
+  } excess_round_t;
+
+  task automatic run_excess();
+    int excess;
+    int largest;
+    excess_round_t rounds [5];
+    rounds[0] = '{name: "excess_unequal", offset: '{0, 0, 0, 0}};
+    rounds[1] = '{name: "excess_mixed", offset: '{3393, 5000, 0, 0}};
+    rounds[2] = '{name: "excess_unequal", offset: '{3714, 4356, 4998, 3714}};
+    rounds[3] = '{name: "excess_unequal", offset: '{4356, 4998, 3714, 4356}};
+    rounds[4] = '{name: "excess_unequal", offset: '{4998, 3714, 4356, 4998}};
+    watchdog_cycles = 250000;
+    power_up();
+    read_lanes();
+    largest = 32'h8000_0000;
+    foreach (rounds[r]) begin
+      load_case(rounds[r].name);
+      for (int p = 0; p < 4; p++)
+        alloc_offset[2 * p + 1] = rounds[r].offset[p];
+      for (int k = 0; k < 4; k++)
+        reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+      fe_strict = 1'b1;
+      start_traffic();
+      wait_traffic_done(50000);
+      stop_traffic();
+      check_stream_totals();
+      check_prior_stall();
+      check_counters(0, 0);
+      for (int p = 0; p < 4; p++) begin
+        int first;
+        int second;
+        first = 2 * p;
+        second = 2 * p + 1;
+        $display("%s: round %0d, engine %0d, %0d + %0d tones, second offered at %0d, loads ended %0d cycles apart",
+                 test_name, r, alloc_carrier[first], alloc_m[first], alloc_m[second],
+                 alloc_offset[second], tone_last_cycle[second] - tone_last_cycle[first]);
+      end
+      check_iterations(excess);
+      if (excess > largest)
+        largest = excess;
+    end
+    $display("FIGURE iteration_excess_cycles %0d", largest);
+  endtask
+
   // REGISTERS
   task automatic run_registers();
     int excess;
@@ -1927,6 +2203,9 @@ module monrovia_eq_tb;
       "sizes":          run_sizes();
       "extremes":       run_extremes();
       "ecc":            run_ecc();
+      "weak_channel":   run_weak_channel();
+      "status":         run_status();
+      "excess":         run_excess();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
