@@ -172,6 +172,17 @@ transmitted point x in constellation units the noiseless sample is
 y = (h / 32768) * x * 2048. A 256-QAM edge point (15 units) at unit gain is
 30720. This leaves headroom for four antennas in the combiner.
 
+The front end sets the level. With a channel of rms gain a per antenna (a as
+a fraction of Q1.15 full scale) the combined gain g averages 4a² in Q4.12,
+and the solve is an MMSE solve for every tone with g of 1/256 (16) or more,
+which is a = 1/32 on average. A DFT-spread 256-QAM tone is about 13
+constellation units rms, so y starts to clip near a = 0.3 and about 1% of the
+sample components clip at a = 0.5. In the model, allocations of 96 to 300
+tones over one to four taps at 30 dB SNR decode without a hard-decision
+error from a = 0.1 to 0.3, and below about a = 0.08 tones in a fade lose
+bits to the rounding of g, where a floating-point LMMSE on the same rounded z
+and g loses bits too.
+
 The design pairs beats by position. The first beat taken for an allocation
 and every second beat after it are used as estimates, and the other beats as
 samples. The allocation ends with its 2M-th beat. ``tone_tuser`` and
