@@ -78,3 +78,7 @@ unit_size = $(SYNTH_EXE) tools/unit_size.tcl $(1) $(NUM_CORES) $(3) > $(2) 2>&1 
 simulate = /usr/bin/time -f '%e s wall, %M kB peak' -o $(3).time \
 	$(SIM_EXE) sim -f $(1) --top $(2) --threads $(NUM_CORES) > $(3) 2>&1 || \
 	{ tail -20 $(3); exit 1; }
+
+# $(call bench_command,FILE_LIST,TOP) is the command line of one simulation on
+# one thread, for scripts that start many runs and add their own plusargs.
+bench_command = $(SIM_EXE) sim -f $(1) --top $(2) --threads 1 --build-threads 1
