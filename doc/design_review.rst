@@ -270,3 +270,21 @@ alone.
        the indices would remove the x at the next RTL change.
      - The engine's equivalence check (record: Both levels, eighth pass);
        the rtl row of the pending list.
+   * - N13
+     - Inner-iteration excess of two allocations in one engine, over every
+       ordered pair of the 38 sizes and every phase (pair sweep on the
+       engine RTL): 1,933 cycles for 1,296 beside 324, 1,920 for 1,536
+       beside 432. A slot that misses a whole-pass grant waits for the other
+       slot's whole pass, and pass YFINAL holds its grant through its idle
+       cycles (1,709 cycles at 1,296). Alone, 25 of the 38 sizes already
+       exceed 200 (212 to 268) from the passes' fill and drain.
+     - high
+     - Not fixed. Grants at group boundaries cannot meet 200 either: for
+       1,536 beside 432 the large slot's pass X takes the solve units for
+       768 cycles in one run, while the small slot can go at most 432
+       cycles (661 measured) without them, so one slot loses at least 336
+       cycles an iteration. Meeting the bound for every pair needs a change
+       of the pass structure (overlapped fill and drain, shorter solve
+       runs), which is an architecture change for a later release.
+     - ``make eq_engine-excess``; bench run excess; the goals row of the
+       pending list. Still open.

@@ -752,3 +752,32 @@ whose next value does not depend on its own state gets a known value without
 its reset, and the check misses a lost reset there. Removing the reset of
 ``cmd_ready`` or ``slot_busy`` was not caught for this reason. A random start
 state was not tried.
+
+Pair sweep of the iteration excess
+----------------------------------
+
+``make eq_engine-excess`` runs ``tb/unit/engine_pair_tb.sv`` on the engine
+RTL for every ordered pair of the 38 sizes. Each case writes
+``STATS_CLEAR``, starts the first allocation, starts the second a given delay
+after back to back, loads tones at one every second cycle, runs four inner
+iterations and one outer, and reads ``MAX_EXCESS`` and ``ITER_COUNT``.
+``scripts/excess_sweep.py`` steps the delay by 16 cycles up to the point where
+the two slots share no grant, then runs every cycle within 16 of each size's
+largest figure, about 348,000 cases in 12 minutes on three threads. It prints
+each size's figure alone, the largest excess for each first size and
+``FIGURE iteration_excess_cycles``, and exits 1 on a miss of the 200-cycle
+bound, a failed bench run or a delay range too short to reach the larger
+size's figure alone. The bench gave the seven figures of the excess run's
+pairs exactly. A bench with a wrong ``ITER_COUNT`` check and one with a
+wrong LLR-beat check were seen to fail it.
+
+The sweep gives 1,933 cycles for 1,296 beside 324 at a delay of 6,659, and
+1,920 for 1,536 beside 432 back to back. Alone, 25 of the 38 sizes exceed 200
+(212 to 268) and 24 to 192, 240 and 300 stay within it. The excess is a
+listed miss (*Design review*, finding N13).
+
+The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL:
+one expected LLR word written into it no longer matches what
+``model/gen_engine_smoke.py`` gives, and its iteration check reads
+``MAX_EXCESS`` 215 against 200 (the 12-tone figure alone above). It is not
+run by make, CI or sign-off, and is listed here as a miss.

@@ -64,3 +64,24 @@ xcheck:
 	  --lib $(firstword $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) --out $(XCHECK)/cells.v
 	$(call xcheck_run,eq_engine,$(XCHECK_ENGINE_RTL))
 	$(call xcheck_run,monrovia_eq,$(XCHECK_TOP_RTL))
+
+# ITERATION EXCESS OF TWO ALLOCATIONS
+# Every ordered pair of sizes in one engine, at second-allocation delays a
+# step apart, refined around the largest excess of each first size. With a
+# step of 16 the sweep runs about 348,000 cases, some 12 minutes on three
+# threads. EXCESS_SIZES may name a few sizes for a shorter run.
+EXCESS       := $(BUILD)/eq_engine/excess
+EXCESS_STEP  ?= 16
+EXCESS_JOBS  ?= 3
+EXCESS_SIZES ?=
+
+.PHONY: eq_engine-excess
+eq_engine-excess:
+	rm -rf $(EXCESS) && mkdir -p $(EXCESS)
+	$(PYTHON) scripts/cell_models.py --cell ICGx1_ASAP7_75t_R \
+	  --lib $(firstword $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) --out $(EXCESS)/cells.v
+	printf '%s\n' $(abspath $(ENGINE_RTL) $(EXCESS)/cells.v tb/unit/sram_256x128_model.sv \
+	  tb/unit/engine_pair_tb.sv) > $(EXCESS)/files.f
+	$(PYTHON) scripts/excess_sweep.py --work $(EXCESS)/cases --jobs $(EXCESS_JOBS) --step $(EXCESS_STEP) \
+	  --command "$(call bench_command,$(abspath $(EXCESS)/files.f),engine_pair_tb)" \
+	  $(if $(EXCESS_SIZES),--sizes $(EXCESS_SIZES))
