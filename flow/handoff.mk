@@ -82,3 +82,15 @@ monrovia_eq-gds-check: $(TOP)/final/monrovia_eq.def $(ENGINE)/final/eq_engine.de
 	  --block-gds $(ENGINE)/final/eq_engine.gds --block eq_engine --copies 4
 
 SIGNOFF_STEPS += monrovia_eq-gds-check
+
+# ENGINE OUTPUT LOADS
+# The load that each engine output pin drives in the top's routed layout, at
+# the slow corner on the top's extracted parasitics. The largest sets the
+# engine's output load in its constraints and port budgets.
+.PHONY: monrovia_eq-engine-loads
+monrovia_eq-engine-loads: $(TOP)/final/monrovia_eq.def
+	mkdir -p $(TOP)/engine_loads
+	LIBS="$(call flat_libs,SS) $(ENGINE_VIEWS)/eq_engine_slow.lib" TOP_NETLIST=$(TOP_FLAT_NETLIST) \
+	  TOP_SPEF=$(TOP_FLAT_SPEF) REPORT=$(TOP)/engine_loads/loads.txt \
+	  $(call layout_script,flow/monrovia_eq/engine_loads.tcl,$(TOP)/engine_loads/loads.log)
+	@grep "largest engine output load" $(TOP)/engine_loads/loads.log
