@@ -13,6 +13,9 @@
 #                  that depends on FORCE rewrites it only when the contents of
 #                  FILES change, so stages restart from content, not dates
 #   listed         $(call listed,KEY) succeeds when signoff/pending lists KEY
+#   expect_faults  $(call expect_faults,CASE,COMMAND) succeeds when COMMAND,
+#                  a check run on the bad input in CASE, exits 1 and prints
+#                  every line of CASE/expected.txt
 #   flow_make      $(call flow_make,LEVEL) runs one level's flow make
 BUILD     ?= build
 PYTHON    ?= python3
@@ -30,6 +33,13 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && \
 	{ cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
 
 listed = { grep -qE '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
+
+expect_faults = mkdir -p $(BUILD)/cases && log=$(BUILD)/cases/$(notdir $(1)).log; \
+	$(2) > $$log 2>&1; status=$$?; cat $$log; \
+	test $$status -eq 1 || { echo "$(1): the check exited $$status on a bad input, not 1"; exit 1; }; \
+	while IFS= read -r fault; do \
+	  grep -qF -- "$$fault" $$log || { echo "$(1): the check did not report: $$fault"; exit 1; }; \
+	done < $(1)/expected.txt
 
 flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -187,7 +197,7 @@ $(ENGINE)/equiv/pass: $(ENGINE)/last.v
 
 .PHONY: eq_engine-synth eq_engine-floorplan eq_engine-place eq_engine-cts eq_engine-grt
 .PHONY: eq_engine-route eq_engine-final eq_engine-equiv eq_engine-views eq_engine-early eq_engine-check \
-	eq_engine-floorplan-check eq_engine-vt
+	eq_engine-floorplan-check eq_engine-floorplan-bad eq_engine-vt
 .PHONY: eq_engine-timing eq_engine-front eq_engine-slack eq_engine-picture eq_engine-signoff ci-eq_engine
 .PHONY: eq_engine-unit-sizes
 eq_engine-synth: $(ENGINE)/synth/eq_engine.v
@@ -215,6 +225,13 @@ eq_engine-check: eq_engine-floorplan-check eq_engine-vt
 eq_engine-floorplan-check: $(ENGINE)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --outline $(ENGINE)/flow/outline.json \
 	  --config flow/eq_engine/config.mk
+
+# The check must fail on the committed bad case, with each fault that the
+# case was written to show.
+eq_engine-floorplan-bad:
+	@$(call expect_faults,tests/cases/floorplan_bad,$(PYTHON) scripts/check_floorplan.py \
+	  --def tests/cases/floorplan_bad/placed.def --outline tests/cases/floorplan_bad/outline.json \
+	  --config tests/cases/floorplan_bad/config.mk)
 
 eq_engine-vt: $(ENGINE)/routed.def
 	$(PYTHON) scripts/vt_share.py $<
@@ -261,6 +278,7 @@ eq_engine-decks: $(ENGINE_DECKS)/report.json
 # keep CI within its time.
 ci-eq_engine:
 	$(MAKE) eq_engine-front
+	$(MAKE) eq_engine-floorplan-bad
 	$(MAKE) -j2 --no-print-directory ci-eq_engine-flow ci-monrovia_eq-front
 	$(MAKE) eq_engine-early || $(call listed,eq_engine_early)
 	$(MAKE) eq_engine-floorplan-check || $(call listed,eq_engine_floorplan)
@@ -275,8 +293,18 @@ ci-eq_engine-equiv:
 
 .PHONY: ci-eq_engine-flow ci-eq_engine-equiv
 
+# The project's own sign-off scripts for the engine run after the sign-off
+# command, with the same listed misses as in CI. The four-state check and the
+# top's scripts are in the top's step (flow/monrovia_eq/rules.mk).
+eq_engine-signoff-scripts:
+	$(MAKE) eq_engine-floorplan-check || $(call listed,eq_engine_floorplan)
+	$(MAKE) eq_engine-vt || $(call listed,eq_engine_vt)
+	$(MAKE) eq_engine-scan || $(call listed,eq_engine_scan)
+
+.PHONY: eq_engine-signoff-scripts
+
 CI_STEPS      += ci-eq_engine
-SIGNOFF_STEPS += eq_engine-signoff
+SIGNOFF_STEPS += eq_engine-signoff eq_engine-signoff-scripts
 VIEW_STEPS    += eq_engine-views
 
 # TOP LEVEL

@@ -72,18 +72,61 @@ the RAM areas are estimates and must be rechecked with the real memories.
 Hand-off views
 --------------
 
-``make eq_engine-handoff`` writes the engine partition's hand-off set into
-``build/eq_engine/handoff``: the routed GDS and netlist, the LEF abstract,
-Liberty views at the slow, typical and fast corners with propagated clocks,
-the SPEF (ASAP7 has one set of extraction rules, so the three corners' SPEF
-files are one file) and the functional and shift SDC. The Liberty views are
-written one corner per session, from an SDC without the driving-cell lines,
-so that the fast view keeps the fast clock-to-output delays.
-The top's own flow is built on these routed views. ``make eq_engine-views``
-writes early views from the engine's clock-tree database, which can start a
-top before the engine is routed. Their clock latency is above the routed
-engine's, so a top balanced against them misses hold at sign-off. The top's own GDS, with the engine merged in,
-and netlist are in ``build/monrovia_eq/final``.
+``make monrovia_eq-handoff`` writes the block's hand-off set into
+``build/monrovia_eq/handoff`` from the routed top, and ``make views`` writes
+it together with the engine's sets. Every file is named after the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - Layout
+     - ``monrovia_eq.gds``
+     - the flow's merged GDS, with the engine's own layout in each of its
+       four placements
+   * - Abstract
+     - ``monrovia_eq.lef``
+     - the die outline, every signal pin on its edge as placed, obstructions
+       over M1 to M7, and ``VDD`` and ``VSS`` pins on the M8 and M9 mesh
+       straps
+   * - Timing
+     - ``monrovia_eq_slow.lib``, ``monrovia_eq_typical.lib``,
+       ``monrovia_eq_fast.lib``
+     - SS, TT and FF, with propagated clocks and no source latency, the
+       engines timed by their own views of the same corner
+   * - Netlist
+     - ``monrovia_eq.v``
+     - the routed netlist, with the engines and prior buffers as instances
+   * - Parasitics
+     - ``monrovia_eq_slow.spef``, ``monrovia_eq_typical.spef``,
+       ``monrovia_eq_fast.spef``
+     - the top's extracted nets; ASAP7 has one set of extraction rules, so
+       the three are one file, and the engines' nets are in the engine's set
+   * - Constraints
+     - ``monrovia_eq_func.sdc``, ``monrovia_eq_shift.sdc``
+     - the two modes' constraints as committed, with the budgets of the
+       table above
+
+The Liberty views are written one corner per session, because with several
+corners loaded every view takes the slow clock-to-output and hides hold at
+the next level. They are timed from the functional constraints without the
+driving-cell lines, since a driving cell on the clock port is otherwise
+counted into every arc. The mesh layers above the top's routing become the
+abstract's supply pins, so the die connects to the block on M8 and M9 alone.
+Note that both SDC files read the sign-off command's SDC helper for the
+port budgets at the mean clock arrival. An integrator without that helper
+must replace those lines with its own clock reference.
+
+``make eq_engine-handoff`` writes the engine partition's set into
+``build/eq_engine/handoff`` in the same form: the routed GDS and netlist, the
+LEF abstract with its M6 supply pins, Liberty views at the slow, typical and
+fast corners, the SPEF and the functional and shift SDC. The top's own flow
+is built on these routed views. ``make eq_engine-views`` writes early views
+from the engine's clock-tree database, which can start a top before the
+engine is routed. Their clock latency is above the routed engine's, so a top
+balanced against them misses hold at sign-off.
 
 The engine's timing views carry the insertion delay of its own tree (about
 300 to 500 ps at the slow corner). A top that balances its tree against the views of

@@ -35,6 +35,52 @@ eq_engine-handoff: $(ENGINE_HANDOFF_FILES)
 
 VIEW_STEPS += eq_engine-handoff
 
+# TOP HAND-OFF
+# The routed top as one hard block: its merged GDS, an abstract whose mesh
+# layers are the supply pins, one Liberty view a corner with the engines
+# timed by their own views of that corner, the routed netlist, the SPEF, and
+# the SDC of each mode as committed. The Liberty views are written like the
+# engine's, one corner a session from an SDC without the driving cells.
+TOP_HANDOFF       := $(TOP)/handoff
+TOP_FINAL_DB      ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+TOP_FINAL_NETLIST ?= $(TOP)/final/monrovia_eq.v
+TOP_FINAL_GDS     ?= $(TOP)/final/monrovia_eq.gds
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/monrovia_eq,.lef .v .gds _func.sdc _shift.sdc \
+	$(foreach corner,slow fast typical,_$(corner).lib _$(corner).spef))
+TOP_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/monrovia_eq/config.mk)
+TOP_VIEW_LEFS      = $(TOP_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(ENGINE_VIEWS)/eq_engine.lef
+
+# $(call top_view,CORNER,LIBS[,EXTRA_VARIABLES])
+top_view = TECH_LEF=$(ENGINE_TECH_LEF) LEFS="$(TOP_VIEW_LEFS)" \
+	LIBS="$(2) $(ENGINE_LIB_DIR)/fakeram7_2048x39.lib $(ENGINE_VIEWS)/eq_engine_$(1).lib" DB=$(TOP_FINAL_DB) \
+	SDC=$(TOP_HANDOFF)/views.sdc SPEF=$(TOP_HANDOFF)/monrovia_eq_$(1).spef LIB=$(TOP_HANDOFF)/monrovia_eq_$(1).lib \
+	MAX_ROUTING_LAYER=$(TOP_ROUTING_LAYER) FLOW_HOME=$(FLOW_HOME) $(3) \
+	$(call layout_script,flow/monrovia_eq/views.tcl,$(TOP_HANDOFF)/$(1).log)
+
+$(TOP_HANDOFF)/monrovia_eq.lef: $(TOP)/final/monrovia_eq.def $(TOP_SDC) constraints/monrovia_eq_shift.sdc \
+		flow/monrovia_eq/views.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/views.sdc
+	cp $(TOP_FINAL_SPEF) $(@D)/monrovia_eq_slow.spef
+	ln -f $(@D)/monrovia_eq_slow.spef $(@D)/monrovia_eq_fast.spef
+	ln -f $(@D)/monrovia_eq_slow.spef $(@D)/monrovia_eq_typical.spef
+	$(call top_view,slow,$(call corner_libs,SS),LEF=$@)
+	$(call top_view,fast,$(filter-out %250407.lib.gz,$(call corner_libs,FF)))
+	$(call top_view,typical,$(call corner_libs,TT))
+	cp $(TOP_FINAL_NETLIST) $(@D)/monrovia_eq.v
+	cp $(TOP_FINAL_GDS) $(@D)/monrovia_eq.gds
+	cp $(TOP_SDC) $(@D)/monrovia_eq_func.sdc
+	cp constraints/monrovia_eq_shift.sdc $(@D)/monrovia_eq_shift.sdc
+
+$(filter-out %.lef,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/monrovia_eq.lef
+
+.PHONY: monrovia_eq-handoff
+monrovia_eq-handoff: $(TOP_HANDOFF_FILES)
+
+VIEW_STEPS += monrovia_eq-handoff
+
 # FLAT TIMING
 # Both levels' routed netlists linked together, each engine copy with the
 # engine's SPEF under its instance, in every mode at the slow and fast
@@ -72,7 +118,12 @@ monrovia_eq-flat: $(TOP_FLAT)/summary.txt
 	@awk '$$3 == "setup_wns" && ($$4 < 0 || $$10 < 0) { miss = 1 } END { exit miss }' $< || \
 	  { echo "flat timing: negative slack, see $(TOP_FLAT)"; exit 1; }
 
-SIGNOFF_STEPS += monrovia_eq-flat
+# In make signoff a listed miss lets the later steps run, as in CI.
+.PHONY: monrovia_eq-flat-step
+monrovia_eq-flat-step:
+	$(MAKE) monrovia_eq-flat || $(call listed,monrovia_eq_flat)
+
+SIGNOFF_STEPS += monrovia_eq-flat-step
 
 # GDS AT BOTH LEVELS
 # The top's GDS must hold every engine copy with the engine's own layout.
@@ -81,7 +132,11 @@ monrovia_eq-gds-check: $(TOP)/final/monrovia_eq.def $(ENGINE)/final/eq_engine.de
 	$(PYTHON) flow/monrovia_eq/gds_check.py --top-gds $(TOP)/final/monrovia_eq.gds --top monrovia_eq \
 	  --block-gds $(ENGINE)/final/eq_engine.gds --block eq_engine --copies 4
 
-SIGNOFF_STEPS += monrovia_eq-gds-check
+.PHONY: monrovia_eq-gds-step
+monrovia_eq-gds-step:
+	$(MAKE) monrovia_eq-gds-check || $(call listed,monrovia_eq_gds)
+
+SIGNOFF_STEPS += monrovia_eq-gds-step
 
 # ENGINE OUTPUT LOADS
 # The load that each engine output pin drives in the top's routed layout, at

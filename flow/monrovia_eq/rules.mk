@@ -129,7 +129,8 @@ monrovia_eq-picture:
 
 .PHONY: monrovia_eq-synth monrovia_eq-floorplan monrovia_eq-place monrovia_eq-cts monrovia_eq-grt
 .PHONY: monrovia_eq-route monrovia_eq-final monrovia_eq-equiv monrovia_eq-early monrovia_eq-front
-.PHONY: monrovia_eq-slack monrovia_eq-check monrovia_eq-signoff monrovia_eq-bumps monrovia_eq-bumps-check monrovia_eq-picture ci-monrovia_eq
+.PHONY: monrovia_eq-slack monrovia_eq-check monrovia_eq-floorplan-check monrovia_eq-floorplan-bad monrovia_eq-vt
+.PHONY: monrovia_eq-signoff monrovia_eq-signoff-scripts monrovia_eq-bumps monrovia_eq-bumps-check monrovia_eq-picture ci-monrovia_eq
 monrovia_eq-synth: $(TOP)/synth/monrovia_eq.v
 monrovia_eq-floorplan: $(TOP)/floorplan.def
 monrovia_eq-place: $(TOP)/placed.def
@@ -147,7 +148,31 @@ monrovia_eq-front:
 monrovia_eq-early: $(TOP)/placed.def
 	$(SIGNOFF) run signoff/monrovia_eq.toml --early $<
 
-monrovia_eq-check: $(TOP)/routed.def
+# The floorplan and scan targets are checked on the placed top, with the
+# figures read from the flow's settings, the sign-off limits, the
+# specification's port table and the macros' views. The SLVT share is
+# checked on the routed top.
+monrovia_eq-check: monrovia_eq-floorplan-check monrovia_eq-vt
+
+TOP_CELL_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+# $(call top_floorplan_check,DEF,OUTLINE,CONFIG)
+top_floorplan_check = $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --outline $(2) --config $(3) \
+	--design designs/monrovia_eq.json --limits signoff/monrovia_eq.limits.toml \
+	--outline-script flow/monrovia_eq/outline.py --platform $(FLOW_HOME)/platforms/asap7 \
+	--views $(abspath $(ENGINE_VIEWS)) $(addprefix --lef ,$(TOP_CELL_LEFS))
+
+monrovia_eq-floorplan-check: $(TOP)/placed.def
+	$(call top_floorplan_check,$<,$(TOP)/flow/outline.json,flow/monrovia_eq/config.mk)
+
+# The check must fail on the committed bad case, with each fault that the
+# case was written to show.
+monrovia_eq-floorplan-bad:
+	@$(call expect_faults,tests/cases/floorplan_bad_top,$(call top_floorplan_check, \
+	  tests/cases/floorplan_bad_top/placed.def,tests/cases/floorplan_bad_top/outline.json, \
+	  tests/cases/floorplan_bad_top/config.mk))
+
+monrovia_eq-vt: $(TOP)/routed.def
 	$(PYTHON) scripts/vt_share.py $<
 
 monrovia_eq-slack:
@@ -157,10 +182,23 @@ monrovia_eq-slack:
 monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def $(ENGINE_DECKS)/report.json
 	$(SIGNOFF) run signoff/monrovia_eq.toml
 
+# The project's own sign-off scripts for the top and the four-state check of
+# both levels run after the sign-off command, with the same listed misses as
+# in CI. Flat timing and the GDS check follow as steps of their own
+# (flow/handoff.mk).
+monrovia_eq-signoff-scripts:
+	$(MAKE) monrovia_eq-floorplan-check || $(call listed,monrovia_eq_floorplan)
+	$(MAKE) monrovia_eq-vt || $(call listed,monrovia_eq_vt)
+	$(MAKE) monrovia_eq-bumps-check || $(call listed,monrovia_eq_bumps)
+	$(MAKE) monrovia_eq-scan || $(call listed,monrovia_eq_scan)
+	$(MAKE) xcheck || $(call listed,xcheck)
+
 ci-monrovia_eq:
+	$(MAKE) monrovia_eq-floorplan-bad
 	$(MAKE) -j2 --no-print-directory ci-eq_engine-equiv ci-monrovia_eq-flow
 	$(MAKE) monrovia_eq-early || $(call listed,monrovia_eq_early)
-	$(MAKE) monrovia_eq-check || $(call listed,monrovia_eq_vt)
+	$(MAKE) monrovia_eq-floorplan-check || $(call listed,monrovia_eq_floorplan)
+	$(MAKE) monrovia_eq-vt || $(call listed,monrovia_eq_vt)
 	$(MAKE) monrovia_eq-bumps-check || $(call listed,monrovia_eq_bumps)
 	$(MAKE) monrovia_eq-slack
 	$(MAKE) monrovia_eq-equiv || $(call listed,monrovia_eq_equiv)
@@ -177,4 +215,4 @@ ci-monrovia_eq-flow:
 .PHONY: ci-monrovia_eq-flow ci-monrovia_eq-front
 
 CI_STEPS      += ci-monrovia_eq
-SIGNOFF_STEPS += monrovia_eq-signoff
+SIGNOFF_STEPS += monrovia_eq-signoff monrovia_eq-signoff-scripts

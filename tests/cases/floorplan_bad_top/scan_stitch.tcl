@@ -1,0 +1,2 @@
+set clk_chains {4 5}
+set reg_chain 6
