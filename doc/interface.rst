@@ -264,7 +264,8 @@ is handled by dispatch in order of arrival:
 
 A descriptor that waits for a slot keeps the input full, so every descriptor
 behind it waits too (head of line), whatever its carrier. A slot is free from
-the time its engine ends the allocation's final LLR set until the next start.
+the third cycle after the last beat of its allocation's final LLR set has been
+transferred on ``llr_`` until the next start.
 
 Tones
 ~~~~~
@@ -315,7 +316,7 @@ For an allocation of M tones with Ni inner and No outer iterations on
 carrier k, the ports see these events in this order:
 
 #. The descriptor is taken on ``desc_`` and accepted as described above.
-   ``STATUS`` shows the slot busy a few cycles later.
+   ``STATUS`` shows the slot busy from then on.
 #. The 2M tone beats are taken on ``tone_``.
 #. For each outer iteration but the last, an LLR set of M/4 beats leaves on
    ``llr_`` with ``llr_tuser`` = {0, tag}. The slot then waits for priors
@@ -357,9 +358,8 @@ Engine k serves carrier k, and each engine holds two allocations (slots 0 and
 streams on the west edge and the two decoder streams on the east edge. The
 front end should interleave the carriers' descriptors and send a descriptor
 only for a carrier with fewer than two allocations in flight. The slot of an
-allocation stays busy until the engine has ended its final LLR set, which
-can be a few cycles after the set's last beat has left ``llr_`` when that set
-waited in the LLR merge. A descriptor that meets a full engine blocks the
+allocation stays busy until its final LLR set has left ``llr_``, as
+``STATUS`` shows. A descriptor that meets a full engine blocks the
 descriptor and tone streams of all carriers until a slot of that engine frees.
 
 Registers
@@ -425,7 +425,15 @@ Top registers
      - read-back only
 
 The four counters saturate at 0xFFFF_FFFF. ``COUNTER_CLEAR`` reads 0.
-``STATUS`` shows the engines' slot state one cycle late.
+``STATUS`` shows a slot busy from the cycle after dispatch accepts its
+descriptor until two cycles after the last beat of its final LLR set has been
+transferred on ``llr_``, and free from the third, when dispatch can accept the
+next descriptor for it. It shows a slot waiting for priors from the third
+cycle after the last beat of a set that is not final has been transferred on
+``llr_`` until two cycles after that set's ``prior_tlast`` beat is taken,
+or later by as long as that beat waits behind earlier beats in the prior
+input buffer. A read returns the state of the core cycle that takes its data
+(section Register port).
 
 Engine windows
 ~~~~~~~~~~~~~~

@@ -26,6 +26,7 @@ module dispatch (
   // ENGINES
   input  logic [7:0]           slot_busy,      // registered, engine k slot s at 2k+s
   input  logic [7:0]           final_sent,     // final LLR set has left llr_
+  output logic [7:0]           slot_taken,     // busy, reserved or draining, for STATUS
   output logic [3:0]           obs_valid,
   output logic [3:0]           obs_slot,
   output logic [3:0]           obs_last,
@@ -91,6 +92,10 @@ module dispatch (
   // before that word leaves llr_, so a slot also stays taken until then.
   assign free_slots[0] = !slot_busy[2*carrier] && !reserved[2*carrier] && !draining[2*carrier];
   assign free_slots[1] = !slot_busy[2*carrier+1] && !reserved[2*carrier+1] && !draining[2*carrier+1];
+
+  // STATUS shows a slot busy exactly while the condition above holds it.
+  assign slot_taken = slot_busy | reserved | draining;
+
   assign refuse = desc_valid && !nr_size;
   assign accept = desc_valid && nr_size && (free_slots != 2'b00) && !start_pending && (queue_count < 2'd2);
   assign desc_pop = accept || refuse;

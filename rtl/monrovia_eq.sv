@@ -220,6 +220,7 @@ module monrovia_eq (
   logic [7:0][8:0]  alloc_quarter;
   logic [7:0][2:0]  alloc_outer;
   logic [7:0]       final_sent;
+  logic [7:0]       slot_taken;
 
   dispatch u_dispatch (
     .clk             (clk),
@@ -237,6 +238,7 @@ module monrovia_eq (
     .combined_side   (combined_side),
     .slot_busy       (slot_busy),
     .final_sent      (final_sent),
+    .slot_taken      (slot_taken),
     .obs_valid       (obs_valid),
     .obs_slot        (obs_slot),
     .obs_last        (obs_last),
@@ -272,6 +274,7 @@ module monrovia_eq (
   logic [7:0] corrected_events;
   logic [7:0] erased_events;
   logic       drop_event;
+  logic [7:0] prior_waiting;
 
   prior_store u_prior_store (
     .clk              (clk),
@@ -286,6 +289,7 @@ module monrovia_eq (
     .alloc_quarter    (alloc_quarter),
     .set_sent         (set_sent),
     .slot_wait        (slot_wait),
+    .waiting          (prior_waiting),
     .prior_rd_en      (prior_rd_en),
     .prior_rd_addr    (prior_rd_addr),
     .prior_rd_data    (prior_rd_data),
@@ -319,6 +323,9 @@ module monrovia_eq (
   );
 
   // REGISTERS
+  // STATUS shows each slot as the ports see it. A slot is busy until its final set has
+  // left llr_, and waits from the last beat of a set on llr_ until its last prior beat is
+  // taken. The engines' own pins run ahead of the ports while a set is held in llr_merge.
   regs u_regs (
     .reg_clk          (reg_clk),
     .reg_reset        (reg_reset),
@@ -330,8 +337,8 @@ module monrovia_eq (
     .reg_ack          (reg_ack),
     .clk              (clk),
     .reset            (port_reset),
-    .slot_busy        (slot_busy),
-    .slot_wait        (slot_wait),
+    .slot_busy        (slot_taken),
+    .slot_wait        (prior_waiting),
     .corrected_events (corrected_events),
     .erased_events    (erased_events),
     .reject_event     (reject_event),

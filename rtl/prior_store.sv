@@ -16,6 +16,7 @@ module prior_store (
   input  logic [7:0][8:0]      alloc_quarter,
   input  logic [7:0]           set_sent,       // a set that is not final has left llr_
   input  logic [7:0]           slot_wait,      // registered engine pins
+  output logic [7:0]           waiting,        // set sent, last prior beat not yet taken
 
   // ENGINE PRIOR READS
   input  logic [3:0]           prior_rd_en,
@@ -48,7 +49,6 @@ module prior_store (
   // TAG LOOKUP
   // With unique tags at most one slot matches; otherwise the lowest index takes the beat.
   // room[i] holds beat_index[i] < M/4 as a flag, so no compare follows the slot select.
-  logic [7:0]  waiting;
   logic [8:0]  beat_index [8];
   logic [7:0]  room;
   logic [7:0]  match;

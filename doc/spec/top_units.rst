@@ -176,6 +176,11 @@ reservation covers the five cycles before ``slot_busy`` shows at the top (the
 spine register on the way in, three cycles in the partition and the spine
 register on the way out) and ends when it does.
 
+``STATUS`` takes its busy bits from the same condition (``slot_busy``, the
+reservation, or a final set not yet sent on ``llr_``) and its wait bits from
+the prior store's waiting flags, so that both follow the ports and not the
+engines' pins.
+
 Each engine has one command register. A priors-written request takes it
 before a start command. When the start command transfers at the pins, the
 allocation joins the load queue and 2M beats are added to the owed count at

@@ -20,6 +20,7 @@ module dispatch_tb;
   logic [63:0] combined_data = '0;
   logic [3:0]  combined_side = '0;
   logic [7:0]  slot_busy = '0;
+  logic [7:0]  slot_taken;
   logic [3:0]  obs_valid;
   logic [3:0]  obs_slot;
   logic [3:0]  obs_last;
@@ -53,10 +54,8 @@ module dispatch_tb;
   // slot_busy rises five cycles after a start command leaves dispatch: the spine register
   // on the way in, three cycles in the partition and the spine register on the way out.
   logic [7:0] busy_delay [5] = '{default: 8'd0};
-  logic [7:0] free_slot = '0;      // slots whose final LLR set has left
-  logic [7:0] final_sent;
-
-  assign final_sent = free_slot;
+  logic [7:0] engine_done = '0;    // final LLR word has left the engine
+  logic [7:0] final_sent = '0;     // final LLR set has left llr_
 
   always @(posedge clk) begin
     logic [7:0] started;
@@ -72,7 +71,7 @@ module dispatch_tb;
     for (int d = 1; d < 5; d++) begin
       busy_delay[d] <= busy_delay[d-1];
     end
-    slot_busy <= (slot_busy & ~free_slot) | busy_delay[4];
+    slot_busy <= (slot_busy & ~engine_done) | busy_delay[4];
     if (reject_event) begin
       rejects++;
     end
@@ -81,6 +80,26 @@ module dispatch_tb;
         obs_count[2*k + 32'(obs_slot[k])]++;
         obs_lasts[2*k + 32'(obs_slot[k])] += 32'(obs_last[k]);
       end
+    end
+  end
+
+  // TAKEN SLOTS
+  // A slot is taken from the cycle after acceptance, when alloc_start is high, until the
+  // cycle after final_sent, and whenever the engine shows it busy.
+  logic [7:0] held = '0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      held <= '0;
+    end else begin
+      held <= (held | alloc_start) & ~final_sent;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!reset && slot_taken !== (held | alloc_start | slot_busy)) begin
+      $display("slot_taken %b, expected %b", slot_taken, held | alloc_start | slot_busy);
+      errors++;
     end
   end
 
@@ -178,9 +197,15 @@ module dispatch_tb;
     desc_data <= descriptor(2, 36, 7, 4, 4, 0);
     repeat (20) @(negedge clk);
     check(!desc_pop && starts[4] == 1, "descriptor for a full engine waits");
-    free_slot[4] <= 1'b1;
+    engine_done[4] <= 1'b1;
     @(negedge clk);
-    free_slot[4] <= 1'b0;
+    engine_done[4] <= 1'b0;
+    repeat (10) @(negedge clk);
+    check(!slot_busy[4] && slot_taken[4] && !desc_pop, "slot stays taken until its final set has left llr_");
+    final_sent[4] <= 1'b1;
+    @(negedge clk);
+    final_sent[4] <= 1'b0;
+    check(!slot_taken[4], "slot free in the cycle after final_sent");
     wait_pop();
     owed_total += 72;
     tone_tvalid <= 1'b1;

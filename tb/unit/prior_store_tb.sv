@@ -14,6 +14,7 @@ module prior_store_tb;
   logic [7:0][8:0]  alloc_quarter = '0;
   logic [7:0]       set_sent = '0;
   logic [7:0]       slot_wait = '0;
+  logic [7:0]       waiting;
   logic [3:0]       prior_rd_en = '0;
   logic [3:0][10:0] prior_rd_addr = '0;
   logic [3:0][63:0] prior_rd_data;
@@ -132,17 +133,20 @@ module prior_store_tb;
     send(0, 0, 8'h33, 1'b0);
     repeat (3) @(negedge clk);
     check(drops == 1, "beat for a slot that is not waiting dropped");
+    check(waiting == 8'h00, "no slot waiting after reset");
 
     // WRITES WAIT FOR READS
     set_sent[2] <= 1'b1;
     @(negedge clk);
     set_sent[2] <= 1'b0;
+    check(waiting == 8'h04, "engine 1 slot 0 waiting in the cycle after set_sent");
     slot_wait[2] <= 1'b1;
     prior_rd_en[1] <= 1'b1;
     prior_rd_addr[1] <= 11'd1500;
     for (int b = 0; b < 4; b++) begin
       send(1, b, 8'h33, b == 3);
     end
+    check(waiting == 8'h00, "waiting ends in the cycle after the last beat is taken");
     repeat (30) @(negedge clk);
     check(drops == 2, "beat past M/4 dropped, and its last flag still ends the set");
     check(written_request[1] == 1'b0, "no priors-written while the engine reads");
@@ -174,8 +178,10 @@ module prior_store_tb;
     set_sent[7] <= 1'b0;
     slot_wait[7] <= 1'b1;
     for (int b = 0; b < 6; b++) begin
+      check(waiting == 8'h80, "engine 3 slot 1 waiting until its last beat");
       send(2, b, 8'h44, b == 5);
     end
+    check(waiting == 8'h00, "engine 3 slot 1 no longer waiting");
     repeat (20) @(negedge clk);
     check(written_request[3] == 1'b1 && written_slot[3] == 1'b1, "priors-written request for engine 3 slot 1");
     read_pairs(3, 1, 8, 2, clean);
