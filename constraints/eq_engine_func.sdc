@@ -20,9 +20,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # The engine's outputs drive the top's wires to the spine and the edge strips.
 # The largest such load in the top's routed layout is 25.3 fF (top run 20,
-# make monrovia_eq-engine-loads). The engine's own repair sizes its output
-# buffers for 30 fF, which leaves 4.7 fF (19%) for later top layouts.
-set_load 30.0 [all_outputs]
+# make monrovia_eq-engine-loads), and 20% over it covers later top layouts, so
+# the engine's own repair sizes its output buffers for 31 fF.
+set_load 31.0 [all_outputs]
 
 # PORT BUDGETS
 # Partition ports arrive and leave at 40% of the period, counted from the

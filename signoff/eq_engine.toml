@@ -25,7 +25,7 @@ modes = ["func"]
 input_pct = [0.0, 40.0]             # partition ports arrive at 40% of the period
 output_pct = [0.0, 40.0]            # and leave by 40%
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 30.0                      # largest load in the top's layout, 25.3 fF, plus 19%
+load_ff = 31.0                      # largest load in the top's layout, 25.3 fF, plus 20%
 
 [[timing.port]]
 name = ["*"]
@@ -33,7 +33,7 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]             # tester, 4 ns of the 10 ns shift period
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 30.0                      # largest load in the top's layout, 25.3 fF, plus 19%
+load_ff = 31.0                      # largest load in the top's layout, 25.3 fF, plus 20%
 
 [[macro]]
 name = "fakeram_256x128"
