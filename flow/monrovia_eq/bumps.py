@@ -90,13 +90,19 @@ def main():
     table = power_table(sources, bumps, columns, rows)
     config = Path(args.toml)
     head, current, tail = split_power_table(config.read_text())
+
+    # Keys after the sources (the macros' power) belong to the configuration
+    # and are kept as they are.
+    extra = current[len(table):] if current.startswith(table) else ""
+    if any(line.strip() and not line.startswith(("#", "macro_mw.")) for line in extra.splitlines()):
+        raise SystemExit(f"bumps: the [power] table of {config} holds keys after its sources other than macro_mw")
     if args.check:
-        if current != table:
+        if current != table + extra:
             raise SystemExit(f"bumps: the [power] table of {config} is not the one that the die "
                              f"({width:.2f} x {height:.2f} um, {columns} x {rows} bumps) gives; run make monrovia_eq-bumps")
         print(f"bumps: the [power] table matches the die ({columns} x {rows} bumps)")
         return
-    config.write_text(head + table + ("\n" + tail if tail else ""))
+    config.write_text(head + table + extra + ("\n" + tail if tail else ""))
     print(f"bumps: {columns} x {rows}, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS points")
 
 
