@@ -550,3 +550,76 @@ estimated wires, and both stopped at global route.
      - not run
      - not kept
      - Both levels, eighth pass
+
+The ninth pass (record: Both levels, ninth pass) widened the solve's weight,
+mended STATUS and set the engine's output load from the placed top. Engine
+run 15 (30 fF) and top run 27 on its views were not kept, because the
+engine's prior pins moved within their band and the top missed by 623.6 ps;
+engine run 16 (31 fF) and top run 28 are the present layouts. Top run 26
+tried the combiner's partial products in strip B and stopped in detailed
+routing. WNS, TNS and hold of runs 15, 16, 27 and 28 are after the timing ECO
+(our script); those of run 26 after the tree's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Global-route overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - ``eq_engine``
+     - 15
+     - hand-off views
+     - -82.2
+     - -18.0
+     - +6.9
+     - not kept
+     - 0
+     - not kept
+     - Both levels, ninth pass
+   * - ``eq_engine``
+     - 16
+     - hand-off views
+     - -102.3
+     - -118.2
+     - +4.3
+     - 114 tracks
+     - 0
+     - 86,316 (cells and macros)
+     - Both levels, ninth pass
+   * - ``monrovia_eq``
+     - 26
+     - detailed route, stopped
+     - -255.7 (after the tree)
+     - -493.9 (after the tree)
+     - +1.2 (after the tree)
+     - 7,549 tracks
+     - not run
+     - not kept
+     - Both levels, ninth pass
+   * - ``monrovia_eq``
+     - 27
+     - GDS
+     - -623.6
+     - not kept
+     - +1.9
+     - not kept
+     - 0
+     - not kept
+     - Both levels, ninth pass
+   * - ``monrovia_eq``
+     - 28
+     - GDS
+     - -82.2
+     - -15.0
+     - -13.9
+     - 559 tracks
+     - 0
+     - 517,146 (cells and macros)
+     - Both levels, ninth pass

@@ -9,9 +9,9 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 20](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 28](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 20: the four engine
+The picture is the top level's routed layout from run 28: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
@@ -25,24 +25,24 @@ known reason for a later change of architecture.
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst` and `runs/eighth_pass.rst`. Every figure near a RAM
+`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst` and `runs/ninth_pass.rst`. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -78.5 ps after the timing ECO (TNS -29.6 ns), -73.3 ps at sign-off; top -115.5 ps after the ECO, both corners timed together (TNS -12.3 ns, our script), -118.6 ps at sign-off | eq_engine 14; monrovia_eq 20 |
-| Hold | >= 0 | engine +8.2 ps after the ECO (both corners in one session), met at sign-off; top +2.9 ps after the ECO (our script), -6.9 ps at FF at sign-off (26 endpoints) | eq_engine 14; monrovia_eq 20 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 14; monrovia_eq 20 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 364,523 synthesized | eq_engine 14 |
-| Cells, top level | about 35,000, ceiling 70,000 | 67,249 synthesized (engines as black boxes) | monrovia_eq 20 |
-| Inner iteration | at most 1.5M + 200 cycles | largest excess 1,416 (1,536 beside 12); equal pairs 264 at 1,536 | testbench run test=workload |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -102.3 ps after the timing ECO (TNS -118.2 ns; -82.2 ps on engine run 15, see below); top -82.2 ps after the ECO on register paths, -76.1 ps at sign-off (881 endpoints, TNS -21.8 ns) | eq_engine 16; monrovia_eq 28 |
+| Hold | >= 0 | engine +4.3 ps after the ECO (both corners in one session); top -13.9 ps after the ECO (our script), -29.0 ps at FF at sign-off (164 endpoints, prior_tdata into its input register) | eq_engine 16; monrovia_eq 28 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 16; monrovia_eq 28 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 359,539 synthesized | eq_engine 16 |
+| Cells, top level | about 35,000, ceiling 70,000 | 65,359 synthesized (engines as black boxes) | monrovia_eq 28 |
+| Inner iteration | at most 1.5M + 200 cycles | largest excess 1,933 over every pair of sizes and phase (1,296 beside 324); 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,920, workload 1,416 | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.9%; top 26.5% | eq_engine 14; monrovia_eq 20 (our script) |
-| Channels between partitions | at most 10 um | 9.99 um | monrovia_eq 20 |
+| SLVT share, routed | at most 28% | engine 26.4%; top 22.3% | eq_engine 16; monrovia_eq 28 (our script) |
+| Channels between partitions | at most 10 um, plain | 9.96 um, no logic in them | monrovia_eq 28 (our floorplan check) |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
 | Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine 0.80% (VSS; VDD 0.76%) fed over its M6 pins | monrovia_eq 20, eq_engine 14 |
-| Testbench | every run passes | 9 of 9 runs pass at both levels; at the top also on the synthesized and final netlists (gatesim) | sign-off bench and gatesim checks; monrovia_eq 20 |
+| Testbench | every run passes | 12 of 12 runs pass at both levels, among them weak_channel (no hard-decision error at 0.1 of full scale per antenna) and status | sign-off bench check, CI trial of this landing |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
 | Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
 | Equivalence of the routed netlist | proved | top proved in the CI trial of run 20's flow, engines compared at their pins; engine proved in 11 min (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 20; eq_engine 14 (eighth pass) |
@@ -173,11 +173,20 @@ It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
 sign-off command's early checks on each placed level, our floorplan and scan
-check, our check of the bump table against the top's floorplan, the
-equivalence check, the four-state reset check and the scan shift
-simulation of both levels.
-`make signoff` rebuilds every level from a clean checkout and runs the whole
-sign-off. `build/` holds all output; it may be a link to a cache folder.
+check at both levels (each also on a bad input that must fail), our check of
+the bump table against the top's floorplan, the equivalence check, the
+four-state reset check and the scan shift simulation of both levels.
+
+`make signoff` rebuilds every level from a clean checkout and runs the
+sign-off command at each level and then our own scripts: the floorplan and
+SLVT checks and the scan flush at both levels, the bump and four-state
+checks, flat timing and the GDS check. A miss that `signoff/pending` lists
+lets the rest run. `make views` writes the hand-off views of both levels
+(GDS, LEF, Liberty for each corner, netlist, SPEF and the mode SDCs) into
+`build/eq_engine/handoff` and `build/monrovia_eq/handoff`; Monrovia-EQ is
+delivered as the block `monrovia_eq` (*Monrovia-EQ integration notes*).
+`make eq_engine-excess` sweeps the iteration excess over every pair of
+sizes. `build/` holds all output; it may be a link to a cache folder.
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts with the
 ASAP7 platform, Python 3 with NumPy, and the synthesis, layout, simulation and
