@@ -229,11 +229,10 @@ The top's routing check on top run 20::
    PASS  routing      6 of 6 items passed, 3697 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-The engine's equivalence check at eight threads (``make eq_engine-equiv``),
-shortened::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one),
-   assuming inputs held at constants: scan_en=0; the run starts from a reset, 8 ticks of clk ...
+The engine's equivalence check at eight threads (``make eq_engine-equiv``)
+ended with the verdict equivalent, registers free and ``scan_en`` held at 0,
+after eight cycles of reset; the checker's own lines are in Tools, section
+Equivalence.
 
 What was not run
 ----------------

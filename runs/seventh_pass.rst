@@ -47,7 +47,7 @@ What each pass means, as the command reported it:
 - equiv: the routed netlist is proved equal to the synthesized one, with
   ``scan_en`` at 0 and the eight scan outputs not compared. The pending row
   ``eq_engine:equiv`` is removed. Our own equivalence goal against the RTL
-  (``eq_engine_equiv``, eqcheck) still has no answer and stays listed.
+  (``eq_engine_equiv``, see Tools) still has no answer and stays listed.
 - drc: the deck ran on 247 of the die's 1,232 windows, which the command
   draws; 91,723 markers lie in 13 rules that stock blocks break too and are
   not judged by it; the RAMs are black boxes taken as their LEF pins.
