@@ -285,11 +285,15 @@ floorplan DEF and writes the ``[power]`` table of the sign-off configuration,
 and CI checks that table against each run's floorplan.
 
 The static drop limit at the top is 1.5% of the supply, the top's share of
-the 2% total. At about 2.4 W/mm2 the die draws about 0.9 A at 0.7 V, or about
-3 mA a bump. The sign-off command's drop analysis on top run 19 gave 1.15%
-on VDD and 1.21% on VSS, and on top run 20 1.32% on the worse supply. It takes the engines' and prior buffers' power from
-their views, so the figure is an estimate, and the engines' own share has
-not been analysed.
+the 2% total. On the bench's workload the die draws 1.40 W (top run 28,
+each engine copy at its measured 318.1 mW), about 2.3 W/mm2 or 2.0 A at
+0.7 V, about 6 mA a bump. The sign-off command's drop analysis on top run 28
+gave 5.76% on VDD and 6.53% on VSS at the engines' supply pins, which it
+feeds at the middle of each M6 pin stripe, and 1.67% on VDD at the top's own
+cells in the east edge strip, east of the last bump column, so the top misses
+its share (record: Both levels, ninth pass). It takes the engines' power
+from the power table of the top's sign-off configuration and the prior
+buffers' from their views, so the figure is an estimate.
 
 Clock
 -----

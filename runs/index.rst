@@ -558,7 +558,9 @@ engine's prior pins moved within their band and the top missed by 623.6 ps;
 engine run 16 (31 fF) and top run 28 are the present layouts. Top run 26
 tried the combiner's partial products in strip B and stopped in detailed
 routing. WNS, TNS and hold of runs 15, 16, 27 and 28 are after the timing ECO
-(our script); those of run 26 after the tree's repair.
+(our script); those of run 26 after the tree's repair. Engine run 16 and
+top run 28 were built again from the repository on a second machine and gave
+the same cell counts and figures.
 
 .. list-table::
    :header-rows: 1

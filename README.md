@@ -41,12 +41,12 @@ rests on the abstract SRAM models and is an estimate.
 | SLVT share, routed | at most 28% | engine 26.4%; top 22.3% | eq_engine 16; monrovia_eq 28 (our script) |
 | Channels between partitions | at most 10 um, plain | 9.96 um, no logic in them | monrovia_eq 28 (our floorplan check) |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 1.32% on the worse supply from the sign-off command, with 37 x 18 bumps over the whole die; engine 0.80% (VSS; VDD 0.76%) fed over its M6 pins | monrovia_eq 20, eq_engine 14 |
+| Static IR drop | 0.5% engine, 1.5% top | top 6.53% (VSS) and 5.76% (VDD) at the engines' supply pins, which the analysis feeds at the middle of each M6 pin stripe, and 1.67% (VDD) at the top's own cells in the east edge strip, with each engine at 318.1 mW (1,400.1 mW in all) and 37 x 18 bumps over the whole die; engine 0.67% (VDD; VSS 0.65%) fed over its M6 pins | monrovia_eq 28, eq_engine 16 |
 | Testbench | every run passes | 12 of 12 runs pass at both levels, among them weak_channel (no hard-decision error at 0.1 of full scale per antenna) and status | sign-off bench check, CI trial of this landing |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
-| Mutants | 26 of 30 and 14 of 20 | engine 26 and 19; top 25 and 18 (with the LLR restart check and the RAM pin checks of this landing) | sign-off mutants check |
-| Equivalence of the routed netlist | proved | top proved in the CI trial of run 20's flow, engines compared at their pins; engine proved in 11 min (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 20; eq_engine 14 (eighth pass) |
-| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 14; monrovia_eq 20 (CI trial) |
+| Mutants | 26 of 30 and 14 of 20 | engine passes; top 25 of 30 and 18 of 20 | sign-off mutants check, CI trial of this landing |
+| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine proved (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 28, eq_engine 16 (CI trial of this landing) |
+| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 16; monrovia_eq 28 (CI trial) |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
@@ -131,7 +131,9 @@ rests on the abstract SRAM models and is an estimate.
   (40.7 ps against 33.9 ps at SS, 76 of 461 port registers over, the prior
   input registers at the east edge 41 ps early).
   The logic group (size, structure, equiv, crossings, rtl) passed, and so
-  did placement, macros, grid, power (128.9 mW), IR (1.32% against 1.5%),
+  did placement, macros, grid, power (128.9 mW) and IR (1.32% against 1.5%),
+  both without the engines' power, which the configuration did not give then,
+  and
   sdc, constrained and exceptions. Routing, antenna, gatesim, drc and lvs
   were not run on run 20 in that pass.
 - Eighth pass, on a new machine: both levels were built again from the
@@ -145,12 +147,33 @@ rests on the abstract SRAM models and is an estimate.
   windows. The top's lvs passed (5,669 s, every net traced, the engines to
   their pins). Gatesim was not run
   on the engine (record: Both levels, eighth pass).
+- Ninth pass, on engine run 16 and top run 28: at the top the logic group
+  and gatesim (all twelve runs) passed, and so did placement, parasitics,
+  electrical, corners, grid, macros, sdc, constrained and exceptions. Slack
+  failed with setup -76.1 ps at SS (881 endpoints), hold -29.0 ps at FF
+  (164 endpoints, `prior_tdata` into its input register) and the engine
+  views' minimum period -102.4 ps; clocks failed on port register skew
+  (60.2 ps against 33.9 ps). Routing passed (1,783 s). With each engine
+  copy at its measured 318.1 mW, power passed (1,400.1 mW) and IR failed:
+  6.53% on VSS and 5.76% on VDD at the engines' supply pins, which the
+  analysis feeds at the middle of each M6 pin stripe, and 1.67% at the top's
+  own cells in the east edge strip, against 1.5%. On a rebuild of both levels on a new machine the
+  engine's lvs (556 s) and drc (2,117 s) passed again on engine run 16's
+  GDS, and the top's lvs passed on top run 28 (3,022 s, none of 91,382 nets
+  open or shorted, the engines traced to their pins). The top's drc was not
+  run on top run 28. On engine run 16 power passed (318.1 mW) and IR
+  stays open at 0.67% on VDD and 0.65% on VSS against 0.5%.
+  The engine's gatesim passed on engine run 16 (all twelve runs on the
+  synthesized and final netlists, from three random starts and from all
+  ones, 4,701 s).
+  (record: Both levels, ninth pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
-top run 20 and engine run 14: functional setup -115.7 ps at SS (6,809
-endpoints, the top's combiner input register first, then the engines' own
-paths), the one-period bound on `scan_in` into the engines missed by 102 ps,
-and hold met at SS and FF in both modes (+2.7 ps) (`runs/sixth_pass.rst`).
+top run 28 and engine run 16: functional setup -102.4 ps at SS on the
+engines' own paths (a cavity RAM's address in each copy), the one-period
+bound on `scan_in` into the engines missed by 141 ps, and hold -13.9 ps at
+FF in both modes (41 endpoints, `prior_tdata` into the prior input
+register), met at SS (record: Both levels, ninth pass).
 
 The sign-off command extracts vias with the kit's resistance, and the layout
 tool's extraction, which the flow and its ECO use, gives them none. On top
@@ -166,9 +189,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 CI runs the top's front checks beside the engine's layout and the engine's
 equivalence check beside the top's layout. A clean-clone trial of that
-arrangement passed in 62 minutes (3,734 s) on eight threads in the sixth
-pass, with sign-off runs beside it (`runs/sixth_pass.rst`), against 57
-minutes in the fifth pass and 93 minutes on the machine of the fourth.
+arrangement passed in 72 minutes (4,311 s) on eight threads in the ninth
+pass, with both levels' builds beside it (record: Both levels, ninth pass), against 62
+minutes in the sixth pass and 93 minutes on the machine of the fourth.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
