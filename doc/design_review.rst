@@ -279,12 +279,60 @@ alone.
        cycles (1,709 cycles at 1,296). Alone, 25 of the 38 sizes already
        exceed 200 (212 to 268) from the passes' fill and drain.
      - high
-     - Not fixed. Grants at group boundaries cannot meet 200 either: for
-       1,536 beside 432 the large slot's pass X takes the solve units for
-       768 cycles in one run, while the small slot can go at most 432
-       cycles (661 measured) without them, so one slot loses at least 336
-       cycles an iteration. Meeting the bound for every pair needs a change
-       of the pass structure (overlapped fill and drain, shorter solve
-       runs), which is an architecture change for a later release.
+     - Not fixed, and no grant scheme can fix it at two lanes: in sustained
+       interleaving of 1,536 and 432 one of the two slots exceeds 200 under
+       whole-pass, per-group or per-cycle grants alike, even with no fill,
+       drain or gap at all (section Bound on the iteration excess below).
+       Meeting 200 for every pair needs solve and moment-matching pipelines
+       faster than two tones a cycle, that is more than the requirements'
+       two lanes, in an engine already over its size ceiling.
      - ``make eq_engine-excess``; bench run excess; the goals row of the
        pending list. Still open.
+
+Bound on the iteration excess
+-----------------------------
+
+This bound is worked out from the pass lengths of the specification (Slot
+engine; Engine control, section Pass order). It holds for any way of sharing
+the solve and moment-matching pipelines between the two slots.
+
+At two lanes the solve pipelines take two tones a cycle and the
+moment-matching pipelines two symbols a cycle. An inner iteration of an
+M-tone allocation with three stage pairs needs M/2 cycles of the solve
+(pass X), M/2 cycles of moment matching (pass Y), and M/4 cycles each for
+the middle pairs (passes I and F), which use neither. The function fixes the
+order within a slot: every tone of a solve is a sum over all symbols of the
+moment matching before it, and every symbol of a moment matching is a sum
+over all tones of the solve before it, with the middle pairs in between.
+
+Take slot A at 1,536 tones and slot B at 432, both with three stage pairs.
+Their budgets are 2,304 + 200 = 2,504 and 648 + 200 = 848 cycles an
+iteration. Let o be B's own fixed time in an iteration (fill, drain, gaps
+and the scalar unit, all without a shared pipeline), at least 0.
+
+1. A's solve work, 768 cycles of both lanes, lies in a window W_X from its
+   first to its last solve operand. W_X lasts at least 768 + b cycles, where
+   b is the solve work that B does inside it. If B did a whole pass X
+   (216 cycles of solve work) inside W_X, A's iteration would take at least
+   2,304 + 216 cycles, over its budget. The same holds for A's moment
+   matching window W_Y, which does not overlap W_X.
+2. So W_X holds at most one stretch of B's work between two solves: passes
+   I, Y and F (108 + 216 + 108 = 432 cycles) and at most o cycles of fixed
+   time, besides the b cycles of solve work. B therefore stands still for
+   at least (768 + b) - 432 - o - b = 336 - o cycles inside W_X, and as long
+   inside W_Y: 672 - 2o cycles in every iteration of A.
+3. Each iteration of B has 648 + o cycles of work and may stand still for
+   at most 200 - o cycles, so in sustained interleaving B stands still for
+   at most a share (200 - o)/848 of the time, at most
+   2,504 x (200 - o)/848 cycles in one iteration of A. For o = 0 that is
+   591 cycles against the 672 needed, and the gap grows with o.
+
+Hence in sustained interleaving one of the two slots exceeds 1.5M + 200 in
+some iteration, whatever the grants. The figures that make it so are the
+large slot's solve and moment-matching windows (M/2 at two tones a cycle)
+against the small slot's work between two solves; fill and drain only add
+to it. The argument is for many iterations in a row. The specification
+measures (Ni - 1) iterations of each outer iteration and leaves out the one
+that holds pass YFINAL, the output and the wait for priors, and such an
+unmeasured iteration can take up standing-still time at the ends of a run;
+the pair bench, whose runs are short, gives 1,920 cycles for this pair.

@@ -233,7 +233,10 @@ cannot keep its 1,152-cycle period beside the 2,304-cycle period of the
 1,536-tone slot in any order. Its two passes X must fall outside the large
 slot's pass X and its two passes Y outside the large slot's pass Y, and no
 start phase satisfies all four. The slot settles at the period of the large
-one. Grants per transform group would be needed to meet the bound.
+one. Finer grants do not meet the bound for every pair either: at two
+lanes, in sustained interleaving of 1,536 and 432 tones one of the slots
+exceeds it under any grant scheme, even with no fill or drain (Design
+review, section Bound on the iteration excess).
 
 In the partition testbench (M = 12, slot engines and pipelines in place) an
 inner iteration takes 248 cycles against 18 + 200. Passes X and Y take 93 and
