@@ -319,8 +319,10 @@ and the scalar unit, all without a shared pipeline), at least 0.
 2. So W_X holds at most one stretch of B's work between two solves: passes
    I, Y and F (108 + 216 + 108 = 432 cycles) and at most o cycles of fixed
    time, besides the b cycles of solve work. B therefore stands still for
-   at least (768 + b) - 432 - o - b = 336 - o cycles inside W_X, and as long
-   inside W_Y: 672 - 2o cycles in every iteration of A.
+   at least (768 + b) - 432 - o - b = 336 - o cycles inside W_X. Inside
+   W_Y, B's work between two moment matchings is passes F, X and I, again
+   432 cycles, so B stands still as long there: 672 - 2o cycles in every
+   iteration of A.
 3. Each iteration of B has 648 + o cycles of work and may stand still for
    at most 200 - o cycles, so in sustained interleaving B stands still for
    at most a share (200 - o)/848 of the time, at most
