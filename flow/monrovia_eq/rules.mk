@@ -182,6 +182,25 @@ monrovia_eq-slack:
 monrovia_eq-signoff: $(TOP)/final/monrovia_eq.def $(ENGINE_DECKS)/report.json
 	$(SIGNOFF) run signoff/monrovia_eq.toml
 
+# The top's drop analysis joins each engine's supply pin to one node in the
+# middle of each of its M6 stripes, so a stripe's whole current enters the
+# top's grid there. This run gives the same check an analysis copy of the
+# engine's abstract whose stripes are cut half-way between the engine's own
+# M5 straps, so that each piece carries the current of one strap crossing, at
+# the crossing (scripts/supply_pieces.py). The hand-off abstract is not cut.
+TOP_IR_VIEWS := $(ENGINE)/ir_views
+TOP_IR_SPREAD := $(BUILD)/so_top_ir_spread
+
+monrovia_eq-ir-spread: $(TOP)/final/monrovia_eq.def $(ENGINE)/final/eq_engine.def
+	rm -rf $(TOP_IR_VIEWS) && mkdir -p $(TOP_IR_VIEWS)
+	$(PYTHON) scripts/supply_pieces.py --lef $(ENGINE_VIEWS)/eq_engine.lef --def $(ENGINE)/final/eq_engine.def \
+	  --out $(TOP_IR_VIEWS)/eq_engine.lef
+	for view in eq_engine_slow.lib eq_engine_typical.lib eq_engine_fast.lib; do \
+	  ln -s $(abspath $(ENGINE_VIEWS))/$$view $(TOP_IR_VIEWS)/$$view || exit 1; done
+	$(SIGNOFF) run signoff/monrovia_eq.toml --only ir -D engine_views=$(abspath $(TOP_IR_VIEWS)) --out $(TOP_IR_SPREAD)
+
+.PHONY: monrovia_eq-ir-spread
+
 # The project's own sign-off scripts for the top and the four-state check of
 # both levels run after the sign-off command, with the same listed misses as
 # in CI. Flat timing and the GDS check follow as steps of their own
@@ -191,6 +210,7 @@ monrovia_eq-signoff-scripts:
 	$(MAKE) monrovia_eq-vt || $(call listed,monrovia_eq_vt)
 	$(MAKE) monrovia_eq-bumps-check || $(call listed,monrovia_eq_bumps)
 	$(MAKE) monrovia_eq-scan || $(call listed,monrovia_eq_scan)
+	$(MAKE) monrovia_eq-ir-spread || $(call listed,monrovia_eq_ir_spread)
 	$(MAKE) xcheck || $(call listed,xcheck)
 
 ci-monrovia_eq:
