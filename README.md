@@ -41,7 +41,7 @@ rests on the abstract SRAM models and is an estimate.
 | SLVT share, routed | at most 28% | engine 26.4%; top 22.3% | eq_engine 16; monrovia_eq 28 (our script) |
 | Channels between partitions | at most 10 um, plain | 9.96 um, no logic in them | monrovia_eq 28 (our floorplan check) |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 6.53% (VSS) and 5.76% (VDD) at the engines' supply pins, which the analysis feeds at the middle of each M6 pin stripe, and 1.67% (VDD) at the top's own cells in the east edge strip, with each engine at 318.1 mW (1,400.1 mW in all) and 37 x 18 bumps over the whole die; engine 0.67% (VDD; VSS 0.65%) fed over its M6 pins | monrovia_eq 28, eq_engine 16 |
+| Static IR drop | 0.5% engine, 1.5% top | top 1.69% (VDD) at 16 clock leaf buffers on one rail in the east edge strip, VSS 1.37%, with each engine at 318.1 mW (1,400.1 mW in all), 37 x 18 bumps, and the engines' current spread over their M6 stripes (`make monrovia_eq-ir-spread`: engines' pins 0.17% and 0.18%); the sign-off command's own run, which feeds each engine at the middle of each stripe, reads 6.53% (VSS) and 5.76% (VDD) at the engines' pins; engine 0.67% (VDD; VSS 0.65%) fed over its M6 pins | monrovia_eq 28, eq_engine 16 |
 | Testbench | every run passes | 12 of 12 runs pass at both levels, among them weak_channel (no hard-decision error at 0.1 of full scale per antenna) and status | sign-off bench check, CI trial of this landing |
 | Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
 | Mutants | 26 of 30 and 14 of 20 | engine passes; top 25 of 30 and 18 of 20 | sign-off mutants check, CI trial of this landing |
@@ -203,7 +203,8 @@ four-state reset check and the scan shift simulation of both levels.
 `make signoff` rebuilds every level from a clean checkout and runs the
 sign-off command at each level and then our own scripts: the floorplan and
 SLVT checks and the scan flush at both levels, the bump and four-state
-checks, flat timing and the GDS check. A miss that `signoff/pending` lists
+checks, the top's IR check with the engines' current spread over their
+stripes, flat timing and the GDS check. A miss that `signoff/pending` lists
 lets the rest run. `make views` writes the hand-off views of both levels
 (GDS, LEF, Liberty for each corner, netlist, SPEF and the mode SDCs) into
 `build/eq_engine/handoff` and `build/monrovia_eq/handoff`; Monrovia-EQ is
