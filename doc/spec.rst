@@ -12,7 +12,7 @@ loop on two resident allocations (slots 0 and 1). Engine k serves carrier k.
 
 This document is the plan of record. Unit sections are included at the end.
 Interface behaviour seen at the ports and registers is in *Monrovia-EQ
-interface* (doc/interface.rst), which is the document to verify from.
+interface*, which is the document to verify from.
 
 Clocks, modes and resets
 ------------------------
@@ -519,10 +519,10 @@ per engine does not hold. We correct the planned size here rather than cut
 function: the engine partition is now planned at about 380,000 cells and
 51,000 um2 of cells, which with the 25,281 um2 of RAM at 66% utilization gives
 a core of about 434 x 270 um. This is over the specification's ceiling of
-124,000 cells, so the item stays open (signoff/pending, eq_engine:size). The
+124,000 cells, so the item stays open (the pending list, row eq_engine:size). The
 sign-off command's whole run does not fit the sign-off machine at this size,
 but its timing group and its routing check each ran alone on the engine in
-the sixth pass (runs/sixth_pass.rst).
+the sixth pass (record: Both levels, sixth pass).
 
 The counts above bound what the remaining steps can give:
 

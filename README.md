@@ -24,8 +24,9 @@ known reason for a later change of architecture.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/index.rst`,
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst` and `runs/ninth_pass.rst`. Every figure near a RAM
+Figures are from the runs named, recorded in the run table (*Runs*, in
+`runs/`) and in the run records *Both levels, second pass* to *Both levels,
+tenth pass* beside it. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -66,7 +67,7 @@ rests on the abstract SRAM models and is an estimate.
   size, placement, grid, equiv, power, macros, parasitics and corners passed
   in the second pass. The logic checks, run alone in this pass, passed
   structure, crossings and rtl. Gatesim failed on an RTL assertion before
-  reset, since mended (runs/third_pass.rst).
+  reset, since mended (record: Both levels, third pass).
 - At the top, on run 14 with the engine's routed hand-off views: placement,
   grid, parasitics, corners, power, macros, sdc, constrained, exceptions and
   routing passed. Clocks failed on port register skew (46 ps against 33.9 ps,
@@ -85,7 +86,7 @@ rests on the abstract SRAM models and is an estimate.
   and layout groups): placement, grid, parasitics, corners, power (128 mW),
   macros, exceptions, constrained, sdc, routing and electrical passed. Slack
   failed with setup -157 ps at SS, and IR with 2.26% and 2.32% on a bump
-  table left from an earlier outline, since replaced (`runs/fifth_pass.rst`).
+  table left from an earlier outline, since replaced (record: Both levels, fifth pass).
 - At the top, on run 19 (slack, electrical, clocks and IR): electrical passed
   and IR passed with 1.15% on VDD and 1.21% on VSS. Slack failed with
   functional setup -77.9 ps at SS (836 endpoints, the prior input register
@@ -167,6 +168,19 @@ rests on the abstract SRAM models and is an estimate.
   synthesized and final netlists, from three random starts and from all
   ones, 4,701 s).
   (record: Both levels, ninth pass).
+- Tenth pass, on the same engine run 16 and top run 28, each check alone:
+  the top's drc passed (9,729 s on eight cores, 1,255 of the die's 6,272
+  windows, the GDS held to the database with no wire, via, pin or cell
+  missing), so every check of the top's layout and decks groups has now run
+  on top run 28. The top's slack and clocks gave the ninth pass's figures
+  again. The top's IR with the engines' current spread over their stripes
+  (`make monrovia_eq-ir-spread`) read 0.17% and 0.18% at the engines' pins
+  and 1.69% on VDD at 16 clock leaf buffers on one rail of the east edge
+  strip, where the rest of the top stays under 1.5%. On engine run 16 the
+  timing group gave setup -98.4 ps at SS with hold met at every corner,
+  and electrical, parasitics and corners passed; the logic group passed
+  structure, equiv and crossings, with rtl open as on engine run 14.
+  (record: Both levels, tenth pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
 top run 28 and engine run 16: functional setup -102.4 ps at SS on the
@@ -178,7 +192,7 @@ register), met at SS (record: Both levels, ninth pass).
 The sign-off command extracts vias with the kit's resistance, and the layout
 tool's extraction, which the flow and its ECO use, gives them none. On top
 run 19 that alone made the difference between our timer's -70.3 ps on the
-layout tool's extraction and sign-off's -77.9 ps at SS (`runs/sixth_pass.rst`); the flow does not yet
+layout tool's extraction and sign-off's -77.9 ps at SS (record: Both levels, sixth pass); the flow does not yet
 compensate for it, and it is listed as a weakness.
 
 ## Using the repository
