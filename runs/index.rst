@@ -625,3 +625,8 @@ the same cell counts and figures.
      - 0
      - 517,146 (cells and macros)
      - Both levels, ninth pass
+
+The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
+sign-off command's checks that had not run on engine run 16 and top run 28,
+among them the top's drc, which passed, and the top's IR check with the
+engines' current spread over their supply stripes.

@@ -31,8 +31,8 @@ rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -102.3 ps after the timing ECO (TNS -118.2 ns; -82.2 ps on engine run 15, see below); top -82.2 ps after the ECO on register paths, -76.1 ps at sign-off (881 endpoints, TNS -21.8 ns) | eq_engine 16; monrovia_eq 28 |
-| Hold | >= 0 | engine +4.3 ps after the ECO (both corners in one session); top -13.9 ps after the ECO (our script), -29.0 ps at FF at sign-off (164 endpoints, prior_tdata into its input register) | eq_engine 16; monrovia_eq 28 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -102.3 ps after the timing ECO (TNS -118.2 ns; -82.2 ps on engine run 15, see below), -98.4 ps at sign-off (3,216 endpoints, TNS -99.6 ns); top -82.2 ps after the ECO on register paths, -76.1 ps at sign-off (881 endpoints, TNS -21.8 ns) | eq_engine 16; monrovia_eq 28 |
+| Hold | >= 0 | engine +4.3 ps after the ECO (both corners in one session), met at every corner at sign-off; top -13.9 ps after the ECO (our script), -29.0 ps at FF at sign-off (164 endpoints, prior_tdata into its input register) | eq_engine 16; monrovia_eq 28 |
 | Router DRC | 0 | engine 0; top 0 | eq_engine 16; monrovia_eq 28 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 359,539 synthesized | eq_engine 16 |
 | Cells, top level | about 35,000, ceiling 70,000 | 65,359 synthesized (engines as black boxes) | monrovia_eq 28 |
@@ -180,6 +180,13 @@ rests on the abstract SRAM models and is an estimate.
   timing group gave setup -98.4 ps at SS with hold met at every corner,
   and electrical, parasitics and corners passed; the logic group passed
   structure, equiv and crossings, with rtl open as on engine run 14.
+  The engine's clocks check failed on port register skew (38.7 ps against
+  33.9 ps at SS, 33 of 327 port registers over, the observation input
+  register early), where engine run 14 had passed at 22.6 ps; sdc,
+  constrained and exceptions passed (the timing group took 11,537 s). The
+  engine's placement, macros, grid and routing passed (routing 2,843 s), so
+  every check of the engine's layout, deck, timing and logic groups has run
+  on engine run 16
   (record: Both levels, tenth pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
