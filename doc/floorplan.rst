@@ -288,10 +288,13 @@ The static drop limit at the top is 1.5% of the supply, the top's share of
 the 2% total. On the bench's workload the die draws 1.40 W (top run 28,
 each engine copy at its measured 318.1 mW), about 2.3 W/mm2 or 2.0 A at
 0.7 V, about 6 mA a bump. The sign-off command's drop analysis on top run 28
-gave 5.76% on VDD and 6.53% on VSS at the engines' supply pins, which it
-feeds at the middle of each M6 pin stripe, and 1.67% on VDD at the top's own
-cells in the east edge strip, east of the last bump column, so the top misses
-its share (record: Both levels, ninth pass). It takes the engines' power
+joins each engine to the middle of each of its M6 pin stripes and reads
+5.76% on VDD and 6.53% on VSS there. With each stripe given as pieces cut
+between the engine's own M5 straps (``make monrovia_eq-ir-spread``), so
+that the current enters where the engine's grid draws it, the engines' pins
+read 0.17% and 0.18%, and the worst point is 1.69% on VDD at 16 clock leaf
+buffers abutted on one rail of the east edge strip, so the top misses
+its share there (record: Both levels, tenth pass). It takes the engines' power
 from the power table of the top's sign-off configuration and the prior
 buffers' from their views, so the figure is an estimate.
 
