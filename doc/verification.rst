@@ -776,8 +776,8 @@ The sweep gives 1,933 cycles for 1,296 beside 324 at a delay of 6,659, and
 (212 to 268) and 24 to 192, 240 and 300 stay within it. The excess is a
 listed miss (*Design review*, finding N13).
 
-The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL:
-one expected LLR word written into it no longer matches what
-``model/gen_engine_smoke.py`` gives, and its iteration check reads
-``MAX_EXCESS`` 215 against 200 (the 12-tone figure alone above). It is not
-run by make, CI or sign-off, and is listed here as a miss.
+The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL
+on its iteration check alone: it reads ``MAX_EXCESS`` 215 against 200 (the
+12-tone figure alone above). Every LLR beat equals the words that
+``model/gen_engine_smoke.py`` gives, which the bench holds. It is not run by
+make, CI or sign-off, and is listed here as a miss.

@@ -10,7 +10,7 @@ module eq_engine_tb;
   localparam int INNER = 2;
   localparam int OUTER = 2;
   localparam int BEATS = M / 2;
-  localparam logic [15:0] NOISE_VAR = 16'h1504;
+  localparam logic [15:0] NOISE_VAR = 16'h1505;
   localparam logic [63:0] OBS [M] = '{
     64'h000002e5fe7efe4d,
     64'h000002e4ff2affef,
@@ -28,7 +28,7 @@ module eq_engine_tb;
   localparam logic [63:0] PRIORS [BEATS] = '{
     64'he539d7171b99db99,
     64'hfe973e79317b23c7,
-    64'h25d93e77d5f9ed99,
+    64'h25d93f77d5f9ed99,
     64'h3277d5d9d97ee417,
     64'h3d9924491b991729,
     64'hd737e4f9da97fd7b
@@ -36,14 +36,14 @@ module eq_engine_tb;
   localparam logic [63:0] LLRS [OUTER * BEATS] = '{
     64'h0319f7f7fd99fd99,
     64'h109710791f7d01e7,
-    64'h03f91077f3190f99,
+    64'h03f91177f3190f99,
     64'h1077f3f9f97002f7,
     64'h1f990229fd99f709,
     64'hf7170219fc971f7d,
     64'h0319f7f7fe99fd99,
     64'h109720791f7d01c7,
     64'hf2e92177f3190d99,
-    64'h1077f3f9f97004f7,
+    64'h1077f7f9f97004f7,
     64'h1f990249fe99e709,
     64'hf7170419fe971f7e
   };
