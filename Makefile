@@ -291,7 +291,24 @@ ci-eq_engine-flow:
 ci-eq_engine-equiv:
 	$(MAKE) -j1 eq_engine-equiv || $(call listed,eq_engine_equiv)
 
-.PHONY: ci-eq_engine-flow ci-eq_engine-equiv
+# A whole CI run filled about 22 GB of disk with every stage's database, and
+# a CI run ran out of disk at 54 minutes. Once the engine's final database
+# and the top's routed one are written, CI deletes the stage files that no
+# later step reads: the databases between the saved stages and the timing
+# ECO's working parasitics. The stages a restart needs (3_place, 4_cts,
+# 5_2_route, 5_2_route_pre_eco, 5_route) and 6_final stay. Other builds keep
+# them all.
+# $(call ci_prune,RESULTS_DIR,LAST_DATABASE)
+CI_PRUNE_FILES := $(addsuffix .odb,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt \
+	5_2_route_eco_slow 5_3_fillcell 6_1_fill) 6_1_merged.gds route.guide \
+	$(foreach part,slow_before slow_repaired slow_kept slow both_before both,5_2_eco_$(part).spef)
+ci_prune = test -s $(1)/$(2) && rm -f $(addprefix $(1)/,$(CI_PRUNE_FILES)) && df -h $(1) | tail -1
+
+ci-prune-eq_engine:
+	$(call ci_prune,$(ENGINE_RESULTS),6_final.odb)
+
+.PHONY: ci-eq_engine-flow ci-eq_engine-equiv ci-prune-eq_engine
 
 # The project's own sign-off scripts for the engine run after the sign-off
 # command, with the same listed misses as in CI. The four-state check and the

@@ -229,10 +229,17 @@ ci-monrovia_eq:
 ci-monrovia_eq-front:
 	$(MAKE) -j1 monrovia_eq-front
 
+# The engine's stage files are pruned once its hand-off views are written
+# (ci_prune in the Makefile), the top's once it is routed.
 ci-monrovia_eq-flow:
-	$(MAKE) -j1 monrovia_eq-route || $(call listed,monrovia_eq_flow)
+	{ $(MAKE) -j1 eq_engine-handoff && $(MAKE) --no-print-directory ci-prune-eq_engine && \
+	  $(MAKE) -j1 monrovia_eq-route && \
+	  $(MAKE) --no-print-directory ci-prune-monrovia_eq; } || $(call listed,monrovia_eq_flow)
 
-.PHONY: ci-monrovia_eq-flow ci-monrovia_eq-front
+ci-prune-monrovia_eq:
+	$(call ci_prune,$(TOP_RESULTS),5_route.odb)
+
+.PHONY: ci-monrovia_eq-flow ci-monrovia_eq-front ci-prune-monrovia_eq
 
 CI_STEPS      += ci-monrovia_eq
 SIGNOFF_STEPS += monrovia_eq-signoff monrovia_eq-signoff-scripts
