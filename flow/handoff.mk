@@ -81,6 +81,41 @@ monrovia_eq-handoff: $(TOP_HANDOFF_FILES)
 
 VIEW_STEPS += monrovia_eq-handoff
 
+# COMMITTED VIEWS
+# The abstract and the three Liberty views of each level are committed under
+# handoff/ (handoff/README.rst). This step writes them from the hand-off sets
+# into build/views, with the writer's first comment line replaced by one that
+# names the step, and the sign-off command's rebuilt check holds the
+# committed copies to these (signoff/*.toml, [[rebuilt]]). After a new
+# layout: make committed-views, then copy build/views/ over handoff/.
+VIEWS_OUT      := $(BUILD)/views
+VIEW_HEADER    := Hand-off view written by make committed-views from the routed layout; not edited by hand.
+ENGINE_VIEW_FILES := $(addprefix $(VIEWS_OUT)/eq_engine/eq_engine,.lef _slow.lib _typical.lib _fast.lib)
+TOP_VIEW_FILES    := $(addprefix $(VIEWS_OUT)/monrovia_eq/monrovia_eq,.lef _slow.lib _typical.lib _fast.lib)
+
+# $(call committed_view,SOURCE,TARGET,COMMENT_START,COMMENT_END)
+committed_view = mkdir -p $(dir $(2)) && \
+	sed '1s|^$(3) *generated-by:.*$$|$(3) $(VIEW_HEADER)$(4)|' $(1) > $(2).tmp && \
+	head -1 $(2).tmp | grep -qF 'make committed-views' && mv $(2).tmp $(2)
+
+$(filter %.lef,$(ENGINE_VIEW_FILES)): $(VIEWS_OUT)/eq_engine/%: $(ENGINE_HANDOFF)/%
+	$(call committed_view,$<,$@,#,)
+$(filter %.lib,$(ENGINE_VIEW_FILES)): $(VIEWS_OUT)/eq_engine/%: $(ENGINE_HANDOFF)/%
+	$(call committed_view,$<,$@,/\*, */)
+$(filter %.lef,$(TOP_VIEW_FILES)): $(VIEWS_OUT)/monrovia_eq/%: $(TOP_HANDOFF)/%
+	$(call committed_view,$<,$@,#,)
+$(filter %.lib,$(TOP_VIEW_FILES)): $(VIEWS_OUT)/monrovia_eq/%: $(TOP_HANDOFF)/%
+	$(call committed_view,$<,$@,/\*, */)
+
+.PHONY: committed-views
+committed-views: $(ENGINE_VIEW_FILES) $(TOP_VIEW_FILES)
+
+VIEW_STEPS += committed-views
+
+# Each level's sign-off run reads them in its rebuilt check.
+eq_engine-signoff: $(ENGINE_VIEW_FILES)
+monrovia_eq-signoff: $(TOP_VIEW_FILES)
+
 # FLAT TIMING
 # Both levels' routed netlists linked together, each engine copy with the
 # engine's SPEF under its instance, in every mode at the slow and fast

@@ -10,6 +10,15 @@ synth = "$build/eq_engine/synth/eq_engine.v"
 def = "$build/eq_engine/final/eq_engine.def"
 gds = "$build/eq_engine/final/eq_engine.gds"
 
+# COMMITTED HAND-OFF VIEWS (make committed-views writes the built ones)
+[[rebuilt]]
+committed = "handoff/eq_engine/eq_engine.lef"
+built = "$build/views/eq_engine/eq_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/eq_engine/eq_engine_*.lib"
+built = "$build/views/eq_engine/eq_engine_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_engine_func.sdc"]

@@ -228,8 +228,10 @@ checks, the top's IR check with the engines' current spread over their
 stripes, flat timing and the GDS check. A miss that `signoff/pending` lists
 lets the rest run. `make views` writes the hand-off views of both levels
 (GDS, LEF, Liberty for each corner, netlist, SPEF and the mode SDCs) into
-`build/eq_engine/handoff` and `build/monrovia_eq/handoff`; Monrovia-EQ is
-delivered as the block `monrovia_eq` (*Monrovia-EQ integration notes*).
+`build/eq_engine/handoff` and `build/monrovia_eq/handoff`, and the
+abstracts and Liberty views of both into `build/views`, whose committed
+copies are in `handoff/`; Monrovia-EQ is delivered as the block
+`monrovia_eq` (*Integration notes*).
 `make eq_engine-excess` sweeps the iteration excess over every pair of
 sizes. `build/` holds all output; it may be a link to a cache folder.
 
@@ -249,6 +251,7 @@ each step.
 | `flow/` | layout settings and scripts by level |
 | `tools/` | tool-specific make include, synthesis script and notes |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
+| `handoff/` | committed hand-off views of both levels (abstracts and Liberty at SS, TT and FF), generated |
 | `doc/` | specification, interface, floorplan, verification plan, review table |
 | `runs/` | run table and run records |
 | `scripts/` | our own checks |
