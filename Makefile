@@ -286,18 +286,19 @@ ci-eq_engine:
 	$(MAKE) eq_engine-slack
 
 ci-eq_engine-flow:
-	$(MAKE) -j1 eq_engine-route || $(call listed,eq_engine_flow)
+	{ $(MAKE) -j1 eq_engine-route && $(MAKE) --no-print-directory ci-prune-eq_engine; } || \
+	  $(call listed,eq_engine_flow)
 
 ci-eq_engine-equiv:
 	$(MAKE) -j1 eq_engine-equiv || $(call listed,eq_engine_equiv)
 
 # A whole CI run filled about 22 GB of disk with every stage's database, and
-# a CI run ran out of disk at 54 minutes. Once the engine's final database
-# and the top's routed one are written, CI deletes the stage files that no
-# later step reads: the databases between the saved stages and the timing
-# ECO's working parasitics. The stages a restart needs (3_place, 4_cts,
-# 5_2_route, 5_2_route_pre_eco, 5_route) and 6_final stay. Other builds keep
-# them all.
+# a CI run ran out of disk at 54 minutes. Once a level is routed, and again
+# once the engine's hand-off views are written, CI deletes the stage files
+# that no later step reads: the databases between the saved stages, the
+# timing ECO's working parasitics and the fill stage's copies. The stages a
+# restart needs (3_place, 4_cts, 5_2_route, 5_2_route_pre_eco, 5_route) and
+# 6_final stay. Other builds keep them all.
 # $(call ci_prune,RESULTS_DIR,LAST_DATABASE)
 CI_PRUNE_FILES := $(addsuffix .odb,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt \
@@ -306,7 +307,7 @@ CI_PRUNE_FILES := $(addsuffix .odb,2_1_floorplan 2_2_floorplan_macro 2_3_floorpl
 ci_prune = test -s $(1)/$(2) && rm -f $(addprefix $(1)/,$(CI_PRUNE_FILES)) && df -h $(1) | tail -1
 
 ci-prune-eq_engine:
-	$(call ci_prune,$(ENGINE_RESULTS),6_final.odb)
+	$(call ci_prune,$(ENGINE_RESULTS),5_route.odb)
 
 .PHONY: ci-eq_engine-flow ci-eq_engine-equiv ci-prune-eq_engine
 
