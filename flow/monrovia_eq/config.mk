@@ -58,6 +58,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(HERE)/clock.tcl
 export POST_CTS_TCL           = $(HERE)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Free sites on either side of each leaf buffer of the tree, set after the
+# tree is built (repair.tcl); 0 leaves the tree's placement as it is. Trial
+# top run 30 used 10 (record: Both levels, eleventh pass).
+export LEAF_BUFFER_PADDING ?= 0
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
