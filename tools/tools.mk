@@ -28,14 +28,17 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath flow/com
 # are given again.
 # At 25 ps the bound lay below the builder's own reserve for cells,
 # legalizing and routing (69 ps on top run 28, CTS-0911), and the builder
-# then spent 166 ps of skew on purpose (CTS-0912). TOP_CTS_SKEW = -max_skew 80
-# -may_skew 0 gave a tree with 68 ps of skew and none on purpose, on which the
-# top's port register skew passed at sign-off (trial top runs 29 and 30, not
-# yet the hand-off; record: Both levels, eleventh pass). Changing it on the
-# command line needs build/monrovia_eq/cts.sum removed.
-TOP_CTS_SKEW ?= -max_skew 25
+# then spent 166 ps of skew on purpose (CTS-0912). TOP_CTS_TREE = balanced
+# (-max_skew 80 -may_skew 0) gave a tree with 68 ps of skew and none on
+# purpose, on which the top's port register skew passed at sign-off (trial
+# top runs 29 and 30, not yet the hand-off; record: Both levels, eleventh
+# pass). Changing it on the command line needs build/monrovia_eq/cts.sum
+# removed.
+TOP_CTS_TREE          ?= run28
+TOP_CTS_SKEW_run28    := -max_skew 25
+TOP_CTS_SKEW_balanced := -max_skew 80 -may_skew 0
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} $(TOP_CTS_SKEW)
+	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} $(TOP_CTS_SKEW_$(TOP_CTS_TREE))
 TOP_TOOL_VARS = CTS_ARGS="$(TOP_CTS_ARGS)"
 TOP_CTS_SETTINGS := tools/tools.mk
 
