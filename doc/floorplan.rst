@@ -294,7 +294,9 @@ between the engine's own M5 straps (``make monrovia_eq-ir-spread``), so
 that the current enters where the engine's grid draws it, the engines' pins
 read 0.17% and 0.18%, and the worst point is 1.69% on VDD at 16 clock leaf
 buffers abutted on one rail of the east edge strip, so the top misses
-its share there (record: Both levels, tenth pass). It takes the engines' power
+its share there (record: Both levels, tenth pass). On trial top run 30, with
+the tree bounded and room beside its leaf buffers, the same analysis read
+0.98% on VDD and 1.17% on VSS (record: Both levels, eleventh pass). It takes the engines' power
 from the power table of the top's sign-off configuration and the prior
 buffers' from their views, so the figure is an estimate.
 
@@ -313,3 +315,10 @@ their own branches through the channels.
 
 At present the tree builder builds the whole tree from the placed sinks, with
 the clock wires estimated on M5. The hand-placed trunk is not built yet.
+On top run 28 its skew bound of 25 ps lay below the builder's own reserve
+for routing (69 ps), and the builder spent 166 ps of skew on purpose, which
+left the east edge's port registers late and the west edge's early. Trial
+top run 30 bounded the tree at 80 ps with no skew on purpose and gave each
+leaf buffer room on both sides, and the port registers then met the skew
+bound at every corner; the hand-off stays on run 28 until the top's other
+checks run on such a layout (record: Both levels, eleventh pass).

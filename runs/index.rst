@@ -625,8 +625,35 @@ the same cell counts and figures.
      - 0
      - 517,146 (cells and macros)
      - Both levels, ninth pass
+   * - ``monrovia_eq``
+     - 29 (trial)
+     - GDS
+     - -39.4
+     - -5.8
+     - +1.0
+     - 291 tracks
+     - 0
+     - 518,125 (cells and macros)
+     - Both levels, eleventh pass
+   * - ``monrovia_eq``
+     - 30 (trial)
+     - GDS
+     - -83.7
+     - -14.2
+     - +2.2
+     - 392 tracks
+     - 0
+     - 517,469 (cells and macros)
+     - Both levels, eleventh pass
 
 The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
 sign-off command's checks that had not run on engine run 16 and top run 28,
 among them the top's drc, which passed, and the top's IR check with the
 engines' current spread over their supply stripes.
+
+The eleventh pass (record: Both levels, eleventh pass) kept engine run 16
+and top run 28 as the hand-off. Trial top runs 29 and 30 bounded the top's
+clock tree at 80 ps with no skew on purpose, and run 30 also gave each leaf
+buffer of the tree room on both sides; on run 30 the sign-off command's
+clocks check passed, where run 28 fails it on port register skew. Neither
+trial ran the top's other sign-off checks, so neither is the hand-off.

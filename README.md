@@ -26,7 +26,7 @@ known reason for a later change of architecture.
 
 Figures are from the runs named, recorded in the run table (*Runs*, in
 `runs/`) and in the run records *Both levels, second pass* to *Both levels,
-tenth pass* beside it. Every figure near a RAM
+eleventh pass* beside it. Every figure near a RAM
 rests on the abstract SRAM models and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -188,6 +188,17 @@ rests on the abstract SRAM models and is an estimate.
   every check of the engine's layout, deck, timing and logic groups has run
   on engine run 16
   (record: Both levels, tenth pass).
+- Eleventh pass, on the same engine run 16 and top run 28: the rebuilt check
+  passed at both levels on the committed hand-off views, run alone. Two trial
+  top layouts with the clock tree bounded at 80 ps and no skew on purpose
+  ran slack, clocks and IR alone. On trial run 30, which also gave the
+  tree's leaf buffers room on both sides, clocks passed (port register skew
+  32.3 ps at SS, clock slew 53.4 ps at TT), setup was -75.7 ps at SS and hold
+  -13.7 ps at FF, and the top's IR with the engines' current spread passed
+  (0.98% on VDD, 1.17% on VSS); trial run 29 gave setup -41.9 ps and hold
+  -11.8 ps but failed the clock slew at TT (65.9 ps on one leaf net). Neither
+  trial ran the other top checks, so the hand-off stays on run 28
+  (record: Both levels, eleventh pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
 top run 28 and engine run 16: functional setup -102.4 ps at SS on the
@@ -209,10 +220,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 CI runs the top's front checks beside the engine's layout and the engine's
-equivalence check beside the top's layout. A clean-clone trial of that
-arrangement passed in 72 minutes (4,311 s) on eight threads in the ninth
-pass, with both levels' builds beside it (record: Both levels, ninth pass), against 62
-minutes in the sixth pass and 93 minutes on the machine of the fourth.
+equivalence check beside the top's layout, and deletes each level's stage
+files that no later step reads once the level is routed. A clean-clone trial
+of that arrangement passed in 70 minutes (4,213 s) on eight threads in the
+eleventh pass, with its build folder at most 13.6 GiB (record: Both levels,
+eleventh pass), against 72 minutes in the ninth pass, 62 in the sixth and
+93 on the machine of the fourth. A CI run needs that much free disk.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
