@@ -157,6 +157,30 @@ files gave the final DEF of run 30 bit for bit; the two GDS files have the
 same length and differ in 1,830 bytes, the first of them the library's date
 fields, and the rest were not examined.
 
+Other checks on trial top run 30
+--------------------------------
+
+With the time left, the sign-off command's other checks of the layout, deck
+and timing groups ran on run 30, each group with ``--only`` and the lvs
+alone: placement, grid and macros passed; routing passed (1,467 s); frozen
+and antenna do not apply; gatesim passed (24 of 24 items, 387 s);
+electrical, parasitics, corners, sdc, constrained and exceptions passed;
+power passed (1,400.3 mW, against 1,400.1 mW on run 28); lvs passed
+(2,745 s, metal and vias traced to the cells' pins, the engines to their
+pins). A first lvs run beside other checks was stopped by the machine for
+want of memory and gave no verdict. The logic group passed: size, structure,
+equiv, crossings and rtl (459 s; 267 of 54,368 compare points of the rtl
+check rest on 20,000 random cycles, not on proof). The top's drc did not
+run on run 30: it took 9,729 s on eight cores on run 28 and could not have
+finished before this pass ended. So on run 30 every check of the top's
+layout, deck, timing and logic groups has run except the drc, and so have
+power and the IR with the engines' current spread. Of these only slack
+fails; the clocks and IR runs fail only on the pending rows written for run
+28, which have nothing under them there. The sign-off command's own IR run,
+which on run 28 fails at the engines' pins, did not run on run 30. The next
+pass can take run 30 as the hand-off once its drc has run on a rebuild that
+gives the same final DEF.
+
 Sign-off excerpts, trial top run 30
 -----------------------------------
 
@@ -187,8 +211,12 @@ IR with the engines' current spread (the passing items as the run's report gives
 What was not run
 ----------------
 
-- Trial runs 29 and 30 ran only the slack, clocks and IR checks, and run 30
-  also lvs (below); no drc, routing, logic or power check ran on them.
+- Trial run 29 ran only the slack, clocks and IR checks. Trial run 30 ran
+  every check of the layout, deck and timing groups and the power and IR
+  checks except the drc (above); the sign-off command's own IR run, which
+  feeds the engines at the middle of their stripes, did not run on it. The
+  function group's checks on the RTL (design, bench, coverage, mutants) do
+  not depend on the layout and ran in CI.
 - The engine's own tree was not tried with the same setting, although its
   port register skew fails (38.7 ps on engine run 16) and its flow gives the
   tree builder no skew bound at all.

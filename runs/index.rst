@@ -655,5 +655,6 @@ The eleventh pass (record: Both levels, eleventh pass) kept engine run 16
 and top run 28 as the hand-off. Trial top runs 29 and 30 bounded the top's
 clock tree at 80 ps with no skew on purpose, and run 30 also gave each leaf
 buffer of the tree room on both sides; on run 30 the sign-off command's
-clocks check passed, where run 28 fails it on port register skew. Neither
-trial ran the top's other sign-off checks, so neither is the hand-off.
+clocks check passed, where run 28 fails it on port register skew. Run 30
+then passed every other check of the top's layout, deck, timing and logic
+groups that ran; its drc did not run, so it is not the hand-off.

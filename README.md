@@ -196,9 +196,10 @@ rests on the abstract SRAM models and is an estimate.
   32.3 ps at SS, clock slew 53.4 ps at TT), setup was -75.7 ps at SS and hold
   -13.7 ps at FF, and the top's IR with the engines' current spread passed
   (0.98% on VDD, 1.17% on VSS); trial run 29 gave setup -41.9 ps and hold
-  -11.8 ps but failed the clock slew at TT (65.9 ps on one leaf net). Neither
-  trial ran the other top checks, so the hand-off stays on run 28
-  (record: Both levels, eleventh pass).
+  -11.8 ps but failed the clock slew at TT (65.9 ps on one leaf net). On run
+  30 the other checks of the layout, deck, timing and logic groups and power
+  then passed, lvs among them; its drc did not run, so the hand-off stays on
+  run 28 (record: Both levels, eleventh pass).
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
 top run 28 and engine run 16: functional setup -102.4 ps at SS on the
