@@ -81,6 +81,7 @@ module sched
   logic [1:0]        scalar_busy;
   logic [1:0]        out_done_seen;
   logic [1:0]        measuring;
+  logic [1:0]        phase_set;
   logic [1:0][23:0]  cycle_count;
   logic              slot0_first;
 
@@ -95,7 +96,7 @@ module sched
     end
   end
 
-  // REQUESTS
+  // REQUESTS, GRANTS AND RELEASES
   logic [1:0] ready;
   logic [1:0] want_solve;
   logic [1:0] want_mm;
@@ -104,25 +105,156 @@ module sched
   logic [1:0] first;
 
   logic [1:0] scalar_ready;
+  logic [1:0] smaller;      // the slot's allocation has fewer tones than the other's
+  logic [1:0] yield_solve;  // the slot lets the smaller slot's pass X go first
+  logic [1:0] yield_mm;     // the slot lets the smaller slot's pass Y go first
+  logic [1:0] phase_free;   // the slot's pass X may start at this phase of the other slot
+  logic [1:0] in_final;     // in pass YFINAL or waiting for it
+  logic [1:0] iterating;    // in a measured iteration and not waiting for pass YFINAL
+  logic [1:0] final_after_y; // pass YFINAL may follow the other slot's running pass Y
+  logic [1:0] final_held;   // pass YFINAL may not start now
+  logic [1:0] last_inner;
+  logic [1:0] last_outer;
+  logic [1:0] out_end;
+  logic       solve_release;
+  logic       mm_release;
+  logic       out_release;
+  logic [1:0] grant_solve;
+  logic [1:0] grant_mm;
+  logic [1:0] grant_out;
+  logic [1:0] begin_pass;
+
+  // PHASE RULES
+  // A slot's first pass X of an outer iteration, unless the slot is the
+  // smaller one, waits while the other slot iterates until the other slot
+  // starts a pass Y. Two slots of one size then run in opposite phase (the
+  // specification, Engine control, section Grants), and the wait falls
+  // before the first measured iteration. Pass YFINAL holds moment matching
+  // up to 1.3M cycles, longer than pass Y. So a slot's first pass X does not
+  // start while the other slot is in pass YFINAL or waits for it, and while
+  // the other slot iterates a slot's pass YFINAL starts only as the other
+  // slot's pass Y ends, so that the other slot's passes F, X and I hide most
+  // of it. If the other slot has fewer than half as many tones, its passes
+  // are too short for that and pass YFINAL waits until the other slot's
+  // measured iterations end; if it has more than twice as many, pass YFINAL
+  // is short beside them and is granted as pass Y is.
 
   always_comb begin
     first[0] = slot0_first;
     first[1] = !slot0_first;
     for (int s = 0; s < 2; s++) begin
+      smaller[s] = size_m[s] < size_m[1-s];
+    end
+    for (int s = 0; s < 2; s++) begin
+      in_final[s] = (phase[s] == PHASE_RUN && pass_kind[s] == PASS_YFINAL) ||
+                    (phase[s] == PHASE_PEND && next_kind[s] == PASS_YFINAL);
+      iterating[s] = measuring[s] && !(phase[s] == PHASE_PEND && next_kind[s] == PASS_YFINAL);
+    end
+    for (int s = 0; s < 2; s++) begin
       ready[s] = phase[s] == PHASE_PEND;
       scalar_ready[s] = !scalar_busy[s] || scalar_done[s];
-      want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X;
-      want_mm[s] = ready[s] && scalar_ready[s] && (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL);
+      phase_free[s] = measuring[s] || phase_set[s] || (!in_final[1-s] && (smaller[s] || !measuring[1-s]));
+      want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X && phase_free[s] &&
+                      !yield_solve[s];
+      final_after_y[s] = phase[1-s] == PHASE_RUN && pass_kind[1-s] == PASS_Y &&
+                         size_m[1-s] >= {1'b0, size_m[s][10:1]};
+      final_held[s] = iterating[1-s] && !final_after_y[s] && size_m[s] >= {1'b0, size_m[1-s][10:1]};
+      want_mm[s] = ready[s] && scalar_ready[s] && (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL) &&
+                   !yield_mm[s] && !(next_kind[s] == PASS_YFINAL && final_held[s]);
       want_out[s] = ready[s] && next_kind[s] == PASS_OUT;
       free_run[s] = ready[s] && (next_kind[s] == PASS_I || next_kind[s] == PASS_F);
     end
   end
 
+  // YIELDS
+  // A slot that wants a shared pipeline lets the smaller slot take it first
+  // when the smaller slot will want it before the end of the larger slot's
+  // pass and the larger slot's wait, added to its waits so far in this
+  // iteration, is no longer than the smaller slot's wait would be, added to
+  // the smaller slot's waits so far. Without this a smaller slot that misses
+  // a grant by a few cycles waits for the larger slot's whole pass twice in
+  // each iteration. Pass lengths are estimated from the size: M/2 + 85 cycles
+  // for passes X and Y and M/4 + 36 for passes I and F, the lengths of the
+  // 1,536-tone passes with their fill and drain. The decision is registered,
+  // so it lags the slots' state by one cycle.
+  localparam logic [13:0] NEVER = '1;
+
+  logic [1:0][11:0] elapsed;      // cycles since the slot's pass started
+  logic [1:0][11:0] waited;       // cycles waiting for a grant in this iteration
+  logic [1:0][13:0] half_len;     // estimated cycles of pass X or Y
+  logic [1:0][13:0] quarter_len;  // estimated cycles of pass I or F
+  pass_kind_t [1:0] kind_now;
+  logic [1:0][13:0] len_now;
+  logic [1:0][13:0] left;         // estimated cycles left in the running pass
+  logic [1:0][13:0] to_solve;     // estimated cycles until the slot wants the solve
+  logic [1:0][13:0] to_mm;        // estimated cycles until the slot wants moment matching
+  logic [1:0]       solve_cheaper;
+  logic [1:0]       mm_cheaper;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      half_len[s] = 14'(size_m[s][10:1]) + 14'd85;
+      quarter_len[s] = 14'(size_m[s][10:2]) + 14'd36;
+      // The pass running, or the pass waiting to start.
+      kind_now[s] = phase[s] == PHASE_RUN ? pass_kind[s] : next_kind[s];
+      len_now[s] = (kind_now[s] == PASS_I || kind_now[s] == PASS_F) ? quarter_len[s] : half_len[s];
+      if (phase[s] != PHASE_RUN) begin
+        left[s] = len_now[s];
+      end else begin
+        left[s] = 14'(elapsed[s]) >= len_now[s] ? 14'd0 : len_now[s] - 14'(elapsed[s]);
+      end
+      to_solve[s] = NEVER;
+      to_mm[s] = NEVER;
+      if (measuring[s] && (phase[s] == PHASE_RUN || phase[s] == PHASE_PEND)) begin
+        if (phase[s] == PHASE_PEND && kind_now[s] == PASS_X) begin
+          to_solve[s] = '0;
+        end else if (kind_now[s] == PASS_F || (kind_now[s] == PASS_Y && !three_pairs[s])) begin
+          to_solve[s] = left[s];
+        end else if (kind_now[s] == PASS_Y) begin
+          to_solve[s] = left[s] + quarter_len[s];
+        end
+        if (phase[s] == PHASE_PEND && kind_now[s] == PASS_Y) begin
+          to_mm[s] = '0;
+        end else if (!last_inner[s] && (kind_now[s] == PASS_I || (kind_now[s] == PASS_X && !three_pairs[s]))) begin
+          to_mm[s] = left[s];
+        end else if (!last_inner[s] && kind_now[s] == PASS_X) begin
+          to_mm[s] = left[s] + quarter_len[s];
+        end
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      solve_cheaper[s] = 15'(waited[s]) + 15'(to_solve[1-s]) + 15'(to_solve[1-s]) + 15'(half_len[1-s]) <=
+                         15'(waited[1-s]) + 15'(half_len[s]);
+      mm_cheaper[s] = 15'(waited[s]) + 15'(to_mm[1-s]) + 15'(to_mm[1-s]) + 15'(half_len[1-s]) <=
+                      15'(waited[1-s]) + 15'(half_len[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elapsed <= '0;
+      waited <= '0;
+      yield_solve <= '0;
+      yield_mm <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (pass_start[s]) begin
+          elapsed[s] <= 12'd1;
+        end else if (elapsed[s] != '1) begin
+          elapsed[s] <= elapsed[s] + 12'd1;
+        end
+        if (grant_solve[s]) begin
+          waited[s] <= '0;
+        end else if (ready[s] && next_kind[s] != PASS_OUT && !begin_pass[s] && waited[s] != '1) begin
+          waited[s] <= waited[s] + 12'd1;
+        end
+        yield_solve[s] <= smaller[1-s] && to_solve[1-s] != NEVER && solve_cheaper[s];
+        yield_mm[s] <= smaller[1-s] && to_mm[1-s] != NEVER && mm_cheaper[s];
+      end
+    end
+  end
+
   // RELEASES
-  logic [1:0] out_end;
-  logic       solve_release;
-  logic       mm_release;
-  logic       out_release;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -134,10 +266,6 @@ module sched
   end
 
   // ARBITRATION
-  logic [1:0] grant_solve;
-  logic [1:0] grant_mm;
-  logic [1:0] grant_out;
-  logic [1:0] begin_pass;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -183,9 +311,21 @@ module sched
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_set <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (grant_solve[s]) begin
+          phase_set[s] <= 1'b0;
+        end else if (grant_mm[1-s] && next_kind[1-s] == PASS_Y && !measuring[s] && ready[s] && next_kind[s] == PASS_X) begin
+          phase_set[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // PASS SEQUENCE
-  logic [1:0] last_inner;
-  logic [1:0] last_outer;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
