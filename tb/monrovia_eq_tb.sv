@@ -1958,23 +1958,43 @@ module monrovia_eq_tb;
   // The second descriptor of a pair is offered back to back (0) or the given
   // number of cycles after the first tone beat of the first. The 1,536-tone
   // loads end 3,072 cycles after their first beat, and the sweep adds a
-  // quarter, a half and three quarters of a 2,568-cycle iteration to that.
-  // The statistics are cleared before every round.
+  // quarter, a half and three quarters of a 2,568-cycle iteration to that;
+  // the rounds of equal pairs step each second offer by a quarter of its
+  // size's iteration from back to back on. The statistics are cleared before
+  // every round.
+  //
+  // Each engine's MAX_EXCESS is held to the largest excess that the design
+  // listed for this miss before its grants changed: 264 cycles for two
+  // 1,536-tone allocations, 1,002 for two of 1,500, 420 for two of 972 and
+  // 1,416 for any other pair. The requirements' bound of 200 stays the
+  // target, and the goals check holds the largest figure to it.
   typedef struct {
     string name;
     int    offset [4];
   } excess_round_t;
 
+  function automatic int excess_limit(int first_m, int second_m);
+    if (first_m == second_m && first_m == 1536) return 264;
+    if (first_m == second_m && first_m == 1500) return 1002;
+    if (first_m == second_m && first_m == 972) return 420;
+    return 1416;
+  endfunction
+
   task automatic run_excess();
     int excess;
     int largest;
-    excess_round_t rounds [5];
+    logic [31:0] value;
+    excess_round_t rounds [9];
     rounds[0] = '{name: "excess_unequal", offset: '{0, 0, 0, 0}};
     rounds[1] = '{name: "excess_mixed", offset: '{3393, 5000, 0, 0}};
     rounds[2] = '{name: "excess_unequal", offset: '{3714, 4356, 4998, 3714}};
     rounds[3] = '{name: "excess_unequal", offset: '{4356, 4998, 3714, 4356}};
     rounds[4] = '{name: "excess_unequal", offset: '{4998, 3714, 4356, 4998}};
-    watchdog_cycles = 250000;
+    rounds[5] = '{name: "excess_equal", offset: '{0, 0, 0, 0}};
+    rounds[6] = '{name: "excess_equal", offset: '{3714, 3630, 2372, 3234}};
+    rounds[7] = '{name: "excess_equal", offset: '{4356, 4260, 2800, 3558}};
+    rounds[8] = '{name: "excess_equal", offset: '{4998, 4890, 3228, 3882}};
+    watchdog_cycles = 400000;
     power_up();
     read_lanes();
     largest = 32'h8000_0000;
@@ -1994,11 +2014,17 @@ module monrovia_eq_tb;
       for (int p = 0; p < 4; p++) begin
         int first;
         int second;
+        int limit;
         first = 2 * p;
         second = 2 * p + 1;
-        $display("%s: round %0d, engine %0d, %0d + %0d tones, second offered at %0d, loads ended %0d cycles apart",
+        limit = excess_limit(alloc_m[first], alloc_m[second]);
+        reg_read(engine_addr(alloc_carrier[first], MAX_EXCESS), value);
+        $display("%s: round %0d, engine %0d, %0d + %0d tones, second offered at %0d, loads ended %0d cycles apart, MAX_EXCESS %0d, limit %0d",
                  test_name, r, alloc_carrier[first], alloc_m[first], alloc_m[second],
-                 alloc_offset[second], tone_last_cycle[second] - tone_last_cycle[first]);
+                 alloc_offset[second], tone_last_cycle[second] - tone_last_cycle[first], $signed(value), limit);
+        if ($signed(value) > limit)
+          fail($sformatf("round %0d, engine %0d: MAX_EXCESS %0d for %0d with %0d tones is over %0d",
+                         r, alloc_carrier[first], $signed(value), alloc_m[first], alloc_m[second], limit));
       end
       check_iterations(excess);
       if (excess > largest)
