@@ -26,15 +26,14 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath flow/com
 # and had moved port registers up to 44 ps from the mean arrival, against 5%
 # of the period at sign-off. CTS_ARGS replaces the flow's own flags, so those
 # are given again.
-# At 25 ps the bound lay below the builder's own reserve for cells,
-# legalizing and routing (69 ps on top run 28, CTS-0911), and the builder
-# then spent 166 ps of skew on purpose (CTS-0912). TOP_CTS_TREE = balanced
-# (-max_skew 80 -may_skew 0) gave a tree with 68 ps of skew and none on
-# purpose, on which the top's port register skew passed at sign-off (trial
-# top runs 29 and 30, not yet the hand-off; record: Both levels, eleventh
-# pass). Changing it on the command line needs build/monrovia_eq/cts.sum
-# removed.
-TOP_CTS_TREE          ?= run28
+# At 25 ps (setting run28, top run 28) the bound lay below the builder's own
+# reserve for cells, legalizing and routing (69 ps, CTS-0911), and the
+# builder then spent 166 ps of skew on purpose (CTS-0912), which left the
+# east edge's port registers late. The default, balanced (-max_skew 80
+# -may_skew 0), gives a tree with no skew on purpose (68 ps on trial top run
+# 30; record: Both levels, eleventh pass). Changing it on the command line
+# needs build/monrovia_eq/cts.sum removed.
+TOP_CTS_TREE          ?= balanced
 TOP_CTS_SKEW_run28    := -max_skew 25
 TOP_CTS_SKEW_balanced := -max_skew 80 -may_skew 0
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
