@@ -59,9 +59,12 @@ export PRE_CTS_TCL            = $(HERE)/clock.tcl
 export POST_CTS_TCL           = $(HERE)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Free sites on either side of each leaf buffer of the tree, set after the
-# tree is built (repair.tcl); 0 leaves the tree's placement as it is. Trial
-# top run 30 used 10 (record: Both levels, eleventh pass).
-export LEAF_BUFFER_PADDING ?= 0
+# tree is built (repair.tcl); 0 leaves the tree's placement as it is. With
+# the leaf buffers abutted, 16 of them on one rail of the east edge strip
+# read 1.69% of static drop on VDD (top run 28); with 10 sites the top's IR
+# with the engines' current spread passed (trial top run 30; record: Both
+# levels, eleventh pass).
+export LEAF_BUFFER_PADDING ?= 10
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
