@@ -17,9 +17,22 @@ set session $::env(ECO_SESSION)
 set ::corners $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+
+# CONSTRAINTS
+# For its repair the joint session also reads ECO_PORT_HOLD_TCL, where a
+# level sets it: a hold margin of the level's own for some data ports, which
+# the session's small margin would not give them. The figures before and
+# after repair are timed on the constraints alone.
+proc read_constraints {{margin 0}} {
+    read_sdc $::env(ECO_SDC)
+    if {$margin && $::env(ECO_SESSION) eq "both" && [info exists ::env(ECO_PORT_HOLD_TCL)] &&
+        $::env(ECO_PORT_HOLD_TCL) ne ""} {
+        source $::env(ECO_PORT_HOLD_TCL)
+    }
+    set_propagated_clock [all_clocks]
+}
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # PORT NETS
 # Repair leaves the nets at the data ports alone, so that a delay for hold
@@ -67,11 +80,12 @@ proc read_extracted {name} {
 # are read again on the extracted wires, and the parasitics after them, since
 # a port load set later is timed wrongly until the SPEF is read again.
 read_extracted 5_2_eco_${session}_before
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 read_parasitics 5_2_eco_${session}_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
+read_constraints 1
+read_parasitics 5_2_eco_${session}_before
 
 # HOLD MARGIN
 # The joint session keeps a small margin only (ECO_FAST_HOLD_MARGIN): at FF
@@ -116,6 +130,7 @@ if {$session eq "slow"} {
 
 # AFTER
 unset_dont_touch [get_nets $port_nets]
+read_constraints
 read_extracted 5_2_eco_${session}
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
