@@ -70,3 +70,8 @@ export SETUP_SLACK_MARGIN     = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL   = $(HERE)/final_report.tcl
+
+# TIMING ECO
+# The joint session's repair reads a hold margin for the decoder's inputs
+# (eco_port_hold.tcl).
+export ECO_PORT_HOLD_TCL = $(HERE)/eco_port_hold.tcl

@@ -84,7 +84,7 @@ $(TOP)/droute.sum: $(TOP)/grt.def
 
 # timing ECO on the routed database, then fill
 $(TOP)/eco.sum: $(TOP)/droute.sum FORCE
-	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(TOP_CONFIG))
+	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl flow/monrovia_eq/eco_port_hold.tcl $(TOP_CONFIG))
 
 # The ECO reads the port budgets again on extracted wires, so it also repairs
 # hold at the data ports and the scan inputs, which the flow's own
