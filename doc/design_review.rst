@@ -184,10 +184,12 @@ alone.
        iteration against 272; M = 1,536 beside M = 300 takes 2,604 against
        2,504.
      - high
-     - Not fixed yet. Grants at group boundaries with the slot carried in
-       every pipeline word would bound the wait; the prior-read port of two
-       symbols a cycle per engine still limits two Y passes at once.
-     - Workload run with unequal pairs and the scheduler bench. Still open.
+     - Grants stay whole passes; the larger slot yields to a smaller slot
+       that will want the pipeline soon, and the first pass X and pass
+       YFINAL follow phase rules (specification, Engine control, section
+       Grants). The bound of 200 is still not met for every pair (N13).
+     - Workload run with unequal pairs, the excess run and the scheduler
+       bench. Still open as N13.
    * - N2
      - A full carrier (1,536 + 1,536 + 192 + 12 tones) needs about 104,000 of
        the engine's 105,358 slot-cycles a symbol before any decoder round
@@ -273,11 +275,11 @@ alone.
    * - N13
      - Inner-iteration excess of two allocations in one engine, over every
        ordered pair of the 38 sizes and every phase (pair sweep on the
-       engine RTL): 1,933 cycles for 1,296 beside 324, 1,920 for 1,536
-       beside 432. A slot that misses a whole-pass grant waits for the other
-       slot's whole pass, and pass YFINAL holds its grant through its idle
-       cycles (1,709 cycles at 1,296). Alone, 25 of the 38 sizes already
-       exceed 200 (212 to 268) from the passes' fill and drain.
+       engine RTL): 1,219 cycles for 1,500 beside 480, 1,215 for 1,536
+       beside 480. Equal pairs run in opposite phase and give each size's
+       own figure (264 at 1,536, 268 at 1,500, 413 at 972, 503 at 1,296
+       the largest). Alone, 25 of the 38 sizes already exceed 200 (212 to
+       268) from the passes' fill and drain.
      - high
      - Not fixed, and no grant scheme can fix it at two lanes: in sustained
        interleaving of 1,536 and 432 one of the two slots exceeds 200 under
@@ -285,9 +287,12 @@ alone.
        drain or gap at all (section Bound on the iteration excess below).
        Meeting 200 for every pair needs solve and moment-matching pipelines
        faster than two tones a cycle, that is more than the requirements'
-       two lanes, in an engine already over its size ceiling.
-     - ``make eq_engine-excess``; bench run excess; the goals row of the
-       pending list. Still open.
+       two lanes, in an engine already over its size ceiling. The grants
+       keep every pair under the largest excess that the design listed
+       before its grant rules (1,416 for any pair; 264, 1,002 and 420 for
+       two of 1,536, 1,500 and 972).
+     - ``make eq_engine-excess``; bench run excess, which holds each pair
+       to those figures; the goals row of the pending list. Still open.
 
 Bound on the iteration excess
 -----------------------------
@@ -337,4 +342,4 @@ to it. The argument is for many iterations in a row. The specification
 measures (Ni - 1) iterations of each outer iteration and leaves out the one
 that holds pass YFINAL, the output and the wait for priors, and such an
 unmeasured iteration can take up standing-still time at the ends of a run;
-the pair bench, whose runs are short, gives 1,920 cycles for this pair.
+the pair bench, whose runs are short, gives 1,134 cycles for this pair.

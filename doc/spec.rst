@@ -329,8 +329,9 @@ work on the same groups of tones. One inner iteration of a slot is:
 In passes I and F the four radix-stage units form two pairs that split the
 data; in X and Y they form one chain with the shared units in its middle. The
 solve units are granted for a whole pass X and the moment-matching units with
-the prior-read port for a whole pass Y, first come first served; passes I and
-F need nothing shared. A slot therefore never waits for the other slot's
+the prior-read port for a whole pass Y, with the larger slot yielding to the
+smaller one and the phase rules of section Engine control, Grants; passes I
+and F need nothing shared. A slot therefore never waits for the other slot's
 radix-stage units, and two allocations of any sizes proceed independently
 except where both want the same shared pass.
 

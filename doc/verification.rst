@@ -328,18 +328,24 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        last prior beat shows no wait bit.
      - interface, sections One allocation, Decoder contract and Registers
    * - ``+test=excess``
-     - Cases excess_unequal and excess_mixed, one pair an engine, four inner
-       and one outer iteration, strict order, tones at one beat a cycle.
-       Five rounds, with ``STATS_CLEAR`` of every engine before each: 1,536
-       with 432, 600, 648 and 768 back to back, then 1,536 with 1,536 (second
-       offered 5,000 cycles after the first tone beat of the first), 972
-       with 972 and 972 with 324 back to back and 1,536 with 432 at 3,393,
-       then the unequal pairs three more times at 3,714, 4,356 and 4,998,
-       each engine at each offset once.
-     - The iteration statistics of every round. Prints each pair's offset,
-       the cycles between the ends of its two loads and ``FIGURE
-       iteration_excess_cycles``, the largest ``MAX_EXCESS`` of all rounds.
-       The bound of 200 is held by the sign-off goals, not by the run.
+     - Cases excess_unequal, excess_mixed and excess_equal, one pair an
+       engine, four inner and one outer iteration, strict order, tones at one
+       beat a cycle. Nine rounds, with ``STATS_CLEAR`` of every engine before
+       each: 1,536 with 432, 600, 648 and 768 back to back, then 1,536 with
+       1,536 (second offered 5,000 cycles after the first tone beat of the
+       first), 972 with 972 and 972 with 324 back to back and 1,536 with 432
+       at 3,393, then the unequal pairs three more times at 3,714, 4,356 and
+       4,998, each engine at each offset once; then 1,536, 1,500 and 972 each
+       twice and 1,296 with 324, back to back and at three offsets a quarter
+       of an iteration apart.
+     - The iteration statistics of every round, and each engine's
+       ``MAX_EXCESS`` against the largest excess that the design listed
+       before its grant rules: 264 for two 1,536-tone allocations, 1,002 for
+       two of 1,500, 420 for two of 972 and 1,416 for any other pair. Prints
+       each pair's offset, the cycles between the ends of its two loads, its
+       ``MAX_EXCESS`` and limit, and ``FIGURE iteration_excess_cycles``, the
+       largest ``MAX_EXCESS`` of all rounds. The bound of 200 is held by the
+       sign-off goals, not by the run.
      - throughput of the requirements for unequal and equal pairs at
        several phases
 
@@ -353,8 +359,9 @@ cycles after the last prior beat, so the wait bit has 28.
 In ``excess`` the offsets are counted from the first tone beat of the first
 allocation, so that the tone loads of other engines do not move them. A
 1,536-tone load ends 3,072 cycles after its first beat, and the three swept
-offsets add a quarter, a half and three quarters of the 2,568 cycles that
-its iteration takes beside the smaller allocation.
+offsets add a quarter, a half and three quarters of the 2,568 cycles of its
+iteration. In the rounds of equal pairs each engine's offsets step by a
+quarter of its own size's iteration from the end of the first load.
 
 The sign-off command takes ``FIGURE iteration_excess_cycles`` of the
 workload run as ``bench_iteration_excess_cycles``, which the locked goal
@@ -450,8 +457,8 @@ check and by hand in Verilator with ``+seed=1``.
        waiting state and the end of the wait pass. All LLR beats equal.
    * - ``excess``
      - pass
-     - 159,000 cycles, all 10,662 LLR beats equal to the model, largest
-       ``MAX_EXCESS`` 1,920
+     - 299,994 cycles, all 20,298 LLR beats equal to the model, largest
+       ``MAX_EXCESS`` 1,058, every pair within its limit
 
 ``weak_channel`` and ``status`` fail on this RTL and stand as listed misses
 of the bench check at both levels. The first needs a change of the solve's
@@ -469,46 +476,61 @@ first nine took 19.2 s. ``excess`` is the longest run, at about 6 s.
    * - Engine pair (tones)
      - Second descriptor offered at
      - ``MAX_EXCESS``
+     - Limit
    * - 1,536 and 432
      - back to back, 3,393, 3,714, 4,356 and 4,998
-     - 1,920 at each
+     - 884, 740, 574, 884, 884
+     - 1,416
    * - 1,536 and 600
      - back to back, 3,714, 4,356 and 4,998
-     - 1,668 at each
+     - 791, 1,058, 1,058, 1,058
+     - 1,416
    * - 1,536 and 648
      - back to back, 3,714, 4,356 and 4,998
-     - 1,596 at each
+     - 854, 978, 978, 978
+     - 1,416
    * - 1,536 and 768
      - back to back, 3,714, 4,356 and 4,998
-     - 1,416 at each
+     - 1,017 at each
+     - 1,416
    * - 1,536 and 1,536
-     - 5,000
-     - 1,006
+     - back to back, 3,714, 4,356, 4,998 and 5,000
+     - 264 at each
+     - 264
+   * - 1,500 and 1,500
+     - back to back, 3,630, 4,260 and 4,890
+     - 268 at each
+     - 1,002
    * - 972 and 972
-     - back to back
-     - 967
+     - back to back (twice), 2,372, 2,800 and 3,228
+     - 253, 253, 253, 413, 413
+     - 420
    * - 972 and 324
      - back to back
-     - 1,225
+     - 833
+     - 1,416
+   * - 1,296 and 324
+     - back to back, 3,234, 3,558 and 3,882
+     - 713, 478, 618, 713
+     - 1,416
 
-``excess`` prints ``FIGURE iteration_excess_cycles 1920``, and the goals
-check reports it against 200 as ``bench_max_iteration_excess_cycles``. In
-every unequal pair the 1,536-tone slot takes 2,568 cycles an iteration (an
-excess of 264) and the smaller slot carries the excess, whatever the offset.
+``excess`` prints ``FIGURE iteration_excess_cycles 1058``, and the goals
+check reports it against 200 as ``bench_max_iteration_excess_cycles``. The
+same run on the scheduler before its grant rules fails on the limits (1,920
+for 1,536 with 432, 1,006 for 1,536 twice at 5,000, 967 and 880 for 972
+twice, among others).
 
-The workload prints ``FIGURE iteration_excess_cycles 1416`` and
-``FIGURE cycles 87805``. The excess comes from engine 3, whose slots hold
-1,536 and 12 tones. The specification, section Engine control, already
-expects this pair to exceed the bound of 200, because the shared pipelines
-are granted for a whole pass. The equal pairs give 264 (1,536), 1,002 (1,500)
-and 420 (972).
+The workload prints ``FIGURE iteration_excess_cycles 1017`` and
+``FIGURE cycles 83687``. The bound of 200 is not met for unequal pairs
+(*Design review*, finding N13).
 
-The slots were held 44.09 cycles a tone on average (456,080 slot-cycles for
+The slots were held 46.75 cycles a tone on average (483,579 slot-cycles for
 10,344 tones), against 32.16 in the specification's four-carrier budget
 (105,358 slot-cycles for 3,276 tones), although the decoder stand-in answers
-at once. The 1,536, 1,500 and 972 allocations take 38 to 49 cycles a tone.
-Each 12-tone allocation holds its slot for about 15,000 cycles beside a
-1,536, because it waits for whole passes of the other slot.
+at once. A slot's first pass X and its pass YFINAL wait for the other slot's
+phase (specification, Engine control, section Grants), which holds slots
+longer; the 12-tone allocations are held 11,868 and 18,876 cycles beside
+larger ones.
 
 Most checks have been seen to fail, on the RTL as it developed, on a
 stand-in of the design with fixed outputs, or on a copy of the bench that
@@ -771,10 +793,11 @@ size's figure alone. The bench gave the seven figures of the excess run's
 pairs exactly. A bench with a wrong ``ITER_COUNT`` check and one with a
 wrong LLR-beat check were seen to fail it.
 
-The sweep gives 1,933 cycles for 1,296 beside 324 at a delay of 6,659, and
-1,920 for 1,536 beside 432 back to back. Alone, 25 of the 38 sizes exceed 200
-(212 to 268) and 24 to 192, 240 and 300 stay within it. The excess is a
-listed miss (*Design review*, finding N13).
+The sweep (349,881 cases) gives 1,219 cycles for 1,500 beside 480 at a
+delay of 85, and 1,215 for 1,536 beside 480. Every pair of equal sizes gives
+that size's figure alone, the largest 503 at 1,296. Alone, 25 of the 38
+sizes exceed 200 (212 to 268) and 24 to 192, 240 and 300 stay within it.
+The excess is a listed miss (*Design review*, finding N13).
 
 The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL
 on its iteration check alone: it reads ``MAX_EXCESS`` 215 against 200 (the

@@ -132,6 +132,31 @@ When both slots ask for a free resource in the same cycle, the slot with the
 smaller M is granted first, and slot 0 on equal M. Passes LOAD, I and F need no
 grant. A loading, waiting or idle slot holds no resource.
 
+Four rules set when a slot asks:
+
+- Yield. The slot with the larger M lets the smaller slot's pass X (or Y) go
+  first when the smaller slot will want the solve (or moment-matching)
+  pipelines before the larger slot's pass would end, and the larger slot's
+  wait, added to its waits so far in its iteration, is no longer than the
+  smaller slot's wait would be, added to the smaller slot's. ``sched``
+  estimates pass lengths from M (M/2 + 85 cycles for X and Y, M/4 + 36 for I
+  and F) and counts each slot's cycles in its pass and its waits since its
+  last pass X. The decision is registered.
+- Phase of the first pass X. A slot's first pass X of an outer iteration,
+  unless the slot has the smaller M, waits while the other slot is in its
+  measured iterations until the other slot starts a pass Y. Two slots of one
+  size therefore run in opposite phase, each pass X of one inside passes Y
+  and F of the other, and the wait comes before the first measured
+  iteration.
+- No first pass X starts while the other slot is in pass YFINAL or waits
+  for it.
+- Pass YFINAL, which holds moment matching for up to 1.3M cycles, starts
+  while the other slot is in its measured iterations only as the other
+  slot's pass Y ends, so that the other slot's passes F, X and I cover it.
+  If the other slot has less than half this slot's M, it waits instead
+  until the other slot's measured iterations end; if the other slot has more
+  than twice this slot's M, it is granted as pass Y is.
+
 Operands are multiplexed from the granted slot. Results go to both slot
 engines with their valid asserted only at the granted one. The slot engine
 reports the end of pass X or Y only after its last result has come back, so
@@ -179,8 +204,8 @@ measured iterations.
 
 The excess of an iteration is its cycle count minus 3M/2, a signed number,
 and must not exceed 200 for any pair of sizes. For equal sizes the slots
-settle in opposite phase, each pass X of one slot overlapping passes I and Y
-of the other.
+run in opposite phase (section Grants), and each iteration's excess is the
+size's own figure, that of the size alone.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -217,26 +242,25 @@ iterations). The figures are therefore those of the schedule alone.
      - 2,316
    * - 1,536
      - 768
-     - 12
-     - 1,164
-     - 2,187
+     - 592
+     - 588
+     - 1,326
    * - 1,536
      - 12
-     - 12
+     - 37
      - 771
-     - 130
+     - 98
 
-The unequal pairs miss the bound. With 1,536 and 12 the small slot waits up
-to a whole pass X or Y of the large one (768 cycles) in an iteration. With
-whole-pass grants the 768-tone slot
-cannot keep its 1,152-cycle period beside the 2,304-cycle period of the
-1,536-tone slot in any order. Its two passes X must fall outside the large
-slot's pass X and its two passes Y outside the large slot's pass Y, and no
-start phase satisfies all four. The slot settles at the period of the large
-one. Finer grants do not meet the bound for every pair either: at two
-lanes, in sustained interleaving of 1,536 and 432 tones one of the slots
-exceeds it under any grant scheme, even with no fill or drain (Design
-review, section Bound on the iteration excess).
+The unequal pairs miss the bound. Beside 768 tones, the 1,536-tone slot lets
+the smaller slot's passes go first (section Grants), and each slot loses
+about 590 cycles in its worst iteration; the smaller slot runs two
+iterations in each of the larger slot's. With 12 tones the small slot still
+waits up to a whole pass X or Y of the large one (768 cycles) in one
+iteration, once the large slot holds the pipeline before the small slot
+needs it. At two lanes, in sustained interleaving of 1,536 and 432 tones,
+one of the slots exceeds the bound under any grant scheme, even with no fill
+or drain (Design review, section Bound on the iteration excess), so the
+bound of 200 is not met for every pair.
 
 In the partition testbench (M = 12, slot engines and pipelines in place) an
 inner iteration takes 248 cycles against 18 + 200. Passes X and Y take 93 and

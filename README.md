@@ -36,7 +36,7 @@ rests on the abstract SRAM models and is an estimate.
 | Router DRC | 0 | engine 0; top 0 | eq_engine 16; monrovia_eq 28 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 359,539 synthesized | eq_engine 16 |
 | Cells, top level | about 35,000, ceiling 70,000 | 65,359 synthesized (engines as black boxes) | monrovia_eq 28 |
-| Inner iteration | at most 1.5M + 200 cycles | largest excess 1,933 over every pair of sizes and phase (1,296 beside 324); 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,920, workload 1,416; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
+| Inner iteration | at most 1.5M + 200 cycles | largest excess 1,219 over every pair of sizes and phase (1,500 beside 480); equal pairs at each size's own figure (264 at 1,536, 413 at 972, 503 at 1,296 the largest); 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 1,017; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
 | SLVT share, routed | at most 28% | engine 26.4%; top 22.3% | eq_engine 16; monrovia_eq 28 (our script) |
