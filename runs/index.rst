@@ -645,6 +645,26 @@ the same cell counts and figures.
      - 0
      - 517,469 (cells and macros)
      - Both levels, eleventh pass
+   * - ``eq_engine``
+     - 17
+     - hand-off views
+     - -118.6 (SLVT 36.5%)
+     - -222.3
+     - +6.7 (both corners)
+     - 83 tracks
+     - 0
+     - 87,256 (cells and macros)
+     - Both levels, twelfth pass
+   * - ``monrovia_eq``
+     - 31
+     - GDS
+     - -215.3 (SLVT 27.8%)
+     - -73.8
+     - +5.0 (both corners)
+     - 175 tracks
+     - 0
+     - 517,684 (cells and macros)
+     - Both levels, twelfth pass
 
 The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
 sign-off command's checks that had not run on engine run 16 and top run 28,
@@ -658,3 +678,9 @@ buffer of the tree room on both sides; on run 30 the sign-off command's
 clocks check passed, where run 28 fails it on port register skew. Run 30
 then passed every other check of the top's layout, deck, timing and logic
 groups that ran; its drc did not run, so it is not the hand-off.
+
+The twelfth pass (record: Both levels, twelfth pass) changed the
+scheduler's grants, so both levels were laid out again: engine run 17 and
+top run 31 are the present layouts, the top with the balanced clock tree
+and the room beside the leaf buffers of trial top run 30 and with a hold
+margin on the decoder's inputs in its timing ECO.
