@@ -285,20 +285,18 @@ floorplan DEF and writes the ``[power]`` table of the sign-off configuration,
 and CI checks that table against each run's floorplan.
 
 The static drop limit at the top is 1.5% of the supply, the top's share of
-the 2% total. On the bench's workload the die draws 1.40 W (top run 28,
-each engine copy at its measured 318.1 mW), about 2.3 W/mm2 or 2.0 A at
-0.7 V, about 6 mA a bump. The sign-off command's drop analysis on top run 28
-joins each engine to the middle of each of its M6 pin stripes and reads
-5.76% on VDD and 6.53% on VSS there. With each stripe given as pieces cut
-between the engine's own M5 straps (``make monrovia_eq-ir-spread``), so
-that the current enters where the engine's grid draws it, the engines' pins
-read 0.17% and 0.18%, and the worst point is 1.69% on VDD at 16 clock leaf
-buffers abutted on one rail of the east edge strip, so the top misses
-its share there (record: Both levels, tenth pass). On trial top run 30, with
-the tree bounded and room beside its leaf buffers, the same analysis read
-0.98% on VDD and 1.17% on VSS (record: Both levels, eleventh pass). It takes the engines' power
-from the power table of the top's sign-off configuration and the prior
-buffers' from their views, so the figure is an estimate.
+the 2% total. On the bench's workload the die draws about 1.40 W (each
+engine copy at the 318.1 mW measured on engine run 16), about 2.3 W/mm2 or
+2.0 A at 0.7 V, about 6 mA a bump. The sign-off command's own drop analysis
+joins each engine to the middle of each of its M6 pin stripes, and on top
+run 28 it read 5.76% on VDD and 6.53% on VSS there. With each stripe given
+as pieces cut between the engine's own M5 straps (``make
+monrovia_eq-ir-spread``), so that the current enters where the engine's
+grid draws it, top run 31 reads 1.26% on VDD, at a clock leaf buffer of the
+east edge strip, and 1.24% on VSS, within the top's share (record: Both
+levels, twelfth pass). The analysis takes the engines' power from the power
+table of the top's sign-off configuration and the prior buffers' from their
+views, so the figure is an estimate.
 
 Clock
 -----
@@ -314,11 +312,9 @@ C are balanced against the engines' own port registers. The edge strips get
 their own branches through the channels.
 
 At present the tree builder builds the whole tree from the placed sinks, with
-the clock wires estimated on M5. The hand-placed trunk is not built yet.
-On top run 28 its skew bound of 25 ps lay below the builder's own reserve
-for routing (69 ps), and the builder spent 166 ps of skew on purpose, which
-left the east edge's port registers late and the west edge's early. Trial
-top run 30 bounded the tree at 80 ps with no skew on purpose and gave each
-leaf buffer room on both sides, and the port registers then met the skew
-bound at every corner; the hand-off stays on run 28 until the top's other
-checks run on such a layout (record: Both levels, eleventh pass).
+the clock wires estimated on M5, bounded at 80 ps with no skew on purpose,
+and each leaf buffer gets ten free sites on either side after the tree. The
+hand-placed trunk is not built yet. On top run 31 the port registers'
+clock arrivals spread 46.9 ps from the mean at SS, against 33.9 ps, with the
+LLR output registers at the east edge latest (record: Both levels, twelfth
+pass).
