@@ -1960,8 +1960,8 @@ module monrovia_eq_tb;
   // loads end 3,072 cycles after their first beat, and the sweep adds a
   // quarter, a half and three quarters of a 2,568-cycle iteration to that;
   // the rounds of equal pairs step each second offer by a quarter of its
-  // size's iteration from back to back on. The statistics are cleared before
-  // every round.
+  // size's iteration from back to back on, with each pair on two engines.
+  // The statistics are cleared before every round.
   //
   // Each engine's MAX_EXCESS is held to the largest excess that the design
   // listed for this miss before its grants changed: 264 cycles for two
@@ -1984,7 +1984,7 @@ module monrovia_eq_tb;
     int excess;
     int largest;
     logic [31:0] value;
-    excess_round_t rounds [9];
+    excess_round_t rounds [12];
     rounds[0] = '{name: "excess_unequal", offset: '{0, 0, 0, 0}};
     rounds[1] = '{name: "excess_mixed", offset: '{3393, 5000, 0, 0}};
     rounds[2] = '{name: "excess_unequal", offset: '{3714, 4356, 4998, 3714}};
@@ -1994,7 +1994,10 @@ module monrovia_eq_tb;
     rounds[6] = '{name: "excess_equal", offset: '{3714, 3630, 2372, 3234}};
     rounds[7] = '{name: "excess_equal", offset: '{4356, 4260, 2800, 3558}};
     rounds[8] = '{name: "excess_equal", offset: '{4998, 4890, 3228, 3882}};
-    watchdog_cycles = 400000;
+    rounds[9] = '{name: "excess_equal_rotated", offset: '{0, 0, 0, 0}};
+    rounds[10] = '{name: "excess_equal_rotated", offset: '{3558, 4356, 4260, 2800}};
+    rounds[11] = '{name: "excess_equal_rotated", offset: '{3882, 4998, 4890, 3228}};
+    watchdog_cycles = 550000;
     power_up();
     read_lanes();
     largest = 32'h8000_0000;
@@ -2025,6 +2028,22 @@ module monrovia_eq_tb;
         if ($signed(value) > limit)
           fail($sformatf("round %0d, engine %0d: MAX_EXCESS %0d for %0d with %0d tones is over %0d",
                          r, alloc_carrier[first], $signed(value), alloc_m[first], alloc_m[second], limit));
+        // Two allocations of one size run in opposite phase, so the second
+        // slot's first pass X waits for at most one inner iteration of the
+        // first after its load (specification, Engine control, section
+        // Grants), and its LLR set follows the first's by at most the
+        // difference of their loads' ends and 1.5M + 300 cycles.
+        if (alloc_m[first] == alloc_m[second]) begin
+          longint span;
+          longint allowed;
+          span = llr_first_cycle[second][0] - llr_first_cycle[first][0];
+          allowed = tone_last_cycle[second] - tone_last_cycle[first] + 3 * alloc_m[first] / 2 + 300;
+          $display("%s: round %0d, engine %0d, second LLR set %0d cycles after the first, at most %0d",
+                   test_name, r, alloc_carrier[first], span, allowed);
+          if (span > allowed)
+            fail($sformatf("round %0d, engine %0d: the second LLR set of %0d tones came %0d cycles after the first, over %0d",
+                           r, alloc_carrier[first], alloc_m[first], span, allowed));
+        end
       end
       check_iterations(excess);
       if (excess > largest)
