@@ -328,20 +328,26 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        last prior beat shows no wait bit.
      - interface, sections One allocation, Decoder contract and Registers
    * - ``+test=excess``
-     - Cases excess_unequal, excess_mixed and excess_equal, one pair an
-       engine, four inner and one outer iteration, strict order, tones at one
-       beat a cycle. Nine rounds, with ``STATS_CLEAR`` of every engine before
+     - Cases excess_unequal, excess_mixed, excess_equal and
+       excess_equal_rotated, one pair an engine, four inner and one outer
+       iteration, strict order, tones at one beat a cycle. Twelve rounds,
+       with ``STATS_CLEAR`` of every engine before
        each: 1,536 with 432, 600, 648 and 768 back to back, then 1,536 with
        1,536 (second offered 5,000 cycles after the first tone beat of the
        first), 972 with 972 and 972 with 324 back to back and 1,536 with 432
        at 3,393, then the unequal pairs three more times at 3,714, 4,356 and
        4,998, each engine at each offset once; then 1,536, 1,500 and 972 each
        twice and 1,296 with 324, back to back and at three offsets a quarter
-       of an iteration apart.
+       of an iteration apart, and the same pairs on other engines back to
+       back and at two offsets.
      - The iteration statistics of every round, and each engine's
        ``MAX_EXCESS`` against the largest excess that the design listed
        before its grant rules: 264 for two 1,536-tone allocations, 1,002 for
-       two of 1,500, 420 for two of 972 and 1,416 for any other pair. Prints
+       two of 1,500, 420 for two of 972 and 1,416 for any other pair. For
+       two allocations of one size, the second LLR set follows the first by
+       at most the difference of their loads' ends and 1.5M + 300 cycles,
+       since the second slot's first pass X waits for at most one inner
+       iteration of the first. Prints
        each pair's offset, the cycles between the ends of its two loads, its
        ``MAX_EXCESS`` and limit, and ``FIGURE iteration_excess_cycles``, the
        largest ``MAX_EXCESS`` of all rounds. The bound of 200 is held by the
@@ -361,7 +367,9 @@ allocation, so that the tone loads of other engines do not move them. A
 1,536-tone load ends 3,072 cycles after its first beat, and the three swept
 offsets add a quarter, a half and three quarters of the 2,568 cycles of its
 iteration. In the rounds of equal pairs each engine's offsets step by a
-quarter of its own size's iteration from the end of the first load.
+quarter of its own size's iteration from the end of the first load, and
+excess_equal_rotated puts each pair on another engine, so that every engine
+runs an equal pair.
 
 The sign-off command takes ``FIGURE iteration_excess_cycles`` of the
 workload run as ``bench_iteration_excess_cycles``, which the locked goal
@@ -457,8 +465,8 @@ check and by hand in Verilator with ``+seed=1``.
        waiting state and the end of the wait pass. All LLR beats equal.
    * - ``excess``
      - pass
-     - 299,994 cycles, all 20,298 LLR beats equal to the model, largest
-       ``MAX_EXCESS`` 1,058, every pair within its limit
+     - 404,035 cycles, all LLR beats equal to the model, largest
+       ``MAX_EXCESS`` 1,058, every pair within its limits
 
 ``weak_channel`` and ``status`` fail on this RTL and stand as listed misses
 of the bench check at both levels. The first needs a change of the solve's
@@ -466,9 +474,10 @@ arithmetic and of its model, after which the vectors of the case are written
 again. The second needs the slot to stay busy, and not yet waiting, until
 the set's last beat has been transferred.
 
-The twelve runs took 22.0 s and 23.8 s together in two runs of the top's
-bench check and 25.3 s in the engine's, inside the 40 s that it allows. The
-first nine took 19.2 s. ``excess`` is the longest run, at about 6 s.
+In the clean-clone CI trial of the twelfth pass the twelve runs stayed
+inside the 40 s that the bench check allows at both levels; the top's bench
+check run alone, on a machine busy with layout checks, took 43 s for them.
+``excess`` is the longest run, at about 6.4 s alone.
 
 .. list-table::
    :header-rows: 1
@@ -494,31 +503,36 @@ first nine took 19.2 s. ``excess`` is the longest run, at about 6 s.
      - 1,017 at each
      - 1,416
    * - 1,536 and 1,536
-     - back to back, 3,714, 4,356, 4,998 and 5,000
+     - back to back (twice), 3,714, 4,356 (twice), 4,998 (twice) and 5,000
      - 264 at each
      - 264
    * - 1,500 and 1,500
-     - back to back, 3,630, 4,260 and 4,890
+     - back to back (twice), 3,630, 4,260 (twice) and 4,890 (twice)
      - 268 at each
      - 1,002
    * - 972 and 972
-     - back to back (twice), 2,372, 2,800 and 3,228
-     - 253, 253, 253, 413, 413
+     - back to back (three times), 2,372, 2,800 (twice) and 3,228 (twice)
+     - 253 back to back and at 2,372, 413 at the later offsets
      - 420
    * - 972 and 324
      - back to back
      - 833
      - 1,416
    * - 1,296 and 324
-     - back to back, 3,234, 3,558 and 3,882
-     - 713, 478, 618, 713
+     - back to back (twice), 3,234, 3,558 (twice) and 3,882 (twice)
+     - 713, 478, 618 and 713 at each offset
      - 1,416
 
 ``excess`` prints ``FIGURE iteration_excess_cycles 1058``, and the goals
 check reports it against 200 as ``bench_max_iteration_excess_cycles``. The
 same run on the scheduler before its grant rules fails on the limits (1,920
 for 1,536 with 432, 1,006 for 1,536 twice at 5,000, 967 and 880 for 972
-twice, among others).
+twice, among others). The second LLR set of an equal pair came 1,200 to
+5,029 cycles after the first, inside its bound in every round. Two mutants
+of the phase rule, made by hand in every engine, fail it: the phase latch
+never set fails the bound (10,210 cycles against 7,612 for two of 1,536),
+and the rule switched off while the other slot iterates fails the limits
+(1,006 against 264).
 
 The workload prints ``FIGURE iteration_excess_cycles 1017`` and
 ``FIGURE cycles 83687``. The bound of 200 is not met for unequal pairs
