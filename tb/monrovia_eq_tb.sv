@@ -2049,6 +2049,71 @@ module monrovia_eq_tb;
       if (excess > largest)
         largest = excess;
     end
+
+    // SLOT 0 SECOND
+    // In the rounds above slot 0 always holds the first allocation of a
+    // pair. Here, on each engine, a small allocation leaves slot 0 while the
+    // first 1,536-tone allocation iterates in slot 1, and the second takes
+    // slot 0, offered 4,356 to 5,000 cycles after the first's first tone. The statistics of an engine are cleared once its small
+    // allocation is done, so MAX_EXCESS then covers the two of 1,536 alone.
+    load_case("excess_slot0");
+    // the second 1,536 offered at the offsets of the pair rounds that put
+    // the later slot out of phase when its first pass X is not held back
+    alloc_offset[2] = 5000;
+    alloc_offset[5] = 4356;
+    alloc_offset[8] = 4998;
+    alloc_offset[11] = 5000;
+    for (int k = 0; k < 4; k++)
+      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+    fe_strict = 1'b1;
+    start_traffic();
+    begin
+      bit cleared [4] = '{0, 0, 0, 0};
+      longint start;
+      start = cycle;
+      while (!traffic_done() && cycle < start + 60000) begin
+        clk_edge();
+        for (int k = 0; k < 4; k++)
+          if (!cleared[k] && alloc_done[3 * k]) begin
+            stats_clear_in_traffic(k);
+            cleared[k] = 1'b1;
+          end
+      end
+    end
+    wait_traffic_done(60000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    for (int k = 0; k < 4; k++) begin
+      int first;
+      int second;
+      longint span;
+      longint allowed;
+      first = 3 * k + 1;
+      second = 3 * k + 2;
+      if (slot_of[first] != 1 || slot_of[second] != 0)
+        fail($sformatf("slot 0 second: engine %0d holds tags %0d and %0d in slots %0d and %0d, not 1 and 0",
+                       k, alloc_tag[first], alloc_tag[second], slot_of[first], slot_of[second]));
+      reg_read(engine_addr(k, MAX_EXCESS), value);
+      span = llr_first_cycle[second][0] - llr_first_cycle[first][0];
+      allowed = tone_last_cycle[second] - tone_last_cycle[first] + 3 * alloc_m[first] / 2 + 300;
+      $display("%s: slot 0 second, engine %0d, MAX_EXCESS %0d, limit %0d; second LLR set %0d cycles after the first, at most %0d",
+               test_name, k, $signed(value), excess_limit(alloc_m[first], alloc_m[second]), span, allowed);
+      if ($signed(value) > excess_limit(alloc_m[first], alloc_m[second]))
+        fail($sformatf("slot 0 second, engine %0d: MAX_EXCESS %0d for 1536 with 1536 tones is over %0d",
+                       k, $signed(value), excess_limit(alloc_m[first], alloc_m[second])));
+      if (span > allowed)
+        fail($sformatf("slot 0 second, engine %0d: the second LLR set came %0d cycles after the first, over %0d",
+                       k, span, allowed));
+    end
+    check_iterations(excess);
+    if (excess > largest)
+      largest = excess;
+    for (int k = 0; k < 4; k++) begin
+      clear_from[k] = -1;
+      clear_to[k] = -1;
+    end
     $display("FIGURE iteration_excess_cycles %0d", largest);
   endtask
 
