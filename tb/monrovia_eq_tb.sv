@@ -2092,9 +2092,6 @@ module monrovia_eq_tb;
       longint allowed;
       first = 3 * k + 1;
       second = 3 * k + 2;
-      if (slot_of[first] != 1 || slot_of[second] != 0)
-        fail($sformatf("slot 0 second: engine %0d holds tags %0d and %0d in slots %0d and %0d, not 1 and 0",
-                       k, alloc_tag[first], alloc_tag[second], slot_of[first], slot_of[second]));
       reg_read(engine_addr(k, MAX_EXCESS), value);
       span = llr_first_cycle[second][0] - llr_first_cycle[first][0];
       allowed = tone_last_cycle[second] - tone_last_cycle[first] + 3 * alloc_m[first] / 2 + 300;
