@@ -328,10 +328,10 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        last prior beat shows no wait bit.
      - interface, sections One allocation, Decoder contract and Registers
    * - ``+test=excess``
-     - Cases excess_unequal, excess_mixed, excess_equal and
-       excess_equal_rotated, one pair an engine, four inner and one outer
-       iteration, strict order, tones at one beat a cycle. Twelve rounds,
-       with ``STATS_CLEAR`` of every engine before
+     - Cases excess_unequal, excess_mixed, excess_equal,
+       excess_equal_rotated and excess_slot0, four inner and one outer
+       iteration, strict order, tones at one beat a cycle. Twelve rounds of
+       one pair an engine, with ``STATS_CLEAR`` of every engine before
        each: 1,536 with 432, 600, 648 and 768 back to back, then 1,536 with
        1,536 (second offered 5,000 cycles after the first tone beat of the
        first), 972 with 972 and 972 with 324 back to back and 1,536 with 432
@@ -339,7 +339,11 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        4,998, each engine at each offset once; then 1,536, 1,500 and 972 each
        twice and 1,296 with 324, back to back and at three offsets a quarter
        of an iteration apart, and the same pairs on other engines back to
-       back and at two offsets.
+       back and at two offsets. Then, on each engine, a small allocation
+       (12, 96, 288 or 600 tones) and 1,536 tones twice, the second offered
+       4,356 to 5,000 cycles after the first, so that it takes slot 0 while
+       the first iterates in slot 1; ``STATS_CLEAR`` follows the small
+       allocation's end.
      - The iteration statistics of every round, and each engine's
        ``MAX_EXCESS`` against the largest excess that the design listed
        before its grant rules: 264 for two 1,536-tone allocations, 1,002 for
@@ -465,7 +469,7 @@ check and by hand in Verilator with ``+seed=1``.
        waiting state and the end of the wait pass. All LLR beats equal.
    * - ``excess``
      - pass
-     - 404,035 cycles, all LLR beats equal to the model, largest
+     - 453,637 cycles, all LLR beats equal to the model, largest
        ``MAX_EXCESS`` 1,058, every pair within its limits
 
 ``weak_channel`` and ``status`` fail on this RTL and stand as listed misses
@@ -528,11 +532,17 @@ check reports it against 200 as ``bench_max_iteration_excess_cycles``. The
 same run on the scheduler before its grant rules fails on the limits (1,920
 for 1,536 with 432, 1,006 for 1,536 twice at 5,000, 967 and 880 for 972
 twice, among others). The second LLR set of an equal pair came 1,200 to
-5,029 cycles after the first, inside its bound in every round. Two mutants
-of the phase rule, made by hand in every engine, fail it: the phase latch
-never set fails the bound (10,210 cycles against 7,612 for two of 1,536),
-and the rule switched off while the other slot iterates fails the limits
-(1,006 against 264).
+5,029 cycles after the first, inside its bound in every round, and in the
+slot 0 rounds 4,286 cycles after it with ``MAX_EXCESS`` 264 on every
+engine. The mutants check draws one bit of the scheduler's per-slot logic,
+and its first draw on the new rule left two survivors, both in slot 0's
+bits, which no pair round reached, since slot 0 always held the first
+allocation; the slot 0 rounds were added for them. Made by hand for one
+slot at a time, the phase latch never set fails the late-start bound (slot
+1: 10,210 cycles against 7,612 in the pair rounds; slot 0: 10,188 against
+7,612), and the rule switched off while the other slot iterates fails the
+limits (slot 1: 1,006 against 264; slot 0: 1,006, 361 and 1,003 against
+264).
 
 The workload prints ``FIGURE iteration_excess_cycles 1017`` and
 ``FIGURE cycles 83687``. The bound of 200 is not met for unequal pairs
@@ -597,35 +607,47 @@ out).
      - Mutants caught, control logic
    * - ``eq_engine``
      - 99.8%
-     - 97.9%
-     - 26 of 30
-     - 19 of 20
+     - 98.0%
+     - 27 of 30
+     - 20 of 20
    * - ``monrovia_eq``
      - 99.7%
-     - 97.6%
+     - 97.7%
      - 25 of 30 (bar 26)
-     - 18 of 20
+     - 17 of 20
 
 These figures come from the sign-off command's coverage and mutants checks
-with nine runs, on the present bench and with the checking RAM model at
-both levels. With the kit's own model of
+on the twelfth pass's bench and RTL, with the checking RAM model at both
+levels. The top's draw leaves five survivors over all modules, none of them
+tried for equivalence, since the command found the design too large for
+that: a constant bit in a radix stage's tap select, a bit of the cavity
+update's step, and three that differ only inside a reset (dispatch, regs,
+the prior input count). Its three control-logic survivors are a bit of a
+transform sequencer's index (``xform_seq``), the saturation of the
+scheduler's pass cycle count, and the pass start as the condition of a
+transform's exponent register; the second changes nothing that an output
+shows, since the count is read only in passes X, Y, I and F, which end
+within 1,000 cycles, and is reset at each pass start (reasoning, not a
+proof), and the other two need tests that the bench does not have yet.
+The earlier figures with nine runs were 97.6% of branches and 18 of 20. With the kit's own model of
 ``fakeram_256x128`` in place of ``tb/sram_256x128_checks.sv``, the two memory
 pin checks are absent and the top catches 23 of 30 (18 of 20 in control
 logic), with the same coverage.
-The engine's draw leaves four survivors (four more were proved equivalent),
-which need tests that the bench does not have yet:
+The engine's draw on the twelfth pass's RTL and bench leaves three survivors
+(four more were proved equivalent and one was set aside by the command's
+rule), which need tests that the bench does not have yet:
 
 - ``pam_dimension``, one bit of the compare of the distance against -1,024,
   which needs more extreme inputs;
-- ``sched``, the phase bit in the start command of a repeated pass Y, which
-  needs a slot reused after an allocation of several outer iterations;
 - ``ep_solve``, a bit of the leading-zero count, which needs more extreme
   inputs;
 - ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
   the cases run.
 
-The engine's control-logic survivor is the case match of the start command
-in ``sched`` that sets ``three_pairs``.
+Every control-logic mutant of that draw was caught. A first draw on the new
+grant rules, with the bench before its slot 0 rounds, left two survivors in
+``sched``'s phase rule, which the excess run now catches (sections Runs
+and Results).
 
 The top's draw on the previous landing left ten survivors over all modules.
 We made nine of them by hand in a copy of the RTL (all but the radix stage's
