@@ -9,210 +9,101 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 28](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 31](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 28: the four engine
+The picture is the top level's routed layout from run 31: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
 **Not signed off.** The specification, model, RTL, testbench and both
-levels' layouts to GDS exist, but timing, the engine's size, the iteration
-budget and several sign-off checks are still open. Every open item stands in
-`signoff/pending` with its figure. The RTL is frozen, with the outline derived
-in the specification (section RTL freeze and outline). The engine's size is a
+levels' layouts to GDS exist, but timing, the engine's size and SLVT share,
+the iteration budget and several sign-off checks are still open. Every open
+item stands in `signoff/pending` with its figure. The engine's size is a
 known reason for a later change of architecture.
+
+The present layouts are engine run 17 and top run 31, the first with the
+scheduler's grant rules (specification, Engine control, section Grants).
+How each figure came about, pass by pass, is in the run table (*Runs*, in
+`runs/`) and the run records beside it; the record of these layouts is
+*Both levels, twelfth pass*.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in the run table (*Runs*, in
-`runs/`) and in the run records *Both levels, second pass* to *Both levels,
-eleventh pass* beside it. Every figure near a RAM
-rests on the abstract SRAM models and is an estimate.
+Every figure near a RAM rests on the abstract SRAM models and is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -102.3 ps after the timing ECO (TNS -118.2 ns; -82.2 ps on engine run 15, see below), -98.4 ps at sign-off (3,216 endpoints, TNS -99.6 ns); top -82.2 ps after the ECO on register paths, -76.1 ps at sign-off (881 endpoints, TNS -21.8 ns) | eq_engine 16; monrovia_eq 28 |
-| Hold | >= 0 | engine +4.3 ps after the ECO (both corners in one session), met at every corner at sign-off; top -13.9 ps after the ECO (our script), -29.0 ps at FF at sign-off (164 endpoints, prior_tdata into its input register) | eq_engine 16; monrovia_eq 28 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 16; monrovia_eq 28 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 359,539 synthesized | eq_engine 16 |
-| Cells, top level | about 35,000, ceiling 70,000 | 65,359 synthesized (engines as black boxes) | monrovia_eq 28 |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -118.6 ps after the timing ECO (TNS -222.3 ns), -113.1 ps at sign-off (5,406 endpoints, TNS -200.5 ns); top -215.3 ps after the ECO, -238.5 ps at sign-off (1,444 endpoints, the unit reset register into the tone input at the west edge), -50.3 ps at TT | eq_engine 17; monrovia_eq 31 |
+| Hold | >= 0 | engine +6.7 ps after the ECO (both corners in one session), met at every corner in both modes at sign-off; top +5.0 ps after the ECO (our script, both corners in one session), met at every corner in both modes at sign-off | eq_engine 17; monrovia_eq 31 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 17; monrovia_eq 31 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 347,297 synthesized | eq_engine 17 |
+| Cells, top level | about 35,000, ceiling 70,000 | 64,947 synthesized (engines as black boxes) | monrovia_eq 31 |
 | Inner iteration | at most 1.5M + 200 cycles | largest excess 1,219 over every pair of sizes and phase (1,500 beside 480); equal pairs at each size's own figure (264 at 1,536, 413 at 972, 503 at 1,296 the largest); 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 1,017; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 26.4%; top 22.3% | eq_engine 16; monrovia_eq 28 (our script) |
-| Channels between partitions | at most 10 um, plain | 9.96 um, no logic in them | monrovia_eq 28 (our floorplan check) |
+| SLVT share, routed | at most 28% | engine 36.5%; top 27.8% | eq_engine 17; monrovia_eq 31 (our script) |
+| Channels between partitions | at most 10 um, plain | 9.96 um; 75 cells other than buffers placed in them (74 between u_engine0 and u_engine2, the unit reset register between u_engine1 and u_engine3) | monrovia_eq 31 (our floorplan check) |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | top 1.69% (VDD) at 16 clock leaf buffers on one rail in the east edge strip, VSS 1.37%, with each engine at 318.1 mW (1,400.1 mW in all), 37 x 18 bumps, and the engines' current spread over their M6 stripes (`make monrovia_eq-ir-spread`: engines' pins 0.17% and 0.18%); the sign-off command's own run, which feeds each engine at the middle of each stripe, reads 6.53% (VSS) and 5.76% (VDD) at the engines' pins; engine 0.67% (VDD; VSS 0.65%) fed over its M6 pins | monrovia_eq 28, eq_engine 16 |
-| Testbench | every run passes | 12 of 12 runs pass at both levels, among them weak_channel (no hard-decision error at 0.1 of full scale per antenna) and status | sign-off bench check, CI trial of this landing |
-| Coverage | 90% of lines and branches | engine 99.8% and 97.9%; top 99.7% and 97.6% | sign-off coverage check, fifth pass |
-| Mutants | 26 of 30 and 14 of 20 | engine passes; top 25 of 30 and 18 of 20 | sign-off mutants check, CI trial of this landing |
-| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine proved (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 28, eq_engine 16 (CI trial of this landing) |
-| Scan chains | 8 per engine, flushed | 8 per engine and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 16; monrovia_eq 28 (CI trial) |
-| Four-state reset check | no control output unknown | passes at both levels | make xcheck |
+| Static IR drop | 0.5% engine, 1.5% top | top 1.26% (VDD, at a clock leaf buffer of the east edge strip) and 1.24% (VSS) with the engines' current spread over their M6 stripes (`make monrovia_eq-ir-spread`), each engine copy at engine run 16's measured 318.1 mW, since the engine's power has not run on engine run 17; the sign-off command's own IR run, which feeds each engine at the middle of each stripe, has not run on run 31 (6.53% at the engines' pins on top run 28); the engine's IR has not run on engine run 17 (0.67% on run 16) | monrovia_eq 31 |
+| Testbench | every run passes | 12 of 12 runs pass at both levels (the sign-off bench check, 15 of 15 items at the engine and 16 of 16 at the top), among them excess, which holds each pair to its limit, weak_channel and status | sign-off bench check, run alone on this landing |
+| Coverage | 90% of lines and branches | engine 99.8% and 98.0%; top 99.7% and 97.7% | sign-off coverage check, run alone on this landing |
+| Mutants | 26 of 30 and 14 of 20 | engine 27 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | sign-off mutants check, run alone on this landing |
+| Equivalence of the routed netlist | proved | top proved, engines compared at their pins; engine proved (registers free, x of the RTL taken as any value, see tools/) | monrovia_eq 31, eq_engine 17 (CI trial of this landing) |
+| Scan chains | 8 per engine, flushed | 8 per engine (7,542 flops each) and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 17; monrovia_eq 31 (CI trial of this landing) |
+| Four-state reset check | no control output unknown | passes at both levels | make xcheck, CI trial of this landing |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
-### What the sign-off command has run
+### Sign-off checks on the present layouts
 
-- Lock, design, bench, coverage and mutants at both levels, and `--early` on
-  both placed levels, in CI.
-- At the engine (second pass): placement, grid and macros passed. The
-  whole run ran out of memory on the engine of about 426,000 routed
-  cells, and drc, lvs, the timing, power and IR checks and the function
-  checks on netlists were not completed. In the sixth pass the timing group
-  and the routing check each ran alone (below). On the layout of the first pass the
-  timing group finished: functional setup -265 ps at the slow corner (the
-  scan enable's paths, since mended in the constraints), hold +2.9 ps, and
-  shift mode met setup and hold.
-- At the top, on run 9 with the engine's routed hand-off views: lock, design,
-  size, placement, grid, equiv, power, macros, parasitics and corners passed
-  in the second pass. The logic checks, run alone in this pass, passed
-  structure, crossings and rtl. Gatesim failed on an RTL assertion before
-  reset, since mended (record: Both levels, third pass).
-- At the top, on run 14 with the engine's routed hand-off views: placement,
-  grid, parasitics, corners, power, macros, sdc, constrained, exceptions and
-  routing passed. Clocks failed on port register skew (46 ps against 33.9 ps,
-  12 of 461 port registers, at the east edge strip). Slack failed with
-  functional setup -151 ps at SS (884 endpoints, `llr_tready` into the LLR
-  queue) and hold -14.3 ps at FF (3 endpoints), electrical with 16 pins over
-  the slew limit at SS and `scan_out[39]` without a port buffer, and IR with
-  2.43% and 2.45% drop. The logic group, drc and lvs were not run on run 14.
-- At the engine, on run 10: structure (after the unread configuration and
-  command bits were allowed) and crossings passed.
-- At the top, on run 17 with the engine run 11 routed hand-off views (slack,
-  electrical and clocks only): functional setup -172 ps at SS, hold -2.1 ps
-  at SS and -1.3 ps at FF, 3 engine input pins over their slew limits, and
-  port register skew 43.6 ps against 33.9 ps (68 of 461 port registers over).
-- At the top, on run 18 with the engine run 13 routed hand-off views (timing
-  and layout groups): placement, grid, parasitics, corners, power (128 mW),
-  macros, exceptions, constrained, sdc, routing and electrical passed. Slack
-  failed with setup -157 ps at SS, and IR with 2.26% and 2.32% on a bump
-  table left from an earlier outline, since replaced (record: Both levels, fifth pass).
-- At the top, on run 19 (slack, electrical, clocks and IR): electrical passed
-  and IR passed with 1.15% on VDD and 1.21% on VSS. Slack failed with
-  functional setup -77.9 ps at SS (836 endpoints, the prior input register
-  into the prior input store), hold -12.8 ps at FF in both modes (175
-  endpoints, `prior_tdata` into the prior input register) and the engine
-  views' minimum period -94.1 ps; TT met. Clocks failed on port register
-  skew (39.9 ps against 33.9 ps at SS, 13 of 461 port registers over, worst
-  the LLR output register at the east edge). The logic group passed size,
-  structure, equiv, crossings and rtl (128 of 54,368 compare points of the
-  rtl check rest on 20,000 random cycles, not on proof). Gatesim, drc and lvs
-  were not run on runs 18 and 19.
-- At the engine, on engine run 13 (sixth pass, each with `--only`): the
-  timing group gave functional setup -92.0 ps at SS (2,713 endpoints) with
-  hold met (stopped before its shift mode and clocks check, once run 14
-  replaced the engine); the routing check passed all its items in 2,674 s.
-- At the engine, on engine run 14 (timing group): functional setup -73.3 ps
-  at SS (1,183 endpoints, TNS -22.3 ns, most in the transform), met at TT and
-  FF; hold met at every corner in both modes. Electrical, parasitics and
-  corners passed. The clocks check passed
-  (port register skew 22.6 ps against 33.9 ps, mean latency 454 ps at SS,
-  clock slew 28 ps); the timing group took 10,835 s in all.
-  The routing check, run alone after the CI trial, passed all its items in
-  2,087 s (its only miss was that the pending list still named it, and the
-  row is now removed).
-- At the engine, on engine run 14, the remaining checks (seventh pass, one
-  group at a time): equiv, structure, crossings, placement, macros, grid,
-  sdc, constrained, exceptions, drc and lvs passed (the drc deck ran on 247
-  of the die's 1,232 windows that the command draws, and lvs traced metal to
-  the cells' pins, since the kit has no LVS deck); antenna does not apply.
-  Size is open as listed, and rtl is open: 1,056 of 60,538 registers differ
-  in their next state from the RTL, all in entry 0 of the radix stages'
-  column holds, and 274 RTL registers have no partner in the netlist.
-  Power passed (315.5 mW on the bench's workload); IR is open, with a
-  static drop of 0.76% on VDD and 0.80% on VSS against the partition's
-  0.5%. Gatesim was not run on the engine
-  (record: Both levels, seventh pass).
-- At the top, on run 20 with the engine run 14 routed views (slack,
-  electrical and clocks): electrical passed. Slack failed with functional
-  setup -118.6 ps at SS (449 endpoints, TNS -12.3 ns, one combiner input
-  register into its partial products), the engine views' minimum period
-  -78.5 ps, hold -6.9 ps at FF (26 endpoints) and -2.6 ps at SS (one
-  endpoint) in both modes; TT met. Clocks failed on port register skew
-  (40.7 ps against 33.9 ps at SS, 76 of 461 port registers over, the prior
-  input registers at the east edge 41 ps early).
-  The logic group (size, structure, equiv, crossings, rtl) passed, and so
-  did placement, macros, grid, power (128.9 mW) and IR (1.32% against 1.5%),
-  both without the engines' power, which the configuration did not give then,
-  and
-  sdc, constrained and exceptions. Routing, antenna, gatesim, drc and lvs
-  were not run on run 20 in that pass.
-- Eighth pass, on a new machine: both levels were built again from the
-  repository and gave engine run 14 and top run 20 again. At the top, gatesim
-  passed (all nine runs on the synthesized and final netlists, from three
-  random starts and from all ones, 522 s). The engine's drc and lvs passed
-  again on the rebuilt GDS (5,606 s with four cores), and the top's
-  configuration now names that run, so that its decks take the engine's
-  GDS as checked. The top's routing check passed (3,697 s) and antenna does
-  not apply. The top's drc was stopped about four hours short of its 1,255
-  windows. The top's lvs passed (5,669 s, every net traced, the engines to
-  their pins). Gatesim was not run
-  on the engine (record: Both levels, eighth pass).
-- Ninth pass, on engine run 16 and top run 28: at the top the logic group
-  and gatesim (all twelve runs) passed, and so did placement, parasitics,
-  electrical, corners, grid, macros, sdc, constrained and exceptions. Slack
-  failed with setup -76.1 ps at SS (881 endpoints), hold -29.0 ps at FF
-  (164 endpoints, `prior_tdata` into its input register) and the engine
-  views' minimum period -102.4 ps; clocks failed on port register skew
-  (60.2 ps against 33.9 ps). Routing passed (1,783 s). With each engine
-  copy at its measured 318.1 mW, power passed (1,400.1 mW) and IR failed:
-  6.53% on VSS and 5.76% on VDD at the engines' supply pins, which the
-  analysis feeds at the middle of each M6 pin stripe, and 1.67% at the top's
-  own cells in the east edge strip, against 1.5%. On a rebuild of both levels on a new machine the
-  engine's lvs (556 s) and drc (2,117 s) passed again on engine run 16's
-  GDS, and the top's lvs passed on top run 28 (3,022 s, none of 91,382 nets
-  open or shorted, the engines traced to their pins). The top's drc was not
-  run on top run 28. On engine run 16 power passed (318.1 mW) and IR
-  stays open at 0.67% on VDD and 0.65% on VSS against 0.5%.
-  The engine's gatesim passed on engine run 16 (all twelve runs on the
-  synthesized and final netlists, from three random starts and from all
-  ones, 4,701 s).
-  (record: Both levels, ninth pass).
-- Tenth pass, on the same engine run 16 and top run 28, each check alone:
-  the top's drc passed (9,729 s on eight cores, 1,255 of the die's 6,272
-  windows, the GDS held to the database with no wire, via, pin or cell
-  missing), so every check of the top's layout and decks groups has now run
-  on top run 28. The top's slack and clocks gave the ninth pass's figures
-  again. The top's IR with the engines' current spread over their stripes
-  (`make monrovia_eq-ir-spread`) read 0.17% and 0.18% at the engines' pins
-  and 1.69% on VDD at 16 clock leaf buffers on one rail of the east edge
-  strip, where the rest of the top stays under 1.5%. On engine run 16 the
-  timing group gave setup -98.4 ps at SS with hold met at every corner,
-  and electrical, parasitics and corners passed; the logic group passed
-  structure, equiv and crossings, with rtl open as on engine run 14.
-  The engine's clocks check failed on port register skew (38.7 ps against
-  33.9 ps at SS, 33 of 327 port registers over, the observation input
-  register early), where engine run 14 had passed at 22.6 ps; sdc,
-  constrained and exceptions passed (the timing group took 11,537 s). The
-  engine's placement, macros, grid and routing passed (routing 2,843 s), so
-  every check of the engine's layout, deck, timing and logic groups has run
-  on engine run 16
-  (record: Both levels, tenth pass).
-- Eleventh pass, on the same engine run 16 and top run 28: the rebuilt check
-  passed at both levels on the committed hand-off views, run alone. Two trial
-  top layouts with the clock tree bounded at 80 ps and no skew on purpose
-  ran slack, clocks and IR alone. On trial run 30, which also gave the
-  tree's leaf buffers room on both sides, clocks passed (port register skew
-  32.3 ps at SS, clock slew 53.4 ps at TT), setup was -75.7 ps at SS and hold
-  -13.7 ps at FF, and the top's IR with the engines' current spread passed
-  (0.98% on VDD, 1.17% on VSS); trial run 29 gave setup -41.9 ps and hold
-  -11.8 ps but failed the clock slew at TT (65.9 ps on one leaf net). On run
-  30 the other checks of the layout, deck, timing and logic groups and power
-  then passed, lvs among them; its drc did not run, so the hand-off stays on
-  run 28 (record: Both levels, eleventh pass).
+Each group of the sign-off command ran alone with `--only`, on engine run 17
+and top run 31:
+
+- Engine run 17: slack failed on setup at SS, -113.1 ps (5,406 endpoints),
+  and met at TT and FF; hold passed at every corner in both modes. Clocks
+  passed (port register skew 25.3 ps at SS against 33.9 ps, clock slew
+  26.0 ps at TT). Drc passed (3,172 s, 3 of 3 items) and lvs passed (657 s; the kit has no
+  LVS deck, so metal and vias were traced to the cells' pins). The early
+  checks on the placed engine passed (lock, placement, sdc, constrained,
+  exceptions), and rebuilt passed on the committed views.
+- Top run 31: slack failed on setup, -238.5 ps at SS (1,444 endpoints) and
+  -50.3 ps at TT, and on the engine views' minimum period (-118.6 ps); hold
+  passed at every corner in both modes. Clocks failed on port register skew
+  (46.9 ps at SS against 33.9 ps, 43.8 ps at TT and 42.0 ps at FF, the LLR
+  output registers at the east edge latest) and passed its other items. The
+  IR with the engines' current spread over their stripes passed (1.26% on
+  VDD, 1.24% on VSS). The early checks on the placed top passed (lock,
+  placement, sdc, constrained, exceptions), the bench check passed run alone
+  (16 of 16 items), and rebuilt passed on the committed views. Lvs passed
+  (2,658 s; metal and vias traced to the cells' pins, the
+  engines to their pins).
+- Our own scripts on these layouts: the engine's floorplan check fails on
+  utilization (64.5% against 66% +- 0.5), the top's on 75 cells other than
+  buffers in the channels between the engines; the SLVT check fails at the
+  engine (36.5%) and passes at the top (27.8%); the flow's slack script
+  lists both levels' setup misses and finds hold met at both.
+- Not run on these layouts: the top's drc (9,729 s on eight cores on top
+  run 28), the sign-off command's own IR run at the top, the engine's power
+  and IR, gatesim at both levels, the engine's electrical, parasitics,
+  corners, sdc, constrained and exceptions in the timing group, the top's
+  electrical, parasitics and corners, routing, grid and macros at both
+  levels, and the logic group (size, structure, equiv, crossings, rtl) in
+  the sign-off command at both levels; CI runs our own equivalence check
+  of the routed netlists. No whole sign-off run was made at either level.
 
 Flat timing across both levels (`make monrovia_eq-flat`, our own script) on
-top run 28 and engine run 16: functional setup -102.4 ps at SS on the
-engines' own paths (a cavity RAM's address in each copy), the one-period
-bound on `scan_in` into the engines missed by 141 ps, and hold -13.9 ps at
-FF in both modes (41 endpoints, `prior_tdata` into the prior input
-register), met at SS (record: Both levels, ninth pass).
+top run 31 and engine run 17: functional setup -215.8 ps at SS (24,143
+endpoints, worst the prior store's SECDED decode and then the LLR output
+register), the one-period bound on `scan_in` into the engines missed by
+90.6 ps, and hold met at SS and FF in both modes.
 
 The sign-off command extracts vias with the kit's resistance, and the layout
 tool's extraction, which the flow and its ECO use, gives them none. On top
 run 19 that alone made the difference between our timer's -70.3 ps on the
-layout tool's extraction and sign-off's -77.9 ps at SS (record: Both levels, sixth pass); the flow does not yet
-compensate for it, and it is listed as a weakness.
+layout tool's extraction and sign-off's -77.9 ps at SS (record: Both levels,
+sixth pass). The flow does not compensate for it, except by the timing ECO's
+hold margin on the decoder's inputs at the top, and it is listed as a
+weakness.
 
 ## Using the repository
 
@@ -223,10 +114,11 @@ The test command, which CI runs through `.ci/run`, is:
 CI runs the top's front checks beside the engine's layout and the engine's
 equivalence check beside the top's layout, and deletes each level's stage
 files that no later step reads once the level is routed. A clean-clone trial
-of that arrangement passed in 70 minutes (4,213 s) on eight threads in the
-eleventh pass, with its build folder at most 13.6 GiB (record: Both levels,
-eleventh pass), against 72 minutes in the ninth pass, 62 in the sixth and
-93 on the machine of the fourth. A CI run needs that much free disk.
+with an empty HOME passed in 62 minutes (3,710 s) on eight threads in the
+twelfth pass, on the layouts of this landing with the bench as it was before
+its slot 0 rounds (record: Both levels, twelfth pass). The build folder of
+such a run peaked at 13.6 GiB in the eleventh pass's trial (record: Both
+levels, eleventh pass), and a CI run needs that much free disk.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
