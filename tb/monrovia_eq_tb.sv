@@ -431,6 +431,7 @@ module monrovia_eq_tb;
   longint stray_cycles [$];
   int     prior_stall = 0;
   int     prior_stall_max = 0;
+  int     prior_late_max [4];     // cycles a prior set waited past its delay, per engine
 
   function automatic int find_alloc(int tag);
     for (int i = 0; i < desc_count; i++)
@@ -536,8 +537,10 @@ module monrovia_eq_tb;
       stray_cycles.delete();
       prior_stall = 0;
       prior_stall_max = 0;
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 4; c++) begin
         carrier_done[c] = 0;
+        prior_late_max[c] = 0;
+      end
       for (int q = 0; q < QUEUE_DEPTH; q++)
         queue_valid[q] = 1'b0;
       for (int i = 0; i < DESC_DEPTH; i++) begin
@@ -607,6 +610,8 @@ module monrovia_eq_tb;
           q = pick_priors();
           if (q >= 0) begin
             queue_valid[q] = 1'b0;
+            if (cycle - queue_time[q] > longint'(prior_late_max[alloc_carrier[queue_alloc[q]]]))
+              prior_late_max[alloc_carrier[queue_alloc[q]]] = int'(cycle - queue_time[q]);
             send_alloc = queue_alloc[q];
             send_set = queue_set[q];
             send_beat = 0;
@@ -760,6 +765,9 @@ module monrovia_eq_tb;
   // taken while both slots of its engine are held gets the first to free.
   int memory_faults_seen = 0;
 
+  // Slots are not given in the cycle of a clear, because the front end
+  // clears desc_taken in the same cycle, and a stale flag of the previous
+  // round would give every allocation slot 0 for the whole round.
   always @(posedge clk) begin
     if (traffic_clear || core_in_reset()) begin
       for (int i = 0; i < DESC_DEPTH; i++)
@@ -768,15 +776,16 @@ module monrovia_eq_tb;
         slot_holder[i] = -1;
         wait_from[i] = -1;
       end
-    end
-    for (int i = 0; i < desc_count; i++) begin
-      if (desc_taken[i] && !alloc_refused[i] && slot_of[i] < 0) begin
-        for (int s = 0; s < 2; s++) begin
-          int held;
-          held = slot_holder[2 * alloc_carrier[i] + s];
-          if (slot_of[i] < 0 && (held < 0 || alloc_done[held])) begin
-            slot_of[i] = s;
-            slot_holder[2 * alloc_carrier[i] + s] = i;
+    end else begin
+      for (int i = 0; i < desc_count; i++) begin
+        if (desc_taken[i] && !alloc_refused[i] && slot_of[i] < 0) begin
+          for (int s = 0; s < 2; s++) begin
+            int held;
+            held = slot_holder[2 * alloc_carrier[i] + s];
+            if (slot_of[i] < 0 && (held < 0 || alloc_done[held])) begin
+              slot_of[i] = s;
+              slot_holder[2 * alloc_carrier[i] + s] = i;
+            end
           end
         end
       end
@@ -1199,10 +1208,8 @@ module monrovia_eq_tb;
   // Each allocation holds its slot at least from its first tone beat to the
   // last beat of its final LLR set. The specification's four-carrier budget
   // is 105,358 slot-cycles for 3,276 tones.
-  task automatic report_slot_time();
+  task automatic report_slot_time(output longint total, output int tones);
     longint held;
-    longint total;
-    int tones;
     total = 0;
     tones = 0;
     for (int i = 0; i < desc_count; i++) begin
@@ -1420,8 +1427,20 @@ module monrovia_eq_tb;
   endtask
 
   // WORKLOAD
+  // The scheduler before its grant rules held the slots 44.39 cycles a tone
+  // and gave the last LLR beat 87,805 cycles after the first descriptor. The
+  // case is held to both, so that grants which cut the iteration excess do
+  // not cost throughput. The slot time is compared as printed, to two
+  // places, because that scheduler's 459,209 slot-cycles for 10,344 tones
+  // came out two cycles longer in Verilator.
+  localparam int     WORKLOAD_SLOT_HUNDREDTHS = 4439;   // a tone
+  localparam longint WORKLOAD_END_CYCLES      = 87805;
+
   task automatic run_workload();
     int excess;
+    longint slot_cycles;
+    int slot_tones;
+    longint end_cycles;
     watchdog_cycles = 400000;
     load_case(case_name);
     power_up();
@@ -1436,9 +1455,21 @@ module monrovia_eq_tb;
       fail("no tone beat was taken while an engine was full and its next descriptor waited");
     check_counters(0, 0);
     check_iterations(excess);
-    report_slot_time();
+    report_slot_time(slot_cycles, slot_tones);
+    end_cycles = last_llr_cycle - first_desc_cycle;
     $display("FIGURE iteration_excess_cycles %0d", excess);
-    $display("FIGURE cycles %0d", last_llr_cycle - first_desc_cycle);
+    $display("FIGURE cycles %0d", end_cycles);
+    if (case_name == "workload") begin
+      $display("%s: slots held %0.2f cycles a tone, at most %0.2f; last LLR beat at %0d cycles, at most %0d",
+               test_name, real'(slot_cycles) / slot_tones, WORKLOAD_SLOT_HUNDREDTHS / 100.0, end_cycles,
+               WORKLOAD_END_CYCLES);
+      if (200 * slot_cycles >= longint'(2 * WORKLOAD_SLOT_HUNDREDTHS + 1) * slot_tones)
+        fail($sformatf("slots held %0.2f cycles a tone (%0d for %0d tones), over %0.2f", real'(slot_cycles) / slot_tones,
+                       slot_cycles, slot_tones, WORKLOAD_SLOT_HUNDREDTHS / 100.0));
+      if (end_cycles > WORKLOAD_END_CYCLES)
+        fail($sformatf("last LLR beat %0d cycles after the first descriptor, over %0d", end_cycles,
+                       WORKLOAD_END_CYCLES));
+    end
   endtask
 
   // EVERY SIZE
@@ -1980,6 +2011,48 @@ module monrovia_eq_tb;
     return 1416;
   endfunction
 
+  // One round of case excess_outer. Each prior set is offered the delay of
+  // its engine after the last beat of the LLR set it answers, and later still
+  // while the prior stream carries another engine's set, so the bench prints
+  // the largest extra wait of each engine.
+  task automatic excess_delay_round(int round, input int delay [4], inout int largest);
+    int excess;
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      prior_delay[k] = delay[k];
+      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+    end
+    fe_strict = 1'b1;
+    start_traffic();
+    wait_traffic_done(100000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    for (int p = 0; p < 4; p++) begin
+      int first;
+      int second;
+      int engine;
+      int limit;
+      first = 2 * p;
+      second = 2 * p + 1;
+      engine = alloc_carrier[first];
+      limit = excess_limit(alloc_m[first], alloc_m[second]);
+      reg_read(engine_addr(engine, MAX_EXCESS), value);
+      $display("%s: delay round %0d, engine %0d, %0d tones twice, Ni %0d and %0d, No %0d and %0d, priors %0d cycles after their LLR set and up to %0d later, MAX_EXCESS %0d, limit %0d",
+               test_name, round, engine, alloc_m[first], alloc_inner[first], alloc_inner[second],
+               alloc_outer[first], alloc_outer[second], delay[engine], prior_late_max[engine], $signed(value), limit);
+      if ($signed(value) > limit)
+        fail($sformatf("delay round %0d, engine %0d: MAX_EXCESS %0d for %0d tones twice with priors after %0d cycles is over %0d",
+                       round, engine, $signed(value), alloc_m[first], delay[engine], limit));
+    end
+    check_iterations(excess);
+    if (excess > largest)
+      largest = excess;
+    for (int k = 0; k < 4; k++)
+      prior_delay[k] = 0;
+  endtask
+
   task automatic run_excess();
     int excess;
     int largest;
@@ -1997,7 +2070,7 @@ module monrovia_eq_tb;
     rounds[9] = '{name: "excess_equal_rotated", offset: '{0, 0, 0, 0}};
     rounds[10] = '{name: "excess_equal_rotated", offset: '{3558, 4356, 4260, 2800}};
     rounds[11] = '{name: "excess_equal_rotated", offset: '{3882, 4998, 4890, 3228}};
-    watchdog_cycles = 550000;
+    watchdog_cycles = 700000;
     power_up();
     read_lanes();
     largest = 32'h8000_0000;
@@ -2111,6 +2184,18 @@ module monrovia_eq_tb;
       clear_from[k] = -1;
       clear_to[k] = -1;
     end
+
+    // DECODER DELAYS
+    // Engines 0, 1 and 3 run 1,536, 1,500 and 972 tones twice back to back,
+    // the first with three outer iterations and the second with one inner
+    // iteration, so that the second slot's repeated pass Y meets the first
+    // slot's measured iterations. Engine 2 runs 1,536 tones twice with two
+    // outer iterations each. Over the three rounds each engine's delay spans
+    // most of 0 to 1.5M + 300 cycles.
+    load_case("excess_outer");
+    excess_delay_round(0, '{2000, 1140, 1300, 0}, largest);
+    excess_delay_round(1, '{1100, 510, 0, 1600}, largest);
+    excess_delay_round(2, '{0, 2550, 2600, 800}, largest);
     $display("FIGURE iteration_excess_cycles %0d", largest);
   endtask
 
