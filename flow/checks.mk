@@ -67,21 +67,49 @@ xcheck:
 
 # ITERATION EXCESS OF TWO ALLOCATIONS
 # Every ordered pair of sizes in one engine, at second-allocation delays a
-# step apart, refined around the largest excess of each first size. With a
-# step of 16 the sweep runs about 348,000 cases, some 12 minutes on three
-# threads. EXCESS_SIZES may name a few sizes for a shorter run.
-EXCESS       := $(BUILD)/eq_engine/excess
-EXCESS_STEP  ?= 16
-EXCESS_JOBS  ?= 3
-EXCESS_SIZES ?=
+# step apart, refined around the largest excess of each first size. Then the
+# later outer iterations: equal pairs of every size over decoder delays a step
+# apart, and unequal pairs at EXCESS_UNEQUAL_STEP. The later iterations alone
+# run about 34,000 cases, some 14 minutes on three jobs. EXCESS_SIZES may
+# name a few sizes for a shorter run, and EXCESS_OPTIONS adds options of the
+# sweep script (--outer-only, --first-only, --outer 3).
+EXCESS               := $(BUILD)/eq_engine/excess
+EXCESS_STEP          ?= 16
+EXCESS_UNEQUAL_STEP  ?= 256
+EXCESS_JOBS          ?= 3
+EXCESS_SIZES         ?=
+EXCESS_OPTIONS       ?=
+
+# $(call pair_bench_files,DIR,RTL_FILES)
+pair_bench_files = rm -rf $(1) && mkdir -p $(1) && \
+	$(PYTHON) scripts/cell_models.py --cell ICGx1_ASAP7_75t_R \
+	  --lib $(firstword $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) --out $(1)/cells.v && \
+	printf '%s\n' $(abspath $(2) $(1)/cells.v tb/unit/sram_256x128_model.sv \
+	  tb/unit/engine_pair_tb.sv) > $(1)/files.f
 
 .PHONY: eq_engine-excess
 eq_engine-excess:
-	rm -rf $(EXCESS) && mkdir -p $(EXCESS)
-	$(PYTHON) scripts/cell_models.py --cell ICGx1_ASAP7_75t_R \
-	  --lib $(firstword $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) --out $(EXCESS)/cells.v
-	printf '%s\n' $(abspath $(ENGINE_RTL) $(EXCESS)/cells.v tb/unit/sram_256x128_model.sv \
-	  tb/unit/engine_pair_tb.sv) > $(EXCESS)/files.f
+	$(call pair_bench_files,$(EXCESS),$(ENGINE_RTL))
 	$(PYTHON) scripts/excess_sweep.py --work $(EXCESS)/cases --jobs $(EXCESS_JOBS) --step $(EXCESS_STEP) \
+	  --unequal-step $(EXCESS_UNEQUAL_STEP) \
 	  --command "$(call bench_command,$(abspath $(EXCESS)/files.f),engine_pair_tb)" \
-	  $(if $(EXCESS_SIZES),--sizes $(EXCESS_SIZES))
+	  $(if $(EXCESS_SIZES),--sizes $(EXCESS_SIZES)) $(EXCESS_OPTIONS)
+
+# DESCRIPTOR SEQUENCE
+# Allocations given as SIZE:INNER:OUTER, offered in order to one engine, each
+# to the first free slot, with the decoder answering SEQUENCE_DELAY cycles
+# after each LLR set but the last. SEQUENCE_RTL may name another copy of the
+# engine RTL.
+SEQUENCE       := $(BUILD)/eq_engine/sequence
+SEQUENCE_LIST  ?= 1536:4:4 1500:4:4 240:4:4
+SEQUENCE_DELAY ?= 100
+SEQUENCE_RTL   ?= $(ENGINE_RTL)
+
+.PHONY: eq_engine-sequence
+eq_engine-sequence:
+	$(call pair_bench_files,$(SEQUENCE),$(SEQUENCE_RTL))
+	printf '%s %s %s\n' $(subst :, ,$(SEQUENCE_LIST)) > $(SEQUENCE)/allocations.txt
+	$(call bench_command,$(abspath $(SEQUENCE)/files.f),engine_pair_tb) \
+	  +sequence=$(abspath $(SEQUENCE)/allocations.txt) +delay=$(SEQUENCE_DELAY) > $(SEQUENCE)/sim.log 2>&1 || true
+	grep -E '^(ALLOCATION|SEQUENCE|ERROR)' $(SEQUENCE)/sim.log || true
+	grep -q '^BENCH PASS' $(SEQUENCE)/sim.log
