@@ -69,6 +69,19 @@ module sched
     endcase
   endfunction
 
+  // Pass YFINAL of most sizes is about as long as pass Y. These sizes leave
+  // idle cycles in it, and their figures are measured lengths rounded up.
+  function automatic logic [11:0] final_len_of(input logic [10:0] m);
+    case (m)
+      11'd576:  final_len_of = 12'd780;
+      11'd648:  final_len_of = 12'd920;
+      11'd972:  final_len_of = 12'd1300;
+      11'd1152: final_len_of = 12'd1285;
+      11'd1296: final_len_of = 12'd1715;
+      default:  final_len_of = 12'(m[10:1]) + 12'd78;
+    endcase
+  endfunction
+
   // SLOT REGISTERS
   phase_t [1:0]      phase;
   pass_kind_t [1:0]  next_kind;
@@ -81,7 +94,6 @@ module sched
   logic [1:0]        scalar_busy;
   logic [1:0]        out_done_seen;
   logic [1:0]        measuring;
-  logic [1:0]        phase_set;
   logic [1:0][23:0]  cycle_count;
   logic              slot0_first;
 
@@ -108,11 +120,13 @@ module sched
   logic [1:0] smaller;      // the slot's allocation has fewer tones than the other's
   logic [1:0] yield_solve;  // the slot lets the smaller slot's pass X go first
   logic [1:0] yield_mm;     // the slot lets the smaller slot's pass Y go first
-  logic [1:0] phase_free;   // the slot's pass X may start at this phase of the other slot
+  logic [1:0] solve_fits;   // the slot's first pass X fits beside the other slot
+  logic [1:0] y_fits;       // the slot's repeated pass Y fits
+  logic [1:0] final_fits;   // the slot's pass YFINAL fits
+  logic [1:0] solve_free;
+  logic [1:0] mm_free;
   logic [1:0] in_final;     // in pass YFINAL or waiting for it
-  logic [1:0] iterating;    // in a measured iteration and not waiting for pass YFINAL
-  logic [1:0] final_after_y; // pass YFINAL may follow the other slot's running pass Y
-  logic [1:0] final_held;   // pass YFINAL may not start now
+  logic [1:0] final_clear;  // the other slot's pass YFINAL ends before the slot's first pass Y
   logic [1:0] last_inner;
   logic [1:0] last_outer;
   logic [1:0] out_end;
@@ -124,20 +138,21 @@ module sched
   logic [1:0] grant_out;
   logic [1:0] begin_pass;
 
-  // PHASE RULES
-  // A slot's first pass X of an outer iteration, unless the slot is the
-  // smaller one, waits while the other slot iterates until the other slot
-  // starts a pass Y. Two slots of one size then run in opposite phase (the
-  // specification, Engine control, section Grants), and the wait falls
-  // before the first measured iteration. Pass YFINAL holds moment matching
-  // up to 1.3M cycles, longer than pass Y. So a slot's first pass X does not
-  // start while the other slot is in pass YFINAL or waits for it, and while
-  // the other slot iterates a slot's pass YFINAL starts only as the other
-  // slot's pass Y ends, so that the other slot's passes F, X and I hide most
-  // of it. If the other slot has fewer than half as many tones, its passes
-  // are too short for that and pass YFINAL waits until the other slot's
-  // measured iterations end; if it has more than twice as many, pass YFINAL
-  // is short beside them and is granted as pass Y is.
+  // HOLDS
+  // Outside its measured iterations a slot asks for a shared pipeline only
+  // when the grant makes the other slot wait in none of its measured
+  // iterations. This holds the first pass X and the repeated pass Y of each
+  // outer iteration, and pass YFINAL. Such a pass fits when it ends before
+  // the other slot next asks for the pipeline, and a first pass X must also
+  // leave the slot's pass Y after it clear of the other slot's. A request
+  // raised while the other slot's pass holds the pipeline is granted right
+  // behind that pass. Two slots of one size then run in opposite phase
+  // (Engine control, section Grants).
+  // Pass YFINAL waits until the measured iterations of a slot with fewer than
+  // half as many tones end, since it never fits between that slot's passes.
+  // A first pass X waits while the other slot waits for pass YFINAL, or its
+  // pass YFINAL would still hold moment matching when the slot's pass Y asks
+  // for it.
 
   always_comb begin
     first[0] = slot0_first;
@@ -148,19 +163,20 @@ module sched
     for (int s = 0; s < 2; s++) begin
       in_final[s] = (phase[s] == PHASE_RUN && pass_kind[s] == PASS_YFINAL) ||
                     (phase[s] == PHASE_PEND && next_kind[s] == PASS_YFINAL);
-      iterating[s] = measuring[s] && !(phase[s] == PHASE_PEND && next_kind[s] == PASS_YFINAL);
     end
     for (int s = 0; s < 2; s++) begin
       ready[s] = phase[s] == PHASE_PEND;
       scalar_ready[s] = !scalar_busy[s] || scalar_done[s];
-      phase_free[s] = measuring[s] || phase_set[s] || (!in_final[1-s] && (smaller[s] || !measuring[1-s]));
-      want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X && phase_free[s] &&
-                      !yield_solve[s];
-      final_after_y[s] = phase[1-s] == PHASE_RUN && pass_kind[1-s] == PASS_Y &&
-                         size_m[1-s] >= {1'b0, size_m[s][10:1]};
-      final_held[s] = iterating[1-s] && !final_after_y[s] && size_m[s] >= {1'b0, size_m[1-s][10:1]};
+      solve_free[s] = measuring[s] ||
+                      (solve_fits[s] && final_clear[s] && !(ready[1-s] && next_kind[1-s] == PASS_YFINAL));
+      if (next_kind[s] == PASS_YFINAL) begin
+        mm_free[s] = final_fits[s] && !(measuring[1-s] && size_m[1-s] < {1'b0, size_m[s][10:1]});
+      end else begin
+        mm_free[s] = measuring[s] || y_fits[s];
+      end
+      want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X && solve_free[s] && !yield_solve[s];
       want_mm[s] = ready[s] && scalar_ready[s] && (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL) &&
-                   !yield_mm[s] && !(next_kind[s] == PASS_YFINAL && final_held[s]);
+                   mm_free[s] && !yield_mm[s];
       want_out[s] = ready[s] && next_kind[s] == PASS_OUT;
       free_run[s] = ready[s] && (next_kind[s] == PASS_I || next_kind[s] == PASS_F);
     end
@@ -186,6 +202,8 @@ module sched
   pass_kind_t [1:0] kind_now;
   logic [1:0][13:0] len_now;
   logic [1:0][13:0] left;         // estimated cycles left in the running pass
+  logic [1:0][13:0] left_count;   // left of a running pass, counted down
+  logic [1:0][11:0] elapsed_next;
   logic [1:0][13:0] to_solve;     // estimated cycles until the slot wants the solve
   logic [1:0][13:0] to_mm;        // estimated cycles until the slot wants moment matching
   logic [1:0]       solve_cheaper;
@@ -198,11 +216,7 @@ module sched
       // The pass running, or the pass waiting to start.
       kind_now[s] = phase[s] == PHASE_RUN ? pass_kind[s] : next_kind[s];
       len_now[s] = (kind_now[s] == PASS_I || kind_now[s] == PASS_F) ? quarter_len[s] : half_len[s];
-      if (phase[s] != PHASE_RUN) begin
-        left[s] = len_now[s];
-      end else begin
-        left[s] = 14'(elapsed[s]) >= len_now[s] ? 14'd0 : len_now[s] - 14'(elapsed[s]);
-      end
+      left[s] = phase[s] == PHASE_RUN ? left_count[s] : len_now[s];
       to_solve[s] = NEVER;
       to_mm[s] = NEVER;
       if (measuring[s] && (phase[s] == PHASE_RUN || phase[s] == PHASE_PEND)) begin
@@ -250,6 +264,148 @@ module sched
         end
         yield_solve[s] <= smaller[1-s] && to_solve[1-s] != NEVER && solve_cheaper[s];
         yield_mm[s] <= smaller[1-s] && to_mm[1-s] != NEVER && mm_cheaper[s];
+      end
+    end
+  end
+
+  // PASS LENGTHS FOR THE HOLDS
+  // The holds compare measured lengths, because at one size passes X, Y and
+  // YFINAL differ by up to 40 cycles. Each slot keeps the length of its last
+  // pass of each kind and starts from upper bounds, so that a slot's first
+  // passes are not taken for shorter than they are. first_y_wait is a lower
+  // bound for the same reason.
+  logic [1:0][11:0] x_len;
+  logic [1:0][11:0] y_len;
+  logic [1:0][11:0] i_len;        // passes I and F
+  logic [1:0][11:0] final_len;
+  logic [1:0][11:0] run_left;     // cycles left in the running or pending pass
+  logic [1:0][11:0] run_count;    // run_left of a running pass, counted down
+  logic [1:0][13:0] solve_gap;    // cycles until the slot wants the solve in its measured iterations
+  logic [1:0][13:0] mm_gap;       // the same for moment matching
+  logic [1:0][13:0] y_end;        // cycles until the slot's next pass Y ends in its measured iterations
+  logic [1:0][13:0] own_len;      // length of the slot's running or pending pass
+  logic [1:0][13:0] first_y_wait; // fewest cycles from a first pass X to the slot's pass Y
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      case (kind_now[s])
+        PASS_X:      own_len[s] = 14'(x_len[s]);
+        PASS_Y:      own_len[s] = 14'(y_len[s]);
+        PASS_YFINAL: own_len[s] = 14'(final_len[s]);
+        default:     own_len[s] = 14'(i_len[s]);
+      endcase
+      run_left[s] = phase[s] == PHASE_RUN ? run_count[s] : 12'(own_len[s]);
+      solve_gap[s] = NEVER;
+      mm_gap[s] = NEVER;
+      y_end[s] = NEVER;
+      first_y_wait[s] = 14'(size_m[s][10:1]) + 14'd66;
+      if (three_pairs[s]) begin
+        first_y_wait[s] = first_y_wait[s] + 14'(size_m[s][10:2]) + 14'd30;
+      end
+      if (measuring[s] && (phase[s] == PHASE_RUN || phase[s] == PHASE_PEND)) begin
+        case (kind_now[s])
+          PASS_X: begin
+            if (phase[s] == PHASE_PEND) begin
+              solve_gap[s] = '0;
+            end
+            if (!last_inner[s]) begin
+              mm_gap[s] = three_pairs[s] ? 14'(run_left[s]) + 14'(i_len[s]) : 14'(run_left[s]);
+              y_end[s] = mm_gap[s] + 14'(y_len[s]);
+            end
+          end
+          PASS_I: begin
+            if (!last_inner[s]) begin
+              mm_gap[s] = 14'(run_left[s]);
+              y_end[s] = 14'(run_left[s]) + 14'(y_len[s]);
+              solve_gap[s] = 14'(run_left[s]) + 14'(y_len[s]) + 14'(i_len[s]);
+            end
+          end
+          PASS_Y: begin
+            if (phase[s] == PHASE_PEND) begin
+              mm_gap[s] = '0;
+            end
+            y_end[s] = 14'(run_left[s]);
+            solve_gap[s] = three_pairs[s] ? 14'(run_left[s]) + 14'(i_len[s]) : 14'(run_left[s]);
+          end
+          PASS_F: begin
+            solve_gap[s] = 14'(run_left[s]);
+            if (!last_inner[s]) begin
+              mm_gap[s] = 14'(run_left[s]) + 14'(x_len[s]) + 14'(i_len[s]);
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // The counts of cycles left are registered, which keeps the compare and
+  // subtract off the paths into the holds and yields. In the cycle a pass
+  // starts, elapsed still holds the last pass's count, and left follows it.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      elapsed_next[s] = elapsed[s] != '1 ? elapsed[s] + 12'd1 : elapsed[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_count <= '0;
+      run_count <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (begin_pass[s]) begin
+          left_count[s] <= 14'(elapsed_next[s]) >= len_now[s] ? 14'd0 : len_now[s] - 14'(elapsed_next[s]);
+          run_count[s] <= own_len[s][11:0];
+        end else begin
+          if (pass_start[s]) begin
+            left_count[s] <= len_now[s] == '0 ? 14'd0 : len_now[s] - 14'd1;
+          end else if (left_count[s] != '0) begin
+            left_count[s] <= left_count[s] - 14'd1;
+          end
+          if (run_count[s] != '0) begin
+            run_count[s] <= run_count[s] - 12'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      x_len <= '0;
+      y_len <= '0;
+      i_len <= '0;
+      final_len <= '0;
+      solve_fits <= '0;
+      final_clear <= '0;
+      y_fits <= '0;
+      final_fits <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (start_cmd[s] && phase[s] == PHASE_IDLE) begin
+          x_len[s] <= 12'(cmd_data[10:1]) + 12'd112;
+          y_len[s] <= 12'(cmd_data[10:1]) + 12'd104;
+          i_len[s] <= 12'(cmd_data[10:2]) + 12'd40;
+          final_len[s] <= final_len_of(cmd_data[10:0]);
+        end else if (phase[s] == PHASE_RUN && pass_done[s]) begin
+          case (pass_kind[s])
+            PASS_X:      x_len[s] <= elapsed[s];
+            PASS_Y:      y_len[s] <= elapsed[s];
+            PASS_I:      i_len[s] <= elapsed[s];
+            PASS_F:      i_len[s] <= elapsed[s];
+            PASS_YFINAL: final_len[s] <= elapsed[s];
+            default: begin
+            end
+          endcase
+        end
+        final_clear[s] <= !in_final[1-s] || 14'(run_left[1-s]) <= 14'(x_len[s]) + (three_pairs[s] ? 14'(i_len[s]) : 14'd0);
+        solve_fits[s] <= solve_gap[1-s] >= 14'(x_len[s]) &&
+                         (y_end[1-s] <= first_y_wait[s] ||
+                          mm_gap[1-s] >= 14'(x_len[s]) + (three_pairs[s] ? 14'(i_len[s]) : 14'd0) + 14'(y_len[s]));
+        y_fits[s] <= mm_gap[1-s] >= 14'(y_len[s]);
+        final_fits[s] <= mm_gap[1-s] >= 14'(final_len[s]);
       end
     end
   end
@@ -308,20 +464,6 @@ module sched
       end
 
       slot0_first <= size_m[0] <= size_m[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_set <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (grant_solve[s]) begin
-          phase_set[s] <= 1'b0;
-        end else if (grant_mm[1-s] && next_kind[1-s] == PASS_Y && !measuring[s] && ready[s] && next_kind[s] == PASS_X) begin
-          phase_set[s] <= 1'b1;
-        end
-      end
     end
   end
 

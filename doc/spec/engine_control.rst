@@ -132,30 +132,41 @@ When both slots ask for a free resource in the same cycle, the slot with the
 smaller M is granted first, and slot 0 on equal M. Passes LOAD, I and F need no
 grant. A loading, waiting or idle slot holds no resource.
 
-Four rules set when a slot asks:
+These rules set when a slot asks:
 
 - Yield. The slot with the larger M lets the smaller slot's pass X (or Y) go
   first when the smaller slot will want the solve (or moment-matching)
   pipelines before the larger slot's pass would end, and the larger slot's
   wait, added to its waits so far in its iteration, is no longer than the
   smaller slot's wait would be, added to the smaller slot's. ``sched``
-  estimates pass lengths from M (M/2 + 85 cycles for X and Y, M/4 + 36 for I
-  and F) and counts each slot's cycles in its pass and its waits since its
-  last pass X. The decision is registered.
-- Phase of the first pass X. A slot's first pass X of an outer iteration,
-  unless the slot has the smaller M, waits while the other slot is in its
-  measured iterations until the other slot starts a pass Y. Two slots of one
-  size therefore run in opposite phase, each pass X of one inside passes Y
-  and F of the other, and the wait comes before the first measured
-  iteration.
-- No first pass X starts while the other slot is in pass YFINAL or waits
-  for it.
-- Pass YFINAL, which holds moment matching for up to 1.3M cycles, starts
-  while the other slot is in its measured iterations only as the other
-  slot's pass Y ends, so that the other slot's passes F, X and I cover it.
-  If the other slot has less than half this slot's M, it waits instead
-  until the other slot's measured iterations end; if the other slot has more
-  than twice this slot's M, it is granted as pass Y is.
+  estimates pass lengths for this rule from M (M/2 + 85 cycles for X and Y,
+  M/4 + 36 for I and F) and counts each slot's cycles in its pass and its
+  waits since its last pass X. The decision is registered.
+- Hold. Outside its measured iterations a slot asks only for a grant that
+  makes the other slot wait in none of its measured iterations. This applies
+  to the first pass X and the repeated pass Y of each outer iteration and to
+  pass YFINAL. Such a pass must end before the other slot next asks for the
+  same pipelines. A first pass X must also leave the slot's next pass Y
+  clear of the other slot's, so that this pass Y asks no earlier than the
+  other slot's coming pass Y ends, or ends before that pass starts. A
+  request made while the other slot's pass holds the pipelines is granted
+  as that pass ends. Two slots of one size therefore run in opposite phase,
+  each pass X of one inside passes I, Y and F of the other, and the waits
+  fall outside the measured iterations.
+- No first pass X starts while the other slot waits for pass YFINAL, or
+  while the other slot's pass YFINAL would still hold the moment-matching
+  pipelines when this slot's pass Y asks for them.
+- Beside a slot with less than half its M, pass YFINAL waits until that
+  slot's measured iterations end, because it never fits between that slot's
+  passes.
+
+For the hold rules ``sched`` keeps the length of each slot's last pass of
+each kind (X, Y, I or F, YFINAL), measured in cycles, because at one size
+these passes differ by up to 40 cycles. A slot's first pass of a kind is
+taken at an upper bound, M/2 + 112 for X, M/2 + 104 for Y, M/4 + 40 for I and
+F and M/2 + 78 for YFINAL. Pass YFINAL is longer at 576, 648, 972, 1,152 and
+1,296 tones, whose transforms leave idle cycles in it, and is taken at 780,
+920, 1,300, 1,285 and 1,715 cycles there. The decisions are registered.
 
 Operands are multiplexed from the granted slot. Results go to both slot
 engines with their valid asserted only at the granted one. The slot engine
@@ -203,9 +214,50 @@ its successor includes the output and the wait for priors. An allocation with
 measured iterations.
 
 The excess of an iteration is its cycle count minus 3M/2, a signed number,
-and must not exceed 200 for any pair of sizes. For equal sizes the slots
-run in opposite phase (section Grants), and each iteration's excess is the
-size's own figure, that of the size alone.
+and must not exceed 200 for any pair of sizes. This is not met for every
+pair (section Schedule figures). Over every ordered pair of the 38 sizes and
+every start of the second allocation, in outer iteration 0, the largest
+excess is 1,339, with 1,296 tones first and 648 second.
+
+For equal sizes the slots run in opposite phase (section Grants), and each
+iteration's excess is the size's own figure, that of the size alone. This
+holds in every outer iteration and for any arrival time of the priors,
+except at the sizes below when the second allocation starts during the
+first one's iterations. At 576, 648, 972 and 1,296 tones pass YFINAL of the
+first is then longer than any gap between the second one's passes Y, and
+one iteration of the second waits for part of it. At 288, 324, 540 and
+1,152 tones the wait is 1 to 29 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - Excess alone
+     - Largest excess, second started during the first's iterations
+   * - 288
+     - 216
+     - 217
+   * - 324
+     - 224
+     - 225
+   * - 540
+     - 232
+     - 234
+   * - 576
+     - 232
+     - 279
+   * - 648
+     - 236
+     - 353
+   * - 972
+     - 253
+     - 413
+   * - 1,152
+     - 240
+     - 269
+   * - 1,296
+     - 243
+     - 503
 
 Clock gating
 ~~~~~~~~~~~~
