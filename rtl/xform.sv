@@ -224,6 +224,8 @@ module xform #(
   logic [2:0]  s_i1 [STREAMS];
   logic [8:0]  s_i2 [STREAMS];
   logic [9:0]  s_step [STREAMS];
+  logic [1:0]  s_bank [STREAMS];      // RAM of the step, from its own counter
+  logic [7:0]  s_row [STREAMS];
   logic        s_last [STREAMS];
 
   always_comb begin
@@ -268,8 +270,10 @@ module xform #(
       .index0 (s_i0[s]),
       .index1 (s_i1[s]),
       .index2 (s_i2[s]),
-      .step   (s_step[s]),
-      .last   (s_last[s])
+      .step      (s_step[s]),
+      .step_bank (s_bank[s]),
+      .step_row  (s_row[s]),
+      .last      (s_last[s])
     );
   end
 
@@ -293,6 +297,8 @@ module xform #(
 
   for (genvar s = 0; s < EARLY; s++) begin : g_early
     logic [9:0] unused_step;
+    logic [1:0] unused_bank;
+    logic [7:0] unused_row;
     logic       unused_last;
     xform_seq u_seq (
       .clk    (clk),
@@ -306,8 +312,10 @@ module xform #(
       .index0 (e_i0[s]),
       .index1 (e_i1[s]),
       .index2 (e_i2[s]),
-      .step   (unused_step),
-      .last   (unused_last)
+      .step      (unused_step),
+      .step_bank (unused_bank),
+      .step_row  (unused_row),
+      .last      (unused_last)
     );
   end
 
@@ -927,6 +935,8 @@ module xform #(
   logic [7:0]  merge_address;
   logic        tones_done;
   logic [9:0]  fill;
+  logic [1:0]  fill_bank;             // fill mod 3
+  logic [7:0]  fill_row;              // fill div 3
   logic        fill_done;
   logic        load_done_sent;
   assign radix = '{cfg.ra1, cfg.rb1, cfg.ra2, cfg.rb2, cfg.ra3, cfg.rb3};
@@ -990,6 +1000,8 @@ module xform #(
       merge_last     <= 1'b0;
       tones_done     <= 1'b0;
       fill           <= '0;
+      fill_bank      <= '0;
+      fill_row       <= '0;
       fill_done      <= 1'b0;
       load_done_sent <= 1'b0;
     end else begin
@@ -1010,6 +1022,10 @@ module xform #(
       end
       if (is_load && running && !fill_done) begin
         fill <= fill + 10'd1;
+        fill_bank <= (fill_bank == 2'd2) ? 2'd0 : fill_bank + 2'd1;
+        if (fill_bank == 2'd2) begin
+          fill_row <= fill_row + 8'd1;
+        end
         if (fill == 10'(m >> 1) - 10'd1) begin
           fill_done <= 1'b1;
         end
@@ -1033,8 +1049,8 @@ module xform #(
 
   always_ff @(posedge clk) begin
     obs_read_valid   <= ~rst & is_x & s_valid[S_A];
-    obs_read_bank    <= mod3(s_step[S_A]);
-    obs_read_address <= 8'(div3(s_step[S_A]));
+    obs_read_bank    <= s_bank[S_A];
+    obs_read_address <= s_row[S_A];
   end
 
   always_comb begin
@@ -1064,27 +1080,27 @@ module xform #(
       obs_wd[merge_bank]   = merged;
     end
     if ((is_y | is_yfinal) && s_valid[S_B]) begin
-      cav_ce[mod3(s_step[S_B])]   = 1'b1;
-      cav_addr[mod3(s_step[S_B])] = 8'(div3(s_step[S_B]));
+      cav_ce[s_bank[S_B]]   = 1'b1;
+      cav_addr[s_bank[S_B]] = s_row[S_B];
     end
     if (is_y && s_valid[S_C]) begin
-      cav_ce[mod3(s_step[S_C])]   = 1'b1;
-      cav_we[mod3(s_step[S_C])]   = 1'b1;
-      cav_addr[mod3(s_step[S_C])] = 8'(div3(s_step[S_C]));
-      cav_wd[mod3(s_step[S_C])]   = (CAVITY_PAD != 0) ? {cavity_return[1], cavity_return[0]}
+      cav_ce[s_bank[S_C]]   = 1'b1;
+      cav_we[s_bank[S_C]]   = 1'b1;
+      cav_addr[s_bank[S_C]] = s_row[S_C];
+      cav_wd[s_bank[S_C]]   = (CAVITY_PAD != 0) ? {cavity_return[1], cavity_return[0]}
                                                : {ret_cavity[1], ret_cavity[0]};
     end
     if (is_load && running && !fill_done) begin
-      cav_ce[mod3(fill)]   = 1'b1;
-      cav_we[mod3(fill)]   = 1'b1;
-      cav_addr[mod3(fill)] = 8'(div3(fill));
-      cav_wd[mod3(fill)]   = {16'd0, V0, 32'd0, 16'd0, V0, 32'd0};
+      cav_ce[fill_bank]   = 1'b1;
+      cav_we[fill_bank]   = 1'b1;
+      cav_addr[fill_bank] = fill_row;
+      cav_wd[fill_bank]   = {16'd0, V0, 32'd0, 16'd0, V0, 32'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     obs_bank_d <= obs_read_bank;
-    cav_bank_d <= mod3(s_step[S_B]);
+    cav_bank_d <= s_bank[S_B];
   end
 
   // OUTPUT PASS

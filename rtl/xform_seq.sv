@@ -12,6 +12,8 @@ module xform_seq (
   output logic [2:0] index1,
   output logic [8:0] index2,
   output logic [9:0] step,
+  output logic [1:0] step_bank,    // step mod 3
+  output logic [7:0] step_row,     // step div 3
   output logic       last
 );
 
@@ -35,6 +37,8 @@ module xform_seq (
       index1 <= '0;
       index2 <= '0;
       step   <= '0;
+      step_bank <= '0;
+      step_row  <= '0;
     end else if (start) begin
       running <= 1'b1;
       idle    <= '0;
@@ -42,10 +46,16 @@ module xform_seq (
       index1 <= '0;
       index2 <= '0;
       step   <= '0;
+      step_bank <= '0;
+      step_row  <= '0;
     end else if (running && idle != 5'd0) begin
       idle <= idle - 5'd1;
     end else if (running) begin
       step <= step + 10'd1;
+      step_bank <= (step_bank == 2'd2) ? 2'd0 : step_bank + 2'd1;
+      if (step_bank == 2'd2) begin
+        step_row <= step_row + 8'd1;
+      end
       if (last) begin
         running <= 1'b0;
       end
