@@ -133,7 +133,7 @@ $(ENGINE)/droute.sum: $(ENGINE)/grt.def
 
 # timing ECO on the routed database, then fill
 $(ENGINE)/eco.sum: $(ENGINE)/droute.sum FORCE
-	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl $(ENGINE_CONFIG))
+	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl flow/common/hold_trim.tcl $(ENGINE_CONFIG))
 
 $(ENGINE)/routed.def: $(ENGINE)/eco.sum
 	$(call eco_timing,eq_engine,$(ENGINE)/flow/flow.sdc)

@@ -4,8 +4,12 @@
 # cells whose outputs and input nets keep at least the margin of setup slack
 # go back to LVT, most slack first, in rounds that time the design again,
 # until the share is under the cap. A round that costs worst slack is taken
-# back while free swaps remain; after that the rest are made at a cost. LVT
-# and SLVT cells share one footprint, so the routes stand.
+# back while free swaps remain. Once few free swaps are left, the rest are
+# made at a cost in total slack, most slack first, among cells that keep 20
+# ps more slack than the worst path. Where such a round still costs worst
+# slack, its swaps that then lie within 10 ps of the old worst slack go back,
+# and once a round keeps fewer than 50 swaps the rest may cost worst slack
+# too. LVT and SLVT cells share one footprint, so the routes stand.
 proc slvt_share {} {
     set total 0
     set slvt {}
@@ -25,10 +29,41 @@ proc slvt_share {} {
     return [list $total $slvt]
 }
 
+# The worst setup slack at a cell's outputs and at the drivers of its inputs,
+# since an LVT input loads the net before it a little more.
+proc slvt_cell_slack {cell} {
+    set worst 1e9
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net ne ""} {
+            lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+    }
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slvt_swap {cell vt} {
+    set master [get_property $cell ref_name]
+    set other [regsub {_ASAP7_75t_(L|SL)$} $master "_ASAP7_75t_$vt"]
+    replace_cell $cell [lindex [get_lib_cells */$other] 0]
+}
+
 proc slvt_recover {cap margin rounds} {
-    set start_margin $margin
     set forced 0
+    set costly 0
     for {set round 1} {$round <= $rounds} {incr round} {
+        if {$costly} {
+            set margin -1e9
+        } elseif {$forced} {
+            set margin [expr {[worst_slack -max] + 20.0}]
+        }
         lassign [slvt_share] total slvt
         set excess [expr {[llength $slvt] - int(floor($cap * $total))}]
         puts [format "slvt: round %d, %d of %d cells SLVT (%.1f%%)" $round [llength $slvt] $total \
@@ -45,26 +80,11 @@ proc slvt_recover {cap margin rounds} {
             if {$lvt_cell eq ""} {
                 continue
             }
-            set worst 1e9
             set outputs [get_pins -of_objects $cell -filter "direction == output"]
             if {1 in [lmap pin $outputs { sta::is_clock $pin }]} {
                 continue
             }
-            # The cell's own outputs, and the drivers of its inputs, since an
-            # LVT input loads the net before it a little more.
-            set pins $outputs
-            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-                set net [get_nets -quiet -of_objects $input]
-                if {$net ne ""} {
-                    lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
-                }
-            }
-            foreach pin $pins {
-                set slack [get_property $pin slack_max]
-                if {$slack ne "" && $slack < $worst} {
-                    set worst $slack
-                }
-            }
+            set worst [slvt_cell_slack $cell]
             if {$worst > $margin} {
                 lappend candidates [list $worst $cell $lvt_cell]
             }
@@ -78,27 +98,47 @@ proc slvt_recover {cap margin rounds} {
         } else {
             set count [expr {min($excess, max(1000, $excess / 6), max(1, [llength $candidates] / 4))}]
         }
+        if {!$forced && $count < 100} {
+            set candidates {}
+        }
         if {![llength $candidates]} {
-            if {$forced} {
+            if {$costly} {
                 return 0
+            } elseif {$forced} {
+                set costly 1
+                puts "slvt: no swap keeps the worst path, so the rest may cost it"
+            } else {
+                set forced 1
+                puts "slvt: few swaps are free any more, so the rest cost total slack"
             }
-            set forced 1
-            set margin $start_margin
-            puts "slvt: no swap is free any more, so the rest cost setup slack"
             continue
         }
-        # A round that costs worst slack is taken back, and the margin grows.
         set before [worst_slack -max]
         set swapped [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$count - 1}]]
         foreach candidate $swapped {
             replace_cell [lindex $candidate 1] [lindex $candidate 2]
         }
         set after [worst_slack -max]
-        if {!$forced && $after < $before - 0.5} {
+        if {$forced && !$costly && $after < $before - 0.5} {
+            # Only the swaps that now lie on paths near the old worst slack
+            # go back.
+            set back 0
             foreach candidate $swapped {
                 set cell [lindex $candidate 1]
-                set slvt_cell [regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_SL}]
-                replace_cell $cell [lindex [get_lib_cells */$slvt_cell] 0]
+                if {[slvt_cell_slack $cell] < $before + 10.0} {
+                    slvt_swap $cell SL
+                    incr back
+                }
+            }
+            set after [worst_slack -max]
+            puts [format "slvt: round %d took back %d of %d swaps on the worst paths, setup %.1f ps" \
+                $round $back $count $after]
+            if {$count - $back < 50} {
+                set costly 1
+            }
+        } elseif {!$forced && $after < $before - 0.5} {
+            foreach candidate $swapped {
+                slvt_swap [lindex $candidate 1] SL
             }
             set margin [expr {2 * $margin}]
             puts [format "slvt: round %d took back %d swaps (setup %.1f ps), margin now %.0f ps" $round $count $after $margin]

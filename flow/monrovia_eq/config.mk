@@ -26,8 +26,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/eq_engine_fast.lib
 
 # The platform sets its own list after this file, so override keeps ours.
-# DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# DFFHQx4 has no scan twin. Repair had sized data inverters up to
+# CKINVDCx16, which the floorplan check does not count as buffers in the
+# channels (trial top run 32).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* CKINV*
 
 # FLOORPLAN
 # outline.mk gives DIE_AREA and CORE_AREA, derived from the engine abstract.
@@ -52,6 +54,9 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HERE)/scan_stitch.tcl
+# Legalization also runs in the clock tree stage (repair.tcl), which clears
+# the channels again.
+export POST_DETAIL_PLACE_TCL  = $(HERE)/channels.tcl
 
 # CLOCK TREE
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

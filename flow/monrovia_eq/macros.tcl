@@ -104,7 +104,8 @@ foreach {x_low x_high} [list $west_x $spine_west $east_x [expr {$die_width - $ed
 # the placer would otherwise pull them toward the logic in strip B and leave
 # the long wire on both sides of the register. The registers at the strip B
 # end of each edge wire are held there as well, so that the edge registers
-# cannot drag the logic behind them into the channels. Only named registers
+# cannot drag the logic behind them into the channels. The unit reset
+# register, whose loads span the die, is held at its middle in strip B. Only named registers
 # join a region, and a register joins the first region that names it.
 set stream_half [snap 60.0 $row]
 set stream_low [expr {$die_height / 2 - $stream_half}]
@@ -123,7 +124,7 @@ set regions [dict create \
   spine1 [list $column4_east $north_y $strip_c_east $die_height {u_spine1.*}] \
   spine3 [list $column4_east 0 $strip_c_east $engine_height {u_spine3.*}] \
   strip_b [list $column2_east $stream_low $column3 $stream_high \
-    {arrival_* u_combiner.in_* u_combiner.hold_* u_combiner.square_* u_dispatch.owed_add* \
+    {unit_reset* arrival_* u_combiner.in_* u_combiner.hold_* u_combiner.square_* u_dispatch.owed_add* \
      u_desc_input.storage* u_desc_input.count* u_prior_input.storage* u_prior_input.count* \
      u_llr_merge.send_* u_llr_merge.edge_room* u_llr_merge.set_sent* u_llr_merge.final_sent*}]]
 

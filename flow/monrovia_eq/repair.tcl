@@ -20,6 +20,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_timing_helper
 detailed_placement
+source [file join [file dirname [info script]] channels.tcl]
 check_placement -verbose
 
 report_worst_slack -max

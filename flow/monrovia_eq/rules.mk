@@ -15,7 +15,7 @@ ENGINE_VIEWS ?= $(ENGINE)/handoff
 TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib eq_engine_typical.lib)
 
 TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
-TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl clock.tcl repair.tcl)
+TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl channels.tcl clock.tcl repair.tcl)
 TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) $(TOP_TOOL_VARS)
 
 # synthesis, with each engine as a black box that its slow view times
@@ -51,7 +51,7 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.sum
 # placement
 # The scan stitch runs inside placement, after global placement.
 $(TOP)/place.sum: $(TOP)/floorplan.def FORCE
-	@$(call content_stamp,$< $(TOP_CONFIG) flow/monrovia_eq/scan_stitch.tcl)
+	@$(call content_stamp,$< $(TOP_CONFIG) flow/monrovia_eq/scan_stitch.tcl flow/monrovia_eq/channels.tcl)
 
 $(TOP)/placed.def: $(TOP)/place.sum
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-place
@@ -84,7 +84,7 @@ $(TOP)/droute.sum: $(TOP)/grt.def
 
 # timing ECO on the routed database, then fill
 $(TOP)/eco.sum: $(TOP)/droute.sum FORCE
-	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl flow/monrovia_eq/eco_port_hold.tcl $(TOP_CONFIG))
+	@$(call content_stamp,$< $(ECO_SCRIPT) flow/common/slvt_recover.tcl flow/common/hold_trim.tcl flow/monrovia_eq/eco_port_hold.tcl $(TOP_CONFIG))
 
 # The ECO reads the port budgets again on extracted wires, so it also repairs
 # hold at the data ports and the scan inputs, which the flow's own
