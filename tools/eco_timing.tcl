@@ -87,6 +87,15 @@ set hold_before [worst_slack -min]
 read_constraints 1
 read_parasitics 5_2_eco_${session}_before
 
+# HOLD BUFFERS ON LATE PATHS
+# Only the joint session sees hold at the fast corner.
+if {$session eq "both"} {
+    source $::env(ECO_HOLD_TRIM_SCRIPT)
+    if {[hold_trim 30 3]} {
+        read_extracted 5_2_eco_${session}_trimmed
+    }
+}
+
 # HOLD MARGIN
 # The joint session keeps a small margin only (ECO_FAST_HOLD_MARGIN): at FF
 # the data ports sit within a few ps of their hold bound, and the flow's
@@ -116,7 +125,7 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $ho
 # Only in the slow session, which is where repair spends SLVT cells.
 if {$session eq "slow"} {
     read_extracted 5_2_eco_${session}_repaired
-    slvt_recover $::env(ECO_SLVT_CAP) 30 40
+    slvt_recover $::env(ECO_SLVT_CAP) 30 80
 
     # Repair once more with every cell's threshold voltage kept, to win back
     # by sizing and buffering some of the slack that the swaps cost.
@@ -126,6 +135,13 @@ if {$session eq "slow"} {
         -repair_args [list -skip_vt_swap]
     read_extracted 5_2_eco_${session}_kept
     slvt_recover $::env(ECO_SLVT_CAP) 30 10
+}
+
+# The joint session's hold buffers may be SLVT, so the share is brought
+# under the cap once more, by swaps alone.
+if {$session eq "both"} {
+    read_extracted 5_2_eco_${session}_repaired
+    slvt_recover $::env(ECO_SLVT_CAP) 30 20
 }
 
 # AFTER

@@ -58,6 +58,7 @@ ECO_FAST_HOLD_MARGIN ?= 3
 eco_session = $(call flow_make,$(1)) $(3) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco_$(4) \
 	ECO_SESSION=$(4) CORNERS="$(5)" ECO_INPUT=$(6) ECO_OUTPUT=$(7) ECO_SDC=$(abspath $(2)) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SLVT_SCRIPT=$(abspath flow/common/slvt_recover.tcl) ECO_SLVT_CAP=$(ECO_SLVT_CAP) \
+	ECO_HOLD_TRIM_SCRIPT=$(abspath flow/common/hold_trim.tcl) \
 	ECO_FAST_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)
 eco_timing = $(call eco_session,$(1),$(2),$(3),slow,slow,5_2_route_pre_eco.odb,5_2_route_eco_slow.odb) && \
 	$(call eco_session,$(1),$(2),$(3),both,slow fast,5_2_route_eco_slow.odb,5_2_route.odb)
