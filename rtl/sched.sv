@@ -85,6 +85,10 @@ module sched
   // SLOT REGISTERS
   phase_t [1:0]      phase;
   pass_kind_t [1:0]  next_kind;
+  // The scheduler's own logic reads copies of pass_kind and size_m, which
+  // keeps the slot engines' fanout of those outputs off its paths.
+  pass_kind_t [1:0]  run_kind;
+  logic [1:0][10:0]  slot_size;
   logic [1:0]        three_pairs;
   logic [1:0][2:0]   inner_last;
   logic [1:0][2:0]   outer_last;
@@ -158,10 +162,10 @@ module sched
     first[0] = slot0_first;
     first[1] = !slot0_first;
     for (int s = 0; s < 2; s++) begin
-      smaller[s] = size_m[s] < size_m[1-s];
+      smaller[s] = slot_size[s] < slot_size[1-s];
     end
     for (int s = 0; s < 2; s++) begin
-      in_final[s] = (phase[s] == PHASE_RUN && pass_kind[s] == PASS_YFINAL) ||
+      in_final[s] = (phase[s] == PHASE_RUN && run_kind[s] == PASS_YFINAL) ||
                     (phase[s] == PHASE_PEND && next_kind[s] == PASS_YFINAL);
     end
     for (int s = 0; s < 2; s++) begin
@@ -170,7 +174,7 @@ module sched
       solve_free[s] = measuring[s] ||
                       (solve_fits[s] && final_clear[s] && !(ready[1-s] && next_kind[1-s] == PASS_YFINAL));
       if (next_kind[s] == PASS_YFINAL) begin
-        mm_free[s] = final_fits[s] && !(measuring[1-s] && size_m[1-s] < {1'b0, size_m[s][10:1]});
+        mm_free[s] = final_fits[s] && !(measuring[1-s] && slot_size[1-s] < {1'b0, slot_size[s][10:1]});
       end else begin
         mm_free[s] = measuring[s] || y_fits[s];
       end
@@ -211,10 +215,10 @@ module sched
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      half_len[s] = 14'(size_m[s][10:1]) + 14'd85;
-      quarter_len[s] = 14'(size_m[s][10:2]) + 14'd36;
+      half_len[s] = 14'(slot_size[s][10:1]) + 14'd85;
+      quarter_len[s] = 14'(slot_size[s][10:2]) + 14'd36;
       // The pass running, or the pass waiting to start.
-      kind_now[s] = phase[s] == PHASE_RUN ? pass_kind[s] : next_kind[s];
+      kind_now[s] = phase[s] == PHASE_RUN ? run_kind[s] : next_kind[s];
       len_now[s] = (kind_now[s] == PASS_I || kind_now[s] == PASS_F) ? quarter_len[s] : half_len[s];
       left[s] = phase[s] == PHASE_RUN ? left_count[s] : len_now[s];
       to_solve[s] = NEVER;
@@ -298,9 +302,9 @@ module sched
       solve_gap[s] = NEVER;
       mm_gap[s] = NEVER;
       y_end[s] = NEVER;
-      first_y_wait[s] = 14'(size_m[s][10:1]) + 14'd66;
+      first_y_wait[s] = 14'(slot_size[s][10:1]) + 14'd66;
       if (three_pairs[s]) begin
-        first_y_wait[s] = first_y_wait[s] + 14'(size_m[s][10:2]) + 14'd30;
+        first_y_wait[s] = first_y_wait[s] + 14'(slot_size[s][10:2]) + 14'd30;
       end
       if (measuring[s] && (phase[s] == PHASE_RUN || phase[s] == PHASE_PEND)) begin
         case (kind_now[s])
@@ -390,7 +394,7 @@ module sched
           i_len[s] <= 12'(cmd_data[10:2]) + 12'd40;
           final_len[s] <= final_len_of(cmd_data[10:0]);
         end else if (phase[s] == PHASE_RUN && pass_done[s]) begin
-          case (pass_kind[s])
+          case (run_kind[s])
             PASS_X:      x_len[s] <= elapsed[s];
             PASS_Y:      y_len[s] <= elapsed[s];
             PASS_I:      i_len[s] <= elapsed[s];
@@ -414,7 +418,7 @@ module sched
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      out_end[s] = phase[s] == PHASE_RUN && pass_kind[s] == PASS_OUT && out_done_seen[s] && llr_drained;
+      out_end[s] = phase[s] == PHASE_RUN && run_kind[s] == PASS_OUT && out_done_seen[s] && llr_drained;
     end
     solve_release = solve_held && pass_done[solve_slot];
     mm_release = mm_held && pass_done[mm_slot];
@@ -463,7 +467,7 @@ module sched
         out_held <= 1'b0;
       end
 
-      slot0_first <= size_m[0] <= size_m[1];
+      slot0_first <= slot_size[0] <= slot_size[1];
     end
   end
 
@@ -481,6 +485,8 @@ module sched
       phase <= {PHASE_IDLE, PHASE_IDLE};
       next_kind <= {PASS_LOAD, PASS_LOAD};
       pass_kind <= {PASS_LOAD, PASS_LOAD};
+      run_kind <= {PASS_LOAD, PASS_LOAD};
+      slot_size <= '0;
       pass_start <= '0;
       size_m <= '0;
       three_pairs <= '0;
@@ -508,6 +514,7 @@ module sched
           PHASE_IDLE: begin
             if (start_cmd[s]) begin
               size_m[s] <= cmd_data[10:0];
+              slot_size[s] <= cmd_data[10:0];
               three_pairs[s] <= three_pairs_of(cmd_data[10:0]);
               inner_last[s] <= cmd_data[13:11];
               outer_last[s] <= cmd_data[16:14];
@@ -516,6 +523,7 @@ module sched
               outer_index[s] <= '0;
               repeat_y[s] <= 1'b0;
               pass_kind[s] <= PASS_LOAD;
+              run_kind[s] <= PASS_LOAD;
               pass_start[s] <= 1'b1;
               phase[s] <= PHASE_LOAD;
             end
@@ -531,6 +539,7 @@ module sched
           PHASE_PEND: begin
             if (begin_pass[s]) begin
               pass_kind[s] <= next_kind[s];
+              run_kind[s] <= next_kind[s];
               pass_start[s] <= 1'b1;
               out_done_seen[s] <= 1'b0;
               phase[s] <= PHASE_RUN;
@@ -541,7 +550,7 @@ module sched
           end
 
           PHASE_RUN: begin
-            case (pass_kind[s])
+            case (run_kind[s])
               PASS_X: begin
                 if (pass_done[s]) begin
                   scalar_start[s] <= 1'b1;
@@ -668,7 +677,7 @@ module sched
         PHASE_IDLE: slot_state[s] = 3'd0;
         PHASE_LOAD: slot_state[s] = 3'd1;
         PHASE_PEND: slot_state[s] = next_kind[s] == PASS_OUT ? 3'd3 : 3'd2;
-        PHASE_RUN:  slot_state[s] = pass_kind[s] == PASS_OUT ? 3'd3 : 3'd2;
+        PHASE_RUN:  slot_state[s] = run_kind[s] == PASS_OUT ? 3'd3 : 3'd2;
         default:    slot_state[s] = 3'd4;
       endcase
     end

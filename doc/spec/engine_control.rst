@@ -296,12 +296,12 @@ iterations). The figures are therefore those of the schedule alone.
      - 768
      - 592
      - 588
-     - 1,326
+     - 1,306
    * - 1,536
      - 12
-     - 37
-     - 771
-     - 98
+     - 12
+     - 768
+     - 94
 
 The unequal pairs miss the bound. Beside 768 tones, the 1,536-tone slot lets
 the smaller slot's passes go first (section Grants), and each slot loses
