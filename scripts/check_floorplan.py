@@ -215,7 +215,7 @@ LEGAL = {"N", "FN", "FS", "S"}
 ORIENT_NAME = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 FLIP = {"N": {}, "FN": {"west": "east", "east": "west"}, "FS": {"south": "north", "north": "south"},
         "S": {"west": "east", "east": "west", "south": "north", "north": "south"}}
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 SCAN_ENABLE = "scan_en"
 # chain lists of the stitch script and the clock port that each must stay on
 STITCH_CLOCKS = {"clk_chains": "clk", "reg_chain": "reg_clk"}

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     foreach channel $channel_boxes {
         lassign $channel x_low y_low x_high y_high
         if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 $inst setPlacementStatus FIRM
                 lappend held $inst
             } else {

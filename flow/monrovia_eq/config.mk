@@ -26,10 +26,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/eq_engine_fast.lib
 
 # The platform sets its own list after this file, so override keeps ours.
-# DFFHQx4 has no scan twin. Repair had sized data inverters up to
-# CKINVDCx16, which the floorplan check does not count as buffers in the
-# channels (trial top run 32).
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* CKINV*
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # FLOORPLAN
 # outline.mk gives DIE_AREA and CORE_AREA, derived from the engine abstract.
