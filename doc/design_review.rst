@@ -26,9 +26,8 @@ Plan review
      - No lockstep. Each slot has its own slot engine and radix-stage units;
        only the solve and moment-matching pipelines are shared, granted per
        pass (specification, section Engine architecture).
-     - Workload run with the 1,536 and 12 pair: excess 1,416 cycles (the
-       12-tone slot waits for the other's whole pass); scheduler bench 771.
-       Still open.
+     - Workload run with the 1,536 and 12 pair: the 12-tone slot waits for
+       the other's whole pass; scheduler bench 768. Still open.
    * - R2
      - LLRs of a (4·4) last inverse pass leave in group order (symbols 0, 1,
        96, 97 in one beat).
@@ -185,8 +184,9 @@ alone.
        2,504.
      - high
      - Grants stay whole passes; the larger slot yields to a smaller slot
-       that will want the pipeline soon, and the first pass X and pass
-       YFINAL follow phase rules (specification, Engine control, section
+       that will want the pipeline soon, and the first pass X, the repeated
+       pass Y and pass YFINAL ask only when they end before the other slot
+       next needs the pipeline (specification, Engine control, section
        Grants). The bound of 200 is still not met for every pair (N13).
      - Workload run with unequal pairs, the excess run and the scheduler
        bench. Still open as N13.
@@ -273,13 +273,15 @@ alone.
      - The engine's equivalence check (record: Both levels, eighth pass);
        the rtl row of the pending list.
    * - N13
-     - Inner-iteration excess of two allocations in one engine, over every
-       ordered pair of the 38 sizes and every phase (pair sweep on the
-       engine RTL): 1,219 cycles for 1,500 beside 480, 1,215 for 1,536
-       beside 480. Equal pairs run in opposite phase and give each size's
-       own figure (264 at 1,536, 268 at 1,500, 413 at 972, 503 at 1,296
-       the largest). Alone, 25 of the 38 sizes already exceed 200 (212 to
-       268) from the passes' fill and drain.
+     - Inner-iteration excess of two allocations in one engine (pair sweep
+       on the engine RTL). Outer iteration 0, over every ordered pair of the
+       38 sizes and every start of the second, gives the largest excess and
+       the equal pairs' figures of the specification (Engine control,
+       section Iteration measurement). In later outer iterations, over
+       decoder delays up to 1.5M + 300, every equal pair stays at its
+       size's own figure and the largest is 1,182 (1,536 beside 900, as in
+       outer iteration 0). Alone, 25 of the 38 sizes already exceed 200
+       (212 to 268) from the passes' fill and drain.
      - high
      - Not fixed, and no grant scheme can fix it at two lanes: in sustained
        interleaving of 1,536 and 432 one of the two slots exceeds 200 under
@@ -288,11 +290,14 @@ alone.
        Meeting 200 for every pair needs solve and moment-matching pipelines
        faster than two tones a cycle, that is more than the requirements'
        two lanes, in an engine already over its size ceiling. The grants
-       keep every pair under the largest excess that the design listed
+       must keep every pair under the largest excess that the design listed
        before its grant rules (1,416 for any pair; 264, 1,002 and 420 for
-       two of 1,536, 1,500 and 972).
+       two of 1,536, 1,500 and 972), and must not hold the slots longer
+       than the scheduler did then (44.39 cycles a tone on the workload).
      - ``make eq_engine-excess``; bench run excess, which holds each pair
-       to those figures; the goals row of the pending list. Still open.
+       to those figures in outer iteration 0 and, in its delay rounds, in
+       later outer iterations; bench run workload, which fails at 44.77
+       cycles a tone; the goals row of the pending list. Still open.
 
 Bound on the iteration excess
 -----------------------------
@@ -342,4 +347,5 @@ to it. The argument is for many iterations in a row. The specification
 measures (Ni - 1) iterations of each outer iteration and leaves out the one
 that holds pass YFINAL, the output and the wait for priors, and such an
 unmeasured iteration can take up standing-still time at the ends of a run;
-the pair bench, whose runs are short, gives 1,134 cycles for this pair.
+the pair bench, whose runs are short, gives 884 cycles for this pair in
+outer iteration 0, at every start of the second on a 16-cycle step.

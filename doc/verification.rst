@@ -222,7 +222,9 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        largest ``MAX_EXCESS``), ``FIGURE cycles`` (first descriptor to last
        LLR beat) and the slot time of each allocation, from its first tone
        beat to the last beat of its final LLR set, against the four-carrier
-       budget of the specification.
+       budget of the specification. Fails when the slots are held more than
+       44.39 cycles a tone on average or when ``FIGURE cycles`` exceeds
+       87,805.
      - throughput, activity for power, review cases R1 to R4
    * - ``+test=resets``
      - Case resets, small allocations on all carriers. The register-port reset
@@ -330,7 +332,8 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
    * - ``+test=excess``
      - Cases excess_unequal, excess_mixed, excess_equal,
        excess_equal_rotated and excess_slot0, four inner and one outer
-       iteration, strict order, tones at one beat a cycle. Twelve rounds of
+       iteration, then case excess_outer, all in strict order with tones at
+       one beat a cycle. Twelve rounds of
        one pair an engine, with ``STATS_CLEAR`` of every engine before
        each: 1,536 with 432, 600, 648 and 768 back to back, then 1,536 with
        1,536 (second offered 5,000 cycles after the first tone beat of the
@@ -343,7 +346,10 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        (12, 96, 288 or 600 tones) and 1,536 tones twice, the second offered
        4,356 to 5,000 cycles after the first, so that it takes slot 0 while
        the first iterates in slot 1; ``STATS_CLEAR`` follows the small
-       allocation's end.
+       allocation's end. Last, three delay rounds of case excess_outer, with
+       ``STATS_CLEAR`` of every engine before each, in which the decoder
+       stand-in answers each engine's LLR sets after a delay of its own
+       (Delay rounds below).
      - The iteration statistics of every round, and each engine's
        ``MAX_EXCESS`` against the largest excess that the design listed
        before its grant rules: 264 for two 1,536-tone allocations, 1,002 for
@@ -353,11 +359,13 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        since the second slot's first pass X waits for at most one inner
        iteration of the first. Prints
        each pair's offset, the cycles between the ends of its two loads, its
-       ``MAX_EXCESS`` and limit, and ``FIGURE iteration_excess_cycles``, the
-       largest ``MAX_EXCESS`` of all rounds. The bound of 200 is held by the
-       sign-off goals, not by the run.
+       ``MAX_EXCESS`` and limit, for each delay round each engine's delay
+       and the largest extra wait of a prior set beyond it, and
+       ``FIGURE iteration_excess_cycles``, the largest ``MAX_EXCESS`` of all
+       rounds. The bound of 200 is held by the sign-off goals, not by the
+       run.
      - throughput of the requirements for unequal and equal pairs at
-       several phases
+       several phases, and for equal pairs in later outer iterations
 
 In ``status`` a read samples ``STATUS`` after its request rises and before
 its acknowledge, so a read that straddles the last beat may show either
@@ -383,10 +391,57 @@ holds that second figure to the same 200, so the pairs of ``excess`` count
 against the bound as well. A run passes or fails on its own checks, and
 a miss of the bound is reported by the goals check.
 
+The workload's bounds of 44.39 cycles a tone and 87,805 cycles are what the
+scheduler gave before its grant rules, so that grants which cut the
+iteration excess cannot cost throughput. The slot time is compared as
+printed, to two places, because that scheduler's 459,209 slot-cycles for
+10,344 tones came out two cycles longer in Verilator.
+
 The DAMPING write in ``registers`` is made while the slot waits for priors, so
 the pass Y that first samples it is known. A write at any other time is
 allowed by the interface to land on either side of a pass, and the bench then
 could not predict the LLRs.
+
+Delay rounds
+~~~~~~~~~~~~
+
+In case excess_outer each engine runs two allocations of one size, offered
+back to back. The decoder delay sets where the second slot's repeated pass Y
+falls against the first slot's measured iterations. Each engine has a delay
+of its own in each round, and over the three rounds the delays of an engine
+span most of 0 to 1.5M + 300 cycles. A prior set is offered its engine's delay
+after the last beat of the LLR set that it answers. It can leave later while
+the prior stream carries another engine's set, so the delay is approximate,
+and the bench prints the largest extra wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Allocations (inner and outer iterations)
+     - Delay, rounds 0, 1 and 2 (cycles)
+     - Limit
+   * - 0
+     - 1,536 (4 and 3), then 1,536 (1 and 3)
+     - 2,000, 1,100, 0
+     - 264
+   * - 1
+     - 1,500 (4 and 3), then 1,500 (1 and 3)
+     - 1,140, 510, 2,550
+     - 1,002
+   * - 2
+     - 1,536 (4 and 2), twice
+     - 1,300, 0, 2,600
+     - 264
+   * - 3
+     - 972 (4 and 3), then 972 (1 and 3)
+     - 0, 1,600, 800
+     - 420
+
+The second allocation of engines 0, 1 and 3 has one inner iteration, so it
+has no measured iteration of its own. In each outer iteration it only loads
+or repeats pass Y, solves once and sends its set, and these passes fall
+among the first slot's measured iterations.
 
 Running
 -------
@@ -410,15 +465,15 @@ The vectors follow the unit models. Whenever ``model/`` changes, run
 Results
 -------
 
-We ran every run in Verilator 5.046 on the RTL of this landing, with the
-committed vectors, through the sign-off command's bench check at both levels.
-``+seed`` was 1 and ``+period_ns`` 0.678. The top's check ran with
+We ran the twelve runs in Verilator 5.046 on this RTL, with the committed
+vectors, through the sign-off command's bench check of the engine, which runs
+the bench on the top with the four engines as its instances and
 ``tb/sram_256x128_checks.sv`` as the model of ``fakeram_256x128`` (see Memory
-pin checks), the engine's with the kit's model. By hand, the first nine runs
-also passed in Verilator from a start of ones and from random starts at seeds
-2 and 7, and in the four-state simulator with the checking RAM model. The
-last three runs have been run only through the sign-off command's bench
-check and by hand in Verilator with ``+seed=1``.
+pin checks). ``+seed`` was 1 and ``+period_ns`` 0.678. The top's bench check
+was not run on this RTL. On earlier RTL the first nine runs also passed by
+hand in Verilator from a start of ones and from random starts at seeds 2 and
+7, and in the four-state simulator with the checking RAM model. These have
+not been repeated on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +482,10 @@ check and by hand in Verilator with ``+seed=1``.
      - Result
      - Notes
    * - ``workload``
-     - pass
-     - 87,805 cycles, all 10,344 LLR beats equal to the model, longest
+     - fail
+     - slots held 44.77 cycles a tone (463,137 for 10,344 tones) against
+       44.39; last LLR beat 86,361 cycles after the first descriptor (bound
+       87,805); all 10,344 LLR beats equal to the model, longest
        ``prior_tready`` stall 769 cycles (bound 780)
    * - ``resets``
      - pass
@@ -438,12 +495,11 @@ check and by hand in Verilator with ``+seed=1``.
      - every acknowledge within the interface's cycles
    * - ``backpressure``
      - pass
-     - longest ``prior_tready`` stall 1 cycle (bound 252), against 102
-       before the stops for every engine changed the prior traffic. The
-       beats after a stop were checked once for each engine.
+     - longest ``prior_tready`` stall 1 cycle (bound 252). The beats after a
+       stop were checked once for each engine.
    * - ``late_priors``
      - pass
-     - 309 LLR beats of other engines while engine 2 waited
+     - 357 LLR beats of other engines while engine 2 waited
    * - ``registers``
      - pass
      -
@@ -457,31 +513,25 @@ check and by hand in Verilator with ``+seed=1``.
      - pass
      - 48 corrected and 48 erased words, LLRs with the erasures equal
    * - ``weak_channel``
-     - fail
-     - all 183 LLR beats equal to the model, but 284 of the 5,856 hard
-       decisions wrong (4, 59, 112 and 109 for M = 96, 144, 192 and 300),
-       where the floating-point LMMSE makes none
+     - pass
+     - all 183 LLR beats equal to the model, none of the 5,856 hard
+       decisions wrong
    * - ``status``
-     - fail
-     - 199 of 200 reads show the slot free while its final set waits at
-       ``llr_``, on every engine, and 19 of 20 show the wait bit before the
-       first set of tag 144 has left. The reads after the release, the
-       waiting state and the end of the wait pass. All LLR beats equal.
+     - pass
+     - every ``STATUS`` read as expected, all LLR beats equal
    * - ``excess``
      - pass
-     - 453,637 cycles, all LLR beats equal to the model, largest
-       ``MAX_EXCESS`` 1,058, every pair within its limits
+     - 634,367 cycles, all LLR beats equal to the model, largest
+       ``MAX_EXCESS`` 1,058, every pair and delay round within its limits
 
-``weak_channel`` and ``status`` fail on this RTL and stand as listed misses
-of the bench check at both levels. The first needs a change of the solve's
-arithmetic and of its model, after which the vectors of the case are written
-again. The second needs the slot to stay busy, and not yet waiting, until
-the set's last beat has been transferred.
+``workload`` fails on this RTL and stands as a listed miss of the bench
+check. The coverage, mutants and gatesim checks of the sign-off command need
+every run to pass, so they stop on it (section Coverage and mutants).
 
-In the clean-clone CI trial of the twelfth pass the twelve runs stayed
-inside the 40 s that the bench check allows at both levels; the top's bench
-check run alone, on a machine busy with layout checks, took 43 s for them.
-``excess`` is the longest run, at about 6.4 s alone.
+On a loaded machine with one thread the twelve runs took 63 s in the bench
+check, over the 40 s that the check advises (a note of the check, not a
+failure). ``excess`` is the longest run at about 40 s, and ``workload``
+takes about 9 s.
 
 .. list-table::
    :header-rows: 1
@@ -492,15 +542,15 @@ check run alone, on a machine busy with layout checks, took 43 s for them.
      - Limit
    * - 1,536 and 432
      - back to back, 3,393, 3,714, 4,356 and 4,998
-     - 884, 740, 574, 884, 884
+     - 636, 636, 574, 884, 636
      - 1,416
    * - 1,536 and 600
      - back to back, 3,714, 4,356 and 4,998
-     - 791, 1,058, 1,058, 1,058
+     - 791, 1,058, 791, 791
      - 1,416
    * - 1,536 and 648
      - back to back, 3,714, 4,356 and 4,998
-     - 854, 978, 978, 978
+     - 854, 978, 854, 854
      - 1,416
    * - 1,536 and 768
      - back to back, 3,714, 4,356 and 4,998
@@ -516,15 +566,15 @@ check run alone, on a machine busy with layout checks, took 43 s for them.
      - 1,002
    * - 972 and 972
      - back to back (three times), 2,372, 2,800 (twice) and 3,228 (twice)
-     - 253 back to back and at 2,372, 413 at the later offsets
+     - 253, and 413 at 3,228
      - 420
    * - 972 and 324
      - back to back
-     - 833
+     - 571
      - 1,416
    * - 1,296 and 324
      - back to back (twice), 3,234, 3,558 (twice) and 3,882 (twice)
-     - 713, 478, 618 and 713 at each offset
+     - 614, 478, 618 and 614 at each offset
      - 1,416
 
 ``excess`` prints ``FIGURE iteration_excess_cycles 1058``, and the goals
@@ -532,29 +582,99 @@ check reports it against 200 as ``bench_max_iteration_excess_cycles``. The
 same run on the scheduler before its grant rules fails on the limits (1,920
 for 1,536 with 432, 1,006 for 1,536 twice at 5,000, 967 and 880 for 972
 twice, among others). The second LLR set of an equal pair came 1,200 to
-5,029 cycles after the first, inside its bound in every round, and in the
-slot 0 rounds 4,286 cycles after it with ``MAX_EXCESS`` 264 on every
-engine. The mutants check draws one bit of the scheduler's per-slot logic,
-and its first draw on the new rule left two survivors, both in slot 0's
-bits, which no pair round reached, since slot 0 always held the first
-allocation; the slot 0 rounds were added for them. Made by hand for one
-slot at a time, the phase latch never set fails the late-start bound (slot
-1: 10,210 cycles against 7,612 in the pair rounds; slot 0: 10,188 against
-7,612), and the rule switched off while the other slot iterates fails the
-limits (slot 1: 1,006 against 264; slot 0: 1,006, 361 and 1,003 against
-264).
+6,803 cycles after the first, inside its bound in every round. In the
+slot 0 rounds it came 6,031 to 6,205 cycles after the first (bounds 6,967
+to 8,915), with ``MAX_EXCESS`` 264 on every engine. These rounds put the
+later allocation in slot 0, so that slot 0's half of the scheduler's
+per-slot logic is checked as well. The late-start bound was seen to fail on
+hand-made mutants of an earlier scheduler (10,188 and 10,210 cycles against
+7,612).
+
+In the delay rounds every engine gave the same ``MAX_EXCESS`` at each of its
+three delays: 264 on engines 0 and 2 (1,536 tones), 268 on engine 1 (1,500)
+and 253 on engine 3 (972). A prior set waited at most 691 cycles beyond its
+delay (engine 3 in round 0), and the longest ``prior_tready`` stall was 751
+cycles (bound 780). The scheduler of the previous pass fails these rounds
+with 1,095 on engine 1 (delay 1,140), 717 and 765 on the 1,536-tone
+engines and 520 on engine 3.
 
 The workload prints ``FIGURE iteration_excess_cycles 1017`` and
-``FIGURE cycles 83687``. The bound of 200 is not met for unequal pairs
+``FIGURE cycles 86361``. The bound of 200 is not met for unequal pairs
 (*Design review*, finding N13).
 
-The slots were held 46.75 cycles a tone on average (483,579 slot-cycles for
-10,344 tones), against 32.16 in the specification's four-carrier budget
-(105,358 slot-cycles for 3,276 tones), although the decoder stand-in answers
-at once. A slot's first pass X and its pass YFINAL wait for the other slot's
-phase (specification, Engine control, section Grants), which holds slots
-longer; the 12-tone allocations are held 11,868 and 18,876 cycles beside
-larger ones.
+The slots were held 44.77 cycles a tone on average, against 32.16 in the
+specification's four-carrier budget (105,358 slot-cycles for 3,276 tones),
+although the decoder stand-in answers at once. The table gives each
+allocation's slot time against the scheduler before its grant rules, which
+sets the run's bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Carrier
+     - M
+     - Slot-cycles
+     - Before the grant rules
+   * - 1
+     - 0
+     - 1,536
+     - 59,432
+     - 61,331
+   * - 2
+     - 1
+     - 1,500
+     - 60,989
+     - 62,287
+   * - 3
+     - 2
+     - 972
+     - 44,084
+     - 44,478
+   * - 4
+     - 3
+     - 1,536
+     - 59,431
+     - 59,236
+   * - 5
+     - 0
+     - 1,536
+     - 59,440
+     - 59,036
+   * - 6
+     - 1
+     - 1,500
+     - 61,051
+     - 57,812
+   * - 7
+     - 2
+     - 972
+     - 51,475
+     - 46,351
+   * - 8
+     - 3
+     - 12
+     - 15,803
+     - 14,819
+   * - 9
+     - 3
+     - 12
+     - 17,172
+     - 16,623
+   * - 10
+     - 3
+     - 768
+     - 34,260
+     - 37,238
+   * - all
+     -
+     -
+     - 463,137
+     - 459,211
+
+The first allocation of each equal pair is held less than before, and the
+second more. The largest loss is the second 972-tone allocation (tag 7,
+5,124 cycles), then the second 1,500 (tag 6, 3,239 cycles).
 
 Most checks have been seen to fail, on the RTL as it developed, on a
 stand-in of the design with fixed outputs, or on a copy of the bench that
@@ -568,8 +688,10 @@ been seen to fail: the count of tone beats taken while an engine is full
 (holding tones back made the design stall first) and the count of extra prior
 beats.
 
-The hard decisions of ``weak_channel`` and the reads of ``status`` while a
-set waits at ``llr_`` fail on this RTL. The read after the release, the
+The hard decisions of ``weak_channel`` failed on an earlier solve (284 of
+5,856 wrong), and the reads of ``status`` while a set waits at ``llr_``
+failed on an earlier ``STATUS`` (199 of 200 reads showed the slot free). The
+read after the release, the
 waiting state and both ends of the wait were seen to fail on a copy of the
 bench with each expected value changed. The branch for a read acknowledged
 between the release and the last beat was not, since no read completes in
@@ -592,7 +714,11 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants over the RTL with
-this bench. Three lines are excluded in signoff/*.toml, each with its reason
+this bench. Both checks, and gatesim, need every run of the bench to pass.
+While ``workload`` fails they stop with "run test=workload ... does not
+pass", so they have not run on this RTL, and the figures below were measured
+on the twelfth pass's bench and RTL. They do not stand for this RTL, whose
+scheduler has changed since. Three lines are excluded in signoff/*.toml, each with its reason
 (a ``default`` of two state machines that no input reaches, and two slots
 closing an iteration in the same cycle, which the shared solve pipelines rule
 out).
@@ -617,8 +743,7 @@ out).
      - 17 of 20
 
 These figures come from the sign-off command's coverage and mutants checks
-on the twelfth pass's bench and RTL, with the checking RAM model at both
-levels. The top's draw leaves five survivors over all modules, none of them
+with the checking RAM model at both levels. The top's draw leaves five survivors over all modules, none of them
 tried for equivalence, since the command found the design too large for
 that: a constant bit in a radix stage's tap select, a bit of the cavity
 update's step, and three that differ only inside a reset (dispatch, regs,
@@ -629,7 +754,7 @@ transform's exponent register; the second changes nothing that an output
 shows, since the count is read only in passes X, Y, I and F, which end
 within 1,000 cycles, and is reset at each pass start (reasoning, not a
 proof), and the other two need tests that the bench does not have yet.
-The earlier figures with nine runs were 97.6% of branches and 18 of 20. With the kit's own model of
+With the kit's own model of
 ``fakeram_256x128`` in place of ``tb/sram_256x128_checks.sv``, the two memory
 pin checks are absent and the top catches 23 of 30 (18 of 20 in control
 logic), with the same coverage.
@@ -644,10 +769,7 @@ rule), which need tests that the bench does not have yet:
 - ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
   the cases run.
 
-Every control-logic mutant of that draw was caught. A first draw on the new
-grant rules, with the bench before its slot 0 rounds, left two survivors in
-``sched``'s phase rule, which the excess run now catches (sections Runs
-and Results).
+Every control-logic mutant of that draw was caught.
 
 The top's draw on the previous landing left ten survivors over all modules.
 We made nine of them by hand in a copy of the RTL (all but the radix stage's
@@ -814,26 +936,61 @@ state was not tried.
 Pair sweep of the iteration excess
 ----------------------------------
 
-``make eq_engine-excess`` runs ``tb/unit/engine_pair_tb.sv`` on the engine
-RTL for every ordered pair of the 38 sizes. Each case writes
-``STATS_CLEAR``, starts the first allocation, starts the second a given delay
-after back to back, loads tones at one every second cycle, runs four inner
-iterations and one outer, and reads ``MAX_EXCESS`` and ``ITER_COUNT``.
-``scripts/excess_sweep.py`` steps the delay by 16 cycles up to the point where
-the two slots share no grant, then runs every cycle within 16 of each size's
-largest figure, about 348,000 cases in 12 minutes on three threads. It prints
-each size's figure alone, the largest excess for each first size and
-``FIGURE iteration_excess_cycles``, and exits 1 on a miss of the 200-cycle
-bound, a failed bench run or a delay range too short to reach the larger
-size's figure alone. The bench gave the seven figures of the excess run's
-pairs exactly. A bench with a wrong ``ITER_COUNT`` check and one with a
-wrong LLR-beat check were seen to fail it.
+``make eq_engine-excess`` runs the pair bench ``tb/unit/engine_pair_tb.sv``
+on the engine RTL. A case gives two sizes, the cycles from the first start
+command to the second, the inner and outer iterations of each allocation and
+a decoder delay D. The bench writes ``STATS_CLEAR``, starts the first
+allocation in slot 0 and the second in slot 1, loads tones at one every
+second cycle and reads ``MAX_EXCESS`` and ``ITER_COUNT`` at the end. It holds
+``ITER_COUNT`` and the number of LLR beats to the case. D is counted at the
+engine, from the last LLR beat of a set to its priors command, which the
+bench gives once the slot waits. The delay of the top-level bench is counted
+on the decoder's side and differs from D by about M/2 + 14 cycles.
 
-The sweep (349,881 cases) gives 1,219 cycles for 1,500 beside 480 at a
-delay of 85, and 1,215 for 1,536 beside 480. Every pair of equal sizes gives
-that size's figure alone, the largest 503 at 1,296. Alone, 25 of the 38
-sizes exceed 200 (212 to 268) and 24 to 192, 240 and 300 stay within it.
-The excess is a listed miss (*Design review*, finding N13).
+``scripts/excess_sweep.py`` runs two sweeps:
+
+- Outer iteration 0. Every ordered pair of the 38 sizes, four inner and one
+  outer iteration each, with the second start stepped by 16 cycles up to the
+  point where the two slots share no grant, then every cycle within 16 of
+  each size's largest figure. It prints each size's figure alone, the
+  largest excess for each first size and ``FIGURE iteration_excess_cycles``.
+- Later outer iterations. Equal pairs of every size at two and three outer
+  iterations, the second with four inner iterations or one, started back to
+  back and 2.75M cycles after the first, with D from 0 to 1.5M + 300 in
+  steps of 16, refined near each size's largest figure. Unequal pairs at
+  four inner and two outer iterations, back to back, with D in steps of 256.
+  It prints each size's largest figure against its figure alone and
+  ``FIGURE outer_iteration_excess_cycles``.
+
+The sweep exits 1 on a failed bench run and after any ``FAIL`` line. In
+outer iteration 0 these are a delay range too short to reach the larger
+size's figure alone, a miss of the 200-cycle bound and a pair over 1,416. In
+later outer iterations they are an equal pair over its size's figure alone
+or over 264, 1,002 or 420 (1,536, 1,500 and 972 tones), and any pair over
+1,416. ``EXCESS_OPTIONS=--outer-only`` or ``--first-only`` runs one sweep,
+and ``EXCESS_SIZES`` names a few sizes for a shorter run. The full run takes
+about an hour on three jobs. A pair bench with a wrong ``ITER_COUNT`` check
+and one with a wrong LLR-beat check were seen to fail it, and on the
+previous scheduler every equal size exceeded its figure alone in later
+outer iterations (1,113 at 1,536).
+
+``make eq_engine-sequence`` plays a list of allocations (``SEQUENCE_LIST``,
+each as size, inner and outer iterations) on one engine, each started in the
+first free slot, with the decoder answering ``SEQUENCE_DELAY`` cycles after
+each set. It prints each allocation's slot time, the end cycle and the
+slot-cycles a tone.
+
+Alone, 25 of the 38 sizes exceed 200 (212 to 268) and 24 to 192, 240 and
+300 stay within it. The sweep of outer iteration 0 was stopped on this RTL
+after its 16-cycle steps, before its finer steps and its report, so its
+figure is not given here (the specification gives one, Engine control,
+section Iteration measurement). The sweep of later outer iterations (41,844
+cases, 16 minutes on three jobs) passes. Every equal pair gives its size's
+figure alone at every delay, with either outer count, either inner count of
+the second allocation and either start. The largest excess there is 1,182,
+for 1,536 beside 900 at every delay, which the same pair gives back to back
+in outer iteration 0, and no pair exceeds 1,416. The excess is a listed miss
+(*Design review*, finding N13).
 
 The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL
 on its iteration check alone: it reads ``MAX_EXCESS`` 215 against 200 (the
