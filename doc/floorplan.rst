@@ -163,12 +163,33 @@ placement, the placer spread stream logic into the east channel, 444 nets
 crossed its mouth against the 279 of the streams, and global routing failed
 there.
 
+Legalization does not see soft blockages and moves cells into the channels'
+rows when the rows beside them are full. After detailed placement and again
+after the tree's repair, ``flow/monrovia_eq/channels.tcl`` therefore holds
+the buffers and inverters in the channels where they are and legalizes once
+more under hard blockages over the channels, which moves every other cell
+out. Every stream wire crosses a channel's mouth at its edge strip, so soft
+blockages also cover 5 um on either side of both mouths, which the same
+clearing keeps free of logic, and the east strip's region is 180 um tall
+where the west strip's is 120 um.
+
+Global placement leaves cells over the engines, and legalization would move
+each to the nearest free row, which can lie across the engine from its
+loads. Before legalization ``flow/monrovia_eq/engine_spill.tcl`` moves each
+such cell to the centre of the pins and ports it connects to off the
+engines, or beside the engine's east or west edge nearer that centre, or
+beside the engine's pin edge where all its connections lie over the engine.
+The port buffers are kept from then on, so that repair cannot remove them
+and leave a port wired straight to a register, where the timing ECO could
+put no hold delay.
+
 The placer pulled the edge registers 300 to 500 um toward strip B, which
 put whole die crossings into single cycles. Placement regions in
 ``flow/monrovia_eq/macros.tcl`` now hold the plan's registers in place: the
 tone, descriptor and prior input registers and the LLR output queue in the
 west and east strips at mid height, the four spine register sets in strips A
-and C, and the strip-B ends of the edge wires in strip B at mid height. Gates
+and C, and the strip-B ends of the edge wires and the unit reset register,
+whose loads span the die, in strip B at mid height. Gates
 whose loads all lie in one region are placed in it too. A region for the whole
 of strip B made placement fail, and regions that held only registers left
 their driving gates far away, so neither is used.

@@ -52,6 +52,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HERE)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(HERE)/engine_spill.tcl
 # Legalization also runs in the clock tree stage (repair.tcl), which clears
 # the channels again.
 export POST_DETAIL_PLACE_TCL  = $(HERE)/channels.tcl

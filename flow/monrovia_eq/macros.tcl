@@ -99,17 +99,37 @@ foreach {x_low x_high} [list $west_x $spine_west $east_x [expr {$die_width - $ed
   $blockage setSoft
 }
 
+# Every stream wire crosses a channel's mouth at its edge strip, and the
+# cells there took the tracks that those wires need: detailed routing ended
+# with 97 violations at the east mouth (top run 36). Soft blockages keep
+# global placement out of 5 um on either side of both mouths, and the
+# channel clearing (channels.tcl) keeps logic out of them as out of the
+# channels. A hard blockage there would cover the rows' fixed end cells.
+foreach mouth [list $west_x [expr {$die_width - $edge_strip}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round(($mouth - 5.0) * $dbu)}] $channel_low \
+    [expr {round(($mouth + 5.0) * $dbu)}] $channel_high]
+  $blockage setSoft
+}
+
 # REGISTER REGIONS
 # Registers that the plan puts beside a pin are held in a region there, since
 # the placer would otherwise pull them toward the logic in strip B and leave
 # the long wire on both sides of the register. The registers at the strip B
 # end of each edge wire are held there as well, so that the edge registers
 # cannot drag the logic behind them into the channels. The unit reset
-# register, whose loads span the die, is held at its middle in strip B. Only named registers
-# join a region, and a register joins the first region that names it.
+# register, whose loads span the die, is held at its middle in strip B. Only
+# named registers join a region, and a register joins the first region that
+# names it.
 set stream_half [snap 60.0 $row]
 set stream_low [expr {$die_height / 2 - $stream_half}]
 set stream_high [expr {$die_height / 2 + $stream_half}]
+# The east edge holds the prior input and the LLR output with the gates
+# that join them. At 120 um tall it left the cells at the east channel's
+# mouth so crowded that detailed routing ended there with 97 violations (top
+# run 36), so its region is half as tall again.
+set east_half [snap 90.0 $row]
+set east_low [expr {$die_height / 2 - $east_half}]
+set east_high [expr {$die_height / 2 + $east_half}]
 set strip_a_west [expr {$west_x + $engine_width}]
 set strip_c_east $east_x
 set column4_east [expr {$column4 + $prior_width}]
@@ -117,7 +137,7 @@ set column2_east [expr {$column2 + $prior_width}]
 set regions [dict create \
   west_edge [list 0 $stream_low $edge_strip $stream_high \
     {u_tone_input.* u_desc_input.taken* u_desc_input.in_ready*}] \
-  east_edge [list [expr {$die_width - $edge_strip}] $stream_low $die_width $stream_high \
+  east_edge [list [expr {$die_width - $edge_strip}] $east_low $die_width $east_high \
     {u_prior_input.taken* u_prior_input.in_ready* u_llr_merge.u_output.* u_llr_merge.shown_*}] \
   spine0 [list $strip_a_west $north_y $column1 $die_height {u_spine0.*}] \
   spine2 [list $strip_a_west 0 $column1 $engine_height {u_spine2.*}] \
