@@ -74,6 +74,9 @@ proc slvt_recover {cap margin rounds} {
 
         set candidates {}
         foreach cell $slvt {
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                continue
+            }
             set master [get_property $cell ref_name]
             set lvt [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L}]
             set lvt_cell [lindex [get_lib_cells -quiet */$lvt] 0]
