@@ -176,9 +176,10 @@ where the west strip's is 120 um.
 Global placement leaves cells over the engines, and legalization would move
 each to the nearest free row, which can lie across the engine from its
 loads. Before legalization ``flow/monrovia_eq/engine_spill.tcl`` moves each
-such cell to the centre of the pins and ports it connects to off the
-engines, or beside the engine's east or west edge nearer that centre, or
-beside the engine's pin edge where all its connections lie over the engine.
+such cell beside the engine's pin edge, which faces the spine, at its own
+height. This also takes port buffers of the edge strips that lay over an
+engine to the spine, far from their ports, which costs the east edge's
+prior inputs about 400 ps (a listed miss).
 The port buffers are kept from then on, so that repair cannot remove them
 and leave a port wired straight to a register, where the timing ECO could
 put no hold delay.
