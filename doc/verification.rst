@@ -981,10 +981,11 @@ each set. It prints each allocation's slot time, the end cycle and the
 slot-cycles a tone.
 
 Alone, 25 of the 38 sizes exceed 200 (212 to 268) and 24 to 192, 240 and
-300 stay within it. The sweep of outer iteration 0 was stopped on this RTL
-after its 16-cycle steps, before its finer steps and its report, so its
-figure is not given here (the specification gives one, Engine control,
-section Iteration measurement). The sweep of later outer iterations (41,844
+300 stay within it. The sweep of outer iteration 0 (349,296 cases, on the
+pair bench of one outer iteration, which runs the same cases four times
+faster) gives 1,339 as its largest, for 1,296 tones first and 648 second
+with the second command 8,946 cycles after the first, and no pair over
+1,416. The sweep of later outer iterations (41,844
 cases, 16 minutes on three jobs) passes. Every equal pair gives its size's
 figure alone at every delay, with either outer count, either inner count of
 the second allocation and either start. The largest excess there is 1,182,
