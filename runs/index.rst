@@ -665,6 +665,46 @@ the same cell counts and figures.
      - 0
      - 517,684 (cells and macros)
      - Both levels, twelfth pass
+   * - ``eq_engine``
+     - 18
+     - hand-off views
+     - -101.5 (SLVT 27.9%)
+     - -185.8
+     - +6.5 (both corners)
+     - 87 tracks
+     - 0
+     - 87,220 (cells and macros)
+     - Both levels, thirteenth pass
+   * - ``monrovia_eq``
+     - 36
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not kept
+     - 97
+     - not kept
+     - Both levels, thirteenth pass
+   * - ``monrovia_eq``
+     - 38
+     - GDS
+     - -519.1 (SLVT 27.8%)
+     - not kept
+     - -10.0 (both corners)
+     - 407 tracks
+     - 0
+     - not kept
+     - Both levels, thirteenth pass
+   * - ``monrovia_eq``
+     - 42
+     - GDS
+     - -398.0 (SLVT 23.2%)
+     - -91.1
+     - +3.2 (both corners)
+     - 728 tracks
+     - 0
+     - 518,128 (cells and macros)
+     - Both levels, thirteenth pass
 
 The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
 sign-off command's checks that had not run on engine run 16 and top run 28,
@@ -684,3 +724,10 @@ scheduler's grants, so both levels were laid out again: engine run 17 and
 top run 31 are the present layouts, the top with the balanced clock tree
 and the room beside the leaf buffers of trial top run 30 and with a hold
 margin on the decoder's inputs in its timing ECO.
+
+The thirteenth pass (record: Both levels, thirteenth pass) replaced the
+scheduler's phase rules by holds and brought the engine's SLVT share under
+the cap, so both levels were laid out again: engine run 18 and top run 42
+are the present layouts. Trial top runs 32 to 35 on the engine run 17 views
+and top runs 36 to 41 on the engine run 18 views each tried one change to the
+top's placement; the record gives them all.
