@@ -316,7 +316,9 @@ as pieces cut between the engine's own M5 straps (``make
 monrovia_eq-ir-spread``), so that the current enters where the engine's
 grid draws it, top run 31 reads 1.26% on VDD, at a clock leaf buffer of the
 east edge strip, and 1.24% on VSS, within the top's share (record: Both
-levels, twelfth pass). The analysis takes the engines' power from the power
+levels, twelfth pass); on top run 42 neither analysis could run, because
+the power check takes its activity from the workload run, which fails. The
+analysis takes the engines' power from the power
 table of the top's sign-off configuration and the prior buffers' from their
 views, so the figure is an estimate.
 
@@ -339,4 +341,7 @@ and each leaf buffer gets ten free sites on either side after the tree. The
 hand-placed trunk is not built yet. On top run 31 the port registers'
 clock arrivals spread 46.9 ps from the mean at SS, against 33.9 ps, with the
 LLR output registers at the east edge latest (record: Both levels, twelfth
-pass).
+pass). Balancing the port registers' leaf nets at the tree on placement
+wires did not carry over to the routed arrivals, because the routed trunks
+run on M6 and M7 and the leaf nets partly on M2 and M3 (record: Both
+levels, thirteenth pass).
