@@ -80,8 +80,7 @@ and top run 42:
   failing workload run, so IR could not run. Lvs was stopped once by the
   kernel for memory and ran again; see the record for its outcome. The early
   checks on the placed top passed, and rebuilt passed at both levels. Lock
-  and design
-  passed, and bench failed on the workload run alone (listed). The drc,
+  and design passed, and bench failed on the workload run alone (listed). The drc,
   gatesim, the logic group and the layout group did not run.
 - Our own scripts on these layouts: the floorplan check passes at the top
   (no logic in the channels) and fails at the engine on utilization (64.8%
