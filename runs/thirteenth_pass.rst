@@ -260,8 +260,17 @@ Top run 42::
            fail setup/func/TT: -0.28889 ns; setup/func/FF: -0.20305 ns
            fail hold/func/FF and hold/shift/FF: -0.003226 ns, u_combiner.antenna_real[2][32]$_DFF_P_/QN to u_combiner.pair_real[1][32]$_DFF_P_/D; 5 endpoints
    PASS  parasitics, electrical, corners
+   OPEN  clocks       11 of 16 items passed, 2780 s
+           fail port_skew/func/SS/clk: 0.050837 ns (at most 0.0339), u_prior_input.taken_data[121]$_DFF_P_/CLK at 0.7629, mean 0.8138; 121 of 461 port registers over
+           fail port_skew/func/TT/clk: 0.038637 ns; port_skew/func/FF/clk: 0.037181 ns
+           fail slew/func/TT and slew/shift/TT: 67.744 ps (at most 60), u_llr_merge.u_output.storage[1][40]$_DFFE_PP_/CLK; 82 of 17563 pins over
+   PASS  sdc, constrained, exceptions (2,780 s)
    ERROR power        the workload test fails on the final netlist; ir could not run
    PASS  lock, design; OPEN bench (run/test=workload)
+
+The port registers of the east edge, in the taller region, sit 51 ps ahead
+of the mean at SS, and the LLR output queue's leaf clocks exceed the slew
+limit there.
 
 CI steps on this landing
 ------------------------
@@ -318,7 +327,7 @@ Against the figures listed before
    * - Top port register skew at SS
      - 40.7 ps (run 20)
      - 46.9 ps
-     - not recorded
+     - 50.8 ps
    * - Flat timing, setup at SS
      - -102.4 ps (run 28)
      - -215.8 ps
@@ -328,8 +337,9 @@ Back or closed: the engine's SLVT share, the logic in the channels, and the
 engine's setup against engine run 17, though not against engine run 14. Not
 back: the top's setup, far worse than before because of the port buffers
 that placement took to the spine and the engine views' earlier input
-requirement; the top's hold at FF, 3.2 ps short at 5 endpoints; the engine's
-setup against run 14.
+requirement; the top's hold at FF, 3.2 ps short at 5 endpoints; the top's
+port register skew, 50.8 ps, with a new clock slew miss at TT in the east
+edge region; the engine's setup against run 14.
 
 What was not run
 ----------------

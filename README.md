@@ -75,8 +75,10 @@ and top run 42:
   antenna) was started and stopped to free memory; gatesim did not run.
 - Top run 42: slack failed on setup (-437.8 ps at SS), output setup, the
   engine views' minimum period and hold at FF (-3.2 ps), all listed;
-  parasitics, electrical and corners passed; the clocks, sdc, constrained and
-  exceptions items had not ended at landing. Power stopped on the
+  parasitics, electrical and corners passed. Clocks failed on port register
+  skew (50.8 ps at SS against 33.9 ps, 38.6 ps at TT, 37.2 ps at FF) and on
+  clock slew at TT (67.7 ps against 60 ps at 82 pins of the LLR output
+  queue), both listed; sdc, constrained and exceptions passed. Power stopped on the
   failing workload run, so IR could not run. Lvs was stopped once by the
   kernel for memory and ran again; see the record for its outcome. The early
   checks on the placed top passed, and rebuilt passed at both levels. Lock
