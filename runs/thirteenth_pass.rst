@@ -266,6 +266,7 @@ Top run 42::
            fail slew/func/TT and slew/shift/TT: 67.744 ps (at most 60), u_llr_merge.u_output.storage[1][40]$_DFFE_PP_/CLK; 82 of 17563 pins over
    PASS  sdc, constrained, exceptions (2,780 s)
    ERROR power        the workload test fails on the final netlist; ir could not run
+   PASS  lvs          7 of 7 items passed, 3157 s
    PASS  lock, design; OPEN bench (run/test=workload)
 
 The port registers of the east edge, in the taller region, sit 51 ps ahead
@@ -350,5 +351,9 @@ What was not run
   workload run, which fails.
 - Coverage and mutants at both levels: they stop on the same run.
 - The engine's power, logic and layout groups were started and stopped to
-  free memory; the top's lvs was stopped once by the kernel for memory.
+  free memory. The top's first lvs run was stopped by the kernel for
+  memory; the second passed.
+- The engine's timing group: its slack sessions ended (figures above), but
+  its audit for the clocks, sdc, constrained and exceptions items on the
+  routed engine had not ended at landing.
 - Flat timing of both levels, and a clean-clone CI trial.
