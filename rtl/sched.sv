@@ -157,6 +157,10 @@ module sched
   // A first pass X waits while the other slot waits for pass YFINAL, or its
   // pass YFINAL would still hold moment matching when the slot's pass Y asks
   // for it.
+  // Beside a slot of the same size below 1,536 tones a held pass may start
+  // up to SPARE cycles before it fits. The other slot's iteration then waits
+  // that long once, which saves a whole iteration of waiting for opposite
+  // phase. The 1,536-tone slots have no such margin in their budget.
 
   always_comb begin
     first[0] = slot0_first;
@@ -282,11 +286,20 @@ module sched
   logic [1:0][11:0] y_len;
   logic [1:0][11:0] i_len;        // passes I and F
   logic [1:0][11:0] final_len;
+  logic [1:0][13:0] i_after;      // pass I after a pass X or Y, if any
+  logic [1:0][13:0] iy_len;       // passes I, if any, and Y after a pass X
+  logic [1:0][13:0] yi_len;       // passes Y and F
+  logic [1:0][13:0] xi_len;       // passes X and I
   logic [1:0][11:0] run_left;     // cycles left in the running or pending pass
   logic [1:0][11:0] run_count;    // run_left of a running pass, counted down
-  logic [1:0][13:0] solve_gap;    // cycles until the slot wants the solve in its measured iterations
-  logic [1:0][13:0] mm_gap;       // the same for moment matching
-  logic [1:0][13:0] y_end;        // cycles until the slot's next pass Y ends in its measured iterations
+  logic [1:0][13:0] solve_after;  // cycles from the end of run_left until the slot wants the solve
+  logic [1:0][13:0] mm_after;     // the same for moment matching
+  logic [1:0][13:0] end_after;    // the same for the end of the slot's next pass Y
+  logic [1:0]       solve_now;    // waiting for the solve
+  logic [1:0]       mm_now;       // waiting for moment matching
+  logic [1:0]       solve_never;  // no request in its measured iterations
+  logic [1:0]       mm_never;
+  logic [1:0]       end_never;
   logic [1:0][13:0] own_len;      // length of the slot's running or pending pass
   logic [1:0][13:0] first_y_wait; // fewest cycles from a first pass X to the slot's pass Y
 
@@ -299,9 +312,14 @@ module sched
         default:     own_len[s] = 14'(i_len[s]);
       endcase
       run_left[s] = phase[s] == PHASE_RUN ? run_count[s] : 12'(own_len[s]);
-      solve_gap[s] = NEVER;
-      mm_gap[s] = NEVER;
-      y_end[s] = NEVER;
+      solve_after[s] = '0;
+      mm_after[s] = '0;
+      end_after[s] = '0;
+      solve_now[s] = 1'b0;
+      mm_now[s] = 1'b0;
+      solve_never[s] = 1'b1;
+      mm_never[s] = 1'b1;
+      end_never[s] = 1'b1;
       first_y_wait[s] = 14'(slot_size[s][10:1]) + 14'd66;
       if (three_pairs[s]) begin
         first_y_wait[s] = first_y_wait[s] + 14'(slot_size[s][10:2]) + 14'd30;
@@ -310,31 +328,39 @@ module sched
         case (kind_now[s])
           PASS_X: begin
             if (phase[s] == PHASE_PEND) begin
-              solve_gap[s] = '0;
+              solve_now[s] = 1'b1;
+              solve_never[s] = 1'b0;
             end
             if (!last_inner[s]) begin
-              mm_gap[s] = three_pairs[s] ? 14'(run_left[s]) + 14'(i_len[s]) : 14'(run_left[s]);
-              y_end[s] = mm_gap[s] + 14'(y_len[s]);
+              mm_never[s] = 1'b0;
+              mm_after[s] = i_after[s];
+              end_never[s] = 1'b0;
+              end_after[s] = iy_len[s];
             end
           end
           PASS_I: begin
             if (!last_inner[s]) begin
-              mm_gap[s] = 14'(run_left[s]);
-              y_end[s] = 14'(run_left[s]) + 14'(y_len[s]);
-              solve_gap[s] = 14'(run_left[s]) + 14'(y_len[s]) + 14'(i_len[s]);
+              mm_never[s] = 1'b0;
+              end_never[s] = 1'b0;
+              end_after[s] = 14'(y_len[s]);
+              solve_never[s] = 1'b0;
+              solve_after[s] = yi_len[s];
             end
           end
           PASS_Y: begin
             if (phase[s] == PHASE_PEND) begin
-              mm_gap[s] = '0;
+              mm_now[s] = 1'b1;
+              mm_never[s] = 1'b0;
             end
-            y_end[s] = 14'(run_left[s]);
-            solve_gap[s] = three_pairs[s] ? 14'(run_left[s]) + 14'(i_len[s]) : 14'(run_left[s]);
+            end_never[s] = 1'b0;
+            solve_never[s] = 1'b0;
+            solve_after[s] = i_after[s];
           end
           PASS_F: begin
-            solve_gap[s] = 14'(run_left[s]);
+            solve_never[s] = 1'b0;
             if (!last_inner[s]) begin
-              mm_gap[s] = 14'(run_left[s]) + 14'(x_len[s]) + 14'(i_len[s]);
+              mm_never[s] = 1'b0;
+              mm_after[s] = xi_len[s];
             end
           end
           default: begin
@@ -376,6 +402,50 @@ module sched
     end
   end
 
+  // HOLD DECISIONS
+  localparam logic [11:0] SPARE = 12'd150;
+
+  logic [1:0][15:0] solve_room;   // the other slot's solve gap beyond the bound
+  logic [1:0][15:0] pair_room;
+  logic [1:0][15:0] y_room;
+  logic [1:0][15:0] final_room;
+  logic [1:0][15:0] end_room;     // bound beyond the end of the other slot's pass Y
+  logic [1:0]       solve_ok;
+  logic [1:0]       pair_ok;
+  logic [1:0]       y_ok;
+  logic [1:0]       final_ok;
+  logic [1:0]       end_ok;
+  logic [1:0][13:0] pair_len;     // passes X, I if any, and Y
+  logic [1:0][11:0] spare;        // cycles a hold may cost the other slot
+  logic [1:0][13:0] solve_need;   // least solve gap for a first pass X
+  logic [1:0][13:0] pair_need;    // least moment-matching gap for a first pass X and its pass Y
+  logic [1:0][13:0] y_need;       // least moment-matching gap for a repeated pass Y
+  logic [1:0][13:0] final_need;   // least moment-matching gap for pass YFINAL
+  logic [1:0][13:0] y_limit;      // latest end of the other slot's pass Y
+  logic [1:0][13:0] clear_need;   // most cycles left in the other slot's pass YFINAL
+
+  // A gap is run_left plus the term of the pass. It is zero while the slot
+  // waits for the pipeline, and has no end outside the slot's measured
+  // iterations. Each compare is folded into one three-input sum, which keeps
+  // a single carry chain in front of the decisions. The gaps are not
+  // registered ahead of the compares, because a gap one cycle old still has
+  // no end just after the other slot's first pass X starts, and would let a
+  // pass YFINAL in ahead of that slot's pass Y.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      solve_room[s] = 16'(run_left[1-s]) + 16'(solve_after[1-s]) - 16'(solve_need[s]);
+      pair_room[s] = 16'(run_left[1-s]) + 16'(mm_after[1-s]) - 16'(pair_need[s]);
+      y_room[s] = 16'(run_left[1-s]) + 16'(mm_after[1-s]) - 16'(y_need[s]);
+      final_room[s] = 16'(run_left[1-s]) + 16'(mm_after[1-s]) - 16'(final_need[s]);
+      end_room[s] = 16'(y_limit[s]) - 16'(run_left[1-s]) - 16'(end_after[1-s]);
+      solve_ok[s] = solve_never[1-s] || (!solve_now[1-s] && !solve_room[s][15]);
+      pair_ok[s] = mm_never[1-s] || (!mm_now[1-s] && !pair_room[s][15]);
+      y_ok[s] = mm_never[1-s] || (!mm_now[1-s] && !y_room[s][15]);
+      final_ok[s] = mm_never[1-s] || (!mm_now[1-s] && !final_room[s][15]);
+      end_ok[s] = !end_never[1-s] && !end_room[s][15];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       x_len <= '0;
@@ -386,6 +456,18 @@ module sched
       final_clear <= '0;
       y_fits <= '0;
       final_fits <= '0;
+      i_after <= '0;
+      iy_len <= '0;
+      yi_len <= '0;
+      xi_len <= '0;
+      pair_len <= '0;
+      spare <= '0;
+      solve_need <= '0;
+      pair_need <= '0;
+      y_need <= '0;
+      final_need <= '0;
+      y_limit <= '0;
+      clear_need <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (start_cmd[s] && phase[s] == PHASE_IDLE) begin
@@ -404,12 +486,28 @@ module sched
             end
           endcase
         end
-        final_clear[s] <= !in_final[1-s] || 14'(run_left[1-s]) <= 14'(x_len[s]) + (three_pairs[s] ? 14'(i_len[s]) : 14'd0);
-        solve_fits[s] <= solve_gap[1-s] >= 14'(x_len[s]) &&
-                         (y_end[1-s] <= first_y_wait[s] ||
-                          mm_gap[1-s] >= 14'(x_len[s]) + (three_pairs[s] ? 14'(i_len[s]) : 14'd0) + 14'(y_len[s]));
-        y_fits[s] <= mm_gap[1-s] >= 14'(y_len[s]);
-        final_fits[s] <= mm_gap[1-s] >= 14'(final_len[s]);
+
+        // length sums
+        i_after[s] <= three_pairs[s] ? 14'(i_len[s]) : 14'd0;
+        iy_len[s] <= (three_pairs[s] ? 14'(i_len[s]) : 14'd0) + 14'(y_len[s]);
+        yi_len[s] <= 14'(y_len[s]) + 14'(i_len[s]);
+        xi_len[s] <= 14'(x_len[s]) + 14'(i_len[s]);
+        pair_len[s] <= 14'(x_len[s]) + iy_len[s];
+
+        // bounds
+        spare[s] <= slot_size[s] == slot_size[1-s] && slot_size[s] != 11'd1536 ? SPARE : 12'd0;
+        solve_need[s] <= x_len[s] > spare[s] ? 14'(x_len[s] - spare[s]) : 14'd1;
+        pair_need[s] <= pair_len[s] > 14'(spare[s]) ? pair_len[s] - 14'(spare[s]) : 14'd1;
+        y_need[s] <= y_len[s] > spare[s] ? 14'(y_len[s] - spare[s]) : 14'd1;
+        final_need[s] <= final_len[s] > spare[s] ? 14'(final_len[s] - spare[s]) : 14'd1;
+        y_limit[s] <= first_y_wait[s] + 14'(spare[s]);
+        clear_need[s] <= 14'(x_len[s]) + i_after[s];
+
+        // decisions
+        final_clear[s] <= !in_final[1-s] || 14'(run_left[1-s]) <= clear_need[s];
+        solve_fits[s] <= solve_ok[s] && (end_ok[s] || pair_ok[s]);
+        y_fits[s] <= y_ok[s];
+        final_fits[s] <= final_ok[s];
       end
     end
   end

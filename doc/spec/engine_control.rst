@@ -151,8 +151,17 @@ These rules set when a slot asks:
   other slot's coming pass Y ends, or ends before that pass starts. A
   request made while the other slot's pass holds the pipelines is granted
   as that pass ends. Two slots of one size therefore run in opposite phase,
-  each pass X of one inside passes I, Y and F of the other, and the waits
+  each pass X of one inside passes I, Y and F of the other, and most waits
   fall outside the measured iterations.
+- Spare. Beside a slot of the same M below 1,536, a held pass may end up to
+  150 cycles after the other slot next asks for the same pipelines. A slot
+  that starts beside a running one can then take its first pass X at once
+  instead of waiting up to a whole iteration for opposite phase, and a
+  repeated pass Y may start as its priors arrive. The other slot's
+  iteration then waits for it once, by up to the spare and the few cycles by
+  which the pass lengths vary. Two slots of 1,536 tones keep the strict
+  rule, because that size's own excess already equals its limit
+  (Monrovia-EQ verification, section Runs).
 - No first pass X starts while the other slot waits for pass YFINAL, or
   while the other slot's pass YFINAL would still hold the moment-matching
   pipelines when this slot's pass Y asks for them.
@@ -166,7 +175,10 @@ these passes differ by up to 40 cycles. A slot's first pass of a kind is
 taken at an upper bound, M/2 + 112 for X, M/2 + 104 for Y, M/4 + 40 for I and
 F and M/2 + 78 for YFINAL. Pass YFINAL is longer at 576, 648, 972, 1,152 and
 1,296 tones, whose transforms leave idle cycles in it, and is taken at 780,
-920, 1,300, 1,285 and 1,715 cycles there. The decisions are registered.
+920, 1,300, 1,285 and 1,715 cycles there. The bounds that the gaps are
+compared with (pass lengths less the spare, and their sums) are registered,
+and each compare is a single three-input sum, so that one carry chain
+stands in front of each registered decision.
 
 Operands are multiplexed from the granted slot. Results go to both slot
 engines with their valid asserted only at the granted one. The slot engine
@@ -215,49 +227,78 @@ measured iterations.
 
 The excess of an iteration is its cycle count minus 3M/2, a signed number,
 and must not exceed 200 for any pair of sizes. This is not met for every
-pair (section Schedule figures). Over every ordered pair of the 38 sizes and
-every start of the second allocation, in outer iteration 0, the largest
-excess is 1,339, with 1,296 tones first and 648 second.
+pair (section Schedule figures). Over every ordered pair of ten sizes (324,
+480, 576, 648, 768, 972, 1,152, 1,296, 1,500 and 1,536) and every start of
+the second allocation, in outer iteration 0, the largest excess is 1,339,
+with 1,296 tones first and 648 second. Unequal pairs take no spare, so their
+figures are those of the hold rules alone.
 
-For equal sizes the slots run in opposite phase (section Grants), and each
-iteration's excess is the size's own figure, that of the size alone. This
-holds in every outer iteration and for any arrival time of the priors,
-except at the sizes below when the second allocation starts during the
-first one's iterations. At 576, 648, 972 and 1,296 tones pass YFINAL of the
-first is then longer than any gap between the second one's passes Y, and
-one iteration of the second waits for part of it. At 288, 324, 540 and
-1,152 tones the wait is 1 to 29 cycles.
+For equal sizes the slots settle into opposite phase (section Grants), and
+from then on each iteration's excess is the size's own figure, that of the
+size alone. One iteration of the slot that runs first can wait for the
+spare while the two slots find that phase, when the second allocation
+starts during the first one's iterations or when the two slots' priors
+arrive close together. At 576, 648, 972 and 1,296 tones pass YFINAL of one
+slot is also longer than any gap between the other one's passes Y, and one
+iteration of the other waits for part of it. Two slots of 1,536 tones stay
+at their own figure. Among the other sizes the largest figure is 503, at
+1,296 tones, and the next is 437, at 1,500.
+
+The table gives the largest excess of equal pairs over starts of the
+second allocation (outer iteration 0) and over decoder delays (two outer
+iterations, and also three at 972, 1,500 and 1,536 tones, with the second
+allocation at four inner iterations or one), at steps of 32 cycles. At 972
+tones the steps are 2 cycles in outer iteration 0 and 8 in later ones,
+refined to 1 cycle around the largest figure, and at 1,500 and 1,536 tones
+they are 16 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - M
      - Excess alone
-     - Largest excess, second started during the first's iterations
-   * - 288
-     - 216
-     - 217
+     - Largest excess, outer iteration 0
+     - Largest excess, later outer iterations
    * - 324
      - 224
-     - 225
-   * - 540
-     - 232
-     - 234
+     - 322
+     - 244
+   * - 480
+     - 231
+     - 347
+     - 272
    * - 576
      - 232
-     - 279
+     - 353
+     - 283
    * - 648
      - 236
-     - 353
+     - 363
+     - 361
+   * - 768
+     - 256
+     - 390
+     - 411
    * - 972
      - 253
      - 413
+     - 409
    * - 1,152
      - 240
-     - 269
+     - 370
+     - 382
    * - 1,296
      - 243
      - 503
+     - 503
+   * - 1,500
+     - 268
+     - 412
+     - 437
+   * - 1,536
+     - 264
+     - 264
+     - 264
 
 Clock gating
 ~~~~~~~~~~~~
