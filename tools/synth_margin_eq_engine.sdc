@@ -8,7 +8,11 @@
 # held every other path of the engine to that miss: the solve's 26-bit term
 # sum was built as a ripple of majority cells, 55 ps short at synthesis and
 # 94 ps short after the layout's timing ECO (engine run 13). A margin of
-# -50 ps on the transform's register inputs takes those paths out of the
-# aim, so the rest is built for the clock, at high effort. The transform
-# paths are repaired in layout, as before.
-set_path_margin -50 -to [get_pins -hierarchical u_xform*/D]
+# -50 ps on the twiddle product registers takes those paths out of the aim,
+# so the rest is built for the clock, at high effort, and the twiddle paths
+# are repaired in layout. With the margin on every transform register, the
+# radix stages' sums were built as ripples too, and one of them was the
+# engine's worst path at sign-off (-98.4 ps at SS, engine run 18); with the
+# margin on the products alone, synthesis estimates the engine 11 ps short
+# of the clock, against 135 ps.
+set_path_margin -50 -to [get_pins -hierarchical {u_xform*_twiddle.rr_*/D u_xform*_twiddle.ri_*/D u_xform*_twiddle.ir_*/D u_xform*_twiddle.ii_*/D}]
