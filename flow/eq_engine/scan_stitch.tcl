@@ -25,6 +25,64 @@ proc is_first_sync_stage {inst} {
     regexp {u_reset_sync/sample\[0\]|u_sync\w*/sample\[0\]} [$inst getName]
 }
 
+# CHAIN ENDS
+# The first and last flop of each chain face a scan port, and sign-off
+# counts them as port registers, whose clocks must stay near the mean. Most
+# flops sit behind the slot clock gates, whose branches the tree balances
+# only coarsely: chain ends in the transform were clocked 63 ps after the
+# mean at SS (engine run 18). Each chain therefore begins and ends on the
+# free-running flop nearest to where its walk begins and ends.
+proc is_free_running {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+set free {}
+foreach entry $flops {
+    set inst [lindex $entry 2]
+    if {[is_free_running $inst] && ![is_first_sync_stage $inst]} {
+        lappend free $inst
+    }
+}
+if {[llength $free] < 2 * $chains} {
+    error "scan_stitch: only [llength $free] free-running flops for the chain ends"
+}
+
+proc take_nearest {inst} {
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance 1e18
+    set index 0
+    foreach candidate $::scan_free {
+        lassign [$candidate getLocation] candidate_x candidate_y
+        set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set chosen [lindex $::scan_free $best]
+    set ::scan_free [lreplace $::scan_free $best $best]
+    return $chosen
+}
+
+set ::scan_free $free
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    lappend heads [take_nearest [lindex $flops $first 2]]
+    lappend tails [take_nearest [lindex $flops $last 2]]
+}
+set ends [concat $heads $tails]
+set flops [lmap entry $flops {
+    if {[lindex $entry 2] in $ends} continue
+    set entry
+}]
+set total [llength $flops]
+
 proc clean_tie {net} {
     # A tie cell that drove a scan output goes once nothing else reads it.
     foreach iterm [$net getITerms] {
@@ -41,12 +99,8 @@ proc clean_tie {net} {
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set members [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
-
-    # No chain may end on the first stage of a synchronizer.
-    if {[is_first_sync_stage [lindex $members end]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
+    set members [concat [list [lindex $heads $chain]] \
+        [lmap entry [lrange $flops $first $last] {lindex $entry 2}] [list [lindex $tails $chain]]]
 
     # scan_in to the first flop
     set port_in [$block findBTerm "scan_in\[$chain\]"]
