@@ -13,6 +13,6 @@
 # are repaired in layout. With the margin on every transform register, the
 # radix stages' sums were built as ripples too, and one of them was the
 # engine's worst path at sign-off (-98.4 ps at SS, engine run 18); with the
-# margin on the products alone, synthesis estimates the engine 11 ps short
-# of the clock, against 135 ps.
+# margin on the products alone, synthesis estimates the engine 50 ps short
+# of the clock, against 135 ps (engine runs 19 and 18).
 set_path_margin -50 -to [get_pins -hierarchical {u_xform*_twiddle.rr_*/D u_xform*_twiddle.ri_*/D u_xform*_twiddle.ir_*/D u_xform*_twiddle.ii_*/D}]
