@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(HERE)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HERE)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(HERE)/engine_spill.tcl
 # Legalization also runs in the clock tree stage (repair.tcl), which clears
 # the channels again.

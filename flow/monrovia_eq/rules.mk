@@ -15,7 +15,7 @@ ENGINE_VIEWS ?= $(ENGINE)/handoff
 TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib eq_engine_typical.lib)
 
 TOP_FLOORPLAN_TCL := $(addprefix flow/monrovia_eq/,outline.py pins.tcl macros.tcl taps.tcl pdn.tcl pdn_check.tcl) flow/common/scan_swap.tcl
-TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,scan_stitch.tcl engine_spill.tcl port_buffers.tcl channels.tcl clock.tcl repair.tcl)
+TOP_PLACE_TCL     := $(addprefix flow/monrovia_eq/,global_place.tcl scan_stitch.tcl engine_spill.tcl port_buffers.tcl channels.tcl clock.tcl repair.tcl)
 TOP_FLOW_VARS     := ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) $(TOP_TOOL_VARS)
 
 # synthesis, with each engine as a black box that its slow view times
@@ -51,7 +51,7 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.sum
 # placement
 # The scan stitch runs inside placement, after global placement.
 $(TOP)/place.sum: $(TOP)/floorplan.def FORCE
-	@$(call content_stamp,$< $(TOP_CONFIG) flow/monrovia_eq/scan_stitch.tcl flow/monrovia_eq/engine_spill.tcl flow/monrovia_eq/port_buffers.tcl flow/monrovia_eq/channels.tcl)
+	@$(call content_stamp,$< $(TOP_CONFIG) flow/monrovia_eq/global_place.tcl flow/monrovia_eq/scan_stitch.tcl flow/monrovia_eq/engine_spill.tcl flow/monrovia_eq/port_buffers.tcl flow/monrovia_eq/channels.tcl)
 
 $(TOP)/placed.def: $(TOP)/place.sum
 	$(call flow_make,monrovia_eq) $(TOP_FLOW_VARS) do-place
