@@ -22,7 +22,7 @@ if {$total < $chains} {
 }
 
 proc is_first_sync_stage {inst} {
-    regexp {u_reset_sync/sample\[0\]|u_sync\w*/sample\[0\]} [$inst getName]
+    regexp {(u_reset_sync|u_sync\w*)[./]sample\[0\]} [$inst getName]
 }
 
 # CHAIN ENDS
