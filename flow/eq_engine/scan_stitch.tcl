@@ -21,8 +21,10 @@ if {$total < $chains} {
     error "scan_stitch: only $total scan flops"
 }
 
+# A synchronizer's first stage ends no chain. The database escapes the
+# brackets of flattened names (sample\[0\]), so the test takes either form.
 proc is_first_sync_stage {inst} {
-    regexp {(u_reset_sync|u_sync\w*)[./]sample\[0\]} [$inst getName]
+    regexp {(u_reset_sync|u_sync\w*)[./]sample\\?\[0\\?\]} [$inst getName]
 }
 
 # CHAIN ENDS

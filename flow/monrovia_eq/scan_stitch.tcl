@@ -58,8 +58,10 @@ proc serpentine {flops} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}
 }
 
+# A synchronizer's first stage ends no chain. The database escapes the
+# brackets of flattened names (sample\[0\]), so the test takes either form.
 proc is_first_sync_stage {inst} {
-    regexp {u_reset_sync/sample\[0\]|u_\w*reset\w*/sample\[0\]|u_sync\w*/sample\[0\]|sync\w*\.sample\[0\]} [$inst getName]
+    regexp {(u_reset_sync|u_\w*reset\w*|u_sync\w*|sync\w*)[./]sample\\?\[0\\?\]|sync\w*[./]first_stage} [$inst getName]
 }
 
 proc clean_tie {net} {
