@@ -8,8 +8,12 @@
 # moving each cell once, to its pin edge or to the centre of its connections,
 # left them in place (top runs 40 and 41).
 #
-# Right after global placement, and again before legalization, a port buffer
-# over an engine goes to its port. The other cells over the engines, the
+# Right after global placement, and again before legalization, a port
+# buffer over an engine or in a channel goes to its port: output buffers
+# left in the east channel sent their port wires back through its mouth,
+# and detailed routing did not converge there (top run 51). Taking every
+# port buffer to its port crowded the east strip so that global routing
+# failed (top run 52). The other cells over the engines, the
 # strays in the edge strips that touch no port buffer, no port and no region,
 # and after global placement the cells in the channels too, move together:
 # each goes to the mean of its nets' centres, with every other cell, port and
@@ -117,7 +121,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set over [llength [engine_under $x $y]]
     if {[is_port_buffer $inst]} {
-        if {!$over} {
+        if {!$over && ![in_channel $channels $x $y]} {
             continue
         }
         foreach net [signal_nets $inst 1000000] {
@@ -229,6 +233,6 @@ foreach inst $moving {
     }
     $inst setLocation $x $y
 }
-puts "engine spill: [llength $moving] cells moved together, $to_edge of them to an engine's pin edge, $to_port port buffers to their ports"
+puts "engine spill: [llength $moving] cells moved together, $to_edge of them to an engine's pin edge, $to_port port buffers at their ports"
 
 source [file join [file dirname [info script]] port_buffers.tcl]

@@ -126,8 +126,12 @@ set stream_high [expr {$die_height / 2 + $stream_half}]
 # The east edge holds the prior input and the LLR output with the gates
 # that join them. At 120 um tall it left the cells at the east channel's
 # mouth so crowded that detailed routing ended there with 97 violations (top
-# run 36), so its region is half as tall again.
-set east_half [snap 90.0 $row]
+# run 36). At 180 um, once its clock leaf buffers joined it with their delay
+# buffers and the output buffers were sized up, legalization put 46 output
+# buffers into the channel beside the mouth, and detailed routing there
+# still had 250 violations after eight iterations (top run 51 and trial top
+# run 53), so it is 240 um tall.
+set east_half [snap 120.0 $row]
 set east_low [expr {$die_height / 2 - $east_half}]
 set east_high [expr {$die_height / 2 + $east_half}]
 set strip_a_west [expr {$west_x + $engine_width}]

@@ -5,10 +5,11 @@
 # (-91.8 ps at FF on prior_tuser[3], top run 39). The port buffers are kept
 # from here on, and so each output buffer is sized for its port's load now:
 # a kept BUFx2 took 98 ps into llr_tdata's 30 fF (trial top run 45).
+set block [ord::get_db_block]
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set kept 0
 set sized 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
         continue
     }
@@ -19,4 +20,43 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
     incr kept
 }
-puts "port buffers: $kept kept, $sized output buffers sized up"
+
+# An input that lost its buffer before it was kept gets one back, at its
+# port: prior_tdata[66] and [74] reached their registers straight from the
+# port and missed hold at FF by 125 ps (top run 55).
+set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set added 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(tone_|desc_|prior_|llr_)} [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^input[0-9]+$} [[$iterm getInst] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $small "input[expr {100000 + $added}]"]
+    set inner [odb::dbNet_create $block "input_kept_$added"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+}
+puts "port buffers: $kept kept, $sized output buffers sized up, $added input buffers added"
