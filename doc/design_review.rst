@@ -278,9 +278,9 @@ alone.
        38 sizes and every start of the second, gives the largest excess and
        the equal pairs' figures of the specification (Engine control,
        section Iteration measurement). In later outer iterations, over
-       decoder delays up to 1.5M + 300, every equal pair stays at its
-       size's own figure and the largest is 1,182 (1,536 beside 900, as in
-       outer iteration 0). Alone, 25 of the 38 sizes already exceed 200
+       decoder delays up to 1.5M + 300, the largest is 1,182 (1,536 beside
+       900); equal pairs below 1,536 tones exceed their size's own figure
+       there by one wait for the spare of the grants (up to 503, at 1,296). Alone, 25 of the 38 sizes already exceed 200
        (212 to 268) from the passes' fill and drain.
      - high
      - Not fixed, and no grant scheme can fix it at two lanes: in sustained

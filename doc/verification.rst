@@ -482,9 +482,9 @@ not been repeated on this RTL.
      - Result
      - Notes
    * - ``workload``
-     - fail
-     - slots held 44.77 cycles a tone (463,137 for 10,344 tones) against
-       44.39; last LLR beat 86,361 cycles after the first descriptor (bound
+     - pass
+     - slots held 44.12 cycles a tone (456,426 for 10,344 tones) against
+       44.39; last LLR beat 83,206 cycles after the first descriptor (bound
        87,805); all 10,344 LLR beats equal to the model, longest
        ``prior_tready`` stall 769 cycles (bound 780)
    * - ``resets``
@@ -524,9 +524,8 @@ not been repeated on this RTL.
      - 634,367 cycles, all LLR beats equal to the model, largest
        ``MAX_EXCESS`` 1,058, every pair and delay round within its limits
 
-``workload`` fails on this RTL and stands as a listed miss of the bench
-check. The coverage, mutants and gatesim checks of the sign-off command need
-every run to pass, so they stop on it (section Coverage and mutants).
+Every run passes on this RTL, in the sign-off command's bench check at both
+levels.
 
 On a loaded machine with one thread the twelve runs took 63 s in the bench
 check, over the 40 s that the check advises (a note of the check, not a
@@ -598,11 +597,11 @@ cycles (bound 780). The scheduler of the previous pass fails these rounds
 with 1,095 on engine 1 (delay 1,140), 717 and 765 on the 1,536-tone
 engines and 520 on engine 3.
 
-The workload prints ``FIGURE iteration_excess_cycles 1017`` and
-``FIGURE cycles 86361``. The bound of 200 is not met for unequal pairs
+The workload prints ``FIGURE iteration_excess_cycles 990`` and
+``FIGURE cycles 83206``. The bound of 200 is not met for unequal pairs
 (*Design review*, finding N13).
 
-The slots were held 44.77 cycles a tone on average, against 32.16 in the
+The slots were held 44.12 cycles a tone on average, against 32.16 in the
 specification's four-carrier budget (105,358 slot-cycles for 3,276 tones),
 although the decoder stand-in answers at once. The table gives each
 allocation's slot time against the scheduler before its grant rules, which
@@ -619,62 +618,64 @@ sets the run's bound.
    * - 1
      - 0
      - 1,536
-     - 59,432
+     - 61,369
      - 61,331
    * - 2
      - 1
      - 1,500
-     - 60,989
+     - 60,148
      - 62,287
    * - 3
      - 2
      - 972
-     - 44,084
+     - 46,718
      - 44,478
    * - 4
      - 3
      - 1,536
-     - 59,431
+     - 59,280
      - 59,236
    * - 5
      - 0
      - 1,536
-     - 59,440
+     - 59,403
      - 59,036
    * - 6
      - 1
      - 1,500
-     - 61,051
+     - 58,179
      - 57,812
    * - 7
      - 2
      - 972
-     - 51,475
+     - 47,248
      - 46,351
    * - 8
      - 3
      - 12
-     - 15,803
+     - 14,815
      - 14,819
    * - 9
      - 3
      - 12
-     - 17,172
+     - 14,577
      - 16,623
    * - 10
      - 3
      - 768
-     - 34,260
+     - 34,689
      - 37,238
    * - all
      -
      -
-     - 463,137
+     - 456,426
      - 459,211
 
-The first allocation of each equal pair is held less than before, and the
-second more. The largest loss is the second 972-tone allocation (tag 7,
-5,124 cycles), then the second 1,500 (tag 6, 3,239 cycles).
+The second allocation of an equal pair below 1,536 tones may take its held
+passes up to 150 cycles early (specification, Engine control, section
+Grants). The second 972-tone allocation (tag 7) still waits for the first
+one's passes YFINAL, which no gap between the other slot's passes Y can
+hold, and is held 897 cycles longer than before the grant rules.
 
 Most checks have been seen to fail, on the RTL as it developed, on a
 stand-in of the design with fixed outputs, or on a copy of the bench that
@@ -715,13 +716,10 @@ Coverage and mutants
 
 The sign-off command measures coverage and draws mutants over the RTL with
 this bench. Both checks, and gatesim, need every run of the bench to pass.
-While ``workload`` fails they stop with "run test=workload ... does not
-pass", so they have not run on this RTL, and the figures below were measured
-on the twelfth pass's bench and RTL. They do not stand for this RTL, whose
-scheduler has changed since. Three lines are excluded in signoff/*.toml, each with its reason
-(a ``default`` of two state machines that no input reaches, and two slots
-closing an iteration in the same cycle, which the shared solve pipelines rule
-out).
+The figures below were measured on this RTL and bench. Three lines are
+excluded in signoff/*.toml, each with its reason (a ``default`` of two state
+machines that no input reaches, and two slots closing an iteration in the
+same cycle, which the shared solve pipelines rule out).
 
 .. list-table::
    :header-rows: 1
@@ -732,35 +730,21 @@ out).
      - Mutants caught, all modules
      - Mutants caught, control logic
    * - ``eq_engine``
-     - 99.8%
-     - 98.0%
+     - 99.8% (1,957 of 1,961)
+     - 98.1% (665 of 678)
      - 27 of 30
-     - 20 of 20
+     - 19 of 20
    * - ``monrovia_eq``
-     - 99.7%
-     - 97.7%
-     - 25 of 30 (bar 26)
+     - 99.7% (2,607 of 2,615)
+     - 97.7% (909 of 930)
+     - 24 of 30 (bar 26)
      - 17 of 20
 
 These figures come from the sign-off command's coverage and mutants checks
-with the checking RAM model at both levels. The top's draw leaves five survivors over all modules, none of them
-tried for equivalence, since the command found the design too large for
-that: a constant bit in a radix stage's tap select, a bit of the cavity
-update's step, and three that differ only inside a reset (dispatch, regs,
-the prior input count). Its three control-logic survivors are a bit of a
-transform sequencer's index (``xform_seq``), the saturation of the
-scheduler's pass cycle count, and the pass start as the condition of a
-transform's exponent register; the second changes nothing that an output
-shows, since the count is read only in passes X, Y, I and F, which end
-within 1,000 cycles, and is reset at each pass start (reasoning, not a
-proof), and the other two need tests that the bench does not have yet.
-With the kit's own model of
-``fakeram_256x128`` in place of ``tb/sram_256x128_checks.sv``, the two memory
-pin checks are absent and the top catches 23 of 30 (18 of 20 in control
-logic), with the same coverage.
-The engine's draw on the twelfth pass's RTL and bench leaves three survivors
-(four more were proved equivalent and one was set aside by the command's
-rule), which need tests that the bench does not have yet:
+with the checking RAM model at both levels. The engine's draw proved five
+mutants equivalent over all modules and six in control logic, and set one
+aside in each by the command's rule. It leaves three survivors over all
+modules, which need tests that the bench does not have yet:
 
 - ``pam_dimension``, one bit of the compare of the distance against -1,024,
   which needs more extreme inputs;
@@ -769,7 +753,25 @@ rule), which need tests that the bench does not have yet:
 - ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
   the cases run.
 
-Every control-logic mutant of that draw was caught.
+Its control-logic survivor is ``phase[s] == PHASE_RUN`` stuck at 1 in the
+condition that records a slot's measured pass lengths in ``sched``. We expect
+it to change nothing, since ``pass_done`` is raised only in a running pass
+(reasoning, not a proof), and the command did not prove it equivalent.
+
+The top's draw tried no survivor for equivalence, since the command found
+the design too large for that. It leaves six survivors over all modules: a
+constant bit in a radix stage's tap select, a bit of the measured pass Y
+length in ``sched``, a bit of the cavity update's step, and three that differ
+only inside a reset (dispatch's start load, the register block's write
+strobe, the prior input count). Its three control-logic survivors are a bit of a
+transform sequencer's index (``xform_seq``), the saturation of the
+scheduler's pass cycle count, and the pass start as the condition of a
+transform's exponent register. The saturation changes nothing that an
+output shows, since the count is read only in passes that end within 1,700
+cycles and is reset at each pass start (reasoning, not a proof). The pass
+length bit moves a hold decision by a few cycles, which the excess figures
+absorb. Tests for it, for the index bit and for the exponent register are
+not written yet.
 
 The top's draw on the previous landing left ten survivors over all modules.
 We made nine of them by hand in a copy of the RTL (all but the radix stage's
@@ -969,7 +971,7 @@ later outer iterations they are an equal pair over its size's figure alone
 or over 264, 1,002 or 420 (1,536, 1,500 and 972 tones), and any pair over
 1,416. ``EXCESS_OPTIONS=--outer-only`` or ``--first-only`` runs one sweep,
 and ``EXCESS_SIZES`` names a few sizes for a shorter run. The full run takes
-about an hour on three jobs. A pair bench with a wrong ``ITER_COUNT`` check
+about 25 minutes on five jobs. A pair bench with a wrong ``ITER_COUNT`` check
 and one with a wrong LLR-beat check were seen to fail it, and on the
 previous scheduler every equal size exceeded its figure alone in later
 outer iterations (1,113 at 1,536).
@@ -981,17 +983,20 @@ each set. It prints each allocation's slot time, the end cycle and the
 slot-cycles a tone.
 
 Alone, 25 of the 38 sizes exceed 200 (212 to 268) and 24 to 192, 240 and
-300 stay within it. The sweep of outer iteration 0 (349,296 cases, on the
-pair bench of one outer iteration, which runs the same cases four times
-faster) gives 1,339 as its largest, for 1,296 tones first and 648 second
-with the second command 8,946 cycles after the first, and no pair over
-1,416. The sweep of later outer iterations (41,844
-cases, 16 minutes on three jobs) passes. Every equal pair gives its size's
-figure alone at every delay, with either outer count, either inner count of
-the second allocation and either start. The largest excess there is 1,182,
-for 1,536 beside 900 at every delay, which the same pair gives back to back
-in outer iteration 0, and no pair exceeds 1,416. The excess is a listed miss
-(*Design review*, finding N13).
+300 stay within it. On this RTL the whole run (five jobs, about 25 minutes,
+on the commit of engine run 20) gives these figures. The sweep of outer
+iteration 0 (349,296 cases, on the pair bench of one outer iteration, which
+runs the same cases four times faster) gives 1,339 as its largest, for
+1,296 tones first and 648 second with the second command 8,946 cycles after
+the first, and no pair over 1,416. The sweep of later outer iterations
+(37,289 cases) gives 1,182 as its largest, for 1,536 beside 900, and no pair
+over 1,416. Equal pairs of 1,536, 1,500 and 972 tones give 264, 445 and 409
+there, within 264, 1,002 and 420. The sweep still exits 1: every equal pair
+below 1,536 tones exceeds its size's figure alone in later outer iterations
+(503 at 1,296, 445 at 1,500 and 431 at 768 the largest), since one
+iteration may wait once for the spare (specification, Engine control,
+section Iteration measurement), and the 200-cycle bound is missed. The
+excess is a listed miss (*Design review*, finding N13).
 
 The engine unit bench ``tb/unit/eq_engine_tb.sv`` fails on the present RTL
 on its iteration check alone: it reads ``MAX_EXCESS`` 215 against 200 (the

@@ -227,30 +227,31 @@ measured iterations.
 
 The excess of an iteration is its cycle count minus 3M/2, a signed number,
 and must not exceed 200 for any pair of sizes. This is not met for every
-pair (section Schedule figures). Over every ordered pair of ten sizes (324,
-480, 576, 648, 768, 972, 1,152, 1,296, 1,500 and 1,536) and every start of
-the second allocation, in outer iteration 0, the largest excess is 1,339,
-with 1,296 tones first and 648 second. Unequal pairs take no spare, so their
-figures are those of the hold rules alone.
+pair (section Schedule figures). Over every ordered pair of the 38 sizes
+(1,444 pairs) and every start of the second allocation, at steps of 16
+cycles refined to 1 cycle around each first size's largest figure, in outer
+iteration 0, the largest excess is 1,339, with 1,296 tones first and 648
+second. In later outer iterations, over decoder delays at steps of 16 cycles
+for equal pairs and 256 for unequal ones, the largest is 1,182, with 1,536
+tones first and 900 second. Unequal pairs take no spare, so their figures
+are those of the hold rules alone.
 
 For equal sizes the slots settle into opposite phase (section Grants), and
 from then on each iteration's excess is the size's own figure, that of the
 size alone. One iteration of the slot that runs first can wait for the
 spare while the two slots find that phase, when the second allocation
 starts during the first one's iterations or when the two slots' priors
-arrive close together. At 576, 648, 972 and 1,296 tones pass YFINAL of one
-slot is also longer than any gap between the other one's passes Y, and one
-iteration of the other waits for part of it. Two slots of 1,536 tones stay
-at their own figure. Among the other sizes the largest figure is 503, at
-1,296 tones, and the next is 437, at 1,500.
+arrive close together, so below 1,536 tones the largest figure of an equal
+pair is above the size's own. At 576, 648, 972 and 1,296 tones pass YFINAL
+of one slot is also longer than any gap between the other one's passes Y,
+and one iteration of the other waits for part of it. Two slots of 1,536
+tones stay at their own figure. Among the other sizes the largest figure is
+503, at 1,296 tones, and the next are 445, at 1,500, and 431, at 768.
 
-The table gives the largest excess of equal pairs over starts of the
-second allocation (outer iteration 0) and over decoder delays (two outer
-iterations, and also three at 972, 1,500 and 1,536 tones, with the second
-allocation at four inner iterations or one), at steps of 32 cycles. At 972
-tones the steps are 2 cycles in outer iteration 0 and 8 in later ones,
-refined to 1 cycle around the largest figure, and at 1,500 and 1,536 tones
-they are 16 cycles.
+The table gives the largest excess of equal pairs for ten of the sizes,
+over starts of the second allocation (outer iteration 0) and over decoder
+delays (two and three outer iterations, with the second allocation at four
+inner iterations or one), from the same sweep (``make eq_engine-excess``).
 
 .. list-table::
    :header-rows: 1
@@ -262,23 +263,23 @@ they are 16 cycles.
    * - 324
      - 224
      - 322
-     - 244
+     - 264
    * - 480
      - 231
      - 347
-     - 272
+     - 292
    * - 576
      - 232
-     - 353
-     - 283
+     - 369
+     - 385
    * - 648
      - 236
-     - 363
-     - 361
+     - 379
+     - 393
    * - 768
      - 256
      - 390
-     - 411
+     - 431
    * - 972
      - 253
      - 413
@@ -286,7 +287,7 @@ they are 16 cycles.
    * - 1,152
      - 240
      - 370
-     - 382
+     - 389
    * - 1,296
      - 243
      - 503
@@ -294,7 +295,7 @@ they are 16 cycles.
    * - 1,500
      - 268
      - 412
-     - 437
+     - 445
    * - 1,536
      - 264
      - 264
