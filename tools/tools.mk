@@ -16,6 +16,8 @@ synthesize = rm -rf $(2)/stages && mkdir -p $(2) && \
 # as plain OpenROAD Tcl.
 # Repair settings of the layout tool's own go in before the floorplan;
 LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
+# The top reads its own, which source these and add high effort.
+TOP_LAYOUT_TOOL_SETTINGS := tools/layout_settings_top.tcl
 # flow/common/pre_floorplan.tcl sets the forbidden cells apart and then reads
 # these settings.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(abspath flow/common/pre_floorplan.tcl) \
@@ -38,7 +40,7 @@ TOP_CTS_SKEW_run28    := -max_skew 25
 TOP_CTS_SKEW_balanced := -max_skew 80 -may_skew 0
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} $(TOP_CTS_SKEW_$(TOP_CTS_TREE))
-TOP_TOOL_VARS = CTS_ARGS="$(TOP_CTS_ARGS)"
+TOP_TOOL_VARS = CTS_ARGS="$(TOP_CTS_ARGS)" LAYOUT_TOOL_SETTINGS=$(abspath $(TOP_LAYOUT_TOOL_SETTINGS))
 TOP_CTS_SETTINGS := tools/tools.mk
 
 # $(call layout_script,SCRIPT,LOG)
