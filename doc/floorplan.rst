@@ -170,19 +170,27 @@ the buffers and inverters in the channels where they are and legalizes once
 more under hard blockages over the channels, which moves every other cell
 out. Every stream wire crosses a channel's mouth at its edge strip, so soft
 blockages also cover 5 um on either side of both mouths, which the same
-clearing keeps free of logic, and the east strip's region is 180 um tall
+clearing keeps free of logic, and the east strip's region is 240 um tall
 where the west strip's is 120 um.
 
-Global placement leaves cells over the engines, and legalization would move
-each to the nearest free row, which can lie across the engine from its
-loads. Before legalization ``flow/monrovia_eq/engine_spill.tcl`` moves each
-such cell beside the engine's pin edge, which faces the spine, at its own
-height. This also takes port buffers of the edge strips that lay over an
-engine to the spine, far from their ports, which costs the east edge's
-prior inputs about 400 ps (a listed miss).
+Global placement leaves some thousands of cells over the engines, in the
+channels and in the edge strips, far from their loads, and they form
+chains: a prior read register over ``u_engine0`` drove an inverter at the
+die's west edge whose loads lay in the spine. Repair then buffers such a
+chain where it lies. Right after global placement, and again before
+legalization, ``flow/monrovia_eq/engine_spill.tcl`` moves these cells
+together. Each goes to the mean of its nets' centres, with every other
+cell, port and engine pin held, for 40 rounds, and a cell that still ends
+over an engine goes just beyond the engine's pin edge at its own height.
+Only cells in the edge strips that touch no port, port buffer or region
+move. A port buffer over an engine goes to its port. On the engine run 18
+views this took the top from -398 ps to -154 ps after the ECO (trial top run
+44 against top run 42).
+
 The port buffers are kept from then on, so that repair cannot remove them
 and leave a port wired straight to a register, where the timing ECO could
-put no hold delay.
+put no hold delay. Each output buffer is sized to BUFx12f first, since a
+kept BUFx2 took 98 ps to drive a decoder port.
 
 The placer pulled the edge registers 300 to 500 um toward strip B, which
 put whole die crossings into single cycles. Placement regions in
@@ -338,10 +346,20 @@ their own branches through the channels.
 At present the tree builder builds the whole tree from the placed sinks, with
 the clock wires estimated on M5, bounded at 80 ps with no skew on purpose,
 and each leaf buffer gets ten free sites on either side after the tree. The
-hand-placed trunk is not built yet. On top run 31 the port registers'
-clock arrivals spread 46.9 ps from the mean at SS, against 33.9 ps, with the
-LLR output registers at the east edge latest (record: Both levels, twelfth
-pass). Balancing the port registers' leaf nets at the tree on placement
-wires did not carry over to the routed arrivals, because the routed trunks
-run on M6 and M7 and the leaf nets partly on M2 and M3 (record: Both
-levels, thirteenth pass).
+hand-placed trunk is not built yet. After the tree,
+``flow/monrovia_eq/repair.tcl`` makes three changes before timing repair:
+
+- A leaf buffer whose sinks all lie in one placement region joins that
+  region, at the centre of its sinks. Without this, legalization took the
+  edge strips' leaf buffers to the regions' ends, up to 40 um from their
+  sinks.
+- Each leaf buffer of the west and east edge strips gets BUFx8 stages in
+  front of it, one round at a time, while its sinks' mean clock arrival at
+  SS on placement wires lies more than 8 ps before the mean of all
+  registers (at most four rounds). Beside their sinks, those leaves clock
+  the edge port registers before the mean, against a limit of 33.9 ps; a
+  fixed count of stages suited one layout and left the next one's east edge
+  late.
+- The unit reset register takes its clock three levels up the tree, about
+  100 ps early at SS, since its path to the LLR output queue crosses half
+  the die. Hold on its nearer loads is repaired like any other.

@@ -76,15 +76,67 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "repair: $joined leaf buffers joined their sinks' region"
 
 # EDGE LEAF DELAY
-# A leaf buffer beside its sinks in an edge strip gives the port registers
-# there their clock some 55 ps before the mean at SS, against a limit of
-# 33.9 ps (trial top runs 46 and 47). One buffer in front of each such leaf
-# buffer took 8 ps off that (trial top run 48), three left the east edge
-# 28 ps late and hold at FF 10 ps short on the prior inputs (trial top run
-# 49), so each gets two.
+# A leaf buffer beside its sinks in an edge strip clocks the port registers
+# there before the mean arrival, against a limit of 33.9 ps at SS. A fixed
+# count of delay buffers in front of those leaf buffers did not carry from
+# one layout to the next: two left the west edge within 9 ps of the mean and
+# the east edge 69 ps late, some registers 111 ps (top run 57). So each edge
+# leaf buffer gets BUFx8 stages in front of it, one round at a time, while
+# its sinks' mean clock arrival on placement wires at SS lies more than
+# edge_tolerance before the mean of all registers, up to edge_rounds. Leaf
+# buffers that are late are left as they are: taking their clock from one
+# level up the tree loaded the upper nets and made the east edge later still
+# (trial top run 65).
 set edge_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set edge_stages 2
-set delayed 0
+set edge_tolerance 8.0
+set edge_rounds 4
+
+# The clock arrival at a register's clock pin at the slow corner, midway
+# between early and late, in ps; empty where the report gives none. The flow
+# has the slow and fast corners loaded here, each as a scene.
+set ::edge_scene {}
+foreach scene [sta::scenes] {
+    if {[$scene name] eq "slow" || [llength [sta::scenes]] == 1} {
+        set ::edge_scene [list -scene [$scene name]]
+    }
+}
+if {$::edge_scene eq ""} {
+    error "repair: no slow corner among the scenes"
+}
+proc clock_arrival_at {pin} {
+    with_output_to_variable text [list report_arrival {*}$::edge_scene -digits 6 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0} {
+        return {}
+    }
+    if {[scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_of {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+estimate_parasitics -placement
+set all_arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+        continue
+    }
+    set time [clock_arrival_at $pin]
+    if {$time ne ""} {
+        lappend all_arrivals $time
+    }
+}
+if {[llength $all_arrivals] < 1000} {
+    error "repair: only [llength $all_arrivals] register clock arrivals read"
+}
+set mean_arrival [mean_of $all_arrivals]
+
+# The edge leaf buffers and the clock pins that each one drives.
+set edge_leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
@@ -93,11 +145,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$region eq "NULL" || [$region getName] ni {west_edge east_edge}} {
         continue
     }
-    set input [$inst findITerm A]
-    lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $edge_stages} {incr stage} {
+    set leaf_net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+    set sinks [get_pins -of_objects $leaf_net -filter "direction == input"]
+    dict set edge_leaves $inst [list $region 0 $sinks]
+}
+
+set delayed 0
+for {set round 0} {$round < $edge_rounds} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {inst entry} $edge_leaves {
+        lassign $entry region stages sinks
+        set times {}
+        foreach pin $sinks {
+            set time [clock_arrival_at $pin]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        if {![llength $times] || [mean_of $times] >= $mean_arrival - $edge_tolerance} {
+            continue
+        }
+        set input [$inst findITerm A]
+        lassign [$inst getLocation] x y
         set parent [$input getNet]
-        set name "${delayed}_$stage"
+        set name "[string range [$inst getName] 12 end]_$stages"
         set delay [odb::dbInst_create [ord::get_db_block] $edge_master "clkbuf_edge_delay_$name"]
         set delay_net [odb::dbNet_create [ord::get_db_block] "clknet_edge_delay_$name"]
         $delay_net setSigType CLOCK
@@ -108,11 +180,24 @@ foreach inst [[ord::get_db_block] getInsts] {
         $region addInst $delay
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set input [$delay findITerm A]
+        dict set edge_leaves $inst [list $region [expr {$stages + 1}] $sinks]
+        incr added
     }
-    incr delayed
+    incr delayed $added
+    puts "repair: edge round $round, $added delay buffers added"
+    if {!$added} {
+        break
+    }
 }
-puts "repair: $delayed edge leaf buffers delayed by $edge_stages buffers"
+puts "repair: mean clock arrival [format %.1f $mean_arrival] ps over [llength $all_arrivals] registers, $delayed edge delay buffers"
+dict for {inst entry} $edge_leaves {
+    lassign $entry region stages sinks
+    set times [lmap pin $sinks {clock_arrival_at $pin}]
+    set times [lsearch -all -inline -not $times {}]
+    if {[llength $times]} {
+        puts "repair: [$inst getName] ([$region getName]) $stages stages, sinks at [format %+.1f [expr {[mean_of $times] - $mean_arrival}]] ps"
+    }
+}
 
 # ROOM BESIDE THE LEAF BUFFERS
 # On top run 28, 19 leaf buffers of the tree sat abutted in the two rows that
