@@ -698,7 +698,10 @@ class Netlist:
 
 
 def chain_settings(stitch_script):
+    # The hook may source the stitch script from its own folder.
     text = Path(stitch_script).read_text()
+    for name in re.findall(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+?)\]\s*$", text, re.M):
+        text += "\n" + (Path(stitch_script).parent / name).read_text()
     chains = {}
     for variable, clock in STITCH_CLOCKS.items():
         match = re.search(rf"^\s*set\s+{variable}\s+\{{?([\d\s]+)\}}?\s*$", text, re.M)
