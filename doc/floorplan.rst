@@ -183,9 +183,8 @@ together. Each goes to the mean of its nets' centres, with every other
 cell, port and engine pin held, for 40 rounds, and a cell that still ends
 over an engine goes just beyond the engine's pin edge at its own height.
 Only cells in the edge strips that touch no port, port buffer or region
-move. A port buffer over an engine goes to its port. On the engine run 18
-views this took the top from -398 ps to -154 ps after the ECO (trial top run
-44 against top run 42).
+move. A port buffer over an engine or in a channel goes to its port, and an
+input that repair left without a buffer gets one there.
 
 The port buffers are kept from then on, so that repair cannot remove them
 and leave a port wired straight to a register, where the timing ECO could

@@ -705,6 +705,96 @@ the same cell counts and figures.
      - 0
      - 518,128 (cells and macros)
      - Both levels, thirteenth pass
+   * - ``eq_engine``
+     - 19
+     - GDS
+     - -16.9 (SLVT 27.9%)
+     - -0.39
+     - +9.2 (both corners)
+     - 1,308 gcells
+     - 0
+     - 87,566 (cells and macros)
+     - Both levels, fourteenth pass
+   * - ``eq_engine``
+     - 20
+     - GDS
+     - -2.2 (SLVT 27.9%)
+     - -0.013
+     - +8.6 (both corners)
+     - 126 gcells
+     - 0
+     - 87,132 (cells and macros)
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 50
+     - GDS (engine run 18 views)
+     - -103.6
+     - not kept
+     - +6.9 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 55
+     - GDS (engine run 19 views)
+     - -136.0
+     - not kept
+     - -162.8 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 57
+     - GDS
+     - -176.4
+     - -86.0
+     - -32.3 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 59
+     - detailed route
+     - -149.9
+     - not kept
+     - -34.3 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 63
+     - detailed route
+     - -128.8 (SLVT 27.9%)
+     - not kept
+     - -29.0 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 65
+     - detailed route
+     - -134.6
+     - not kept
+     - -42.2 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, fourteenth pass
+   * - ``monrovia_eq``
+     - 66
+     - GDS
+     - -128.8 (SLVT 27.9%)
+     - -31.8
+     - -29.0 (both corners)
+     - 518 gcells
+     - 0
+     - 517,417 (cells and macros)
+     - Both levels, fourteenth pass
 
 The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
 sign-off command's checks that had not run on engine run 16 and top run 28,
@@ -731,3 +821,12 @@ the cap, so both levels were laid out again: engine run 18 and top run 42
 are the present layouts. Trial top runs 32 to 35 on the engine run 17 views
 and top runs 36 to 41 on the engine run 18 views each tried one change to the
 top's placement; the record gives them all.
+
+The fourteenth pass (record: Both levels, fourteenth pass) let held passes
+of equal pairs start a little early, narrowed the engine's synthesis
+margin, mended the scan stitch's synchronizer test and changed the top's
+placement, clock tree and repair effort: engine run 20 and top run 66 are
+the present layouts. Trial top runs 43 to 65, on the engine run 18, 19 and
+20 views, each tried one change to the top; the record gives them all, and
+the table the ones that decided. WNS and hold of the top runs are from the
+timing ECO's joint session, TNS from the flow's final report.
