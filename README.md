@@ -9,23 +9,20 @@ damped cavity update) on four identical hardened engine partitions, one per
 100 MHz carrier, with 80 SRAMs in all. Extrinsic LLRs go to the LDPC decoder
 and its priors come back for the next outer iteration.
 
-![Top level routed on the engine's views, run 42](runs/monrovia_eq_floorplan.png)
+![Top level routed on the engine's views, run 66](runs/monrovia_eq_floorplan.png)
 
-The picture is the top level's routed layout from run 42: the four engine
+The picture is the top level's routed layout from run 66: the four engine
 partitions in the corners, the spine with the prior buffers and strips A, B and
 C between them, and the west and east edge strips at mid height.
 
 **Not signed off.** The specification, model, RTL, testbench and both
 levels' layouts to GDS exist, but timing, the engine's size, the iteration
-budget, the workload's slot time and several sign-off checks are still
-open. Every open item stands in `signoff/pending` with its figure. The
-engine's size is a known reason for a later change of architecture.
+budget and several sign-off checks are still open. Every open item stands
+in `signoff/pending` with its figure. The engine's size is a known reason
+for a later change of architecture.
 
-The present layouts are engine run 18 and top run 42, with the scheduler's
-grant holds (specification, Engine control, section Grants). How each
-figure came about, pass by pass, is in the run table (*Runs*, in `runs/`)
-and the run records beside it; the record of these layouts is *Both levels,
-thirteenth pass*.
+The present layouts are engine run 20 and top run 66 (record: *Both
+levels, fourteenth pass*, in `runs/`, beside the run table *Runs*).
 
 ## Targets and results
 
@@ -34,72 +31,81 @@ estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -101.5 ps after the timing ECO (TNS -185.8 ns, the scheduler's hold logic), -98.4 ps at SS in the sign-off command's slack sessions (6,270 endpoints), met at TT and FF; top -398.0 ps after the ECO (TNS -91.1 ns, the east edge's prior inputs through port buffers that placement left at the spine, and the prior read data into the engines), -437.8 ps at SS at sign-off (1,263 endpoints, TNS -83.4 ns), -288.9 ps at TT and -203.1 ps at FF, output setup -21.6 ps on llr_tdata, the engine views' minimum period -101.5 ps | eq_engine 18; monrovia_eq 42 |
-| Hold | >= 0 | engine +6.5 ps after the ECO (both corners in one session), met at every corner in both modes in the sign-off slack sessions (+3.7 ps at FF); top +3.2 ps after the ECO (both corners in one session), -3.2 ps at FF at sign-off (5 endpoints in the combiner) | eq_engine 18; monrovia_eq 42 |
-| Router DRC | 0 | engine 0; top 0 | eq_engine 18; monrovia_eq 42 |
-| Cells, engine partition | about 62,000, ceiling 124,000 | 355,638 synthesized | eq_engine 18 |
-| Cells, top level | about 35,000, ceiling 70,000 | 66,009 synthesized (engines as black boxes) | monrovia_eq 42 |
-| Inner iteration | at most 1.5M + 200 cycles | largest excess over every pair of sizes and phase 1,339 in outer iteration 0 (1,296 beside 648) and 1,182 in later outer iterations (1,536 beside 900); equal pairs at each size's own figure in later outer iterations at every decoder delay, and in outer iteration 0 but where the second starts during the first's iterations (413 at 972, 503 at 1,296 the largest); 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 1,017; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
-| Four-carrier budget | slots no slower than before the grant rules | workload 44.77 slot-cycles a tone against 44.39, end 86,361 cycles against 87,805 | testbench run workload |
+| Core clock, slow corner | 0.678 ns, WNS >= 0 | engine -2.2 ps after the timing ECO, -11.2 ps at SS in the sign-off command's slack sessions (12 of 123,956 endpoints, the prior read data inputs), met at TT and FF; top -128.8 ps after the ECO (TNS -31.8 ns at the flow's final report; the prior input's taken register into the prior buffer's storage, about 550 um in one cycle, and the LLR outputs), -129.7 ps at SS at sign-off (757 endpoints), -28.0 ps at TT, output setup -75.2 ps at SS, the engine views' minimum period -2.3 ps | eq_engine 20; monrovia_eq 66 |
+| Hold | >= 0 | engine +8.6 ps after the ECO, met at every corner in both modes at sign-off (+8.1 ps at FF); top -29.0 ps after the ECO (both corners, 20 ps margin on the decoder inputs), -64.2 ps at FF at sign-off (157 endpoints, prior_tdata into its input register at the east edge, where setup at SS leaves no room) | eq_engine 20; monrovia_eq 66 |
+| Router DRC | 0 | engine 0; top 0 | eq_engine 20; monrovia_eq 66 |
+| Cells, engine partition | about 62,000, ceiling 124,000 | 371,416 synthesized | eq_engine 20 |
+| Cells, top level | about 35,000, ceiling 70,000 | 67,249 synthesized (engines as black boxes) | monrovia_eq 66 |
+| Inner iteration | at most 1.5M + 200 cycles | largest excess over every ordered pair of the 38 sizes and every phase 1,339 in outer iteration 0 (1,296 beside 648) and 1,182 in later outer iterations (1,536 beside 900); equal pairs 264 at 1,536, 445 at 1,500 and 409 at 972 tones, up to 503 at 1,296; 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 990; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
+| Four-carrier budget | slots no slower than before the grant rules | workload 44.12 slot-cycles a tone against 44.39, end 83,206 cycles against 87,805 | testbench run workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
-| SLVT share, routed | at most 28% | engine 27.9%; top 23.2% | eq_engine 18; monrovia_eq 42 (our script) |
-| Channels between partitions | at most 10 um, plain | 9.96 um; no cell other than buffers and inverters in them | monrovia_eq 42 (our floorplan check) |
+| SLVT share, routed | at most 28% | engine 27.9%; top 27.9% | eq_engine 20; monrovia_eq 66 (our script) |
+| Channels between partitions | at most 10 um, plain | 9.96 um; no cell other than buffers and inverters in them | monrovia_eq 66 (our floorplan check) |
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
-| Static IR drop | 0.5% engine, 1.5% top | not measured on these layouts: the sign-off command's power check, which its IR check needs, takes its activity from the workload run, which fails; on top run 31 the top's IR with the engines' current spread over their stripes passed at 1.26% on VDD and 1.24% on VSS, at engine run 16's 318.1 mW, and engine run 16 read 0.67% against 0.5% | monrovia_eq 42 |
-| Testbench | every run passes | 11 of 12 runs pass at both levels; workload fails on its slot-time bound (listed) | sign-off bench check, run alone on this landing |
-| Coverage | 90% of lines and branches | not measured on this RTL: the check stops while the workload run fails; 99.8% and 98.0% (engine), 99.7% and 97.7% (top) on the twelfth pass's RTL | sign-off coverage check |
-| Mutants | 26 of 30 and 14 of 20 | not measured on this RTL, for the same reason; 27 of 30 and 20 of 20 (engine), 25 of 30 and 17 of 20 (top) on the twelfth pass's RTL | sign-off mutants check |
-| Equivalence of the routed netlist | proved | engine proved (registers free, x of the RTL taken as any value, see tools/); top proved, engines compared at their pins | eq_engine 18; monrovia_eq 42 |
-| Scan chains | 8 per engine, flushed | 8 per engine (7,567 and 7,568 flops) and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 18; monrovia_eq 42 |
+| Static IR drop | 0.5% engine, 1.5% top | engine not measured on run 20 (its power check had no figure by landing; 0.67% on engine run 16, listed); top 0.80% on VDD and 0.74% on VSS with the engines' current spread over their stripes (`make monrovia_eq-ir-spread`), 5.755% and 6.532% in the sign-off command's own run, which joins each engine at the middle of each stripe (listed); top power 1,401.6 mW | eq_engine 20; monrovia_eq 66 |
+| Testbench | every run passes | every run passes at both levels | sign-off bench check |
+| Coverage | 90% of lines and branches | 99.8% and 98.1% (engine), 99.7% and 97.7% (top) | sign-off coverage check |
+| Mutants | 26 of 30 and 14 of 20 | engine 27 of 30 and 19 of 20; top 24 of 30 (listed) and 17 of 20 | sign-off mutants check |
+| Equivalence of the routed netlist | proved | engine proved (registers free, x of the RTL taken as any value, see tools/); top proved, engines compared at their pins | eq_engine 20; monrovia_eq 66 |
+| Scan chains | 8 per engine, flushed | 8 per engine (7,608 and 7,609 flops) and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 20; monrovia_eq 66 |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
 | Sign-off | SIGNOFF PASS at every level | not signed off; what ran is listed below | |
 
 ### Sign-off checks on the present layouts
 
-Each group of the sign-off command ran alone with `--only`, on engine run 18
-and top run 42:
+Each group of the sign-off command ran alone with `--only`, on engine run
+20 and top run 66 (record: Both levels, fourteenth pass):
 
-- Engine run 18: drc passed (5,701 s) and lvs passed (689 s). Lock and
-  design passed; bench failed on the workload run alone, and coverage and
-  mutants stopped on it (all three listed). In the logic group size failed
-  (listed), structure and equivalence passed; the group was stopped during
-  its rtl check to free memory, so crossings, rtl and frozen have no
-  result. The timing group's slack sessions give setup -98.4 ps at SS and
-  hold met at every corner; the group's audit had not ended at landing, so
-  its verdict, and the clocks, sdc, constrained and exceptions items on the
-  routed engine, are not recorded (the early checks on the placed engine,
-  lock, placement, sdc, constrained and exceptions, passed). Power and IR
-  could not run, since the power check takes its activity from the failing
-  workload run; the layout group (placement, macros, grid, routing,
-  antenna) was started and stopped to free memory; gatesim did not run.
-- Top run 42: slack failed on setup (-437.8 ps at SS), output setup, the
-  engine views' minimum period and hold at FF (-3.2 ps), all listed;
-  parasitics, electrical and corners passed. Clocks failed on port register
-  skew (50.8 ps at SS against 33.9 ps, 38.6 ps at TT, 37.2 ps at FF) and on
-  clock slew at TT (67.7 ps against 60 ps at 82 pins of the LLR output
-  queue), both listed; sdc, constrained and exceptions passed. Power stopped on the
-  failing workload run, so IR could not run. Lvs passed (3,157 s; metal and
-  vias traced to the cells' pins, the engines to their pins) after a first
-  run that the kernel stopped for memory. The early
-  checks on the placed top passed, and rebuilt passed at both levels. Lock
-  and design passed, and bench failed on the workload run alone (listed). The drc,
-  gatesim, the logic group and the layout group did not run.
-- Our own scripts on these layouts: the floorplan check passes at the top
-  (no logic in the channels) and fails at the engine on utilization (64.8%
-  against 66% +- 0.5, listed); the SLVT check passes at both levels (27.9%
-  and 23.2%); our equivalence check proves both routed netlists; the scan
-  flush, the four-state reset check, the bump check and both levels'
-  floorplan checks on their bad inputs pass. Flat timing was not run on
-  these layouts.
+- Engine run 20: lock, design and bench pass; coverage and mutants passed
+  on this RTL and bench in the first session of this pass and were not
+  repeated. In the logic group size fails (listed), structure, equivalence
+  and crossings pass (the stale pending row for crossings is removed), and
+  frozen has nothing to judge; the rtl check was stopped before its end
+  (below). drc passes (2,177 s) and lvs passes (524 s), in one run, which
+  the top's decks take as the engine's. In the timing group corners,
+  parasitics and electrical pass and slack fails on setup at SS alone
+  (-11.2 ps, 12 endpoints, listed); clocks, sdc, constrained and exceptions
+  on the routed engine were stopped before the group's audit ended (below),
+  and on the placed engine the early checks (lock, placement, sdc,
+  constrained, exceptions) pass. Placement, macros and grid pass; routing did not run. Power had no figure by landing: the first run stopped when the kernel
+  ended its netlist build for lack of memory, the second was stopped to
+  leave memory for the top's lvs, and the third had not ended; IR needs
+  it (both listed). Gatesim did not run. The rebuilt check passes.
+- Top run 66: lock, design and bench pass; coverage passed and mutants
+  missed their bar (24 of 30, listed) on this RTL in the first session of
+  this pass. Size, structure, equivalence, crossings and rtl pass. In the timing group corners, parasitics, electrical, sdc,
+  constrained and exceptions pass; slack fails (setup -129.7 ps at SS,
+  output setup -75.2 ps, hold -64.2 ps at FF, the engine views' minimum
+  period -2.3 ps) and clocks fails (port register skew 106.2 ps at SS
+  against 33.9 ps, the east edge's registers late; clock slew 81.6 ps at TT
+  at the unit reset register's clock pin), all listed. Placement, grid and
+  macros pass, antenna has no rules in the kit. Routing passes (1,622 s). Lvs passes (2,349
+  s, the engines taken as checked by their own passing run). Power reads
+  1,401.6 mW; the command's own IR run fails at the engines' pins (5.755%
+  on VDD, 6.532% on VSS, listed), and with each engine stripe cut at the
+  engine's own straps the same check passes (0.80% and 0.74%). The drc and gatesim did not run. The early checks on the
+  placed top pass, and the rebuilt check passes.
+- A memory guard of ours, meant to stop the engine's rtl check if memory
+  ran short, named its target by an option that every sign-off run shares
+  and stopped them all at once: the engine's timing, logic and deck runs
+  and the top's timing run. The top's timing group and the engine's decks
+  were run again whole; the engine's rtl check and timing audit were not,
+  for time. The kernel stopped the top's first routing check and the
+  engine's first power run for lack of memory.
+- Our own scripts on these layouts: the floorplan check passes at both
+  levels (66.2% at the engine; no logic in the top's channels), the SLVT
+  check passes at both (27.9% and 27.9%), our equivalence check proves both
+  routed netlists, the scan flush passes at both levels, and the four-state
+  reset check, the bump check, the GDS check and both levels' floorplan
+  checks on their bad inputs pass. Flat timing fails (functional setup
+  -128.5 ps at SS, the one-period bound on scan_in into the engines -152.8
+  ps, hold -31.2 ps at FF; listed).
 
 The sign-off command extracts vias with the kit's resistance, and the layout
-tool's extraction, which the flow and its ECO use, gives them none. On top
-run 19 that alone made the difference between our timer's -70.3 ps on the
-layout tool's extraction and sign-off's -77.9 ps at SS (record: Both levels,
-sixth pass). The flow does not compensate for it, except by the timing ECO's
-hold margin on the decoder's inputs at the top, and it is listed as a
-weakness.
+tool's extraction, which the flow and its ECO use, gives them none. The flow
+does not compensate for it, except by the timing ECO's hold margin on the
+decoder's inputs at the top, and it is listed as a weakness.
 
 ## Using the repository
 
@@ -111,11 +117,14 @@ CI runs the top's front checks beside the engine's layout and the engine's
 equivalence check beside the top's layout, and deletes each level's stage
 files that no later step reads once the level is routed. A clean-clone trial
 with an empty HOME passed in 62 minutes (3,710 s) on eight threads in the
-twelfth pass (record: Both levels, twelfth pass); no such trial ran on this
-landing, whose CI steps were run one by one on this machine instead (record:
-Both levels, thirteenth pass). The build folder of
-such a run peaked at 13.6 GiB in the eleventh pass's trial (record: Both
-levels, eleventh pass), and a CI run needs that much free disk.
+twelfth pass (record: Both levels, twelfth pass). The CI run of the
+thirteenth pass failed because the machine's disk was full (the engine's
+floorplan could not write its database); no clean-clone trial ran on this
+landing, whose CI steps were run one by one instead, with the top's layout
+repeated at CI's eight threads (record: Both levels, fourteenth pass). The
+build folder of such a run peaked at 13.6 GiB in the eleventh pass's trial
+(record: Both levels, eleventh pass), and a CI run needs that much free
+disk.
 It runs the
 sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size through detailed routing, the
