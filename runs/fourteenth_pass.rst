@@ -586,7 +586,7 @@ power run was stopped by hand to leave memory for the top's lvs.
      - pass
      - pass
    * - routing
-     - not run
+     - pass (2,769 s)
      - pass (1,622 s)
    * - power, ir
      - no figure: the third run had not ended at landing
@@ -630,8 +630,9 @@ What was not run
 
 - The top's drc (about five hours at this size) and gatesim at both
   levels, for time and memory.
-- The engine's rtl check and the engine's timing audit, stopped as told
-  above and not run again.
+- The engine's rtl check and timing audit, stopped as told above, and the
+  engine's power and IR: the third power run was still building the
+  workload simulation of the routed netlist at landing.
 - A clean-clone CI trial. The CI steps were run one by one on this machine:
   the engine's layout at CI's eight threads (engine run 20), the top's
   layout at eight threads in a build of its own (the same figures as top

@@ -68,7 +68,7 @@ Each group of the sign-off command ran alone with `--only`, on engine run
   (-11.2 ps, 12 endpoints, listed); clocks, sdc, constrained and exceptions
   on the routed engine were stopped before the group's audit ended (below),
   and on the placed engine the early checks (lock, placement, sdc,
-  constrained, exceptions) pass. Placement, macros and grid pass; routing did not run. Power had no figure by landing: the first run stopped when the kernel
+  constrained, exceptions) pass. Placement, macros, grid and routing (2,769 s) pass. Power had no figure by landing: the first run stopped when the kernel
   ended its netlist build for lack of memory, the second was stopped to
   leave memory for the top's lvs, and the third had not ended; IR needs
   it (both listed). Gatesim did not run. The rebuilt check passes.
