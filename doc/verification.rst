@@ -29,6 +29,9 @@ For each allocation the model:
 - quantizes estimates and samples to Q1.15 at the scale of the interface
   (one constellation unit at unit gain is 2048) and writes the noise field as
   ``round(p * 2**20)``;
+- replaces the estimates and samples of the tones that the allocation lists
+  under ``saturating_tones`` with the words that saturate the combiner's
+  output (below);
 - runs the combiner and the EP loop in the pass order of the specification,
   section Engine control;
 - turns each LLR set that is not final into the next prior set with a
@@ -39,6 +42,23 @@ in the direction of the transmitted bit and saturates to -7..7. It stands for
 a decoder that makes progress, so each outer iteration sees new priors. Each
 outer iteration takes the damping that is in force when its passes Y start
 (0x6000 unless the case gives a list).
+
+The combiner's sums reach +32,768 after rounding, which saturates to
+32,767, but never -32,769: over all inputs the real sum lies in
+[-2**33 + 2**18, 2**33] and the imaginary sum in [-2**33 + 2**17,
+2**33 - 2**17], and z is the sum plus 2**17, shifted right by 18. Only
+estimates and samples at or next to full scale on all four antennas saturate
+a part, so drawn channels almost never do. Under ``"saturating_tones":
+{"z_i": [...], "z_q": [...]}`` the model sets every antenna of a listed tone
+to the words of ``SATURATING_WORDS`` in ``model/system.py``:
+
+- ``z_i``: h = y = (-32,768, -32,768), a real sum of 2**33 (z_i saturates
+  to 32,767) and z_q = 0;
+- ``z_q``: h = (-32,768, -32,768) and y = (32,767, -32,768), an imaginary
+  sum of 2**33 - 2**17 (z_q saturates to 32,767) and z_i = 1.
+
+The gain of both words is 32,768. The arm that saturates to -32,768 is never
+taken in either part.
 
 Case weak_channel (channel kind ``weak``, ``model/weak_channel.py``) is drawn
 differently, to test the solve where the channel is weak:
@@ -297,7 +317,10 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
    * - ``+test=extremes``
      - Case extremes. Estimates and samples at full scale, SNR from -8 to
        90 dB, priors of reliability 1 to 7, ``DAMPING`` of 0x8000, 0xFFFF,
-       0x0200 and 0x7FFF.
+       0x0200 and 0x7FFF. Six tones saturate the combiner's output: tones 0
+       and 61 (z_i) and 30 and 119 (z_q) of the first allocation (carrier 0,
+       120 tones), tones 5 (z_i) and 17 (z_q) of the last (carrier 3, 24
+       tones).
      - Every LLR beat.
      - saturation and clamps in the datapath
    * - ``+test=ecc``
@@ -470,7 +493,9 @@ vectors, through the sign-off command's bench check of the engine, which runs
 the bench on the top with the four engines as its instances and
 ``tb/sram_256x128_checks.sv`` as the model of ``fakeram_256x128`` (see Memory
 pin checks). ``+seed`` was 1 and ``+period_ns`` 0.678. The top's bench check
-was not run on this RTL. On earlier RTL the first nine runs also passed by
+ran on this RTL and these vectors too, and all twelve runs passed. The
+``extremes`` run on these vectors also passed in the four-state simulator
+with the checking RAM model (9,308 cycles). On earlier RTL the first nine runs also passed by
 hand in Verilator from a start of ones and from random starts at seeds 2 and
 7, and in the four-state simulator with the checking RAM model. These have
 not been repeated on this RTL.
@@ -885,7 +910,17 @@ which only M = 1,500 in slot 1 of engine 3 reaches, and the pass start of
 slot 1's exponent register in engine 0. We wrote no test for them, since the
 control logic meets its bar.
 
-Still unreached by coverage: the combiner's saturation, several clamps of the
+The combiner saturates only on the tones that case extremes lists for it
+(Model and vectors). Two mutants of that saturation were made by hand in a
+copy of the RTL outside the repository, each taking the direction of one
+part's saturation from bit 15 of the shifted sum instead of its sign bit 16
+(``z_i``, and ``z_q``), so that a sum that rounds to +32,768 gives -32,768.
+Through the sign-off command's bench check of the top, each fails the
+``extremes`` run at the first LLR beat of tag 90 (cycle 1,864), and the
+other eleven runs pass; the RTL passes all twelve.
+
+Still unreached by coverage: the combiner's saturation to -32,768 in both
+parts, which no input reaches (Model and vectors), several clamps of the
 scalar unit, the negative-variance clamp of moment matching, one saturation
 of the cavity update, one bypass case of the radix stage and ``llr_ready`` low
 in one state of the slot engine's output pass. Counter saturation (2**32

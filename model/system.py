@@ -71,6 +71,30 @@ def quantize(values):
     return [[(q15(v.real), q15(v.imag)) for v in row] for row in values]
 
 
+# Tones that take the combiner past 16 bits. Over all inputs the real and
+# imaginary sums lie in [-2**33 + 2**18, 2**33] and [-2**33 + 2**17,
+# 2**33 - 2**17], so after rounding z_i and z_q reach +32768 (saturated to
+# 32767) but never -32769. A case lists tones for each part:
+#   "saturating_tones": {"z_i": [...], "z_q": [...]}
+# z_i: h = y = (-32768, -32768) on every antenna, a real sum of 2**33 and an
+#      imaginary sum of 0.
+# z_q: h = (-32768, -32768) and y = (32767, -32768) on every antenna, an
+#      imaginary sum of 2**33 - 2**17 and a real sum of 2**17.
+SATURATING_WORDS = {
+    "z_i": ((-32768, -32768), (-32768, -32768)),
+    "z_q": ((-32768, -32768), (32767, -32768)),
+}
+
+
+def force_saturating_tones(estimates, samples, tones):
+    for part, ks in tones.items():
+        h, y = SATURATING_WORDS[part]
+        for k in ks:
+            for a in range(ANTENNAS):
+                estimates[a][k] = h
+                samples[a][k] = y
+
+
 # BEATS
 
 def pack_antennas(samples):
@@ -191,6 +215,7 @@ def run_allocation(alloc, case):
     received, noise_power = receive(tones, response, snr_db, combiner.TONE_SCALE, rng)
     estimates = quantize(response)
     samples = quantize(received)
+    force_saturating_tones(estimates, samples, alloc.get("saturating_tones", {}))
 
     observations = []
     for k in range(m):
