@@ -741,7 +741,8 @@ Coverage and mutants
 
 The sign-off command measures coverage and draws mutants over the RTL with
 this bench. Both checks, and gatesim, need every run of the bench to pass.
-The figures below were measured on this RTL and bench. Three lines are
+The figures below were measured on this RTL and bench (record: Bench,
+fifteenth pass, in ``runs/``). Three lines are
 excluded in signoff/*.toml, each with its reason (a ``default`` of two state
 machines that no input reaches, and two slots closing an iteration in the
 same cycle, which the shared solve pipelines rule out).
@@ -760,8 +761,8 @@ same cycle, which the shared solve pipelines rule out).
      - 27 of 30
      - 19 of 20
    * - ``monrovia_eq``
-     - 99.7% (2,607 of 2,615)
-     - 97.7% (909 of 930)
+     - 99.8% (2,611 of 2,615)
+     - 98.2% (913 of 930)
      - 24 of 30 (bar 26)
      - 17 of 20
 

@@ -830,3 +830,7 @@ the present layouts. Trial top runs 43 to 65, on the engine run 18, 19 and
 20 views, each tried one change to the top; the record gives them all, and
 the table the ones that decided. WNS and hold of the top runs are from the
 timing ECO's joint session, TNS from the flow's final report.
+
+The fifteenth pass (record: Bench, fifteenth pass) changed one bench case so
+that the combiner's output saturates, and no RTL or layout: engine run 20
+and top run 66 stay the present layouts, and no row was added.

@@ -45,8 +45,8 @@ estimate.
 | Outline | 2:1, fixed at RTL freeze | die 1,110.780 x 555.390 um; engine 436.158 x 272.700 um | specification, section RTL freeze and outline |
 | Static IR drop | 0.5% engine, 1.5% top | engine not measured on run 20 (its power check had no figure by landing; 0.67% on engine run 16, listed); top 0.80% on VDD and 0.74% on VSS with the engines' current spread over their stripes (`make monrovia_eq-ir-spread`), 5.755% and 6.532% in the sign-off command's own run, which joins each engine at the middle of each stripe (listed); top power 1,401.6 mW | eq_engine 20; monrovia_eq 66 |
 | Testbench | every run passes | every run passes at both levels | sign-off bench check |
-| Coverage | 90% of lines and branches | 99.8% and 98.1% (engine), 99.7% and 97.7% (top) | sign-off coverage check |
-| Mutants | 26 of 30 and 14 of 20 | engine 27 of 30 and 19 of 20; top 24 of 30 (listed) and 17 of 20 | sign-off mutants check |
+| Coverage | 90% of lines and branches | 99.8% and 98.1% (engine), 99.8% and 98.2% (top) | sign-off coverage check (record: Bench, fifteenth pass) |
+| Mutants | 26 of 30 and 14 of 20 | engine 27 of 30 and 19 of 20; top 24 of 30 (listed) and 17 of 20 | sign-off mutants check (record: Bench, fifteenth pass) |
 | Equivalence of the routed netlist | proved | engine proved (registers free, x of the RTL taken as any value, see tools/); top proved, engines compared at their pins | eq_engine 20; monrovia_eq 66 |
 | Scan chains | 8 per engine, flushed | 8 per engine (7,608 and 7,609 flops) and 8 top chains (7 on clk, 88 flops on reg_clk), all 40 flushed | eq_engine 20; monrovia_eq 66 |
 | Four-state reset check | no control output unknown | passes at both levels | make xcheck |
@@ -57,9 +57,8 @@ estimate.
 Each group of the sign-off command ran alone with `--only`, on engine run
 20 and top run 66 (record: Both levels, fourteenth pass):
 
-- Engine run 20: lock, design and bench pass; coverage and mutants passed
-  on this RTL and bench in the first session of this pass and were not
-  repeated. In the logic group size fails (listed), structure, equivalence
+- Engine run 20: lock, design, bench, coverage and mutants pass on this RTL
+  and the present bench (record: Bench, fifteenth pass). In the logic group size fails (listed), structure, equivalence
   and crossings pass (the stale pending row for crossings is removed), and
   frozen has nothing to judge; the rtl check was stopped before its end
   (below). drc passes (2,177 s) and lvs passes (524 s), in one run, which
@@ -72,9 +71,9 @@ Each group of the sign-off command ran alone with `--only`, on engine run
   ended its netlist build for lack of memory, the second was stopped to
   leave memory for the top's lvs, and the third had not ended; IR needs
   it (both listed). Gatesim did not run. The rebuilt check passes.
-- Top run 66: lock, design and bench pass; coverage passed and mutants
-  missed their bar (24 of 30, listed) on this RTL in the first session of
-  this pass. Size, structure, equivalence, crossings and rtl pass. In the timing group corners, parasitics, electrical, sdc,
+- Top run 66: lock, design, bench and coverage pass and mutants miss their
+  bar (24 of 30, listed) on this RTL and the present bench (record: Bench,
+  fifteenth pass). Size, structure, equivalence, crossings and rtl pass. In the timing group corners, parasitics, electrical, sdc,
   constrained and exceptions pass; slack fails (setup -129.7 ps at SS,
   output setup -75.2 ps, hold -64.2 ps at FF, the engine views' minimum
   period -2.3 ps) and clocks fails (port register skew 106.2 ps at SS
@@ -119,9 +118,8 @@ files that no later step reads once the level is routed. A clean-clone trial
 with an empty HOME passed in 62 minutes (3,710 s) on eight threads in the
 twelfth pass (record: Both levels, twelfth pass). The CI run of the
 thirteenth pass failed because the machine's disk was full (the engine's
-floorplan could not write its database); no clean-clone trial ran on this
-landing, whose CI steps were run one by one instead, with the top's layout
-repeated at CI's eight threads (record: Both levels, fourteenth pass). The
+floorplan could not write its database); the CI run of the fourteenth
+pass's landing passed in 3,292 s. The
 build folder of such a run peaked at 13.6 GiB in the eleventh pass's trial
 (record: Both levels, eleventh pass), and a CI run needs that much free
 disk.
