@@ -918,7 +918,11 @@ part's saturation from bit 15 of the shifted sum instead of its sign bit 16
 (``z_i``, and ``z_q``), so that a sum that rounds to +32,768 gives -32,768.
 Through the sign-off command's bench check of the top, each fails the
 ``extremes`` run at the first LLR beat of tag 90 (cycle 1,864), and the
-other eleven runs pass; the RTL passes all twelve.
+other eleven runs pass; the RTL passes all twelve. The combiner's unit bench
+``tb/unit/combiner_tb.sv`` has the z_i word as its first vector and prints
+BENCH FAIL on the z_i mutant (tone 0, 0x8000 for 0x7FFF) in the four-state
+simulator, but it is not run by make, CI or sign-off, and it exits 0 when it
+fails, since it reports with ``$display`` alone. Both are weaknesses.
 
 Still unreached by coverage: the combiner's saturation to -32,768 in both
 parts, which no input reaches (Model and vectors), several clamps of the
