@@ -64,5 +64,12 @@ uncovered branches now include the combiner only as the two -32,768 arms.
 Neither mutant draw holds a mutant of the combiner's saturation, so the
 draws' figures did not change.
 
+A clean-clone CI trial with an empty HOME, on the commit that added the
+coverage figures above, passed in 5,991 s at eight threads (against 3,292 s
+for the CI run of the last landing; nothing else ran on the machine). Its
+layouts gave the figures of engine run 20 and top run 66 again: engine
+setup -2.2 ps after the timing ECO, top setup -128.8 ps and hold -31.1 ps,
+each a listed miss, and every other step passed.
+
 Not run in this pass: any layout stage or sign-off group other than those
-above, and a clean-clone CI trial.
+above.

@@ -119,7 +119,9 @@ with an empty HOME passed in 62 minutes (3,710 s) on eight threads in the
 twelfth pass (record: Both levels, twelfth pass). The CI run of the
 thirteenth pass failed because the machine's disk was full (the engine's
 floorplan could not write its database); the CI run of the fourteenth
-pass's landing passed in 3,292 s. The
+pass's landing passed in 3,292 s, and a clean-clone trial with an empty
+HOME on the fifteenth pass's commit passed in 5,991 s (record: Bench,
+fifteenth pass). The
 build folder of such a run peaked at 13.6 GiB in the eleventh pass's trial
 (record: Both levels, eleventh pass), and a CI run needs that much free
 disk.
