@@ -236,7 +236,11 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
      - Case workload. Four carriers in sustained traffic, four inner and four
        outer iterations: equal pairs 1,536, 1,500 and 972 on carriers 0 to 2,
        the unequal pair 1,536 with 12 on carrier 3, then two more 12-tone
-       allocations and a 768 on carrier 3 beside the 1,536.
+       allocations and a 768 on carrier 3 beside the 1,536. Then case
+       workload_three: 1,536, 1,500 and 240 tones on every carrier, four inner
+       and four outer iterations, offered by size (every carrier's 1,536
+       first), with each prior set written 100 cycles after its LLR set and
+       ``STATS_CLEAR`` of every engine before it.
      - Tone beats of other carriers are taken while an engine is full and its
        next descriptor waits. Prints ``FIGURE iteration_excess_cycles`` (the
        largest ``MAX_EXCESS``), ``FIGURE cycles`` (first descriptor to last
@@ -244,7 +248,11 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        beat to the last beat of its final LLR set, against the four-carrier
        budget of the specification. Fails when the slots are held more than
        44.39 cycles a tone on average or when ``FIGURE cycles`` exceeds
-       87,805.
+       87,805. In workload_three the slot time runs from the acceptance of
+       each descriptor, and the run fails above 45.83 cycles a tone or when
+       the last LLR beat comes more than 87,859 cycles after the first
+       descriptor. The figures of workload_three are printed but are not
+       ``FIGURE`` lines.
      - throughput, activity for power, review cases R1 to R4
    * - ``+test=resets``
      - Case resets, small allocations on all carriers. The register-port reset
@@ -369,14 +377,19 @@ case, and ``+seed=N`` (default 1) sets the random choices. All runs end with
        (12, 96, 288 or 600 tones) and 1,536 tones twice, the second offered
        4,356 to 5,000 cycles after the first, so that it takes slot 0 while
        the first iterates in slot 1; ``STATS_CLEAR`` follows the small
-       allocation's end. Last, three delay rounds of case excess_outer, with
+       allocation's end. Then three delay rounds of case excess_outer, with
        ``STATS_CLEAR`` of every engine before each, in which the decoder
        stand-in answers each engine's LLR sets after a delay of its own
-       (Delay rounds below).
+       (Delay rounds below). Last, the three pairs of case excess_held, each
+       alone on its engine with ``STATS_CLEAR`` before it (Held pass YFINAL
+       below).
      - The iteration statistics of every round, and each engine's
        ``MAX_EXCESS`` against the largest excess that the design listed
        before its grant rules: 264 for two 1,536-tone allocations, 1,002 for
-       two of 1,500, 420 for two of 972 and 1,416 for any other pair. For
+       two of 1,500, 420 for two of 972 and 1,416 for any other pair. Equal
+       pairs of the other sizes in the specification's table of equal pairs
+       are held to the larger of its two figures for the size (503 at
+       1,296). For
        two allocations of one size, the second LLR set follows the first by
        at most the difference of their loads' ends and 1.5M + 300 cycles,
        since the second slot's first pass X waits for at most one inner
@@ -419,6 +432,15 @@ scheduler gave before its grant rules, so that grants which cut the
 iteration excess cannot cost throughput. The slot time is compared as
 printed, to two places, because that scheduler's 459,209 slot-cycles for
 10,344 tones came out two cycles longer in Verilator.
+
+Case workload_three holds the same rule for three allocations an engine.
+The 240-tone descriptors are offered only once a slot of their engine is
+free, so their slot time is counted from acceptance, not from the first tone
+beat. The scheduler before its grant rules held the slots 600,531 cycles for
+13,104 tones (45.83 a tone) and gave the last LLR beat 87,858 or 87,859
+cycles after the first descriptor, depending on the seed. We take the later
+end as the bound. The decoder stand-in offers each set's first prior beat one
+cycle after the delay it is given, so the run gives it 99 cycles.
 
 The DAMPING write in ``registers`` is made while the slot waits for priors, so
 the pass Y that first samples it is known. A write at any other time is
@@ -465,6 +487,47 @@ The second allocation of engines 0, 1 and 3 has one inner iteration, so it
 has no measured iteration of its own. In each outer iteration it only loads
 or repeats pass Y, solves once and sends its set, and these passes fall
 among the first slot's measured iterations.
+
+Held pass YFINAL
+~~~~~~~~~~~~~~~~
+
+In case excess_held a pass YFINAL that is held for one slot of an equal pair
+meets the first pass X of the other slot's next outer iteration. Each pair
+runs alone, with no traffic on the other engines, because another engine's
+tones or prior sets would move the alignment. Tones come at one beat a
+cycle. The second descriptor is offered back to back or a given number of
+cycles after the first load ends (2M cycles after its first beat). Each
+prior set starts the given delay after the last beat of the LLR set that it
+answers. ``MAX_EXCESS`` is read once both allocations are done and held to
+the equal-pair figure of the size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Allocations (inner and outer iterations)
+     - Second offer
+     - Decoder delay (cycles)
+     - Limit
+   * - 3
+     - 972 (3 and 2), then 972 (4 and 3)
+     - 2,328 cycles after the first load ends
+     - 1,769
+     - 420
+   * - 1
+     - 972 (2 and 3), then 972 (5 and 2)
+     - back to back
+     - 2,556
+     - 420
+   * - 2
+     - 1,296 (2 and 3), then 1,296 (4 and 3)
+     - back to back
+     - 985
+     - 503
+
+The alignments must be kept exactly. At 1,296 tones a delay of 984 or 986
+cycles gives 503, the second 972-tone pair gives 413 at 2,555 and 2,557, and
+the first gives 413 when its second offer moves one cycle earlier.
 
 Running
 -------

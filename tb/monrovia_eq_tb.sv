@@ -236,6 +236,38 @@ module monrovia_eq_tb;
              test_name, name, desc_count, tone_count, llr_count, prior_count);
   endtask
 
+  // Keeps `count` descriptors of the loaded case from index `first` on, so
+  // that a run can play part of a case alone.
+  task automatic keep_allocations(int first, int count);
+    for (int i = 0; i < count; i++) begin
+      desc_mem[i]          = desc_mem[first + i];
+      alloc_offset[i]      = 0;
+      alloc_carrier[i]     = alloc_carrier[first + i];
+      alloc_m[i]           = alloc_m[first + i];
+      alloc_tag[i]         = alloc_tag[first + i];
+      alloc_inner[i]       = alloc_inner[first + i];
+      alloc_outer[i]       = alloc_outer[first + i];
+      alloc_refused[i]     = alloc_refused[first + i];
+      alloc_tone_start[i]  = alloc_tone_start[first + i];
+      alloc_llr_start[i]   = alloc_llr_start[first + i];
+      alloc_prior_start[i] = alloc_prior_start[first + i];
+    end
+    desc_count = count;
+    tone_count = 0;
+    llr_count = 0;
+    prior_count = 0;
+    max_m = 0;
+    for (int i = 0; i < count; i++) begin
+      if (alloc_refused[i])
+        continue;
+      tone_count += 2 * alloc_m[i];
+      llr_count += alloc_outer[i] * alloc_m[i] / 4;
+      prior_count += (alloc_outer[i] - 1) * alloc_m[i] / 4;
+      if (alloc_m[i] > max_m)
+        max_m = alloc_m[i];
+    end
+  endtask
+
   // TRAFFIC CONTROL
   // The sequences set these between clock edges, so the stream processes see
   // a change at the next edge.
@@ -1206,16 +1238,19 @@ module monrovia_eq_tb;
 
   // SLOT TIME
   // Each allocation holds its slot at least from its first tone beat to the
-  // last beat of its final LLR set. The specification's four-carrier budget
+  // last beat of its final LLR set, or from the acceptance of its descriptor
+  // when `from_acceptance` is set. The specification's four-carrier budget
   // is 105,358 slot-cycles for 3,276 tones.
-  task automatic report_slot_time(output longint total, output int tones);
+  task automatic report_slot_time(input bit from_acceptance, output longint total, output int tones);
     longint held;
+    longint from;
     total = 0;
     tones = 0;
     for (int i = 0; i < desc_count; i++) begin
-      if (alloc_refused[i] || final_cycle[i] < 0 || tone_first_cycle[i] < 0)
+      from = from_acceptance ? desc_take_cycle[i] : tone_first_cycle[i];
+      if (alloc_refused[i] || final_cycle[i] < 0 || from < 0)
         continue;
-      held = final_cycle[i] - tone_first_cycle[i] + 1;
+      held = final_cycle[i] - from + 1;
       total += held;
       tones += alloc_m[i];
       $display("%s: tag %0d, M = %0d, slot held %0d cycles, %0.2f a tone", test_name, alloc_tag[i],
@@ -1455,7 +1490,7 @@ module monrovia_eq_tb;
       fail("no tone beat was taken while an engine was full and its next descriptor waited");
     check_counters(0, 0);
     check_iterations(excess);
-    report_slot_time(slot_cycles, slot_tones);
+    report_slot_time(1'b0, slot_cycles, slot_tones);
     end_cycles = last_llr_cycle - first_desc_cycle;
     $display("FIGURE iteration_excess_cycles %0d", excess);
     $display("FIGURE cycles %0d", end_cycles);
@@ -1469,7 +1504,53 @@ module monrovia_eq_tb;
       if (end_cycles > WORKLOAD_END_CYCLES)
         fail($sformatf("last LLR beat %0d cycles after the first descriptor, over %0d", end_cycles,
                        WORKLOAD_END_CYCLES));
+      workload_three();
     end
+  endtask
+
+  // THREE ALLOCATIONS AN ENGINE
+  // Case workload_three. The first prior beat of a set follows the last beat
+  // of the LLR set it answers by the delay plus one cycle, so a delay of 99
+  // writes the priors 100 cycles after the set. Slot time here runs from the
+  // acceptance of each descriptor rather than from its first tone beat,
+  // because the 240-tone descriptors are offered only once a slot of their
+  // engine is free. The bounds are what the scheduler gave before its grant
+  // rules on this case: 600,531 slot-cycles for 13,104 tones (45.83 a tone),
+  // and the last LLR beat 87,858 or 87,859 cycles after the first descriptor
+  // depending on the seed.
+  localparam int     THREE_SLOT_HUNDREDTHS = 4583;   // a tone
+  localparam longint THREE_END_CYCLES      = 87859;
+
+  task automatic workload_three();
+    int excess;
+    longint slot_cycles;
+    int slot_tones;
+    longint end_cycles;
+    load_case("workload_three");
+    for (int k = 0; k < 4; k++) begin
+      prior_delay[k] = 99;
+      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+    end
+    start_traffic();
+    wait_traffic_done(200000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+    check_iterations(excess);
+    report_slot_time(1'b1, slot_cycles, slot_tones);
+    end_cycles = last_llr_cycle - first_desc_cycle;
+    $display("%s: three an engine, largest MAX_EXCESS %0d, slots held %0.2f cycles a tone, at most %0.2f; last LLR beat at %0d cycles, at most %0d",
+             test_name, excess, real'(slot_cycles) / slot_tones, THREE_SLOT_HUNDREDTHS / 100.0, end_cycles,
+             THREE_END_CYCLES);
+    if (200 * slot_cycles >= longint'(2 * THREE_SLOT_HUNDREDTHS + 1) * slot_tones)
+      fail($sformatf("three an engine: slots held %0.2f cycles a tone (%0d for %0d tones), over %0.2f",
+                     real'(slot_cycles) / slot_tones, slot_cycles, slot_tones, THREE_SLOT_HUNDREDTHS / 100.0));
+    if (end_cycles > THREE_END_CYCLES)
+      fail($sformatf("three an engine: last LLR beat %0d cycles after the first descriptor, over %0d", end_cycles,
+                     THREE_END_CYCLES));
+    for (int k = 0; k < 4; k++)
+      prior_delay[k] = 0;
   endtask
 
   // EVERY SIZE
@@ -1997,8 +2078,10 @@ module monrovia_eq_tb;
   // Each engine's MAX_EXCESS is held to the largest excess that the design
   // listed for this miss before its grants changed: 264 cycles for two
   // 1,536-tone allocations, 1,002 for two of 1,500, 420 for two of 972 and
-  // 1,416 for any other pair. The requirements' bound of 200 stays the
-  // target, and the goals check holds the largest figure to it.
+  // 1,416 for any other pair. Equal pairs of the other sizes that the
+  // specification lists are held to the larger of its two figures for the
+  // size. The requirements' bound of 200 stays the target, and the goals
+  // check holds the largest figure to it.
   typedef struct {
     string name;
     int    offset [4];
@@ -2008,6 +2091,13 @@ module monrovia_eq_tb;
     if (first_m == second_m && first_m == 1536) return 264;
     if (first_m == second_m && first_m == 1500) return 1002;
     if (first_m == second_m && first_m == 972) return 420;
+    if (first_m == second_m && first_m == 324) return 322;
+    if (first_m == second_m && first_m == 480) return 347;
+    if (first_m == second_m && first_m == 576) return 385;
+    if (first_m == second_m && first_m == 648) return 393;
+    if (first_m == second_m && first_m == 768) return 431;
+    if (first_m == second_m && first_m == 1152) return 389;
+    if (first_m == second_m && first_m == 1296) return 503;
     return 1416;
   endfunction
 
@@ -2053,11 +2143,62 @@ module monrovia_eq_tb;
       prior_delay[k] = 0;
   endtask
 
+  // Pairs of case excess_held, in which a pass YFINAL held for one slot
+  // meets the first pass X of the other slot's next outer iteration. Each
+  // pair is played alone, since another engine's tones or priors would move
+  // the alignment. The second descriptor is offered back to back (-1) or the
+  // given number of cycles after the first's load ends (2M cycles after its
+  // first beat). The first prior beat of each set follows the last beat of
+  // the LLR set it answers by the given delay, which is one cycle more than
+  // prior_delay. The 1,296-tone pair and the second 972-tone pair miss the
+  // held pass at a delay one cycle either side of theirs.
+  typedef struct {
+    int first;
+    int after_load;
+    int delay;
+  } held_round_t;
+
+  task automatic excess_held_round(int round, input held_round_t setting, inout int largest);
+    int excess;
+    int engine;
+    int limit;
+    logic [31:0] value;
+    load_case("excess_held");
+    keep_allocations(setting.first, 2);
+    engine = alloc_carrier[0];
+    if (setting.after_load >= 0)
+      alloc_offset[1] = 2 * alloc_m[0] + setting.after_load;
+    prior_delay[engine] = setting.delay - 1;
+    for (int k = 0; k < 4; k++)
+      reg_write(engine_addr(k, STATS_CLEAR), 32'h0);
+    fe_strict = 1'b1;
+    start_traffic();
+    wait_traffic_done(100000);
+    stop_traffic();
+    check_stream_totals();
+    check_prior_stall();
+    check_counters(0, 0);
+
+    limit = excess_limit(alloc_m[0], alloc_m[1]);
+    reg_read(engine_addr(engine, MAX_EXCESS), value);
+    $display("%s: held round %0d, engine %0d, %0d tones twice, Ni %0d and %0d, No %0d and %0d, second offered at %0d, loads ended %0d cycles apart, priors %0d cycles after their LLR set, MAX_EXCESS %0d, limit %0d",
+             test_name, round, engine, alloc_m[0], alloc_inner[0], alloc_inner[1], alloc_outer[0], alloc_outer[1],
+             alloc_offset[1], tone_last_cycle[1] - tone_last_cycle[0], setting.delay, $signed(value), limit);
+    if ($signed(value) > limit)
+      fail($sformatf("held round %0d, engine %0d: MAX_EXCESS %0d for %0d tones twice is over %0d",
+                     round, engine, $signed(value), alloc_m[0], limit));
+    check_iterations(excess);
+    if (excess > largest)
+      largest = excess;
+    prior_delay[engine] = 0;
+  endtask
+
   task automatic run_excess();
     int excess;
     int largest;
     logic [31:0] value;
     excess_round_t rounds [12];
+    held_round_t held [3];
     rounds[0] = '{name: "excess_unequal", offset: '{0, 0, 0, 0}};
     rounds[1] = '{name: "excess_mixed", offset: '{3393, 5000, 0, 0}};
     rounds[2] = '{name: "excess_unequal", offset: '{3714, 4356, 4998, 3714}};
@@ -2070,10 +2211,13 @@ module monrovia_eq_tb;
     rounds[9] = '{name: "excess_equal_rotated", offset: '{0, 0, 0, 0}};
     rounds[10] = '{name: "excess_equal_rotated", offset: '{3558, 4356, 4260, 2800}};
     rounds[11] = '{name: "excess_equal_rotated", offset: '{3882, 4998, 4890, 3228}};
-    watchdog_cycles = 700000;
+    watchdog_cycles = 900000;
     power_up();
     read_lanes();
     largest = 32'h8000_0000;
+    held[0] = '{first: 0, after_load: 2328, delay: 1769};
+    held[1] = '{first: 2, after_load: -1, delay: 2556};
+    held[2] = '{first: 4, after_load: -1, delay: 985};
     foreach (rounds[r]) begin
       load_case(rounds[r].name);
       for (int p = 0; p < 4; p++)
@@ -2196,6 +2340,10 @@ module monrovia_eq_tb;
     excess_delay_round(0, '{2000, 1140, 1300, 0}, largest);
     excess_delay_round(1, '{1100, 510, 0, 1600}, largest);
     excess_delay_round(2, '{0, 2550, 2600, 800}, largest);
+
+    // HELD PASS YFINAL
+    foreach (held[r])
+      excess_held_round(r, held[r], largest);
     $display("FIGURE iteration_excess_cycles %0d", largest);
   endtask
 
