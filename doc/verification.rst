@@ -1086,11 +1086,11 @@ each set. It prints each allocation's slot time, the end cycle and the
 slot-cycles a tone.
 
 Alone, 25 of the 38 sizes exceed 200 (212 to 268) and 24 to 192, 240 and
-300 stay within it. On this RTL the whole run (five jobs, about 25 minutes,
-on the commit of engine run 20) gives these figures. The sweep of outer
-iteration 0 (349,296 cases, on the pair bench of one outer iteration, which
-runs the same cases four times faster) gives 1,339 as its largest, for
-1,296 tones first and 648 second with the second command 8,946 cycles after
+300 stay within it. On this RTL the whole run (ten jobs on a loaded
+machine, 41 minutes) gives these figures. The sweep of outer
+iteration 0 (349,386 cases, on the pair bench of one outer iteration, which
+runs the same cases four times faster) gives 1,182 as its largest, for
+1,536 tones first and 900 second with the second command 3,968 cycles after
 the first, and no pair over 1,416. The sweep of later outer iterations
 (37,289 cases) gives 1,182 as its largest, for 1,536 beside 900, and no pair
 over 1,416. Equal pairs of 1,536, 1,500 and 972 tones give 264, 445 and 409

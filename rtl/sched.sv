@@ -141,6 +141,7 @@ module sched
   logic [1:0] grant_mm;
   logic [1:0] grant_out;
   logic [1:0] begin_pass;
+  logic [1:0] began;        // the slot began a pass in the cycle before
 
   // HOLDS
   // Outside its measured iterations a slot asks for a shared pipeline only
@@ -157,10 +158,13 @@ module sched
   // A first pass X waits while the other slot waits for pass YFINAL, or its
   // pass YFINAL would still hold moment matching when the slot's pass Y asks
   // for it.
-  // Beside a slot of the same size below 1,536 tones a held pass may start
-  // up to SPARE cycles before it fits. The other slot's iteration then waits
-  // that long once, which saves a whole iteration of waiting for opposite
-  // phase. The 1,536-tone slots have no such margin in their budget.
+  // A held pass may start up to SPARE cycles before it fits, unless both
+  // slots hold 1,536 tones, whose budget has no such margin. The other
+  // slot's iteration then waits up to that long, which beside a slot of the
+  // same size saves a whole iteration of waiting for opposite phase.
+  // The decisions are registered, so in the cycle after the other slot
+  // begins a pass they still read its state from before. No held pass is
+  // granted in that cycle.
 
   always_comb begin
     first[0] = slot0_first;
@@ -175,12 +179,16 @@ module sched
     for (int s = 0; s < 2; s++) begin
       ready[s] = phase[s] == PHASE_PEND;
       scalar_ready[s] = !scalar_busy[s] || scalar_done[s];
+    end
+    for (int s = 0; s < 2; s++) begin
       solve_free[s] = measuring[s] ||
-                      (solve_fits[s] && final_clear[s] && !(ready[1-s] && next_kind[1-s] == PASS_YFINAL));
+                      (solve_fits[s] && final_clear[s] && !began[1-s] &&
+                       !(ready[1-s] && next_kind[1-s] == PASS_YFINAL));
       if (next_kind[s] == PASS_YFINAL) begin
-        mm_free[s] = final_fits[s] && !(measuring[1-s] && slot_size[1-s] < {1'b0, slot_size[s][10:1]});
+        mm_free[s] = final_fits[s] && !began[1-s] &&
+                     !(measuring[1-s] && slot_size[1-s] < {1'b0, slot_size[s][10:1]});
       end else begin
-        mm_free[s] = measuring[s] || y_fits[s];
+        mm_free[s] = measuring[s] || (y_fits[s] && !began[1-s]);
       end
       want_solve[s] = ready[s] && scalar_ready[s] && next_kind[s] == PASS_X && solve_free[s] && !yield_solve[s];
       want_mm[s] = ready[s] && scalar_ready[s] && (next_kind[s] == PASS_Y || next_kind[s] == PASS_YFINAL) &&
@@ -258,7 +266,9 @@ module sched
       waited <= '0;
       yield_solve <= '0;
       yield_mm <= '0;
+      began <= '0;
     end else begin
+      began <= begin_pass;
       for (int s = 0; s < 2; s++) begin
         if (pass_start[s]) begin
           elapsed[s] <= 12'd1;
@@ -495,7 +505,7 @@ module sched
         pair_len[s] <= 14'(x_len[s]) + iy_len[s];
 
         // bounds
-        spare[s] <= slot_size[s] == slot_size[1-s] && slot_size[s] != 11'd1536 ? SPARE : 12'd0;
+        spare[s] <= slot_size[s] == 11'd1536 && slot_size[1-s] == 11'd1536 ? 12'd0 : SPARE;
         solve_need[s] <= x_len[s] > spare[s] ? 14'(x_len[s] - spare[s]) : 14'd1;
         pair_need[s] <= pair_len[s] > 14'(spare[s]) ? pair_len[s] - 14'(spare[s]) : 14'd1;
         y_need[s] <= y_len[s] > spare[s] ? 14'(y_len[s] - spare[s]) : 14'd1;

@@ -152,16 +152,20 @@ These rules set when a slot asks:
   request made while the other slot's pass holds the pipelines is granted
   as that pass ends. Two slots of one size therefore run in opposite phase,
   each pass X of one inside passes I, Y and F of the other, and most waits
-  fall outside the measured iterations.
-- Spare. Beside a slot of the same M below 1,536, a held pass may end up to
-  150 cycles after the other slot next asks for the same pipelines. A slot
-  that starts beside a running one can then take its first pass X at once
-  instead of waiting up to a whole iteration for opposite phase, and a
-  repeated pass Y may start as its priors arrive. The other slot's
-  iteration then waits for it once, by up to the spare and the few cycles by
-  which the pass lengths vary. Two slots of 1,536 tones keep the strict
-  rule, because that size's own excess already equals its limit
-  (Monrovia-EQ verification, section Runs).
+  fall outside the measured iterations. The hold decisions are registered
+  from the slots' state of the cycle before, so no held pass is granted in
+  the cycle after the other slot begins a pass.
+- Spare. A held pass may end up to 150 cycles after the other slot next asks
+  for the same pipelines, except when both slots hold 1,536 tones. Beside a
+  slot of the same M, a slot that starts beside a running one can then take
+  its first pass X at once instead of waiting up to a whole iteration for
+  opposite phase, and a repeated pass Y may start as its priors arrive.
+  Beside a slot of another M, whose passes drift against its own, a held
+  pass waits less often for a whole gap. The other slot's iteration then
+  waits for it by up to the spare and the few cycles by which the pass
+  lengths vary. Two slots of 1,536 tones keep the strict rule, because that
+  size's own excess already equals its limit (Monrovia-EQ verification,
+  section Runs).
 - No first pass X starts while the other slot waits for pass YFINAL, or
   while the other slot's pass YFINAL would still hold the moment-matching
   pipelines when this slot's pass Y asks for them.
@@ -230,11 +234,10 @@ and must not exceed 200 for any pair of sizes. This is not met for every
 pair (section Schedule figures). Over every ordered pair of the 38 sizes
 (1,444 pairs) and every start of the second allocation, at steps of 16
 cycles refined to 1 cycle around each first size's largest figure, in outer
-iteration 0, the largest excess is 1,339, with 1,296 tones first and 648
+iteration 0, the largest excess is 1,182, with 1,536 tones first and 900
 second. In later outer iterations, over decoder delays at steps of 16 cycles
-for equal pairs and 256 for unequal ones, the largest is 1,182, with 1,536
-tones first and 900 second. Unequal pairs take no spare, so their figures
-are those of the hold rules alone.
+for equal pairs and 256 for unequal ones, the largest is also 1,182, with
+1,536 tones first and 900 second.
 
 For equal sizes the slots settle into opposite phase (section Grants), and
 from then on each iteration's excess is the size's own figure, that of the

@@ -36,8 +36,8 @@ estimate.
 | Router DRC | 0 | engine 0; top 0 | eq_engine 20; monrovia_eq 66 |
 | Cells, engine partition | about 62,000, ceiling 124,000 | 371,416 synthesized | eq_engine 20 |
 | Cells, top level | about 35,000, ceiling 70,000 | 67,249 synthesized (engines as black boxes) | monrovia_eq 66 |
-| Inner iteration | at most 1.5M + 200 cycles | largest excess over every ordered pair of the 38 sizes and every phase 1,339 in outer iteration 0 (1,296 beside 648) and 1,182 in later outer iterations (1,536 beside 900); equal pairs 264 at 1,536, 445 at 1,500 and 409 at 972 tones, up to 503 at 1,296; 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 990; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
-| Four-carrier budget | slots no slower than before the grant rules | workload 44.12 slot-cycles a tone against 44.39, end 83,206 cycles against 87,805 | testbench run workload |
+| Inner iteration | at most 1.5M + 200 cycles | largest excess over every ordered pair of the 38 sizes and every phase 1,182 in outer iteration 0 and in later outer iterations (1,536 beside 900); equal pairs 264 at 1,536, 445 at 1,500 and 409 at 972 tones, up to 503 at 1,296; 25 of the 38 sizes exceed 200 alone (212 to 268); excess run 1,058, workload 990; at two lanes no grant scheme meets 200 for 1,536 beside 432 (Design review, section Bound on the iteration excess) | `make eq_engine-excess` (pair sweep on the engine RTL); testbench runs excess and workload |
+| Four-carrier budget | slots no slower than before the grant rules | workload 44.13 slot-cycles a tone against 44.39, end 83,206 cycles against 87,805; workload_three (1,536, 1,500 and 240 tones on every engine) 45.71 against 45.83, end 85,944 against 87,859 | testbench run workload |
 | Solve latency | at most 18 cycles | 18 | slot-engine unit bench |
 | Moment matching and cavity update | at most 40 cycles | 23 (padded to 38) | moment-matching unit bench |
 | SLVT share, routed | at most 28% | engine 27.9%; top 27.9% | eq_engine 20; monrovia_eq 66 (our script) |
