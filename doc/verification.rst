@@ -109,7 +109,7 @@ case takes about a minute.
      - the bit sent for each LLR, in bit 0 of the LLR's nibble
 
 The vectors are committed so that the bench runs without Python. They total
-about 4.8 MB.
+about 10.9 MB.
 
 How the bench works
 -------------------
@@ -525,9 +525,16 @@ the equal-pair figure of the size.
      - 985
      - 503
 
-The alignments must be kept exactly. At 1,296 tones a delay of 984 or 986
-cycles gives 503, the second 972-tone pair gives 413 at 2,555 and 2,557, and
-the first gives 413 when its second offer moves one cycle earlier.
+The alignments must be kept exactly. Without the rule that no held pass
+starts in the cycle after the other slot begins a pass, the three pairs give
+691, 691 and 864, and one cycle of delay or offer either way gives 413 or
+503. With it they give 413, 413 and 503.
+
+The pair bench swept the decoder delay over 0 to 3,000 cycles for the three
+structures of the table (31,821 cases): at every cycle for 972 and 1,296
+tones, and every third or fifth cycle for 576, 648, 768, 1,152 and 1,500.
+No equal pair exceeded its figure. The largest were 385 at 576, 393 at 648,
+431 at 768, 413 at 972, 387 at 1,152, 503 at 1,296 and 443 at 1,500.
 
 Running
 -------
@@ -571,10 +578,12 @@ not been repeated on this RTL.
      - Notes
    * - ``workload``
      - pass
-     - slots held 44.12 cycles a tone (456,426 for 10,344 tones) against
-       44.39; last LLR beat 83,206 cycles after the first descriptor (bound
-       87,805); all 10,344 LLR beats equal to the model, longest
-       ``prior_tready`` stall 769 cycles (bound 780)
+     - slots held 44.13 cycles a tone against 44.39; last LLR beat 83,206
+       cycles after the first descriptor (bound 87,805); all 10,344 LLR beats
+       equal to the model, longest ``prior_tready`` stall 769 cycles (bound
+       780). In workload_three the slots are held 45.71 cycles a tone from
+       acceptance against 45.83, the last LLR beat comes at 85,944 cycles
+       (bound 87,859) and ``MAX_EXCESS`` is 728 on every engine
    * - ``resets``
      - pass
      - all LLR beats equal after every reset
@@ -609,8 +618,9 @@ not been repeated on this RTL.
      - every ``STATUS`` read as expected, all LLR beats equal
    * - ``excess``
      - pass
-     - 634,367 cycles, all LLR beats equal to the model, largest
-       ``MAX_EXCESS`` 1,058, every pair and delay round within its limits
+     - 751,653 cycles, all LLR beats equal to the model, largest
+       ``MAX_EXCESS`` 1,058, every pair and delay round within its limits.
+       The held-YFINAL pairs give 413, 413 and 503
 
 Every run passes on this RTL, in the sign-off command's bench check at both
 levels.
