@@ -293,11 +293,13 @@ alone.
        must keep every pair under the largest excess that the design listed
        before its grant rules (1,416 for any pair; 264, 1,002 and 420 for
        two of 1,536, 1,500 and 972), and must not hold the slots longer
-       than the scheduler did then (44.39 cycles a tone on the workload).
+       than the scheduler did then (44.39 cycles a tone on case workload,
+       45.83 on case workload_three, counted from acceptance).
      - ``make eq_engine-excess``; bench run excess, which holds each pair
-       to those figures in outer iteration 0 and, in its delay rounds, in
-       later outer iterations; bench run workload, which fails at 44.77
-       cycles a tone; the goals row of the pending list. Still open.
+       to those figures in outer iteration 0, in its delay rounds in later
+       outer iterations, and on the three held-YFINAL pairs; bench run
+       workload, which holds both cases to those slot times; the goals row of
+       the pending list. Still open.
 
 Bound on the iteration excess
 -----------------------------
