@@ -128,11 +128,16 @@ if {$session eq "slow"} {
     slvt_recover $::env(ECO_SLVT_CAP) 30 80
 
     # Repair once more with every cell's threshold voltage kept, to win back
-    # by sizing and buffering some of the slack that the swaps cost.
-    set_opt_config -keep_sizing_vt 1
-    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin \
+    # by sizing and buffering some of the slack that the swaps cost. This
+    # round also works on the ends that the stored setting leaves where they
+    # stand, and keeps any gain. With those left alone, engine run 21 kept
+    # nine ends at -22 ps, the worst with its capture register clocked 75 ps
+    # ahead of its launch register.
+    set_opt_config -keep_sizing_vt 1 -close_reachable 0
+    repair_routed_timing -rounds 2 -all_gains -setup_margin 0 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $eco_drc] \
         -repair_args [list -skip_vt_swap]
+    set_opt_config -close_reachable 1
     read_extracted 5_2_eco_${session}_kept
     slvt_recover $::env(ECO_SLVT_CAP) 30 10
 }
