@@ -342,23 +342,32 @@ delay of the engine's timing view, so the top's bus registers in strips A and
 C are balanced against the engines' own port registers. The edge strips get
 their own branches through the channels.
 
-At present the tree builder builds the whole tree from the placed sinks, with
-the clock wires estimated on M5, bounded at 80 ps with no skew on purpose,
-and each leaf buffer gets ten free sites on either side after the tree. The
-hand-placed trunk is not built yet. After the tree,
-``flow/monrovia_eq/repair.tcl`` makes three changes before timing repair:
+At present the tree builder builds the whole tree from the placed sinks,
+bounded at 80 ps with no skew on purpose, and each leaf buffer gets ten free
+sites on either side after the tree. The trunk nets, which drive no register
+or macro, are routed on M5 to M7, so that a horizontal trunk takes M6. From
+M4 up, the east trunk took M4 through the east channel, whose M6 the streams
+fill, and the east edge came out late on routed wires. The hand-placed trunk
+is not built yet. After the tree, ``flow/monrovia_eq/repair.tcl`` makes
+these changes before timing repair:
 
 - A leaf buffer whose sinks all lie in one placement region joins that
-  region, at the centre of its sinks. Without this, legalization took the
-  edge strips' leaf buffers to the regions' ends, up to 40 um from their
-  sinks.
-- Each leaf buffer of the west and east edge strips gets BUFx8 stages in
-  front of it, one round at a time, while its sinks' mean clock arrival at
-  SS on placement wires lies more than 8 ps before the mean of all
-  registers (at most four rounds). Beside their sinks, those leaves clock
-  the edge port registers before the mean, against a limit of 33.9 ps; a
-  fixed count of stages suited one layout and left the next one's east edge
-  late.
+  region, at the centre of its sinks. In the edge strips the tree buffers
+  within 30 um of the strip join too, level by level, at the centre of
+  their loads. Without this, legalization took the edge strips' leaf
+  buffers up to 40 um from their sinks, and the builder left buffers of the
+  east branch far from both their drivers and their loads.
+- Each leaf buffer of the west and east edge strips is set against the mean
+  clock arrival of all registers at SS on placement wires, with an aim of
+  -5 ps at the west edge and -10 ps at the east edge for what routing adds,
+  and a tolerance of 16 ps, half a stage. Above a late leaf buffer, the
+  lowest tree buffer that stands within 30 um of its driver and clocks only
+  that edge is taken out, and its driver takes the larger cell. The
+  builder stacks its last levels on one spot in the narrow strips, and each
+  adds about 30 ps. An early leaf buffer gets BUFx8 stages in front of it.
+  Each step runs at most four rounds.
 - The unit reset register takes its clock three levels up the tree, about
   100 ps early at SS, since its path to the LLR output queue crosses half
-  the die. Hold on its nearer loads is repaired like any other.
+  the die. A BUFx4 of its own beside it takes the tap, because the tap net
+  spans a whole branch and its slew at the register broke the clock slew
+  limit. Hold on its nearer loads is repaired like any other.

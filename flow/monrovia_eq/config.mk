@@ -41,8 +41,14 @@ export POST_PDN_TCL        = $(HERE)/pdn_check.tcl
 export MACRO_PLACE_HALO    = 0.5 0.5
 
 # ROUTING LAYERS
+# The clock layers bind only the tree's trunk nets, not the leaf nets. From
+# M4 up, the east trunk took M4 through the east channel, whose M6 the
+# streams fill, while the west trunk took M6: on global-route wires the east
+# edge's registers were clocked about 80 ps later against the mean than on
+# placement wires, and the west edge's 15 ps (the scripts of top run 66).
+# From M5 up, a horizontal trunk must take M6 at both edges.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT

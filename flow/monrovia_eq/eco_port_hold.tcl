@@ -1,4 +1,4 @@
-# HOLD MARGIN OF THE DECODER INPUTS, FOR THE TIMING ECO'S REPAIR ONLY
+# HOLD MARGIN OF THE EDGE INPUTS, FOR THE TIMING ECO'S REPAIR ONLY
 # Read after the functional constraints in the ECO session that times the
 # slow and fast corners together. The decoder's inputs at the east edge
 # (prior_*, llr_*) enter registers that the sign-off timing clocks up to
@@ -12,3 +12,11 @@
 set decoder_inputs [get_ports -filter "direction == input" {prior_* llr_*}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $decoder_inputs
 puts "eco: hold margin of 20 ps on [llength $decoder_inputs] decoder inputs"
+
+# The west edge's inputs get the same margin: with the east edge's clock
+# brought back to the mean, sign-off failed hold at FF at the west edge
+# instead, by 10.7 ps on tone_tdata[6] (trial top run 69), where the joint
+# session had seen hold met.
+set front_inputs [get_ports -filter "direction == input" {tone_* desc_*}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $front_inputs
+puts "eco: hold margin of 20 ps on [llength $front_inputs] front-end inputs"

@@ -3,8 +3,8 @@ TOP_RESULTS  := $(TOP)/flow/results/asap7/monrovia_eq/base
 TOP_LOGS     := $(TOP)/flow/logs/asap7/monrovia_eq/base
 TOP_REPORTS  := $(TOP)/flow/reports/asap7/monrovia_eq/base
 TOP_SDC      := constraints/monrovia_eq_func.sdc
-TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_port_hold.sdc
-TOP_ECO_SDC  := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc
+TOP_FLOW_SDC := flow/common/flow_scan.sdc flow/monrovia_eq/flow_port_hold.sdc flow/monrovia_eq/flow_scan_bound.sdc
+TOP_ECO_SDC  := flow/common/flow_scan.sdc flow/monrovia_eq/flow_scan_hold.sdc flow/monrovia_eq/flow_scan_bound.sdc
 TOP_CONFIG   := flow/monrovia_eq/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_ECO_SDC) flow/common/pre_floorplan.tcl $(LAYOUT_TOOL_SETTINGS) $(TOP_LAYOUT_TOOL_SETTINGS)
 
 # The hardened engine's abstract and timing views, one Liberty file a corner,
