@@ -24,9 +24,12 @@ foreach inst [$block getInsts] {
 # An input that lost its buffer before it was kept gets one back, at its
 # port: prior_tdata[66] and [74] reached their registers straight from the
 # port and missed hold at FF by 125 ps (top run 55).
+# The step runs after global placement and again before legalization, in
+# separate sessions, so each new buffer and net takes the first free number.
 set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set added 0
+set number 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || ![regexp {^(tone_|desc_|prior_|llr_)} [$bterm getName]]} {
         continue
@@ -44,8 +47,11 @@ foreach bterm [$block getBTerms] {
     if {$buffered} {
         continue
     }
-    set buffer [odb::dbInst_create $block $small "input[expr {100000 + $added}]"]
-    set inner [odb::dbNet_create $block "input_kept_$added"]
+    while {[$block findInst "input[expr {100000 + $number}]"] ne "NULL" || [$block findNet "input_kept_$number"] ne "NULL"} {
+        incr number
+    }
+    set buffer [odb::dbInst_create $block $small "input[expr {100000 + $number}]"]
+    set inner [odb::dbNet_create $block "input_kept_$number"]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
