@@ -442,6 +442,12 @@ cycles after the first descriptor, depending on the seed. We take the later
 end as the bound. The decoder stand-in offers each set's first prior beat one
 cycle after the delay it is given, so the run gives it 99 cycles.
 
+The bench holds workload_three at a delay of 100 cycles alone. Runs by hand
+of the same case with the decoder answering after 300, 700 and 1,500
+cycles held the slots 0.9%, 1.2% and 2.0% longer than the scheduler before
+its grant rules (0.5% shorter at 0). This is a known weakness of the grant
+rules, and the bench does not hold those delays.
+
 The DAMPING write in ``registers`` is made while the slot waits for priors, so
 the pass Y that first samples it is known. A write at any other time is
 allowed by the interface to land on either side of a pass, and the bench then
@@ -814,8 +820,8 @@ Coverage and mutants
 
 The sign-off command measures coverage and draws mutants over the RTL with
 this bench. Both checks, and gatesim, need every run of the bench to pass.
-The figures below were measured on this RTL and bench (record: Bench,
-fifteenth pass, in ``runs/``). Three lines are
+The figures below were measured on this RTL and bench (record: Both levels,
+sixteenth pass, in ``runs/``). Three lines are
 excluded in signoff/*.toml, each with its reason (a ``default`` of two state
 machines that no input reaches, and two slots closing an iteration in the
 same cycle, which the shared solve pipelines rule out).
@@ -829,15 +835,15 @@ same cycle, which the shared solve pipelines rule out).
      - Mutants caught, all modules
      - Mutants caught, control logic
    * - ``eq_engine``
-     - 99.8% (1,957 of 1,961)
+     - 99.8% (1,960 of 1,964)
      - 98.1% (665 of 678)
      - 27 of 30
-     - 19 of 20
+     - 18 of 20
    * - ``monrovia_eq``
-     - 99.8% (2,611 of 2,615)
+     - 99.8% (2,614 of 2,618)
      - 98.2% (913 of 930)
      - 24 of 30 (bar 26)
-     - 17 of 20
+     - 18 of 20
 
 These figures come from the sign-off command's coverage and mutants checks
 with the checking RAM model at both levels. The engine's draw proved five
@@ -852,25 +858,27 @@ modules, which need tests that the bench does not have yet:
 - ``xform_twiddle``, the low bit of a cosine, too small to change an LLR of
   the cases run.
 
-Its control-logic survivor is ``phase[s] == PHASE_RUN`` stuck at 1 in the
-condition that records a slot's measured pass lengths in ``sched``. We expect
-it to change nothing, since ``pass_done`` is raised only in a running pass
-(reasoning, not a proof), and the command did not prove it equivalent.
+Its control-logic survivors are ``phase[s] == PHASE_RUN`` stuck at 1 in the
+condition that records a slot's measured pass lengths in ``sched``, and the
+root-twiddle table entry for the stage pair (12, 5) in ``xform_pkg`` stuck
+at 0. We expect the first to change nothing, since ``pass_done`` is raised
+only in a running pass (reasoning, not a proof), and the command did not
+prove it equivalent. No case of the bench runs a size whose transform uses
+that table entry, so the second needs a case that does, which is not
+written yet.
 
 The top's draw tried no survivor for equivalence, since the command found
 the design too large for that. It leaves six survivors over all modules: a
 constant bit in a radix stage's tap select, a bit of the measured pass Y
 length in ``sched``, a bit of the cavity update's step, and three that differ
 only inside a reset (dispatch's start load, the register block's write
-strobe, the prior input count). Its three control-logic survivors are a bit of a
-transform sequencer's index (``xform_seq``), the saturation of the
-scheduler's pass cycle count, and the pass start as the condition of a
-transform's exponent register. The saturation changes nothing that an
+strobe, the prior input count). Its two control-logic survivors are the
+saturation of the scheduler's pass cycle count and the pass start as the
+condition of a transform's exponent register. The saturation changes nothing that an
 output shows, since the count is read only in passes that end within 1,700
 cycles and is reset at each pass start (reasoning, not a proof). The pass
 length bit moves a hold decision by a few cycles, which the excess figures
-absorb. Tests for it, for the index bit and for the exponent register are
-not written yet.
+absorb. Tests for it and for the exponent register are not written yet.
 
 The top's draw on the previous landing left ten survivors over all modules.
 We made nine of them by hand in a copy of the RTL (all but the radix stage's
