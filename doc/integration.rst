@@ -76,8 +76,8 @@ Hand-off views
 ``build/monrovia_eq/handoff`` from the routed top, and ``make views`` writes
 it together with the engine's sets. Every file is named after the block.
 The abstract and the three Liberty views of each level are also committed,
-under ``handoff/monrovia_eq`` and ``handoff/eq_engine``, from top run 66 and
-engine run 20; the sign-off command's rebuilt check holds them to the built
+under ``handoff/monrovia_eq`` and ``handoff/eq_engine``, from top run 74 and
+engine run 22; the sign-off command's rebuilt check holds them to the built
 ones (``handoff/README.rst``). The GDS, netlists and SPEF are too large to
 commit and are built.
 
