@@ -795,6 +795,56 @@ the same cell counts and figures.
      - 0
      - 517,417 (cells and macros)
      - Both levels, fourteenth pass
+   * - ``eq_engine``
+     - 21
+     - GDS
+     - -21.6 (SLVT 27.9%)
+     - -0.1
+     - +9.0 (both corners)
+     - 211 gcell edges
+     - 0
+     - not kept
+     - Both levels, sixteenth pass
+   * - ``eq_engine``
+     - 22
+     - GDS (timing ECO of run 21 again)
+     - -21.6 (SLVT 27.9%)
+     - -0.06
+     - +9.0 (both corners)
+     - 211 gcell edges
+     - 0
+     - not kept
+     - Both levels, sixteenth pass
+   * - ``eq_engine``
+     - 23
+     - timing ECO, stopped
+     - -78.6
+     - -39.1 (slow session)
+     - +21.6 (slow session)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, sixteenth pass
+   * - ``monrovia_eq``
+     - 71 (trial)
+     - detailed route
+     - -142.8
+     - not kept
+     - +5.5 (both corners)
+     - not kept
+     - 0
+     - not kept
+     - Both levels, sixteenth pass
+   * - ``monrovia_eq``
+     - 74
+     - GDS
+     - -157.1 (SLVT 23.4%)
+     - -26.6
+     - +5.5 (both corners)
+     - 15 gcell edges
+     - 0
+     - 516,929 (cells and macros)
+     - Both levels, sixteenth pass
 
 The tenth pass (record: Both levels, tenth pass) made no layout. It ran the
 sign-off command's checks that had not run on engine run 16 and top run 28,
@@ -834,3 +884,12 @@ timing ECO's joint session, TNS from the flow's final report.
 The fifteenth pass (record: Bench, fifteenth pass) changed one bench case so
 that the combiner's output saturates, and no RTL or layout: engine run 20
 and top run 66 stay the present layouts, and no row was added.
+
+The sixteenth pass (record: Both levels, sixteenth pass) mended the
+scheduler's held grants and gave unequal pairs the grants' spare, so both
+levels were laid out again: engine run 22 and top run 74 are the present
+layouts. Engine run 23 tried a synthesis margin and was stopped. Trial top
+runs 67 to 72, on the engine run 20 views, tried the top's clock tree
+changes; the record gives them all, and the table the one that decided. WNS
+and hold of the engine and top runs are from the timing ECO's joint
+session, TNS from the flow's final report.
